@@ -1,0 +1,202 @@
+.. ===========================================================================
+.. design_review.rst   Design review cases and their fixes
+.. ===========================================================================
+
+========================
+Cabourg-ET design review
+========================
+
+The block plan was reviewed before design by working concrete cases through
+it: area and pins against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each
+case below failed on the plan as first written, and its fix now stands in
+the specification (*Cabourg-ET block specification*) and the interface
+(*Cabourg-ET interface*). Cases C5 and C6 came from later work, a reading of
+the calibration crossing and the first layout, and changed the architecture,
+so they were worked through in the same way.
+
+1 Cases
+=======
+
+Severity is S (serious) or M (minor). The cases are listed in the following
+table, with the testbench run or the layout and timing run that covers each.
+Run names are those of the specification, section 7.
+
+.. list-table:: Review cases
+   :header-rows: 1
+   :widths: 5 38 4 35 18
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At a switch from LOW to FULL the clk_lo gate's latch held its enable
+       until the clk_lo falling edge, 15.6 ns after the enable fell, while
+       the clk_hi side opened two clk_hi cycles after seeing it low. CORE was
+       low for as little as 0.4 ns in about half of those switches.
+     - S
+     - Each enable is copied on the falling edge of its own clock, after its
+       gate has closed, and the other side waits for that copy to be seen
+       low (specification 2.3).
+     - clock_switch: every clk_core high and low phase at least 3.906 ns
+   * - R2
+     - Samples off the image were clamped to edge bins. With the image at
+       90% of a sinusoidal sweep, bin (95, 0) took about 3,400 samples a
+       frame and saturated, and about 9,700 accepted samples a frame landed
+       in no bin.
+     - S
+     - Off-image samples are not accepted and are counted in OUTSIDE
+       (specification 3.1).
+     - overscan
+   * - R3
+     - The image was held until the fit ended (24,000 to 28,000 cycles), so
+       short frames were dropped without any clock switch, and the switch
+       test held almost no frame that no switch touched.
+     - S
+     - The image is released when its pass ends (at most 10,000 cycles). A
+       frame that finds the edge list in use gets FITTER_BUSY and NO_FIT and
+       loses no sample (specification 3.4).
+     - short_frames, clock_switch
+   * - R4
+     - After a switch from FULL to LOW the source finished its frame at
+       40 MS/s against a drain of one entry per 93.75 ns. The FIFO filled in
+       0.5 us, and the next frame start was refused in about 73% of cases,
+       merging an untouched frame into the dropped one.
+     - S
+     - The switch toggle reaches clk_smp and the front end stops writing the
+       frame in progress. Any other overflow drops and flags its frame, and a
+       refused frame token waits in a side register (specification 3.1,
+       3.2.1).
+     - clock_switch, rate_overflow
+   * - R5
+     - Memories start at random values or all ones in gate-level runs, so
+       every bin read as saturated and the first two packets carried a wrong
+       fit with no flag.
+     - S
+     - After rst_n the binner clears both images (512 cycles) before taking
+       samples and flags the first frame FIRST. Every released image is read
+       and cleared (specification 2.4, 3.4).
+     - gate-level runs from random and all-ones starts; reset_core
+   * - R6
+     - rst_n drove the clock switch directly. Asserted in FULL it enabled
+       CLK_LO while CLK_HI's gate still passed a pulse (1.1 ns low pulse).
+       Released with MODE at FULL, it started a switch to a CLK_HI that the
+       chip may have stopped, and the core clock stopped for good.
+     - S
+     - The switch is reset only at power-up. rst_n alone is a CLK_LO request
+       through the handshake, and MODE is reset by rst_n, not presetn
+       (specification 2.4).
+     - reset_core with the pulse check; reset_apb: no switch, no drop
+   * - R7
+     - A shadow copy counted by toggles left the sample domain on reset
+       values after an even number of writes, while APB read back the
+       programmed ones.
+     - S
+     - Shadows are copied at every frame start. A handshake only holds a copy
+       off while a change is crossing (interface 3.1).
+     - reset_core, reset_apb: odd and even numbers of writes
+   * - R8
+     - clk_core was taken at the tree root, 2.4 to 3.0 ns ahead of the gaze
+       registers. The data trailed clk_core by 1.2 to 2.2 ns more than the
+       budget assumed, and the display side kept under 4 ns of its 5.1 ns.
+     - S
+     - clk_core leaves from a leaf beside gaze_tx, balanced with the gaze
+       registers (specification 6.1).
+     - clock report: clk_core pin arrival against the gaze registers, per mode
+   * - R9
+     - The latency goal read one run only, while a full edge list is the
+       likely worst case. Cycles per binned sample read 3.23 on a correct
+       design, because ambient samples are not binned.
+     - S
+     - The goals bound the worst value over every run. cycles_per_sample
+       counts every sample taken in, in FULL and LOW, with the FIFO
+       high-water mark beside it (specification 3.7, 7.2).
+     - workload, low, edge_cases; sign-off goals
+   * - R10
+     - The sign-off cell ceiling of 210,000, read as the planned size, lets
+       the size check accept 315,000 cells.
+     - S
+     - No change. The count of the requirements is an estimate that
+       synthesis settings move by half, and 210,000 is a ceiling at twice the
+       planned size. The planned 105,000 is held by the project's own count
+       (specification 8).
+     - cell count of synthesis against 105,000
+   * - R11
+     - With gz_ready low for three frames, packets had nowhere to wait.
+     - S
+     - One packet per frame start holds while each stall is shorter than a
+       frame. Each packet carries the packets lost since the one before it
+       (interface 2).
+     - back_pressure
+   * - R12
+     - With the sample inputs timed at the clk_smp pin and 1 ns of minimum
+       input delay, a 2.7 ns tree leaves about -1.3 ns of hold on each of 75
+       inputs at the slow corner.
+     - M
+     - The clk_smp tree is aimed at 1.3 ns with the front end at the west
+       pins, and delay cells repair the rest (specification 6.1).
+     - routed timing in full and low
+   * - R13
+     - Inferred clock gates mapped to sg13g2_lgcp_1, which has no test
+       input, so flip-flops behind a closed gate would not shift. The scan
+       gate sg13g2_slgcp_1 exists in one size and passes 150 ps of slew at
+       about 34 fF.
+     - M
+     - sg13g2_slgcp_1 with its test input on scan_en; at most five flip-flops
+       per gate, or a buffer after it (specification 6.1).
+     - scan shift simulation; sign-off clock slew
+   * - R14
+     - Figures of the plan were wrong: east pins, core width for a row of
+       banks with halos, distance to the farthest sink, macro clock-to-output
+       and hold, the rails' direction against Metal5, the image pass time,
+       the accumulator widths and the oscillators' duty cycle.
+     - M
+     - Corrected and derived in the specification (sections 2.3, 3.5.1, 3.7,
+       4.1, 5 and 6).
+     - floorplan and scan target check; routed timing
+   * - C1
+     - Reversing a clock request during a switch enabled both halves of the
+       clock switch.
+     - S
+     - A single applied-request register holds during a switch; the latest
+       request is applied after it (specification 2.3).
+     - clock_switch with reversed requests
+   * - C2
+     - A blink or a degenerate edge gave a meaningless ellipse with no flag.
+     - S
+     - NO_FIT for fewer than five inliers, a pivot at or below the limit, or
+       a conic that is not a real ellipse (specification 3.5).
+     - edge_cases
+   * - C3
+     - A frame start between two calibration writes used a mixed set.
+     - S
+     - Staged registers and COMMIT; a frame uses the whole old or the whole
+       new set (interface 3.1).
+     - reset_core and apb_debug: COMMIT against frame starts
+   * - C4
+     - More than 512 edge points had no defined behaviour.
+     - M
+     - The list keeps the first 512 and sets EDGE_OVERFLOW with NO_FIT
+       (specification 3.4).
+     - edge_cases
+   * - C5
+     - A COMMIT acknowledged between a frame start at the sample pins and
+       that frame's token in the core gave the frame the old mapping with
+       the new thresholds.
+     - M
+     - The sample domain copies the whole committed set, thresholds
+       included, at each frame start, and the binner takes the thresholds
+       with that frame's token (interface 3.1, specification 3.3).
+     - reset_core and apb_debug: COMMIT against frame starts
+   * - C6
+     - The six banks of an image span about 2.4 mm of their channel, so the
+       loop from a capture register through a six-bank select and adder
+       back to a bank's data input failed by 0.956 ns after the clock tree
+       (run r03).
+     - S
+     - Each bank has its own saturating update beside its pins, with the
+       half chosen by the write mask, so the loop holds no select and no
+       long wire (specification 3.3.1).
+     - binner assertions and every bench run; routed timing

@@ -1,0 +1,258 @@
+.. ===========================================================================
+.. interface.rst   Ports, registers and packet of cabourg_et
+.. ===========================================================================
+
+==========================
+Cabourg-ET interface
+==========================
+
+1 Ports
+=======
+
+The block has 267 signal pins. The following table lists them by edge.
+Every input is timed against the clock named beside it, and every output
+leaves a register.
+
+.. table:: Ports
+
+   ========================  =====  ======  ========  =============================================
+   Port                      Dir    Width   Clock     Function
+   ========================  =====  ======  ========  =============================================
+   clk_smp                   in     1       .         sample clock, 40 MHz, forwarded with the samples
+   smp_data                  in     72      clk_smp   channels 0 to 3 in bits 11:0 to 47:36, x angle 59:48, y angle 71:60
+   smp_valid                 in     1       clk_smp   sample strobe
+   smp_ir_phase              in     1       clk_smp   1 marks an IR-off (ambient) sample
+   smp_frame_start           in     1       clk_smp   with smp_valid, the first sample of a frame
+   smp_ir_gate               out    1       clk_smp   request to gate the laser for one sample period
+   gz_valid                  out    1       core      packet beat valid
+   gz_last                   out    1       core      last of the four beats
+   gz_data                   out    64      core      packet beat
+   gz_ready                  in     1       core      receiver takes the beat
+   clk_core                  out    1       .         core clock, balanced with the gaze registers
+   pclk                      in     1       .         APB clock, 50 MHz
+   presetn                   in     1       async     APB reset, active low
+   apb_psel                  in     1       pclk      APB select
+   apb_penable               in     1       pclk      APB enable
+   apb_pwrite                in     1       pclk      APB write
+   apb_paddr                 in     12      pclk      byte address, bits 1:0 ignored
+   apb_pwdata                in     32      pclk      write data
+   apb_prdata                out    32      pclk      read data
+   apb_pready                out    1       pclk      transfer ends
+   apb_pslverr               out    1       pclk      transfer failed
+   apb_irq                   out    1       pclk      level interrupt
+   clk_hi                    in     1       .         reference oscillator, 128 MHz
+   clk_lo                    in     1       .         always-on oscillator, 32 MHz
+   scan_clk                  in     1       .         test clock, 25 MHz
+   rst_n                     in     1       async     block reset, active low
+   test_mode                 in     1       static    1 selects scan_clk on every flip-flop
+   scan_en                   in     1       scan_clk  scan shift enable
+   scan_in                   in     16      scan_clk  scan chain inputs
+   scan_out                  out    16      scan_clk  scan chain outputs
+   ========================  =====  ======  ========  =============================================
+
+A sample is taken on a rising edge of clk_smp with smp_valid high. Channel
+values and angles are unsigned. smp_frame_start is read only with
+smp_valid. smp_ir_gate rises in the clk_smp cycle after the sample at which
+the front end sees a reversal of the x angle, and falls after the next
+sample is taken. The sample source is expected to send that next sample as
+an IR-off sample (smp_ir_phase high).
+
+A packet beat is transferred on a rising edge of clk_core with gz_valid and
+gz_ready both high. gz_valid never falls before its beat is taken, and
+gz_data and gz_last are stable while gz_valid is high. gz_ready may be held
+low for any time.
+
+APB follows the AMBA 3 APB protocol. Writes and reads complete with no wait
+state except where section 3 says otherwise.
+
+2 Packet
+========
+
+Every frame start produces one packet, sent after the frame has ended,
+provided that each stall of gz_ready is shorter than a frame. A frame ends
+at the next frame start, so the last frame of a burst has its packet only
+after one more frame start. Beat 0 leaves first. The fields of beat 0 are
+given in the following table.
+
+.. table:: Beat 0, header
+
+   =======  ==============  ========================================================
+   Bits     Field           Meaning
+   =======  ==============  ========================================================
+   63:56    frame           frame number, modulo 256, 0 for the first frame after rst_n
+   55:48    flags           see the flag table
+   47:44    glint_count     glints found, 0 to 8
+   43:40    lost            packets lost to back-pressure since the previous packet, saturating at 15
+   39:22    hit_total       samples accepted into the image, saturating at 262,143
+   21:12    edge_count      pupil-edge points found, saturating at 512
+   11:2     inlier_count    points of the last fit iteration that passed the residual test
+   1:0      .               0
+   =======  ==============  ========================================================
+
+The flags are given in the following table. A flagged frame still has its
+packet.
+
+.. table:: Packet flags
+
+   ===  ================  ======================================================================
+   Bit  Flag              Set when
+   ===  ================  ======================================================================
+   0    DROPPED           some samples of the frame were not binned (clock switch, full FIFO)
+   1    NO_FIT            the ellipse fields carry no fit (any cause below, or a degenerate fit)
+   2    FIRST             the first frame after rst_n
+   3    EDGE_OVERFLOW     more than 512 edge points were found; the list holds the first 512
+   4    GLINT_OVERFLOW    more than eight glint candidates were found
+   5    SATURATED         a sample met a bin whose count was already 1023
+   6    FITTER_BUSY       the fitter still held the edge list when the image pass started
+   7    SWITCH            the frame was in progress at a clock switch (DROPPED is set too)
+   ===  ================  ======================================================================
+
+NO_FIT is also set for a dropped frame, on edge overflow, with fewer than
+five inliers in an iteration, on a pivot at or below the pivot limit, and
+when the final conic is not a real ellipse. With NO_FIT set, beat 1 and
+inlier_count are zero.
+
+Beat 1 holds the ellipse, as given in the following table. Coordinates are
+in bins, bin (x, y) covering x to x + 1.
+
+.. table:: Beat 1, ellipse
+
+   =======  ==============  ===================================================================
+   Bits     Field           Format
+   =======  ==============  ===================================================================
+   63:51    centre_x        signed, 1/16 bin, saturating
+   50:38    centre_y        signed, 1/16 bin, saturating
+   37:26    semi_major      unsigned, 1/16 bin, saturating at 4095
+   25:14    semi_minor      unsigned, 1/16 bin, saturating at 4095
+   13:0     angle           signed, pi/16384 rad, major axis from +x towards +y, -pi/2 to pi/2
+   =======  ==============  ===================================================================
+
+Beats 2 and 3 hold the glints, 16 bits each: glint k stands in beat
+2 + k / 4, bits 16 (k mod 4) + 15 to 16 (k mod 4). Each holds x in bits 15:8
+(unsigned, 1/2 bin) and y in bits 7:0 (unsigned, 1/4 bin). Glints are
+ordered by peak value, brightest first; of equal peaks the one earlier in
+raster order comes first. Unused slots are zero.
+
+Packets leave in the order in which their frames finish processing. A
+packet marked FITTER_BUSY can therefore overtake the fitted packet of the
+frame before it; the frame number tells them apart. Two packets that are
+ready in the same cycle leave fitted packet first.
+
+3 Registers
+===========
+
+Registers are 32 bits wide and word aligned. Bits not listed read as 0 and
+ignore writes. An unmapped address reads 0, ignores writes and ends without
+error. The registers are listed in the following table.
+
+.. table:: Register map
+
+   ======  =================  ======  ===========  ===================================================
+   Offset  Name               Access  Reset        Fields
+   ======  =================  ======  ===========  ===================================================
+   0x000   ID                 RO      0xCAB00100   block and version
+   0x004   MODE               RW      0x1          bit 0 LOW: 1 requests CLK_LO, 0 requests CLK_HI
+   0x008   STATUS             RO      .            see below
+   0x00C   IRQ_STATUS         W1C     0x0          bit 0 PACKET, 1 DROPPED, 2 SWITCH_DONE, 3 LOST
+   0x010   IRQ_ENABLE         RW      0x0          same bits as IRQ_STATUS
+   0x020   X_OFFSET           RW      0x000        bits 11:0, staged
+   0x024   X_SCALE            RW      0x0100       bits 15:0, staged
+   0x028   X_SHIFT            RW      0x00         bits 4:0, staged
+   0x02C   Y_OFFSET           RW      0x000        bits 11:0, staged
+   0x030   Y_SCALE            RW      0x0100       bits 15:0, staged
+   0x034   Y_SHIFT            RW      0x00         bits 4:0, staged
+   0x038   GLINT_THRESHOLD    RW      0xC00        bits 11:0, staged
+   0x03C   PUPIL_THRESHOLD    RW      0x200        bits 11:0, staged
+   0x040   FIT_REJECT         RW      0x004000     bits 23:0, staged
+   0x044   COMMIT             WO/RO   0x0          write bit 0 = 1 commits the staged set; reads bit 0 = commit in progress
+   0x048   DEBUG_CTRL         RW      0x0          bit 0 FREEZE
+   0x04C   DEBUG_ADDR         RW      0x0000       bit 13 SPACE (0 bins, 1 edge list), bits 12:0 INDEX
+   0x050   DEBUG_DATA         RO      .            the bin or edge point at DEBUG_ADDR
+   0x100   SAMPLES            RO      0            samples taken with smp_valid; a read snapshots 0x100 to 0x10C
+   0x104   OUTSIDE            RO      0            IR-on samples that mapped outside the image
+   0x108   AMBIENT            RO      0            IR-off samples
+   0x10C   DISCARDED          RO      0            samples not written to the FIFO for any other reason
+   0x110   FRAMES             RO      0            frame starts seen by the binner; a read snapshots 0x110 to 0x128
+   0x114   DROPPED            RO      0            frames flagged DROPPED
+   0x118   LOST               RO      0            packets lost to back-pressure
+   0x11C   HITS               RO      0            samples accepted into an image
+   0x120   SATURATED          RO      0            samples that met a saturated bin
+   0x124   LAST_HIT_TOTAL     RO      0            hit_total of the last finished frame
+   0x128   FIFO_HIGH_WATER    RO      0            most entries ever held by the sample FIFO, output register included (0 to 17)
+   ======  =================  ======  ===========  ===================================================
+
+STATUS has bit 0 CLOCK_LOW (the core runs on CLK_LO), bit 1 SWITCHING (a
+clock switch is in progress or waiting), bit 2 CORE_READY (the core domain
+is out of reset and has cleared both images), bit 3 FROZEN (an image is held
+for the debug window) and bit 4 COMMIT_BUSY.
+
+MODE is reset by rst_n and at power-up, not by presetn. Every other
+read-write register is reset by presetn. The counters at 0x100 to 0x128 are
+reset by rst_n and wrap at 2^32.
+
+3.1 Calibration sets
+--------------------
+
+Registers 0x020 to 0x040 are staged. Writing them changes nothing in use.
+Writing COMMIT with bit 0 set copies all of them at once into the committed
+set. The sample domain copies the whole committed set, thresholds included,
+into its shadow at every frame start, and the thresholds reach the core with
+that frame's token. A frame therefore uses one whole set, the old or the new,
+for its mapping and its processing alike. The first frame start at least
+four clk_smp cycles after the COMMIT write ends uses the new set. The COMMIT
+write holds apb_pready low until the sample domain has acknowledged the
+change, which takes a few cycles of pclk and clk_smp. The committed set is
+reset by presetn, so after presetn alone the next frame start puts the reset
+values in use.
+
+3.2 Debug window
+----------------
+
+Setting FREEZE makes the binner hold back the next image that finishes from
+the image processor. STATUS.FROZEN then rises. While an image is held, the
+binner fills the other image; if that frame ends too, the binner stops
+taking samples and the following frames overflow the FIFO and are dropped.
+Clearing FREEZE releases the held image to the image processor.
+
+A read of DEBUG_DATA with SPACE = 0 returns the bin INDEX = y x 96 + x of
+the held image, as count in bits 31:22 and sum in bits 21:0. With no image
+held it returns 0. With SPACE = 1 it returns edge point INDEX (0 to 511) of
+the edge list as y in bits 31:16 and x in bits 15:0; the read waits
+(apb_pready low) while the image processor writes the list or the fitter
+reads it. DEBUG_DATA reads always wait for the core domain.
+
+3.3 Wait states and errors
+--------------------------
+
+Reads of SAMPLES, FRAMES and DEBUG_DATA, and writes of COMMIT, wait for the
+sample or core domain. While rst_n is low or STATUS.CORE_READY is 0 they end
+at once with apb_pslverr high, read data 0 and no effect. Every other access
+ends without error and without wait state.
+
+4 Requests that meet
+====================
+
+The following table gives the outcome wherever two requests can meet on
+one address or resource.
+
+.. table:: Collisions
+
+   ====================================================  ====================================================================
+   Requests                                               Outcome
+   ====================================================  ====================================================================
+   two samples on one bin, back to back                   both are added; the second read is issued after the first write
+   two samples on one word or bank                         the same: one read-modify-write ends before the next read starts
+   image pass and binner                                   never share an image; the binner waits for a free image
+   debug read of bins and image pass                       only a held image is read, which the image processor does not own
+   debug read of the edge list and image pass or fit       the debug read waits until the list is idle
+   APB COMMIT and a frame start                            the frame uses the whole old or the whole new set
+   APB write of staged registers and a frame start         no effect on the frame: staged values are not in use
+   edge list: image pass and fitter                        a pass that starts while the fitter holds the list writes no point and flags FITTER_BUSY
+   packet and gz_ready low                                 the beat waits; two packets wait behind it, a third is lost and counted
+   clock switch and a frame in progress                    the frame's remaining samples are discarded and it is flagged SWITCH
+   clock switch requested during a switch                  held until the switch ends, then the latest request is applied
+   rst_n and a frame in progress                           the frame is lost without packet; the first frame after reset is flagged FIRST
+   rst_n and a waiting packet                              the packet is lost; gz_valid falls with the reset
+   rst_n and an APB access to the core domain              ends with apb_pslverr
+   presetn and traffic                                     samples, frames and packets go on; MODE and the clock are unchanged
+   ====================================================  ====================================================================

@@ -1,0 +1,1104 @@
+.. ===========================================================================
+.. specification.rst   Cabourg-ET block specification
+.. ===========================================================================
+
+==============================
+Cabourg-ET block specification
+==============================
+
+1 Design
+========
+
+Cabourg-ET is the eye-tracking block of the AR projector companion chip. It
+bins the photodiode samples of the scanned beam into a 96 x 64 image, finds
+up to eight glints and the pupil edge in each image, fits an ellipse to the
+edge, and sends one four-beat packet per frame to the display pipeline. It
+is one flat level, ``cabourg_et``, in IHP SG13G2, with 14 SRAM macros and a
+core clock of 128 MHz. Ports, registers and the packet are specified in the
+interface document (*Cabourg-ET interface*).
+
+The units are listed in the following table.
+
+.. table:: Units
+
+   =============  ==============  ===========================================================
+   Unit           Clock           Function
+   =============  ==============  ===========================================================
+   clock_ctrl     clk_hi, clk_lo  core clock mux, test muxes, reset synchronizers
+   smp_frontend   clk_smp         capture, ambient subtraction, bin mapping, IR gate
+   smp_fifo       clk_smp, core   dual-clock FIFO of 28-bit entries
+   binner         core            read-modify-write into two images of six banks each
+   image_proc     core            normalization, glints, pupil edge, clearing
+   fitter         core            FIT_LANES moment lanes, solver, outlier rejection, ellipse
+   gaze_tx        core            packet queue and valid/ready port
+   apb_regs       pclk            registers, calibration shadows, status snapshots, debug window
+   =============  ==============  ===========================================================
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. Setup uncertainty is 3% of
+the period and hold uncertainty 0.05 ns for every clock.
+
+.. table:: Clocks
+
+   ========  ==========================  =============  ==================
+   Clock     Source                      Period (ns)    Setup uncert. (ns)
+   ========  ==========================  =============  ==================
+   clk_hi    reference oscillator        7.8125         0.2344
+   clk_lo    always-on oscillator        31.25          0.9375
+   core      clock mux of the two        7.8125, 31.25  0.2344, 0.9375
+   clk_smp   forwarded with the samples  25.0           0.75
+   pclk      APB                         20.0           0.6
+   scan_clk  test pin                    40.0           1.2
+   ========  ==========================  =============  ==================
+
+2.2 Modes
+---------
+
+The three modes are timed on one netlist and one layout, as the following
+table shows.
+
+.. table:: Modes
+
+   =====  =========================================  ===========================
+   Mode   Case analysis                              Core clock
+   =====  =========================================  ===========================
+   full   test_mode 0, scan_en 0, clk_lo gate off    clk_hi, 7.8125 ns
+   low    test_mode 0, scan_en 0, clk_hi gate off    clk_lo, 31.25 ns
+   shift  test_mode 1, scan_en 1                     scan_clk on every flip-flop
+   =====  =========================================  ===========================
+
+2.3 Core clock switch
+---------------------
+
+The core clock is the OR of two latch-based clock gates, one on clk_hi and
+one on clk_lo. Each gate's enable is driven by a two-stage synchronizer on
+its own clock. A copy of each enable is taken on the falling edge of its own
+clock, after the gate's latch has closed, and that copy is synchronized into
+the other domain. An enable may rise only after the other side's copy has
+been seen low.
+
+The request comes from MODE.LOW in the APB domain. It is synchronized into
+clk_lo, which always runs, and taken into a single applied-request register
+only while no switch is in progress. A switch is in progress from the cycle
+the applied request changes until the new side's enable is high and the old
+side's copy has been seen low, both as seen in clk_lo. A request that
+changes during a switch waits, and the latest value is applied after it.
+Both gates therefore never run together, even when software reverses a
+request or rst_n requests CLK_LO in the middle of a switch.
+
+A switch takes at most four cycles of the old clock and three of the new
+one, counted from the change of the applied request to the first pulse of
+the new clock. The core clock runs on the old clock for the first part of
+that time and stops only from the last old pulse to the first new one. The
+following table gives both bounds for each direction.
+
+.. table:: Switch timing
+
+   ============  ==========================  =============================  ==========================
+   Direction     Whole switch (ns)           Core clock stopped (ns)        Samples during the switch
+   ============  ==========================  =============================  ==========================
+   FULL to LOW   4 x 7.8125 + 3 x 31.25      0.5 x 7.8125 + 3 x 31.25       5 at 40 MS/s
+                 = 125.0                     = 97.7
+   LOW to FULL   4 x 31.25 + 3 x 7.8125      0.5 x 31.25 + 3 x 7.8125       2 at 10 MS/s,
+                 = 148.4                     = 39.1                         6 at 40 MS/s
+   ============  ==========================  =============================  ==========================
+
+No high or low phase of the core clock is shorter than the high phase of
+either source, so no pulse is shorter than half a CLK_HI period (3.906 ns).
+The last pulse of the old clock is a whole pulse, because its gate's latch
+holds the enable through the high phase, and the first pulse of the new
+clock starts at a rising edge of that clock.
+
+A switch runs in the following steps.
+
+.. table:: Switch sequence
+
+   ====  ============  ==========================================================================
+   Step  Clock         Action
+   ====  ============  ==========================================================================
+   1     pclk          MODE is written; STATUS.SWITCHING rises while MODE differs from the applied request
+   2     clk_lo        MODE.LOW passes a two-stage synchronizer
+   3     clk_lo        with no switch in progress, the applied-request register takes the new value; the toggle to clk_smp changes
+   4     old           the old side's synchronizer lowers its enable; the gate passes its last pulse at that edge
+   5     old           at the next falling edge the old enable's copy is taken, now low
+   6     new           the copy passes two stages into the new domain and the new enable rises
+   7     new           the new gate's latch opens in the low phase; the next rising edge is the first core pulse
+   8     clk_lo        with the new enable high and the old copy seen low, the switch ends; CLOCK_LOW follows the request and SWITCH_DONE is raised
+   ====  ============  ==========================================================================
+
+Steps 4 and 5 take at most four cycles of the old clock and steps 6 and 7
+at most three of the new one, which gives the bounds above. The core clock
+stops from the last old pulse of step 4 to the first new pulse of step 7.
+
+Each change of the applied request is sent to the sample domain as a
+toggle. The front end then discards the rest of the frame in progress, as
+section 3.1 says. The chip keeps CLK_HI running from the MODE write until
+STATUS.SWITCHING is low, in both directions.
+
+2.4 Resets
+----------
+
+The two reset inputs are listed in the following table.
+
+.. table:: Resets
+
+   ===================  ================================================================================
+   Reset                Effect
+   ===================  ================================================================================
+   power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO
+   rst_n alone          front end, FIFO, core domain, counters and MODE; MODE returns to LOW, which is applied through the normal switch
+   presetn alone        every APB register except MODE, together with the committed set and the interrupt state; the clock and the traffic go on
+   ===================  ================================================================================
+
+The effect on each domain is given in the following table.
+
+.. table:: Reset by domain
+
+   ======================  ==========================  ==============================================  =============================================
+   Domain or state         Power-up                    rst_n alone                                     presetn alone
+   ======================  ==========================  ==============================================  =============================================
+   clock switch            reset, core on CLK_LO       kept; the LOW request runs the normal switch    kept
+   MODE                    1 (LOW)                     1 (LOW)                                         kept
+   front end (clk_smp)     reset                       reset; discards samples until CORE_READY and    kept; samples go on
+                                                       the next frame start
+   sample FIFO             reset                       reset, both sides                               kept
+   core domain             reset, images cleared       reset, images cleared (512 cycles); waiting     kept; frames and packets go on
+                                                       packets lost, gz_valid low
+   counters 0x100-0x128    0                           0                                               kept
+   staged and committed    reset values                kept; each domain copies the committed set      reset values, in use from the next frame
+   calibration                                         at its next frame start                         start in each domain
+   IRQ, DEBUG registers    reset values                kept                                            reset values
+   core-domain APB access  APB in reset                apb_pslverr until CORE_READY                    APB in reset
+   ======================  ==========================  ==============================================  =============================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in each domain. In the core domain each unit (FIFO read side,
+binner, image processor, fitter, gaze port, APB bridges) has a synchronizer
+of its own, placed among its registers, so that no recovery path crosses the
+die; the units may leave reset one cycle apart, which no unit can observe
+because none acts before CORE_READY. After rst_n is released, the binner writes zero
+to every word of both images (512 cycles, six banks in parallel), then sets
+CORE_READY. Until CORE_READY is seen in the sample domain the front end
+discards every sample, and it then waits for a frame start. The first frame
+binned after rst_n is flagged FIRST. After presetn alone the committed set
+holds its reset values, which the next frame start in each domain puts in
+use; MODE is unchanged, so the clock does not switch.
+
+3 Data path
+===========
+
+3.1 Front end
+-------------
+
+Every arithmetic step below is on integers. A right shift of a signed value
+is arithmetic (floor).
+
+Each sample taken with smp_valid high is counted in SAMPLES. A sample with
+smp_ir_phase high is an ambient sample: its four channels become the ambient
+levels amb[0..3], it is counted in AMBIENT, and it is not binned. The
+ambient levels reset to 0 with rst_n.
+
+For an IR-on sample the intensity is
+
+   I = (max(ch0 - amb0, 0) + max(ch1 - amb1, 0) + max(ch2 - amb2, 0) + max(ch3 - amb3, 0)) >> 2
+
+and each axis is mapped as
+
+   bx = ((x - X_OFFSET) * X_SCALE) >>> X_SHIFT
+   by = ((y - Y_OFFSET) * Y_SCALE) >>> Y_SHIFT
+
+with x - X_OFFSET a signed 13-bit value, the scale unsigned and the product
+signed 29 bits. A sample with 0 <= bx <= 95 and 0 <= by <= 63 is accepted
+and written to the FIFO with bin = by x 96 + bx. Any other IR-on sample is
+counted in OUTSIDE.
+
+smp_frame_start marks the first sample of a frame. At each frame start the
+front end copies the committed calibration set into its shadow, and the
+frame start's own sample is mapped with the new shadow. It writes a frame
+token before that sample, which carries whether a frame ended there and
+whether that frame lost samples to a clock switch or to a full FIFO.
+
+A sample is discarded and counted in DISCARDED, instead of being written,
+when the core domain is not ready, before the first frame start after
+rst_n, after a clock switch toggle until the next frame start, or when the
+FIFO is full. The last two mark the frame in progress as lost to a switch
+or to overflow. A frame token that meets a full FIFO waits in a one-entry
+side register and is written ahead of any later entry; samples that arrive
+while it waits are discarded.
+
+The IR gate follows the x angle of every sample taken. The direction is the
+sign of the change of x from the previous sample, and a change of 0 keeps
+the old direction. When the direction reverses, smp_ir_gate rises in the
+next cycle and falls after the next sample is taken. The direction is
+forgotten at each frame start.
+
+At the end of these steps, every sample taken is exactly one of: ambient,
+outside, discarded, or accepted. The bench checks SAMPLES = AMBIENT +
+OUTSIDE + DISCARDED + HITS once traffic has stopped.
+
+3.2 Sample FIFO
+---------------
+
+The FIFO entry is 28 bits, as the following table shows.
+
+.. table:: FIFO entry
+
+   ======  ========  =====================================================
+   Bits    Field     Meaning
+   ======  ========  =====================================================
+   27:26   kind      0 sample, 1 frame token
+   25:0    payload   sample: bin in 24:12, intensity in 11:0
+   .       .         token: bit 0 a frame ended, 1 it lost samples to a switch, 2 to overflow
+   ======  ========  =====================================================
+
+The FIFO has 16 entries with Gray-coded pointers synchronized in two stages.
+Its depth is derived from fill and drain rates in section 3.2.1.
+
+3.2.1 FIFO depth
+~~~~~~~~~~~~~~~~
+
+The depth follows from the fill and drain rates of each mode, with the fill
+level taken as the entries written less the entries read plus the level at
+the start of an interval, as Drexler does for a FIFO between unrelated
+clocks (*Design and Implementation of a Parallel Network Interface to
+Control Artificial Neural Networks*, section 3.1.7). The rates are given in
+the following table.
+
+.. table:: FIFO rates
+
+   =====  ======================  =================================  ================
+   Mode   Fill (one entry per)    Drain (one entry per)              Drain margin
+   =====  ======================  =================================  ================
+   FULL   25 ns (40 MS/s)         3 x 7.8125 = 23.44 ns              6.25%
+   LOW    100 ns (10 MS/s)        3 x 31.25 = 93.75 ns               6.25%
+   =====  ======================  =================================  ================
+
+The drain is faster than the fill in both modes, so the level does not grow
+over a frame. It is bounded by the latencies of the crossing and by the
+stop of the core clock at a switch. The writer counts an entry as used from
+its write until the read pointer, through two clk_smp stages, shows it read.
+The terms of the bound at a switch from FULL to LOW are given in the
+following table.
+
+.. table:: FIFO level bound
+
+   ==========================================================  =========  =====================================
+   Term                                                        Entries    Derivation
+   ==========================================================  =========  =====================================
+   written, write pointer not yet seen by the core domain      1          3 x 7.8125 = 23.4 ns < 25 ns
+   seen, waiting for the binner's next issue slot              1          up to 3 core cycles, 23.4 ns
+   frame token                                                 1          one extra entry at each frame start
+   read, read pointer not yet seen by the clk_smp domain       4          3 x 25 = 75 ns / 23.44 ns = 3.2
+   written while the core clock stops at a switch              5          125 ns / 25 ns
+   total                                                       12
+   ==========================================================  =========  =====================================
+
+The bound of the stop uses the whole switch time (125 ns), which is safe,
+because the core still drains on the old clock during the first part of a
+switch. The front end stops writing the frame in progress as soon as the
+switch toggle reaches clk_smp, at most three clk_smp cycles after the
+applied request changes. Without that rule the FIFO would fill within
+16 / (40 - 10.67) = 0.55 us of a switch from FULL to LOW, since the source
+keeps 40 MS/s to the end of the frame while the core drains 10.67 M entries
+per second.
+
+From LOW to FULL the stop is shorter (39.1 ns), but the source may raise its
+rate at a frame start that falls inside the switch. Up to six samples at
+40 MS/s and the frame token then join the LOW steady level of two entries,
+so at most nine entries are held when the core starts on clk_hi. The reads
+that the writer has not yet seen add at most four, which gives 13, the
+worst case. The
+backlog then drains at 42.67 - 40 = 2.67 M entries per second. The terms of
+both cases are added as if they met at once, which is safe.
+
+The Gray-coded pointers need a power of two, so the FIFO has 16 entries in
+its array, three more than the worst case. Its show-ahead output register
+holds one more entry once the array has passed it on, so a full FIFO holds
+17, and FIFO_HIGH_WATER, which counts both, reads 17 after an overflow. In FULL steady state the writer sees at
+most seven entries used, so the binner may stall for 9 x 25 ns = 225 ns (28
+core cycles) without loss. In a run in which no frame is dropped for
+overflow, FIFO_HIGH_WATER must not exceed 13.
+
+The side register holds one frame token when the FIFO is full for any other
+reason (the rate of one mode sent in the other, or an image held by FREEZE).
+It is a seventeenth place for a token only, so that the next frame still
+gets its packet.
+
+3.3 Binner
+----------
+
+Bin (x, y) is bin number n = 96 y + x, held in word n >> 1 of its image, in
+bank (n >> 1) / 512 at address (n >> 1) mod 512, bits 31:0 for even n and
+63:32 for odd n. A bin holds its count in bits 31:22 and its sum in bits
+21:0.
+
+The binner takes one FIFO entry every three core cycles. For a sample, it
+reads the bin's word (E0), captures it (E1), and writes back at E2 through
+the bit mask of the bin's half. If the count is below 1023 it becomes
+count + 1 and the sum becomes sum + I; at 1023 both hold and SATURATED is
+counted and flagged. Every sample is counted in HITS and in the frame's
+hit_total.
+
+A frame token with bit 0 set finishes the active image: its record (frame
+number, flags, hit_total and the thresholds in use) goes with it to the
+image processor, and the binner switches to the other image, waiting until
+that image has been released. A token with bit 1 or 2 set flags the finished
+frame DROPPED, and bit 1 also SWITCH. Every token starts a new frame, takes
+the thresholds that the sample domain copied at that frame start, and counts
+FRAMES. The thresholds are held in the sample domain until the next frame
+start, so the core reads them while they are still, qualified by the token
+that left the FIFO after them.
+
+3.3.1 Binner pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The steps of one sample are given in the following table, where E0 is the
+clock edge at which the bank takes the read.
+
+.. table:: Binner pipeline
+
+   ====  ==========================================================================
+   Edge  Step
+   ====  ==========================================================================
+   E0    read issued to one bank of the active image, sample copied to that bank
+   E1    bank output taken into that bank's capture register at the macro's pins
+   E1-2  sum + I and count + 1 at the bank, for both halves, and the bit mask
+   E2    result written through the data input with the half's bit mask
+   E3    earliest read of the next entry, to any bank
+   ====  ==========================================================================
+
+The read-modify-write of a bin ends at E2, two cycles after its read is
+issued, against the limit of four. Every read is issued after the previous
+write has landed, so two samples on one bin, one word or one bank need no
+forward. A result register in front of the write would move the write to
+E3, where it meets the next read of the same word. That read would then
+need a forward from the pending write, which closes a loop of one cycle
+through the update. Writing straight from the update removes the loop.
+
+Every bank has its own update beside its pins. The six banks of an image
+span about 2.4 mm along their channel, and a shared adder behind a six-bank
+select would carry the loop from a capture register to the adder and back
+to the data inputs over up to 1.3 mm of wire each way in one cycle. At the
+bank the loop runs from the capture register through the two adders to the
+data input without a select. The intensity, the half and the bank's write
+enable reach the bank from registers loaded at E0. The half and the
+saturation rule act on the bit mask only, so a full bin is not written and
+keeps its value. Only the side paths cross the row: the saturated flag,
+which is registered before it is counted, and the read data of the scan
+port and of debug reads, which keep their latency of two cycles through a
+six-to-one select.
+
+An entry is taken every three core cycles, or 1/3 = 0.333 entries per cycle.
+The source needs 1/3.2 = 0.3125 samples per cycle in both modes (40 MS/s at
+128 MHz, 10 MS/s at 32 MHz), which leaves 6.7% for frame tokens and for the
+stall at a frame end.
+
+The sum needs 22 bits, because a bin stops at 1023 hits of at most 4095
+each and 1023 x 4095 = 4,189,185 < 2^22 = 4,194,304. The count needs 10
+bits (1023).
+
+3.4 Image processor
+-------------------
+
+The image processor reads the finished image in raster order. For each bin
+the mean is m = sum / count (floor), or 0 for an empty bin (count = 0). It
+writes zero to each word after reading it, and releases the image when its
+pass ends.
+
+A bin is a glint candidate if it is not on the image border (1 <= x <= 94,
+1 <= y <= 62), is not empty, m > GLINT_THRESHOLD, m is greater than the
+means of its neighbours (x - 1, y - 1), (x, y - 1), (x + 1, y - 1) and
+(x - 1, y), and at least the means of (x + 1, y), (x - 1, y + 1), (x, y + 1)
+and (x + 1, y + 1). The eight candidates with the largest m are kept, of
+equal m the earlier in raster order. More than eight set GLINT_OVERFLOW. The
+centroid of a kept glint is taken over its 3 x 3 window with the means as
+weights w:
+
+   gx = floor(sum(w (2 x + 1)) / sum(w))      (1/2 bin)
+   gy = floor(sum(w (4 y + 2)) / sum(w))      (1/4 bin)
+
+A pair of neighbours that are both non-empty, with exactly one of them below
+PUPIL_THRESHOLD, gives an edge point midway between the two bin centres: for
+(x, y) and (x + 1, y) the point (16 x + 16, 16 y + 8), for (x, y) and
+(x, y + 1) the point (16 x + 8, 16 y + 16), in 1/16 bin. Points are ordered
+by the pair's first bin (x, y), y first and then x, and of the two pairs of
+one bin the pair with (x + 1, y) comes before the pair with (x, y + 1). They
+are written to the edge list as {y, x}, 16 bits each. The first 512 points
+are written. A 513th point sets EDGE_OVERFLOW, and the edge count holds at
+512. The edge count in the packet is the number of points found, saturating
+at 512, also when the pass writes none.
+
+If the fitter holds the edge list when a pass starts, the pass writes no
+point and the frame is flagged FITTER_BUSY and NO_FIT. At the end of a pass
+the image processor starts the fitter with the edge count, unless the frame
+is flagged DROPPED, EDGE_OVERFLOW or FITTER_BUSY, in which case it sends the
+packet itself with NO_FIT set.
+
+3.5 Fitter
+----------
+
+Each edge point (x, y) in 1/16 bin is taken relative to the image centre as
+P = x - 768 and Q = y - 512, so \|P|, \|Q| <= 760. With S = 512 the conic
+a P^2 + b P Q + c Q^2 + d P + e Q + f = 0 with a + c = 1 is written as
+phi . theta = -P^2 with
+
+   phi   = (P Q, Q^2 - P^2, P S, Q S, S^2)
+   theta = (b, c, d / S, e / S, f / S^2)
+
+so that every term of phi is of the order of S^2 and every unknown of the
+order of 1. The unknowns are held as signed Q17.30 values in 48 bits.
+
+**Moments.** Each lane accumulates, over the inliers it receives, the 15
+moments M_ij = sum(P^i Q^j), i + j <= 4, in 49-bit signed accumulators
+(512 x 760^4 < 2^48). Points are dealt to the lanes in turn, one point per
+cycle from the edge list and one point per lane every two cycles. The lanes'
+sums are added when the list has been read.
+
+**Residual.** From the second iteration on, a point is an inlier if
+\|r| <= FIT_REJECT, where with the previous theta = (b, c, d', e', f')
+
+   r = ((b P Q + c (Q^2 - P^2) + (d' P << 9) + (e' Q << 9) + (f' << 18)) >>> 30) + P^2
+
+computed exactly before the shift. In the first iteration every point is an
+inlier. An iteration with fewer than five inliers ends the fit with NO_FIT.
+
+**Normal equations.** G = sum(phi phi^T) and h = sum(phi (-P^2)) follow from
+the moments:
+
+   ====  ===============================  ====  ==========================
+   G11   M22                              G23   S (M12 - M30)
+   G12   M13 - M31                        G24   S (M03 - M21)
+   G13   S M21                            G25   S^2 (M02 - M20)
+   G14   S M12                            G33   S^2 M20
+   G15   S^2 M11                          G34   S^2 M11
+   G22   M04 - 2 M22 + M40                G35   S^3 M10
+   G44   S^2 M02                          G45   S^3 M01
+   G55   S^4 M00                          .     .
+   h1    -M31                             h2    M40 - M22
+   h3    -S M30                           h4    -S M21
+   h5    -S^2 M20                         .     .
+   ====  ===============================  ====  ==========================
+
+G is symmetric. Its entries need 51 bits.
+
+**Solve.** Let mx be the largest magnitude among the 15 entries of G's upper
+triangle and the five of h, and sh = max(0, bitlength(mx) - 38). Then
+A = G >>> sh and b = h >>> sh. Elimination, with every stored value
+wrapped to 48 bits signed after each step, div() dividing with truncation
+towards zero, and F = 30. Products and the dividends of div() are exact,
+and only their results are wrapped::
+
+   for k = 1 to 5:
+       if A[k][k] <= 4096: NO_FIT
+       for i = k + 1 to 5:
+           l = div(A[i][k] << F, A[k][k])
+           for j = k + 1 to 5: A[i][j] = A[i][j] - ((l A[k][j]) >>> F)
+           b[i] = b[i] - ((l b[k]) >>> F)
+   for k = 5 down to 1:
+       acc = b[k] - sum over j > k of ((A[k][j] theta[j]) >>> F), subtracting in order of rising j
+       theta[k] = div(acc << F, A[k][k])
+
+Products are exact before their shift. A solve takes at most 2,000 cycles.
+
+**Iterations.** Eight iterations are run, each from the whole edge list, the
+residual test of each using the theta of the one before. An iteration takes
+max(2 N / FIT_LANES, N) cycles for the list plus the solve.
+
+**Ellipse.** From the final theta = (b, c, d', e', f') and a = 2^30 - c, all
+Q30:
+
+   disc = 4 a c - b^2                      (Q60; disc <= 0 gives NO_FIT)
+   u0   = div((b e' - 2 c d') << 30, disc)
+   v0   = div((b d' - 2 a e') << 30, disc)
+   centre_x = 768 + (u0 >>> 21),  centre_y = 512 + (v0 >>> 21)
+   F0   = f' + ((d' u0 + e' v0) >>> 31)
+
+A CORDIC in vectoring mode gives R and the angle of (X, Y) = (a - c, b). If
+X < 0, X and Y are negated and z starts at +65536 for Y >= 0 (before
+negation) and -65536 otherwise, else at 0. For i = 0 to 15, with the values
+of the step before: if Y >= 0, X += Y >>> i, Y -= X >>> i, z += T[i];
+otherwise X -= Y >>> i, Y += X >>> i, z -= T[i]. T = 16384, 9672, 5110,
+2594, 1302, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 (atan 2^-i in units of
+pi/65536). Then R = (X x 652032874) >>> 30. The major axis lies at
+t = (z >>> 1) + 32768, wrapped into -32768 to 32767, and angle = t >>> 2.
+
+   lambda_minor = (2^30 - R) >>> 1,  lambda_major = (2^30 + R) >>> 1
+   (lambda_minor <= 0 or F0 >= 0 gives NO_FIT)
+   semi_major = min(isqrt(div(-F0 << 30, lambda_minor) >> 12), 4095)
+   semi_minor = min(isqrt(div(-F0 << 30, lambda_major) >> 12), 4095)
+
+isqrt is the integer square root, rounded down. Every value of the ellipse
+stage (disc, the numerators, u0, v0, F0, the quotients under isqrt and the
+CORDIC's X and Y) is exact. From the 48-bit theta with disc > 0 they are
+bounded by \|b| < 2^30, 0 < c < 2^30, \|u0|, \|v0| < 2^109 and
+d' u0 + e' v0 < 2^157, which sizes the datapath. Centres saturate to 13 bits
+signed. With NO_FIT every ellipse field and inlier_count is 0.
+
+3.5.1 Fitter widths
+~~~~~~~~~~~~~~~~~~~
+
+The widths of section 3.5 follow from the range of the edge points and
+from the 512 points of the list. They are derived in the following table.
+
+.. table:: Fitter widths
+
+   ===============  ========  ====================================================================
+   Value            Bits      Derivation
+   ===============  ========  ====================================================================
+   P, Q             11        x in 8 to 1528 and y in 8 to 1016 (1/16 bin), so \|P| <= 760, \|Q| <= 504
+   moment M_ij      49        \|P^i Q^j| <= 760^4 = 3.34 x 10^11; 512 x 760^4 = 1.71 x 10^14 < 2^48
+   entry of G, h    51        the largest, G22, is at most \|M04| + 2 \|M22| + \|M40| <= 6.83 x 10^14 < 2^50
+   A, b after sh    39        bit length at most 38, plus sign
+   elimination      48        47 - 38 = 9 bits of headroom for the growth of reduced entries
+   theta            48        Q17.30: sign, 17 integer and 30 fraction bits
+   ===============  ========  ====================================================================
+
+The bound for G22 holds whatever the order of its additions. The entries
+that carry powers of S are smaller: G55 = S^4 M00 <= 2^36 x 512 = 2^45, and
+G23 = S (M12 - M30) <= 2^9 x 2 x 512 x 760^3 = 2.3 x 10^14.
+
+The normalization keeps the largest entry of G and h below 2^38. The pivot
+limit of 4096 = 2^12 is then 2^-26 of that entry, so a pivot at or below it
+marks a set of points that fixes no conic (a line, a blink, or fewer than
+five distinct points), and the fit ends with NO_FIT.
+
+For a real ellipse inside the image every unknown is of the order of 1
+(estimate: \|b| < 1, 0 < c < 1, \|d / S| <= 4.5 and \|f / S^2| < 16, with
+centres and semi-axes below 1.5 S). The 17 integer bits therefore give
+headroom for the first iterations of a poorly conditioned set, and the 30
+fraction bits resolve 2^-30 of the unit.
+
+3.6 Gaze port
+-------------
+
+gaze_tx takes finished packets from the fitter and from the image processor.
+It holds the packet being sent and two more. A packet that finds all three
+places full is lost and counted in LOST and in the next packet's lost field,
+which gaze_tx writes into beat 0 when the packet leaves. gz_valid, gz_last
+and gz_data come straight from registers, and gz_ready goes straight into a
+one-beat skid register.
+
+3.7 Throughput and result latency
+---------------------------------
+
+The throughput figure cycles_per_sample is the number of core cycles over
+the counted frames divided by the samples taken in over them (binned,
+ambient or outside the image). Only frames sent at the mode's full rate and
+touched by no clock switch are counted. A sample lost to a full FIFO lowers
+the divisor and raises the figure. The expected values are given in the
+following table.
+
+.. table:: Throughput
+
+   =====  =============  ==========  ==================  ==================
+   Mode   Sample rate    Core clock  cycles_per_sample   Binner capacity
+   =====  =============  ==========  ==================  ==================
+   FULL   40 MS/s        128 MHz     128 / 40 = 3.2      3 cycles per entry
+   LOW    10 MS/s        32 MHz      32 / 10 = 3.2       3 cycles per entry
+   =====  =============  ==========  ==================  ==================
+
+The limit is 3.2 in both modes, printed to two decimals.
+
+The result latency runs from a frame's end (the next frame start at the
+sample port) to the first beat of its packet with gz_ready high. An
+iteration of the fit takes max(2 N / FIT_LANES, N) cycles for the list and
+at most 2,000 for the solve, for N edge points, so a third lane adds no
+speed. The budget for N = 512 is given in the following table, beside the
+figures that the fitter's unit bench measured at the worst of 433 fits
+(list pass 1,037 and 528 cycles, solve 1,672, ellipse stage 815).
+
+.. table:: Result latency, N = 512
+
+   ===================  ==============================  ==============================
+   Step                 FIT_LANES = 1 (cycles)          FIT_LANES = 2 (cycles)
+   ===================  ==============================  ==============================
+   image pass           10,000                          10,000
+   eight iterations     8 x (1,024 + 2,000) = 24,192    8 x (512 + 2,000) = 20,096
+   ellipse and packet   1,000                           1,000
+   total                35,192                          31,096
+   limit                40,000                          40,000
+   margin               4,808 (12%)                     8,904 (22%)
+   measured fit         22,337                          18,265
+   ===================  ==============================  ==============================
+
+The image pass reads 3,072 words, and the single-port line buffer takes one
+write and two reads for each of them, so the pass needs 3 x 3,072 = 9,216
+cycles plus the pipeline, within 10,000. The frame token reaches the binner
+within about 40 core cycles of the frame start (at most 13 entries ahead of
+it at three cycles each), which the allowance for the ellipse and the
+packet covers. A frame must last at least one image pass (10,000 cycles,
+78 us in FULL and 313 us in LOW) for no sample to be lost, and as long as
+the whole processing of the frame before it for every frame to be fitted.
+
+4 Memories
+==========
+
+The memories are the kit's single-port macros, each behind a wrapper that
+ties A_DLY to 1 and the BIST inputs to 0 and holds a capture register at
+the data outputs, clock-gated by the read. The wrapper's read data is valid
+two edges after the read is presented.
+
+.. table:: Memories
+
+   ========================  ===================================  ================  ===================
+   Instances                 Macro                                Size (um)         Use
+   ========================  ===================================  ================  ===================
+   image A and B, banks 0-5  RM_IHPSG13_1P_512x64_c2_bm_bist      784.48 x 191.34   image banks
+   line_buf                  RM_IHPSG13_1P_256x32_c2_bm_bist      416.64 x 118.78   four mean lines
+   edge_list                 RM_IHPSG13_1P_512x32_c2_bm_bist      416.64 x 191.34   pupil-edge points
+   ========================  ===================================  ================  ===================
+
+4.1 Memory timing
+-----------------
+
+The macros' pins lie on one long edge on Metal2, with the clock pin at the
+middle of that edge and the data pins spread along it. The macros block
+Metal1 to Metal4, and their supplies VDD!, VDDARRAY! and VSS! run
+north-south on Metal4. The figures of the kit's Liberty files at the slow
+corner (1.08 V, 125 C) are given in the following table, read at a clock and
+input slew of 0.107 ns and an output load of 10 fF. The range of each table
+follows in brackets. The enable and address figures are the same for the
+three macros.
+
+.. table:: Memory timing, slow corner
+
+   ===========================  ====================  ====================  ====================
+   Arc (ns)                     512x64                512x32                256x32
+   ===========================  ====================  ====================  ====================
+   A_CLK to A_DOUT              6.48 [6.31, 6.73]     6.45 [6.27, 6.69]     5.19 [5.02, 5.44]
+   setup A_MEN                  0.45 [-0.21, 0.97]    0.45                  0.45
+   setup A_WEN                  0.44 [-0.22, 0.97]    0.44                  0.44
+   setup A_REN                  0.12 [-0.61, 0.65]    0.12                  0.12
+   setup A_ADDR                 -0.60 [-1.27, -0.07]  -0.60                 -0.60
+   setup A_DIN, A_BM            -0.77 [-1.10, -0.31]  -0.68 [-0.96, -0.22]  -0.69 [-0.96, -0.22]
+   hold A_MEN, A_WEN, A_REN     0.41 [-0.17, 0.94]    0.41                  0.41
+   hold A_ADDR                  0.85 [0.17, 1.38]     0.85                  0.85
+   hold A_DIN, A_BM             0.99 [0.41, 1.22]     0.85 [0.33, 1.08]     0.85 [0.33, 1.08]
+   ===========================  ====================  ====================  ====================
+
+At the fast corner (1.32 V, -55 C for the macros) the same reading gives
+2.37 ns from clock to data out for the 512-word macros and 1.90 ns for the
+256-word one, 0.34 ns of hold on the address and 0.32 to 0.37 ns on data and
+mask.
+
+The scan flip-flops of the kit give the figures of the following table at
+slews of 0.1 ns and a load of 5 fF.
+
+.. table:: Scan flip-flops
+
+   ===============  =====================  ==============  ====================
+   Cell             Setup D, slow (ns)     CLK to Q, slow  CLK to Q, fast (ns)
+   ===============  =====================  ==============  ====================
+   sg13g2_sdfrbp_1  0.35                   0.36            0.17
+   sg13g2_sdfbbp_1  0.26                   0.54            0.24
+   ===============  =====================  ==============  ====================
+
+The read path from a data-out pin to its capture register is budgeted in
+the following table for the 512-word macros, with 5% late derate on the
+macro's delay.
+
+.. table:: Read budget, FULL, slow corner
+
+   ==========================================  ==========
+   Item                                        ns
+   ==========================================  ==========
+   period                                      7.8125
+   setup uncertainty                           -0.2344
+   A_CLK to A_DOUT, 6.48 x 1.05                -6.805
+   setup of the capture register (sdfrbp_1)    -0.351
+   left for wire, clock skew and derate        0.422
+   ==========================================  ==========
+
+The 0.42 ns must cover the wire from the pin to the register, the skew
+between the macro's clock pin and the register's, and the derate of the
+clock branches that the two do not share. A two-input multiplexer
+(sg13g2_mux2_1) takes 0.21 ns at the slow corner, and the six-bank select
+would take three levels, so the capture register sits within a few microns
+of its pin with nothing in front of it. The macro's clock pin must arrive
+no later than its capture registers. The same budget leaves 0.46 ns for the
+edge list and 1.78 ns for the line buffer.
+
+The write path from the capture register through the bank's own update to
+A_DIN has the whole cycle, because the data and mask setup of the macros
+is negative: 7.8125 - 0.2344 - 0.36 + 0.77 = 7.99 ns before derate. The
+enables need 0.45 ns of setup.
+
+The input hold of the macros at the slow corner (0.85 ns on the address,
+0.99 ns on data and mask) exceeds a flip-flop's clock-to-output of 0.36 ns,
+so hold is repaired with delay cells on address, enable and mask nets
+(sg13g2_dlygate4sd3_1 gives 0.61 ns at the slow corner and 0.28 ns at the
+fast one). Data bits reach A_DIN through the bank's adder. In LOW
+every read margin grows by 31.25 - 7.8125 = 23.4 ns.
+
+5 Floorplan
+===========
+
+The floorplan follows the data flow. Samples enter at the west edge, the
+images sit in a stack of macros at the north, and the image processor,
+fitter and gaze port run along a band at the south, towards the gaze pins at
+the east edge. The figures below revise the first arrangement of the
+macros, in which a row of three banks with its halos did not fit the core
+width.
+
+5.1 Outline
+-----------
+
+The outline is derived in the following table. The cell area is an estimate
+until the first synthesis, which replaces it.
+
+.. table:: Outline
+
+   ===========================  =========================================  ==================
+   Item                         Derivation                                 Value
+   ===========================  =========================================  ==================
+   standard cells               about 105,000 cells (estimate)             1.9 mm2
+   macros                       12 x 0.1501 + 0.0495 + 0.0797              1.930 mm2
+   core area                    (1.9 + 1.930) / 0.62                       6.18 mm2
+   core width                   3 x 784.48 + 3 x 10 + 376 (corridor)       2,760 um
+   core height                  6.18 mm2 / 2,760 um                        2,240 um
+   aspect ratio                 2,760 / 2,240 (limit 1.6)                  1.23
+   die                          core + 2 x 30 um for the ring              2,820 x 2,300 um
+   die area                     limit 7 mm2                                6.49 mm2
+   ===========================  =========================================  ==================
+
+The utilization is 62% of the core, macros included. Outside the macros and
+their halos (about 2.2 mm2) the cell density is about 1.9 / 4.0 = 48%
+(estimate).
+
+5.2 Macros
+----------
+
+The twelve banks stand in four rows of three, from the north edge down. The
+rows of one image face each other across a channel of 120 um between macro
+edges, so that every bank's pins face the capture registers of its own
+image. The two middle rows meet back to back, one 10 um halo apart. The
+rows are given in the following table, from north to south.
+
+.. table:: Macro rows
+
+   ===============  ===========  ===========  ===========================  ============
+   Row              Macros       Orient.      Pins                         Height (um)
+   ===============  ===========  ===========  ===========================  ============
+   A, top           A0 to A2     R0           south, into channel A        191.34
+   channel A        .            .            .                            120
+   A, bottom        A3 to A5     MX           north, into channel A        191.34
+   gap              .            .            .                            10
+   B, top           B0 to B2     R0           south, into channel B        191.34
+   channel B        .            .            .                            120
+   B, bottom        B3 to B5     MX           north, into channel B        191.34
+   gap              .            .            .                            20
+   small macros     line_buf,    R0           south, towards the image     191.34
+                    edge_list                 processor
+   ===============  ===========  ===========  ===========================  ============
+
+The stack is 1,227 um high, which leaves a south band of about 1,000 um.
+The first bank column stands at the west edge and the other two at the east
+edge. The 376 um between them (2,760 - 3 x 784.48 - 3 x 10) form the
+corridor, the only path north and south through the stack below Metal5,
+because the macros block Metal1 to Metal4 and Metal5 runs east-west. The
+corridor carries the clock trunk to both channels, the sample stream from
+the FIFO to the binner, and the read data from the channels down to the
+image processor. The small macros stand under the second bank column.
+
+Each channel holds its image's capture registers (384), the six per-bank
+updates and the read-data select of the scan port, about 7,000 cells (estimate). The 100 um between
+the halos over the 2,363 um of bank edge give about 0.24 mm2, a density of
+about 60% at 20 um2 a cell. Every macro keeps a 10 um halo, and no standard
+cell is placed over a macro. Macro positions are computed from the LEF sizes,
+the halo, the channel and the corridor, and snapped to the site and row
+grid.
+
+5.3 South band and pins
+-----------------------
+
+The south band holds the front end and the FIFO at the west pins, the image
+processor under the corridor and the small macros, the fitter lanes and
+solver to the east of it, the gaze port at the east pins, and the clock
+control and APB registers beside their pins at the middle of the south edge.
+The pins are given in the following table.
+
+.. table:: Pins
+
+   =====  =====  ====================================================================
+   Edge   Pins   Placement
+   =====  =====  ====================================================================
+   west   77     sample bus, centred on the south band, clk_smp in the middle
+   east   68     gaze port, centred on the south band, clk_core in the middle
+   south  122    clock, reset and test pins at the middle, scan inputs to the west, APB and scan outputs to the east
+   =====  =====  ====================================================================
+
+The plan view is sketched below, with north at the top. The column marked
+with colons is the corridor.
+
+::
+
+   +----------------------------------------------------------------------------+
+   | A0  R0, pins down   :          : A1  R0, pins down  | A2  R0, pins down    |
+   |======= channel A: capture registers, per-bank updates (image A) ===========|
+   | A3  MX, pins up     :          : A4  MX, pins up    | A5  MX, pins up      |
+   | B0  R0, pins down   :          : B1  R0, pins down  | B2  R0, pins down    |
+   |======= channel B: capture registers, per-bank updates (image B) ===========|
+   | B3  MX, pins up     :          : B4  MX, pins up    | B5  MX, pins up      |
+   |                     :          : line_buf  edge_list (R0, pins down)       |
+   |                                                                            |
+   | front end      image processor         fitter lanes, solver                |
+   | FIFO                                                          gaze_tx      |
+   |                         clock_ctrl   apb_regs                              |
+   +----------- south: scan inputs, clocks, reset, APB, scan outputs -----------+
+     west: sample bus                                            east: gaze port
+
+6 Clock tree and power
+======================
+
+6.1 Clock trees
+---------------
+
+The clock trees have the targets of the following table at the slow corner,
+with insertion measured from the clock's input pin.
+
+.. table:: Clock tree targets
+
+   ==========  ================  ===============  ===========
+   Tree        Modes             Insertion (ns)   Skew (ns)
+   ==========  ================  ===============  ===========
+   core        full, low         at most 3.0      0.6
+   clk_smp     full, low         at most 2.7,     0.5
+                                 aimed at 1.3
+   ==========  ================  ===============  ===========
+
+The core tree is one tree below the test mux that follows the clock switch,
+and it serves both functional modes, so its insertion and skew are measured
+from clk_hi in full and from clk_lo in low. The clock switch and the test
+mux sit within 50 um of the clock pins. The trunk runs up the corridor on
+Metal4 and Metal5 at double width and spacing, and branches east and west
+along the two channels and the south band. The farthest sinks, at the east
+end of channel A, lie about 0.4 + 2.0 + 1.8 = 4.2 mm of wire from the clock
+pins (estimate from the floorplan: to the corridor, north to channel A, and
+east along it). This is the main clock risk. The tree is measured after
+clock tree synthesis. If it misses 3.0 ns, the clock pins and the clock
+control move below the corridor, which cuts the path to about 3.8 mm. Each
+macro's clock pin arrives no later than its capture registers, as section
+4.1 requires.
+
+clk_core leaves the block from a leaf of the core tree beside gaze_tx,
+balanced with the gaze registers, so that its pin carries the same edge as
+the gaze data. The gaze budget of 65% of the period counts from the mean
+clock arrival at the gaze registers, which leaves 7.8125 x 0.35 - 0.2344 =
+2.50 ns inside the block for clock-to-output and the wire to the pin in
+FULL.
+
+The sample inputs are timed at the clk_smp pin with a minimum input delay of
+1 ns, so every picosecond of the clk_smp tree costs hold on the 75 sample
+inputs, while the tree reaches about 2,000 registers (estimate). The hold
+slack at the slow corner is about 1.0 + 0.2 - L - 0.05 + 0.24 ns for an
+insertion L, with 0.2 ns from pin to register and the flip-flop's hold of
+-0.24 ns (estimates). That is about -1.3 ns at L = 2.7 ns and about +0.1 ns
+at L = 1.3 ns. The tree is therefore aimed at 1.3 ns, with the front end and
+the FIFO's write side at the west pins, and delay cells repair what remains.
+The setup side leaves 25 - 11 - 0.75 = 13.25 ns for the path from pin to
+register, so the delay cells cost no setup.
+
+Clock gates are the scan-enabled sg13g2_slgcp_1, with the test input on
+scan_en, so that every flip-flop behind a closed gate still shifts. The
+kit has this gate in one size only, so a leaf gate drives at most five
+flip-flops directly, or a buffer follows it, which keeps the clock-pin slew
+within 150 ps. No clock net drives more than 8 sinks, the fanout limit of
+the kit's Liberty.
+
+6.2 Power grid
+--------------
+
+The block has two supply nets, VDD and VSS. The macros' VDD! and VDDARRAY!
+pins join VDD, and their VSS! pins join VSS. The layers of the grid are given
+in the following table.
+
+.. table:: Power grid
+
+   ==========  ===========  ==============================================
+   Layer       Direction    Use
+   ==========  ===========  ==============================================
+   Metal1      east-west    standard-cell rails
+   Metal4      north-south  macro supply pins, inside the macros
+   Metal5      east-west    straps over each macro, across its supply pins
+   TopMetal1   north-south  straps over the whole core, and the ring
+   TopMetal2   east-west    straps over the whole core, and the ring
+   ==========  ===========  ==============================================
+
+Metal1 and Metal5 both run east-west, so the rails are joined by via stacks
+to the TopMetal1 straps that cross them. The Metal5 straps over the macros
+join TopMetal1 where they cross it. The ring lies in the 30 um margin around
+the core. Signals use Metal2 to Metal5.
+
+The static drop must stay within 3% of the supply on each net (VDD and
+VSS) at the workload's power. The level is flat, so it has the whole 3%.
+When the block sits on the chip, its share of the chip's budget is set
+by the chip, as the integration notes say.
+
+7 Verification plan
+===================
+
+7.1 Testbench runs
+------------------
+
+The top-level testbench drives the sample port, APB and gz_ready from the
+reference model's scenes and checks every packet against the model's, bit
+for bit. In every run it also checks, once traffic has stopped, that
+SAMPLES = AMBIENT + OUTSIDE + DISCARDED + HITS, that every frame start has
+produced one packet unless a reset or a stall longer than a frame came in
+between, and that no flag is set that the model does not set. The runs are
+listed in the following table, with the cases of the design review
+(*Cabourg-ET design review*) that each covers.
+
+.. table:: Testbench runs
+
+   ==================  ===============================================  ========================================================================  ==============
+   Run                 Stimulus                                         Checks                                                                    Covers
+   ==================  ===============================================  ========================================================================  ==============
+   workload            FULL, 40 MS/s, sustained frames with a pupil     packets, throughput and latency figures; its activity gives the power     R9
+                       and glints, every frame fitted
+   low                 the same in LOW at 10 MS/s                       packets and figures on clk_lo                                             R9
+   clock_switch (x2)   five FULL-LOW-FULL round trips at random         every clk_core high and low phase at least 3.906 ns; losses only in       R1, R3, R4,
+                       points over frames of about 12,000 cycles,       frames flagged SWITCH; a reversed request waits for the switch in         C1
+                       within 100,000 core cycles; 40 MS/s to the       progress; two seeds
+                       end of each switched frame; reversed requests
+   rate_overflow       40 MS/s left on in LOW                           every overflowed frame flagged DROPPED; the frames around it keep         R4
+                                                                        their packets; the side register keeps the next frame start
+   reset_core          rst_n alone in mid-traffic, in FULL at random    clk_core pulse widths; switch to CLK_LO; clearing and CORE_READY;         R5, R6, R7,
+                       phases; an access in the first cycle after       FIRST; apb_pslverr during reset; calibration in use after odd and even    C3
+                       release                                          numbers of writes; COMMIT against frame starts
+   reset_apb           presetn alone in mid-traffic in FULL; an         no switch and no dropped frame; reset calibration in use from the next    R6, R7
+                       access in the first cycle after release          frame start in each domain
+   overscan            trajectory on which the image covers 90% of      outside count; no bin saturated by off-image samples; sample balance      R2
+                       a sinusoidal sweep
+   short_frames        frames of about 12,000 cycles                    no sample lost; only FITTER_BUSY and NO_FIT flags                         R3
+   back_pressure       gz_ready stalls, one shorter and one longer      one packet per frame start under the shorter stall; lost count in LOST    R11
+                       than a frame                                     and in the next packet's lost field
+   edge_cases          blink, line, fewer than five inliers, pivot      NO_FIT by each rule; EDGE_OVERFLOW; GLINT_OVERFLOW; SATURATED; the        C2, C4
+                       limit, no real ellipse, more than 512 edge       latency of a frame with 512 edge points
+                       points, more than eight glints, 1023 hits
+   apb_debug           register accesses, FREEZE and the debug window   reset values, access types, unmapped addresses, W1C and interrupts,       C3
+                                                                        wait states and errors, debug reads, COMMIT
+   ==================  ===============================================  ========================================================================  ==============
+
+7.2 Figures
+-----------
+
+Every run that carries full-rate frames prints the figures of the following
+table, and every run that sends packets prints result_latency_cycles. The
+limits bound the worst value over every run.
+
+.. table:: Testbench figures
+
+   ======================  ====================================================  ============
+   Figure                  Definition                                            Limit
+   ======================  ====================================================  ============
+   cycles_per_sample       section 3.7, in FULL and in LOW, two decimals         3.2
+   result_latency_cycles   core cycles from a frame's end to its packet's        40,000
+                           first beat with gz_ready high
+   fifo_high_water         FIFO_HIGH_WATER at the end of the run                 13, without
+                                                                                 overflow
+   ======================  ====================================================  ============
+
+7.3 Other runs
+--------------
+
+The sign-off command runs the testbench on the synthesized and the final
+netlists from random and all-ones starts of every flip-flop and memory
+(R5), measures line and branch coverage, and plants mutants,
+each of which a run must catch. A surviving mutant is answered with a
+better test.
+
+The project's own scripts cover the rest, as follows:
+
+* a scan shift simulation through each of the 16 chains (R13);
+* a short four-state simulation in which no control output (gz_valid,
+  gz_last, smp_ir_gate, apb_pready, apb_pslverr, apb_irq) is unknown after
+  reset;
+* a clock report with the insertion and skew of the core tree in full and
+  low and of the clk_smp tree, and the arrival of clk_core at its pin against
+  the gaze registers' mean arrival in each mode (R8);
+* a check of the placed design and the flow's settings against the
+  floorplan and scan targets: utilization, aspect ratio, halos and
+  keep-outs, pin sides, macro orientations, chains and lockup latches, and
+  routing layers (R14);
+* the cell count of synthesis against the planned 105,000 (R10).
+
+Placed and routed timing in full and low checks the hold of the sample
+inputs (R12) and the memory margins of section 4.1.
+
+8 Sign-off
+==========
+
+The block is signed off as one level, cabourg_et, configured by
+signoff/cabourg_et.toml, which includes the limits of this specification
+from signoff/cabourg_et.limits.toml. It is timed in three modes on one
+netlist and one layout: full, low and shift (section 2.2). Every mode is
+timed at the slow corner (1.08 V, 125 C, maximum RC) and the fast corner
+(1.32 V, minimum RC; -40 C for the cells and -55 C for the macros, the
+kit's nearest view) with parasitics extracted from the final layout and a
+derate of 5%, early and late, on cells and nets. The limits are given in
+the following table.
+
+.. table:: Sign-off limits
+
+   ======================================  ==============================================================
+   Limit                                   Value
+   ======================================  ==============================================================
+   clk_hi, core in full                    7.8125 ns; uncertainty 0.2344 ns setup, 0.05 ns hold
+   clk_lo, core in low                     31.25 ns; 0.9375 ns setup, 0.05 ns hold
+   clk_smp                                 25.0 ns; 0.75 ns setup, 0.05 ns hold
+   pclk                                    20.0 ns; 0.6 ns setup, 0.05 ns hold
+   scan_clk, shift                         40.0 ns; 1.2 ns setup, 0.05 ns hold
+   sample port, at the clk_smp pin         input 1.0 ns min and 11.0 ns max; output 11.0 ns max
+   gaze port                               65% of the core period in and out
+   APB                                     9.0 ns in and out
+   other ports, and every port in shift    50% of the period
+   port drive and load                     sg13g2_buf_4, 20 fF
+   core tree                               insertion 3.0 ns, skew 0.6 ns, in full and in low
+   clk_smp tree                            insertion 2.7 ns, skew 0.5 ns
+   clock-pin slew                          150 ps
+   utilization and shape                   62% at the start, rectangular, aspect ratio at most 1.6
+   outline                                 under 7 mm2
+   routing                                 signals Metal2 to Metal5; grid up to TopMetal2
+   static IR drop                          3% on each supply net
+   cycles_per_sample                       at most 3.2 over every run
+   result_latency_cycles                   at most 40,000 over every run
+   cells                                   ceiling 210,000; planned 105,000
+   ======================================  ==============================================================
+
+The cell ceiling is twice the planned size, because the count of the
+requirements is an estimate that synthesis settings alone can move by half.
+The planned size is held by the project's own count against 105,000.
+
+The sign-off command checks the testbench on RTL and netlists, coverage and
+mutants; equivalence of the netlists and the RTL; clock-domain crossings;
+setup, hold and pulse width in every mode and corner; port budgets, clock
+trees, slew, capacitance and fanout; placement, routing, antennas, the power
+grid and static IR drop; and DRC and LVS with the kit's decks, with no
+waiver. The project's own scripts of section 7.3 cover what the command
+does not measure: the scan shift, the four-state reset check, the insertion
+and skew of each tree per mode, the clk_core arrival, and the floorplan and
+scan targets. A limit that is not yet met stands in signoff/pending with its
+figure and cause until it is.
+
+Scan is full: every flip-flop is a scan flip-flop on one of 16 balanced
+chains, the memories' capture registers included, except the two
+falling-edge flip-flops of the clock switch (hi_copy and lo_copy). They stay
+off the chains because scan_en changes on the falling edge of scan_clk on
+which they capture. In test mode scan_clk still clocks them, and the core
+clock's test mux bypasses the switch that they control.
+
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at commit 8dc074f, after the first whole sign-off runs on
+a routed layout. Over the twelve testbench runs its coverage was 98.1% of
+lines and 97.5% of branches in the first whole sign-off (run r06), against a
+bar of 90%. A later change of the RTL needs a reason
+from a sign-off report, a review case or a failing test, written in its
+commit message.

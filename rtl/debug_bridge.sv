@@ -1,0 +1,113 @@
+// ============================================================================
+// debug_bridge.sv   APB debug read into the core domain
+// ============================================================================
+
+module debug_bridge #(
+  parameter int INDEX_BITS = 13
+) (
+  input  logic                  pclk,
+  input  logic                  apb_rst_n,
+  input  logic                  start,
+  input  logic                  cancel,
+  input  logic [INDEX_BITS-1:0] index,
+  output logic                  done,
+  output logic [31:0]           rdata,
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  output logic                  read,
+  output logic [INDEX_BITS-1:0] read_index,
+  input  logic                  read_done,
+  input  logic [31:0]           read_data
+);
+
+  // --------------------------------------------------------------------------
+  // APB side
+  // --------------------------------------------------------------------------
+
+  logic        request;
+  logic        pending;
+  logic        ack;
+  logic        ack_seen;
+  logic        arrive;
+  logic [31:0] result;
+
+  sync_bit u_ack_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (ack),
+    .q     (ack_seen)
+  );
+
+  assign arrive = request && ack_seen && !cancel;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      request <= 1'b0;
+      pending <= 1'b0;
+      done    <= 1'b0;
+    end else begin
+      done <= arrive;
+      if (cancel) begin
+        request <= 1'b0;
+        pending <= 1'b0;
+      end else if (request) begin
+        if (ack_seen) begin
+          request <= 1'b0;
+        end
+      end else if (!ack_seen && (pending || start)) begin
+        request <= 1'b1;
+        pending <= 1'b0;
+      end else if (start) begin
+        pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      rdata <= '0;
+    end else if (arrive) begin
+      rdata <= result;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core side
+  // --------------------------------------------------------------------------
+
+  // The index is taken once the request is seen, while APB holds it stable.
+  logic request_seen;
+  logic busy;
+
+  sync_bit u_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read       <= 1'b0;
+      read_index <= '0;
+      busy       <= 1'b0;
+      ack        <= 1'b0;
+      result     <= '0;
+    end else begin
+      read <= 1'b0;
+      if (!request_seen) begin
+        ack <= 1'b0;
+      end else if (!busy && !ack) begin
+        read       <= 1'b1;
+        read_index <= index;
+        busy       <= 1'b1;
+      end
+      if (busy && read_done) begin
+        result <= read_data;
+        busy   <= 1'b0;
+        ack    <= 1'b1;
+      end
+    end
+  end
+
+endmodule

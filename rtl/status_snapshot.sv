@@ -1,0 +1,98 @@
+// ============================================================================
+// status_snapshot.sv   Counter snapshot taken across a handshake
+// ============================================================================
+
+module status_snapshot #(
+  parameter int WIDTH = 32
+) (
+  input  logic             pclk,
+  input  logic             apb_rst_n,
+  input  logic             copy_rst_n,
+  input  logic             start,
+  input  logic             cancel,
+  output logic             done,
+  output logic [WIDTH-1:0] snapshot,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  input  logic [WIDTH-1:0] counters
+);
+
+  // --------------------------------------------------------------------------
+  // APB side
+  // --------------------------------------------------------------------------
+
+  logic             request;
+  logic             pending;
+  logic             ack;
+  logic             ack_seen;
+  logic             arrive;
+  logic [WIDTH-1:0] captured;
+
+  sync_bit u_ack_sync (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (ack),
+    .q     (ack_seen)
+  );
+
+  assign arrive = request && ack_seen && !cancel;
+
+  // A new request waits for the acknowledge of the last one to fall.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      request <= 1'b0;
+      pending <= 1'b0;
+      done    <= 1'b0;
+    end else begin
+      done <= arrive;
+      if (cancel) begin
+        request <= 1'b0;
+        pending <= 1'b0;
+      end else if (request) begin
+        if (ack_seen) begin
+          request <= 1'b0;
+        end
+      end else if (!ack_seen && (pending || start)) begin
+        request <= 1'b1;
+        pending <= 1'b0;
+      end else if (start) begin
+        pending <= 1'b1;
+      end
+    end
+  end
+
+  // Captured values are stable while the acknowledge is high
+  always_ff @(posedge pclk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
+      snapshot <= '0;
+    end else if (arrive) begin
+      snapshot <= captured;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counter side
+  // --------------------------------------------------------------------------
+
+  logic request_seen;
+
+  sync_bit u_request_sync (
+    .clk   (dst_clk),
+    .rst_n (dst_rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      ack      <= 1'b0;
+      captured <= '0;
+    end else begin
+      ack <= request_seen;
+      if (request_seen && !ack) begin
+        captured <= counters;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,182 @@
+#!/bin/sh
+# ============================================================================
+# handoff.sh   Hand-off views of the final layout
+# ============================================================================
+
+# Usage: tools/handoff.sh RESULTS OUT
+# RESULTS holds the final layout (6_final.*), OUT receives the views. The
+# layout is only read. Each Liberty view is written by laypnr in a session of
+# its own with one corner loaded, at most THREADS sessions at a time. The
+# exit code is 1 if a view is missing, empty or incomplete.
+
+PNR_EXE=${PNR_EXE:-/usr/local/bin/laypnr}
+PYTHON=${PYTHON:-python3}
+THREADS=${THREADS:-3}
+ROOT=$(cd "$(dirname "$0")/.." && pwd)
+CONFIG=$ROOT/signoff/cabourg_et.toml
+MODES="full low"
+CORNERS="slow typ fast"
+SIGNAL_PINS=267
+
+if [ $# -ne 2 ]; then
+    echo "usage: $0 RESULTS OUT" >&2
+    exit 2
+fi
+RESULTS=$(cd "$1" && pwd) || exit 1
+mkdir -p "$2" || exit 1
+OUT=$(cd "$2" && pwd)
+LOG=$OUT/log
+
+for view in odb def gds v spef; do
+    if [ ! -s "$RESULTS/6_final.$view" ]; then
+        echo "$0: $RESULTS/6_final.$view missing or empty" >&2
+        exit 1
+    fi
+done
+
+rm -rf "$LOG"
+rm -f "$OUT"/cabourg_et*
+mkdir -p "$LOG"
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+cp "$RESULTS/6_final.gds" "$OUT/cabourg_et.gds"
+cp "$RESULTS/6_final.v" "$OUT/cabourg_et.v"
+
+# The kit has one set of extraction rules, so every corner takes the same
+# parasitics.
+for corner in $CORNERS; do
+    cp "$RESULTS/6_final.spef" "$OUT/cabourg_et_$corner.spef"
+done
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The files of each mode, in the order of the sign-off configuration
+mode_files() {
+    "$PYTHON" -c '
+import sys, tomllib
+with open(sys.argv[1], "rb") as f:
+    modes = {m["name"]: m["sdc"] for m in tomllib.load(f)["mode"]}
+print("\n".join(modes[sys.argv[2]]))
+' "$CONFIG" "$1"
+}
+
+# Each mode's files in one SDC. The model's copy drops set_driving_cell,
+# which the model would count into every arc.
+for mode in full low shift; do
+    files=$(mode_files $mode) || exit 1
+    sdc=$OUT/cabourg_et_$mode.sdc
+    {
+        echo "# cabourg_et, mode $mode: $(echo $files | tr '\n' ' ')"
+        echo "# The port budgets count from the mean clock arrival of the routed trees."
+        echo "set ::clock_tree_built 1"
+        for file in $files; do
+            echo
+            cat "$ROOT/$file"
+        done
+    } >"$sdc"
+    grep -v '^[[:space:]]*set_driving_cell' "$sdc" >"$LOG/model_$mode.sdc"
+done
+
+# ----------------------------------------------------------------------------
+# Abstract and timing views
+# ----------------------------------------------------------------------------
+
+# run NAME SCRIPT VARIABLE=VALUE...
+run() {
+    name=$1
+    script=$2
+    shift 2
+    env "$@" "$PNR_EXE" -exit -no_splash -threads 1 "$script" >"$LOG/$name.log" 2>&1
+    echo "$name: exit $?" >"$LOG/$name.status"
+}
+
+run abstract "$ROOT/flow/handoff_abstract.tcl" \
+    HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_LEF="$OUT/cabourg_et.lef" &
+running=1
+for mode in $MODES; do
+    for corner in $CORNERS; do
+        if [ $running -ge "$THREADS" ]; then
+            wait
+            running=0
+        fi
+        run "model_${mode}_$corner" "$ROOT/flow/handoff_model.tcl" \
+            HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_SPEF="$RESULTS/6_final.spef" \
+            HANDOFF_SDC="$LOG/model_$mode.sdc" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+            HANDOFF_LIB="$OUT/cabourg_et_${mode}_$corner.lib" &
+        running=$((running + 1))
+    done
+done
+wait
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+status=0
+fail() {
+    echo "FAIL  $1"
+    status=1
+}
+
+for session in "$LOG"/*.status; do
+    grep -q ': exit 0$' "$session" || fail "$(cat "$session"), see $LOG"
+done
+
+views="cabourg_et.gds cabourg_et.v cabourg_et.lef"
+for corner in $CORNERS; do
+    views="$views cabourg_et_$corner.spef"
+done
+for mode in full low shift; do
+    views="$views cabourg_et_$mode.sdc"
+done
+for mode in $MODES; do
+    for corner in $CORNERS; do
+        views="$views cabourg_et_${mode}_$corner.lib"
+    done
+done
+for view in $views; do
+    [ -s "$OUT/$view" ] || fail "$view missing or empty"
+done
+
+# Pins and outline of the abstract against the final DEF
+lef=$OUT/cabourg_et.lef
+if [ -s "$lef" ]; then
+    pins=$(grep -E '^[[:space:]]*PIN ' "$lef" | grep -cvE 'PIN (VDD|VSS)$')
+    [ "$pins" -eq $SIGNAL_PINS ] || fail "cabourg_et.lef: $pins signal pins, not $SIGNAL_PINS"
+    for supply in VDD VSS; do
+        grep -qE "^[[:space:]]*PIN $supply\$" "$lef" || fail "cabourg_et.lef: no pin $supply"
+    done
+    die=$(head -c 100000 "$RESULTS/6_final.def" | awk '
+        /^UNITS DISTANCE MICRONS/ { unit = $4 }
+        /^DIEAREA/ { printf "%g BY %g", ($7 - $3) / unit, ($8 - $4) / unit; exit }')
+    size=$(sed -n 's/^[[:space:]]*SIZE \(.*\) ;$/\1/p' "$lef" | head -1)
+    [ -n "$die" ] && [ "$size" = "$die" ] || fail "cabourg_et.lef: size '$size', die '$die'"
+fi
+
+# Pins and clock arcs of each timing view
+for mode in $MODES; do
+    clock=$( [ $mode = full ] && echo clk_hi || echo clk_lo )
+    for corner in $CORNERS; do
+        lib=$OUT/cabourg_et_${mode}_$corner.lib
+        [ -s "$lib" ] || continue
+        pins=$(grep -cE '^[[:space:]]*pin[[:space:]]*\(' "$lib")
+        [ "$pins" -ge $SIGNAL_PINS ] || fail "$(basename "$lib"): $pins pins, not $SIGNAL_PINS"
+        grep -qE "related_pin[[:space:]]*:[[:space:]]*\"?$clock\"?" "$lib" ||
+            fail "$(basename "$lib"): no arc related to $clock"
+    done
+done
+
+echo
+ls -l $(for view in $views; do echo "$OUT/$view"; done) 2>/dev/null
+echo
+if [ $status -eq 0 ]; then
+    echo "HANDOFF PASS  $OUT"
+else
+    echo "HANDOFF FAIL  $OUT"
+fi
+exit $status

@@ -1,0 +1,67 @@
+# ============================================================================
+# pnr.mk   Layout flow targets on laypnr
+# ============================================================================
+
+PNR_EXE      ?= /usr/local/bin/laypnr
+PNR_THREADS  ?= 6
+PNR_NETLIST  ?= build/synth/cabourg_et.v
+PNR_SDC      ?= constraints/flow.sdc
+PNR_WORK     ?= $(CURDIR)/build/flow
+PNR_VARIANT  ?= base
+PNR_RESULTS   = $(PNR_WORK)/results/ihp-sg13g2/cabourg_et/$(PNR_VARIANT)
+PNR_REPORTS   = $(PNR_WORK)/reports/ihp-sg13g2/cabourg_et/$(PNR_VARIANT)
+
+# The netlist comes from synthesis, so the flow's own synthesis outputs are
+# copied in and marked old (-o): make then starts at the floorplan.
+PNR_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(PNR_WORK) \
+  FLOW_VARIANT=$(PNR_VARIANT) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+  SDC_FILE=$(abspath $(PNR_SDC)) \
+  LAYOUT_SDC=$(abspath $(PNR_SDC)) \
+  -o $(PNR_RESULTS)/1_2_yosys.v \
+  -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+# A new netlist or SDC drops every stage after it.
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
+	mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
+	cp $< $@
+
+# The SDC sources its neighbours, so the flow's copy only sources it.
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
+	mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
+	echo "source $(abspath $(PNR_SDC))" > $@
+
+PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-timing
+
+layout-floorplan: $(PNR_INPUTS)
+	$(PNR_MAKE) floorplan
+
+layout-place: $(PNR_INPUTS)
+	$(PNR_MAKE) place
+
+layout-cts: $(PNR_INPUTS)
+	$(PNR_MAKE) cts
+
+layout-grt: $(PNR_INPUTS)
+	$(PNR_MAKE) grt
+
+layout-route: $(PNR_INPUTS)
+	$(PNR_MAKE) route
+
+layout-final: $(PNR_INPUTS)
+	$(PNR_MAKE) finish
+
+# Timing of a saved stage at the slow corner, full mode (PNR_STAGE)
+PNR_STAGE ?= 3_place
+
+layout-timing: $(PNR_INPUTS)
+	$(PNR_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl STAGE=$(PNR_STAGE) \
+	  RUN_LOG_NAME_STEM=timing_$(PNR_STAGE)

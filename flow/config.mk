@@ -1,0 +1,104 @@
+# ============================================================================
+# config.mk   Layout flow settings for cabourg_et
+# ============================================================================
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = cabourg_et
+export DESIGN_NICKNAME = cabourg_et
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is computed by floorplan.tcl from these values and the
+# macros' LEF sizes.
+export FLOORPLAN_UTILIZATION = 62
+export MACRO_HALO            = 10
+export CHANNEL_WIDTH         = 120
+export CORRIDOR_WIDTH        = 376
+export DIE_MARGIN            = 30
+export SOUTH_BAND_MIN        = 300
+
+# Registers of each image's datapath, fenced into that image's channel
+# with the logic that feeds only them, up to the given depth
+export IMAGE_A_CELLS     = u_binner?u_image_a?*
+export IMAGE_B_CELLS     = u_binner?u_image_b?*
+export FENCE_CONE_DEPTH  = 12
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)capture.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)tracks.tcl
+export PDN_TCL             = $(FLOW_DIR)pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Light derating while placing; routing sets its own.
+export ROUTING_LAYER_ADJUSTMENT = 0.05
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven global placement left chains of small buffers on the
+# memories' write data and masks that repair could not undo (placed WNS
+# -1.33 ns against -0.01 ns without it), so it stays off.
+export PLACE_DENSITY          = 0.70
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export SCAN_CHAINS           = 16
+export SCAN_LOCKUP_CELL      = sg13g2_dllrq_1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)fences.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# cts_pre.tcl places the core trunk and the trees inside the channels and
+# hands the stock step the trees of the sample and APB clocks. cts_post.tcl
+# grows the other core trees from their taps, balances the branches and
+# repairs. The cells' fanout limit of 8 binds the leaves. Repair waits for
+# the constraints to be read again with the tree built. Setup and hold are
+# repaired with 0.1 and 0.15 ns in hand. Once extracted, a long clock branch
+# came out up to 0.12 ns later at the fast corner than its global route
+# estimate, and weak gates on long wires up to 0.01 ns slower at the slow one.
+export CTS_CLUSTER_SIZE       = 8
+export SETUP_SLACK_MARGIN     = 0.1
+export HOLD_SLACK_MARGIN      = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
+
+# Plain fill only: the kit's decap cells break rule M1.b beside routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

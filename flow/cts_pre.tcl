@@ -1,0 +1,410 @@
+# ============================================================================
+# cts_pre.tcl   Clock sources, gate drivers and the core trunk
+# ============================================================================
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock sources
+# ----------------------------------------------------------------------------
+
+# The placer pulls the clock muxes and the switch towards the middle of
+# their loads, up to a millimetre from the clock pins, and every sink then
+# pays for that wire. They are put back in rows beside their pins.
+proc pin_location { name } {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+proc gather { patterns x y width } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set x [expr { max($x - $width / 2, [um [$core xMin]]) }]
+  set y [expr { min(max($y, [um [$core yMin]]), [um [$core yMax]] - $row_height) }]
+  set left $x
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        if { [$inst getPlacementStatus] ne "FIRM" } {
+          dict lappend found $pattern [list $name $inst]
+        }
+        break
+      }
+    }
+  }
+  set moved 0
+  foreach pattern $patterns {
+    if { ![dict exists $found $pattern] } {
+      continue
+    }
+    foreach pair [lsort -index 0 [dict get $found $pattern]] {
+      set inst [lindex $pair 1]
+      set cell_width [um [[$inst getMaster] getWidth]]
+      if { $x + $cell_width > $left + $width } {
+        set x $left
+        set y [expr { $y + $row_height }]
+      }
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus PLACED
+      set x [expr { $x + $cell_width }]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Clock control beside its pins
+lassign [pin_location clk_hi] core_x core_y
+lassign [pin_location pclk] apb_x apb_y
+lassign [pin_location clk_smp] smp_x smp_y
+
+set moved [gather {
+  u_clock_ctrl.u_hi_mux.u_cell
+  u_clock_ctrl.u_lo_mux.u_cell
+  u_clock_ctrl.u_switch.u_hi_gate.u_cell
+  u_clock_ctrl.u_switch.u_lo_gate.u_cell
+  u_clock_ctrl.u_switch.u_or.u_cell
+  u_clock_ctrl.u_core_mux.u_cell
+  u_clock_ctrl.u_switch.*
+} $core_x $core_y 40]
+incr moved [gather { u_clock_ctrl.u_apb_mux.u_cell } $apb_x $apb_y 10]
+incr moved [gather { u_clock_ctrl.u_smp_mux.u_cell } $smp_x $smp_y 10]
+puts "Clock sources: $moved cells placed beside the clock pins"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Placed clock cells
+set ::clock_cells {}
+proc clock_cell { name master x y input } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  # A net may not share its cell's name: the written netlist would declare
+  # both, which netlist readers refuse.
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::clock_cells $inst
+  return $output
+}
+
+proc centre { iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set count [llength $iterms]
+  return [list [um [expr { $sum_x / $count }]] [um [expr { $sum_y / $count }]]]
+}
+
+proc move_sinks { iterms net } {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Trees inside a channel fence are built here, because the builder keeps
+# its cells out of fences and left them up to a millimetre away. The sinks
+# are cut into runs of at most eight by position along the channel, each
+# run gets a buffer at its middle, and the buffers are grouped the same way
+# until eight or fewer remain on the driving net.
+proc channel_tree { name net } {
+  set level 0
+  while { 1 } {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { [llength $sinks] <= 8 } {
+      return
+    }
+    set ordered [lmap pair [lsort -real -index 0 [lmap iterm $sinks {
+      list [lindex [centre [list $iterm]] 0] $iterm
+    }]] { lindex $pair 1 }]
+    set runs [expr { ([llength $ordered] + 7) / 8 }]
+    set size [expr { ([llength $ordered] + $runs - 1) / $runs }]
+    set master [expr { $level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16" }]
+    for { set run 0 } { $run < $runs } { incr run } {
+      set members [lrange $ordered [expr { $run * $size }] [expr { ($run + 1) * $size - 1 }]]
+      lassign [centre $members] x y
+      move_sinks $members [clock_cell ${name}_${level}_$run $master $x $y $net]
+    }
+    incr level
+  }
+}
+
+# A gate goes to the middle of the registers that it clocks and drives a
+# single buffer beside it, because the gate comes in one weak size. The
+# builder grows the large gated trees of the fitter, which lie outside the
+# fences.
+set gate_nets {}
+set gate_count 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  lassign [centre $loads] x y
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  $net setSigType CLOCK
+  incr gate_count
+  set master [expr { [llength $loads] > 64 ? "sg13g2_buf_8" : "sg13g2_buf_16" }]
+  set driven [clock_cell clkgate_drive_$gate_count $master [expr { $x + 8 }] $y $net]
+  move_sinks $loads $driven
+  if { [llength $loads] > 64 } {
+    lappend gate_nets [$driven getName]
+  } else {
+    channel_tree clkgate_leaf_$gate_count $driven
+  }
+}
+puts "Clock gates: $gate_count gates moved to their registers, each with a driver"
+
+# ----------------------------------------------------------------------------
+# Core trunk
+# ----------------------------------------------------------------------------
+
+# Placed buffers carry the core clock from the core mux up the corridor to
+# a hub in each channel and on to a station at each bank column. Every sink
+# of the old root net moves to a tap. The builder grows the trees of the
+# south band and corridor taps, and the trees of the channel taps are built
+# here. Clock gates, memory clock pins and clk_core get taps of their own,
+# so that cts_post.tcl can delay each branch to meet the others.
+proc trunk_cell { name master x y input } {
+  set output [clock_cell clktrunk_$name $master $x $y $input]
+  dict set ::clock_trunk $name [list [lindex $::clock_cells end] $output]
+  return $output
+}
+
+set ::clock_trunk [dict create]
+set root [[[$block findInst u_clock_ctrl.u_core_mux.u_cell] findITerm X] getNet]
+$root setSigType CLOCK
+
+# Stack geometry, from the placed memories
+set banks [dict create]
+set south_top [um [[$block getCoreArea] yMax]]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set south_top [expr { min($south_top, [um [$box yMin]]) }]
+  if { [regexp {u_image_([ab])\.u_bank([0-5])\.} [$inst getName] -> image bank] } {
+    dict set banks $image$bank [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+if { [dict size $banks] != 12 } {
+  error "expected 12 image banks, found [dict size $banks]"
+}
+set corridor_left [lindex [dict get $banks a0] 2]
+set corridor_right [lindex [dict get $banks a1] 0]
+set corridor_x [expr { ($corridor_left + $corridor_right) / 2 }]
+set channel_y [dict create]
+foreach image { a b } {
+  set bottom [lindex [dict get $banks ${image}3] 3]
+  set top [lindex [dict get $banks ${image}0] 1]
+  dict set channel_y $image [list $bottom $top [expr { ($bottom + $top) / 2 }]]
+}
+set bank_x [dict create]
+foreach column { 0 1 2 } {
+  lassign [dict get $banks a$column] left - right
+  dict set bank_x $column [expr { ($left + $right) / 2 }]
+}
+set column_split [expr { ([lindex [dict get $banks a1] 2] + [lindex [dict get $banks a2] 0]) / 2 }]
+
+# Sinks of the old root net, by the tap that will take them
+set groups [dict create]
+foreach iterm [$root getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  set station ""
+  if { [regexp {u_image_([ab])\.u_bank([0-5])\.} $name -> image bank] } {
+    set station $image[expr { $bank % 3 }]
+  }
+  regexp {u_(edge_list|line_buf)\.} $name -> station
+  if { $station ne "" && [string match sg13g2_slgcp* $master] } {
+    dict lappend groups gate_$station $iterm
+  } elseif { $station ne "" && [[$inst getMaster] isBlock] } {
+    dict lappend groups memory_$station $iterm
+  } elseif { [string match sg13g2_slgcp* $master] } {
+    dict lappend groups gate_[regsub -all {[^a-z0-9]+} [string range $name 2 end] _] $iterm
+  } elseif { $name eq "u_gaze_tx.u_clk_core.u_cell" } {
+    dict lappend groups clk_core $iterm
+  } else {
+    set region south
+    foreach image { a b } {
+      lassign [dict get $channel_y $image] bottom top
+      if { $y >= $bottom - 10 && $y <= $top + 10 } {
+        set column [expr { $x < $corridor_x ? 0 : ($x < $column_split ? 1 : 2) }]
+        set region channel_$image$column
+      }
+    }
+    if { $region eq "south" && $y > $south_top && $x >= $corridor_left && $x <= $corridor_right } {
+      set region corridor
+    }
+    dict lappend groups $region $iterm
+  }
+}
+
+# The root buffer beside the core mux drives only the spine and the branch
+# buffer of the south band taps.
+lassign [[$block findInst u_clock_ctrl.u_core_mux.u_cell] getLocation] root_x root_y
+set root_x [um $root_x]
+set root_y [um $root_y]
+set base [trunk_cell root sg13g2_buf_16 [expr { $root_x + 6 }] $root_y $root]
+set branch [trunk_cell branch sg13g2_buf_16 [expr { $root_x + 12 }] $root_y $base]
+set spine_low [trunk_cell spine_low sg13g2_buf_16 $corridor_x [expr { $south_top / 2 }] $base]
+set spine_high [trunk_cell spine_high sg13g2_buf_16 $corridor_x \
+  [expr { [lindex [dict get $channel_y b] 0] - 200 }] $spine_low]
+foreach image { a b } {
+  set hub($image) [trunk_cell hub_$image sg13g2_buf_16 $corridor_x \
+    [lindex [dict get $channel_y $image] 2] $spine_high]
+}
+
+# Taps
+set build_nets {}
+dict for { group iterms } $groups {
+  lassign [centre $iterms] x y
+  if { [regexp {^(gate|memory)_[ab][0-2]$} $group] } {
+    continue
+  }
+  switch -glob $group {
+    south     { set parent $branch ; set x [expr { $root_x + 18 }] ; set y $root_y }
+    corridor  { set parent $spine_high ; set x $corridor_x }
+    channel_* { set image [string index $group end-1]
+                set parent $hub($image)
+                set x [expr { [dict get $bank_x [string index $group end]] + 24 }]
+                set y [lindex [dict get $channel_y $image] 2] }
+    memory_edge_list - memory_line_buf { continue }
+    default   { set parent $branch }
+  }
+  set net [trunk_cell $group sg13g2_buf_16 $x $y $parent]
+  move_sinks $iterms $net
+  if { [regexp {^(south|corridor)$} $group] } {
+    lappend build_nets [$net getName]
+  } elseif { [string match channel_* $group] } {
+    channel_tree clkchannel_$group $net
+  }
+}
+
+# The gate tap of a station drives both rows' capture gates and feeds the
+# tap of the two memory clock pins.
+foreach image { a b } {
+  foreach column { 0 1 2 } {
+    set station $image$column
+    set x [dict get $bank_x $column]
+    set y [lindex [dict get $channel_y $image] 2]
+    set gate_net [trunk_cell gate_$station sg13g2_buf_8 $x $y $hub($image)]
+    move_sinks [dict get $groups gate_$station] $gate_net
+    set memory_net [trunk_cell memory_$station sg13g2_buf_8 [expr { $x - 12 }] $y $gate_net]
+    move_sinks [dict get $groups memory_$station] $memory_net
+  }
+}
+foreach station { edge_list line_buf } {
+  lassign [centre [dict get $groups memory_$station]] x y
+  set memory_net [trunk_cell memory_$station sg13g2_buf_8 $x [expr { $y - 12 }] \
+    [lindex [dict get $::clock_trunk gate_$station] 1]]
+  move_sinks [dict get $groups memory_$station] $memory_net
+}
+
+# ----------------------------------------------------------------------------
+# Switch registers
+# ----------------------------------------------------------------------------
+
+# Each source gate takes its clock straight from its test mux. The switch
+# registers on the same clock get buffers of their own, which also keep
+# them after the gate for the gate's hold check. A buffer takes six loads,
+# because the stock step then copies the inverters of the falling-edge
+# registers out to their loads.
+foreach side { hi lo } {
+  set net [[[$block findInst u_clock_ctrl.u_${side}_mux.u_cell] findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_clock_ctrl.u_switch.u_${side}_gate.u_cell" } {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [[$block findInst u_clock_ctrl.u_${side}_mux.u_cell] getLocation] x y
+  for { set first 0 } { $first < [llength $loads] } { incr first 6 } {
+    set buffer [insert_buffer -load_pins [lrange $loads $first [expr { $first + 5 }]] \
+      -buffer_cell sg13g2_buf_4 -location [list [um $x] [expr { [um $y] + 4 }]] \
+      -buffer_name clkswitch_$side -net_name clkswitch_${side}_net]
+    lappend ::clock_cells [$block findInst [get_full_name $buffer]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Legal places
+# ----------------------------------------------------------------------------
+
+# Clock cells in a channel join its fence. Once legal they are fixed, so
+# that later legalizations and the fence script leave them in place.
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach inst $::clock_cells {
+    lassign [$inst getLocation] x y
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        $group addInst $inst
+      }
+    }
+  }
+}
+detailed_placement
+foreach inst $::clock_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Wiring rule and tree builder
+# ----------------------------------------------------------------------------
+
+# Trunk nets at twice the width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net [$root getName]
+foreach name { root branch spine_low spine_high hub_a hub_b } {
+  assign_ndr -ndr clock_trunk -net [[lindex [dict get $::clock_trunk $name] 1] getName]
+}
+
+# The stock step builds the trees of the sample and APB clocks. cts_post.tcl
+# builds those of the core taps, the gate drivers and scan_clk, and leaves
+# the trunk as it stands.
+set other_nets {}
+foreach mux { u_smp_mux u_apb_mux } {
+  lappend other_nets [[[[$block findInst u_clock_ctrl.$mux.u_cell] findITerm X] getNet] getName]
+}
+set ::clock_tree_args [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+set ::env(CTS_ARGS) [list -clk_nets $other_nets {*}$::clock_tree_args]
+lappend build_nets {*}$gate_nets
+lappend build_nets [[[$block findBTerm scan_clk] getNet] getName]
+set ::clock_build_nets $build_nets
+puts "Core trunk: [dict size $::clock_trunk] trunk cells, [llength $build_nets] nets for the builder"

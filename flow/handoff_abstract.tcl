@@ -1,0 +1,9 @@
+# ============================================================================
+# handoff_abstract.tcl   LEF abstract of the final layout
+# ============================================================================
+
+# HANDOFF_DB is the final database, HANDOFF_LEF the abstract to write. Every
+# layer in use is blocked over the whole die, since the chip routes nothing
+# over the block below TopMetal1.
+read_db $::env(HANDOFF_DB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)

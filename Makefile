@@ -1,0 +1,104 @@
+# ============================================================================
+# Makefile   Build, check and hand-off targets of cabourg_et
+# ============================================================================
+
+BUILD     ?= build
+THREADS   ?= 4
+FIT_LANES ?= 2
+CONFIG    := signoff/cabourg_et.toml
+PYTHON    ?= python3
+
+include tools/synth.mk
+include tools/pnr.mk
+
+PLACED_DEF := $(PNR_RESULTS)/3_place.def
+FINAL_DEF  := $(PNR_RESULTS)/6_final.def
+
+.PHONY: all model-test cases bench mutants verify xcheck early floorplan-check picture \
+        layout-checks clock-report scan-shift ci signoff handoff
+
+all: layout-final
+
+# ----------------------------------------------------------------------------
+# Model and test cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# The case folders are generated and committed; this rewrites them.
+cases:
+	$(PYTHON) -m model.generate
+
+# ----------------------------------------------------------------------------
+# Testbench on the RTL
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+# The testbench with its coverage and mutants, as CI runs it since the RTL
+# freeze
+verify:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/verify
+
+# Four-state run of the RTL through power-up reset
+xcheck:
+	sh tools/xcheck.sh $(BUILD)/xcheck
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+# The checks read the saved layout and never start the flow themselves: a
+# check that ran the flow again could rewrite the GDS while another reads
+# it. A missing layout stops them.
+$(PLACED_DEF) $(FINAL_DEF) $(LAYOUT_NETLIST):
+	@test -s $@ || { echo "$@ is missing: run make layout-final first"; exit 1; }
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+floorplan-check: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+# Router rules, opens and shorts, and slack in every mode and corner of the
+# final layout, with the pending list applied.
+layout-checks: $(FINAL_DEF)
+	signoff run $(CONFIG) --only routing,slack -j $(THREADS) --out $(BUILD)/signoff/layout
+
+clock-report: $(FINAL_DEF)
+	sh tools/clock_report.sh $(FINAL_DEF) --spef $(PNR_RESULTS)/6_final.spef
+
+# Shift through every chain of the routed netlist in test mode
+scan-shift: $(FINAL_DEF)
+	$(PYTHON) scripts/scan_shift.py --netlist $(PNR_RESULTS)/6_final.v \
+	    --work $(BUILD)/scan_shift --threads $(THREADS)
+
+picture: $(FINAL_DEF)
+	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) $(BUILD)/layout.png
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+ci: model-test verify xcheck synth equiv-synth layout-final early floorplan-check \
+    layout-checks equiv-layout scan-shift
+
+# The sign-off tool makes neither the reset check nor the scan shift, so both
+# follow it.
+signoff: layout-final
+	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) xcheck scan-shift
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Views for the chip from the signed-off layout, which this target only reads
+# and never rebuilds (doc/integration.rst, section 1).
+handoff:
+	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) sh tools/handoff.sh $(PNR_RESULTS) $(BUILD)/handoff

@@ -13,26 +13,32 @@ ideal before the tree and propagated after it. Overflow is global-route
 overflow against the derated capacity. Area is the placed cell and macro
 area. The runs are listed in the following table.
 
+Runs r01 to r10 were made on an earlier history of this repository whose
+commits were not kept, so their netlist identifiers cannot be checked out.
+Run r11 rebuilt the layout from the commits of this history on a new
+machine and repeated the whole sign-off; its final DEF is identical, byte
+for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
+
 .. table:: Runs
 
-   ======  ==========  ========  ============  ================  ========  ==========  ======  ============
-   Run     Netlist     Lanes     Stage         WNS / TNS (ns)    Hold      Overflow    DRC     Area (mm2)
-   ======  ==========  ========  ============  ================  ========  ==========  ======  ============
-   r01     93eac03     2         synthesis     -2.08 / -1,873    .         .           .       3.79
-   r02     stand-in    2         placement     -0.247 / -0.953   .         .           .       .
-   r02     stand-in    2         clock tree    -0.974 / -14.03   +0.08     .           .       .
-   r02     stand-in    2         global route  -2.117 / -52.03   .         5,652       .       .
-   r03     93eac03     2         placement     0.000 / 0.000     .         .           .       4.133
-   r03     93eac03     2         clock tree    -0.956 / -26.83   .         .           .       .
-   r03     93eac03     2         global route  -1.496 / -7.31    .         2,222       .       .
-   r04     14c659d     2         placement     0.000 / 0.000     .         .           .       .
-   r04     14c659d     2         clock tree    -0.520 / -3.23    .         .           .       .
-   r04     14c659d     2         global route  stopped (GRT-0232)  .       30,011      .       .
-   r05     8ab210c     2         global route  0.000 / 0.000     .         3,073       .       .
-   r05     8ab210c     2         routed        -0.02 (flow)      .         .           0       .
-   r06     58ff065     2         sign-off      -0.482 / .        -0.075    .           0       2.196
-   r07     8dc074f     2         sign-off      +0.239 / 0         +0.060    .           .       .
-   r08     8dc074f     2         sign-off      +0.239 / 0         +0.060    .           0       2.188
-   r09     8dc074f     2         sign-off      +0.239 / 0         +0.060    .           0       2.188
-   r10     8dc074f     2         sign-off      +0.239 / 0         +0.060    .           0       2.188
-   ======  ==========  ========  ============  ================  ========  ==========  ======  ============
+   ===  ========  =====  ============  ==================  ======  ========  ===  ==========
+   Run  Netlist   Lanes  Stage         WNS / TNS (ns)      Hold    Overflow  DRC  Area (mm2)
+   ===  ========  =====  ============  ==================  ======  ========  ===  ==========
+   r01  93eac03   2      synthesis     -2.08 / -1,873      .       .         .    3.79
+   r02  stand-in  2      placement     -0.247 / -0.953     .       .         .    .
+   r02  stand-in  2      clock tree    -0.974 / -14.03     +0.08   .         .    .
+   r02  stand-in  2      global route  -2.117 / -52.03     .       5,652     .    .
+   r03  93eac03   2      placement     0.000 / 0.000       .       .         .    4.133
+   r03  93eac03   2      clock tree    -0.956 / -26.83     .       .         .    .
+   r03  93eac03   2      global route  -1.496 / -7.31      .       2,222     .    .
+   r04  14c659d   2      placement     0.000 / 0.000       .       .         .    .
+   r04  14c659d   2      clock tree    -0.520 / -3.23      .       .         .    .
+   r04  14c659d   2      global route  stopped (GRT-0232)  .       30,011    .    .
+   r05  8ab210c   2      global route  0.000 / 0.000       .       3,073     .    .
+   r05  8ab210c   2      routed        -0.02 (flow)        .       .         0    .
+   r06  58ff065   2      sign-off      -0.482 / .          -0.075  .         0    2.196
+   r07  8dc074f   2      sign-off      +0.239 / 0          +0.060  .         .    .
+   r08  8dc074f   2      sign-off      +0.239 / 0          +0.060  .         0    2.188
+   r09  8dc074f   2      sign-off      +0.239 / 0          +0.060  .         0    2.188
+   r10  8dc074f   2      sign-off      +0.239 / 0          +0.060  .         0    2.188
+   ===  ========  =====  ============  ==================  ======  ========  ===  ==========

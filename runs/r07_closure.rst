@@ -2,9 +2,9 @@
 .. r07_closure.rst   Timing, port buffers and clock slew closed
 .. ===========================================================================
 
-=========================================================
+==========================================================
 r07: setup, shift hold, port buffers and clock slew closed
-=========================================================
+==========================================================
 
 The first whole sign-off (r06) left four timing items. Each layout of this
 run was timed by the sign-off command itself (slack, electrical, clocks and

@@ -14,7 +14,7 @@ include tools/pnr.mk
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
-.PHONY: all model-test cases bench mutants verify xcheck early floorplan-check picture \
+.PHONY: all model-test cases bench mutants verify xcheck formal early floorplan-check picture \
         layout-checks clock-report scan-shift ci signoff handoff
 
 all: layout-final
@@ -48,6 +48,12 @@ verify:
 # Four-state run of the RTL through power-up reset
 xcheck:
 	sh tools/xcheck.sh $(BUILD)/xcheck
+
+# Proofs of the edge list debug read (formal/README.rst). Every task runs in
+# turn, and a failed, undecided or timed-out task fails the target.
+formal:
+	mkdir -p $(BUILD)/formal
+	cd formal && sby -f --sequential -j 1 --prefix $(abspath $(BUILD))/formal/debug_read debug_read.sby
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -85,7 +91,7 @@ picture: $(FINAL_DEF)
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: model-test verify xcheck synth equiv-synth layout-final early floorplan-check \
+ci: model-test verify xcheck formal synth equiv-synth layout-final early floorplan-check \
     layout-checks equiv-layout scan-shift
 
 # The sign-off tool makes neither the reset check nor the scan shift, so both

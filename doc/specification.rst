@@ -1096,8 +1096,10 @@ clock's test mux bypasses the switch that they control.
 8.1 RTL freeze
 --------------
 
-The RTL is frozen at commit 8dc074f, after the first whole sign-off runs on
-a routed layout. Over the twelve testbench runs its coverage was 98.1% of
+The RTL is frozen at commit 963583e, after the first whole sign-off runs on
+a routed layout. The same RTL was frozen as 8dc074f in an earlier history of
+this repository, whose commits were not kept; run r11 rebuilt the layout of
+runs r08 to r10 from it byte for byte. Over the twelve testbench runs its coverage was 98.1% of
 lines and 97.5% of branches in the first whole sign-off (run r06), against a
 bar of 90%. A later change of the RTL needs a reason
 from a sign-off report, a review case or a failing test, written in its

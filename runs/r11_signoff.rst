@@ -1,0 +1,57 @@
+.. ===========================================================================
+.. r11_signoff.rst   Rebuild on a new machine and whole sign-off
+.. ===========================================================================
+
+===========================================
+r11: rebuild on a new machine, SIGNOFF PASS
+===========================================
+
+The commits of runs r08 to r10 were not kept, so the repository was
+committed again and the block rebuilt from an empty build folder on a new
+machine of the same kind, at commit 5acd530 (RTL 963583e, constraints and
+sign-off configuration ba7f365, flow 06a063c). Synthesis gave the same
+count as before, and the flow, with its thread count pinned at 8, gave a
+final DEF identical to that of r08 to r10:
+
+::
+
+   module              cells  logic_cells  registers  buffers  ties  macros
+   cabourg_et         123616       115773      16033     7841     2      14
+
+   0654733b7f634391ec17654527f8077e  6_final.def
+
+The whole sign-off then ran once, alone on the machine, with --record, and
+passed in 23 minutes:
+
+::
+
+   PASS  slack        57 of 57 items passed, 531 s
+   PASS  gatesim      24 of 24 items passed, 681 s
+   PASS  power        6 of 6 items passed, 742 s
+   PASS  clocks       27 of 27 items passed, 954 s
+   PASS  ir           2 of 2 items passed, 979 s
+   PASS  routing      6 of 6 items passed, 1126 s
+   PASS  mutants      2 of 2 items passed, 1293 s
+   PASS  lvs          12 of 12 items passed, 1316 s
+   PASS  drc          3 of 3 items passed, 1390 s
+   SIGNOFF PASS cabourg_et: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures it wrote to runs/signoff.csv equal those of r10 digit for
+digit: setup slack +0.239 ns, hold slack +0.060 ns, power 85.9 mW. The
+project's clock report on the same layout, slow corner, is given in the
+following table.
+
+.. table:: Clock report, slow corner
+
+   ====  ========================  ======================  ========  ==================
+   Mode  CORE insertion, skew      CLK_SMP insertion,      clk_core  Result
+                                   skew                    offset
+   ====  ========================  ======================  ========  ==================
+   full  2.198 to 2.450, 0.252 ns  1.172 to 1.268, 0.096   +0.107    pass (all corners)
+   low   2.222 to 2.474, 0.252 ns  1.172 to 1.268, 0.096   +0.107    pass (all corners)
+   ====  ========================  ======================  ========  ==================
+
+The hand-off views were written from this layout (make handoff, 42 s,
+HANDOFF PASS), each Liberty view in a session of its own with one corner
+loaded. Not run in this pass: the kit's extra DRC rules, as in r08 to r10,
+and timing of the hand-off views against the sign-off figures.

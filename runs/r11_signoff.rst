@@ -51,6 +51,15 @@ following table.
    low   2.222 to 2.474, 0.252 ns  1.172 to 1.268, 0.096   +0.107    pass (all corners)
    ====  ========================  ======================  ========  ==================
 
+The test command then ran as CI runs it, on a clean clone of commit
+5a3fdc8 with CI=true and an empty HOME, and passed in 29.4 minutes
+(.ci/run: "make ci ended with status 0 after 1762 s"). Its layout was again
+the same DEF, and every step passed: the bench with coverage and mutants
+(mutants 446 s), the reset check, the proofs of the debug read, synthesis
+and the layout proved equal to the RTL, the early check in every mode, the
+floorplan and scan check (16 chains of 1,001 to 1,002 flip-flops,
+starting utilization 62.07%), routing and slack, and the scan shift.
+
 The hand-off views were written from this layout (make handoff, 42 s,
 HANDOFF PASS), each Liberty view in a session of its own with one corner
 loaded. Not run in this pass: the kit's extra DRC rules, as in r08 to r10,

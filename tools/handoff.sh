@@ -45,10 +45,16 @@ mkdir -p "$LOG"
 cp "$RESULTS/6_final.gds" "$OUT/cabourg_et.gds"
 cp "$RESULTS/6_final.v" "$OUT/cabourg_et.v"
 
-# The kit has one set of extraction rules, so every corner takes the same
-# parasitics.
+# The kit has one set of nominal extraction rules. As in sign-off, the slow
+# corner takes 1.12 times its capacitance and the fast corner 0.88 times,
+# set by the capacitance unit in the header.
 for corner in $CORNERS; do
-    cp "$RESULTS/6_final.spef" "$OUT/cabourg_et_$corner.spef"
+    factor=$(case $corner in slow) echo 1.12 ;; typ) echo 1 ;; fast) echo 0.88 ;; esac)
+    awk -v factor="$factor" '
+        !done && /^\*C_UNIT [0-9.eE+-]+ [A-Z]+$/ { printf "*C_UNIT %g %s\n", $2 * factor, $3; done = 1; next }
+        { print }
+        END { exit done ? 0 : 1 }' "$RESULTS/6_final.spef" >"$OUT/cabourg_et_$corner.spef" ||
+        { echo "$0: no *C_UNIT line in $RESULTS/6_final.spef" >&2; exit 1; }
 done
 
 # ----------------------------------------------------------------------------
@@ -105,7 +111,7 @@ for mode in $MODES; do
             running=0
         fi
         run "model_${mode}_$corner" "$ROOT/flow/handoff_model.tcl" \
-            HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_SPEF="$RESULTS/6_final.spef" \
+            HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_SPEF="$OUT/cabourg_et_$corner.spef" \
             HANDOFF_SDC="$LOG/model_$mode.sdc" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
             HANDOFF_LIB="$OUT/cabourg_et_${mode}_$corner.lib" &
         running=$((running + 1))

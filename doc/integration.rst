@@ -48,8 +48,10 @@ ports. Path exceptions that name -to or -through are not carried into the
 views, so at the ports that they bound (scan_out, for instance) the views
 can be tighter than the block's own timing.
 
-The kit has one set of extraction rules, so the three SPEF files hold the
-same parasitics.
+The kit has one set of nominal extraction rules. As at sign-off, the slow
+SPEF carries 1.12 times the nominal capacitance and the fast SPEF 0.88
+times, through the capacitance unit in the header, and each Liberty view
+is written from its own corner's SPEF.
 
 Each SDC file holds the mode's constraint files in the order in which
 sign-off reads them. It sets ::clock_tree_built to 1 first, so that the

@@ -50,6 +50,7 @@ cp "$RESULTS/6_final.v" "$OUT/cabourg_et.v"
 # set by the capacitance unit in the header.
 for corner in $CORNERS; do
     factor=$(case $corner in slow) echo 1.12 ;; typ) echo 1 ;; fast) echo 0.88 ;; esac)
+    [ -n "$factor" ] || { echo "$0: no capacitance factor for corner $corner" >&2; exit 1; }
     awk -v factor="$factor" '
         !done && /^\*C_UNIT [0-9.eE+-]+ [A-Z]+$/ { printf "*C_UNIT %g %s\n", $2 * factor, $3; done = 1; next }
         { print }

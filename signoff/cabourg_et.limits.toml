@@ -110,3 +110,13 @@ max    = 3.2
 [[goal]]
 figure = "bench_max_result_latency_cycles"
 max    = 40000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline that 62% starting utilization gives the frozen netlist and its
+# 14 memories (6.31 mm2), with room for a few repair cells; under 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max    = 6400000

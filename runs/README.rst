@@ -10,8 +10,11 @@ Each run that decided something has a record in this folder, named after
 its identifier. Timing is setup at the slow corner (1.08 V, 125 C) in mode
 full, with 5% OCV and 3% uncertainty, and hold at the fast corner; clocks are
 ideal before the tree and propagated after it. Overflow is global-route
-overflow against the derated capacity. Area is the placed cell and macro
-area. The runs are listed in the following table.
+overflow against the derated capacity. Area is the standard-cell area
+without the 14 macros (sign-off's cell area from r06 on). The records of r01
+and r03 give the synthesized and the placed area with the macros, so the
+table gives those figures less the 1.930 mm2 of the macros. The runs are
+listed in the following table.
 
 Runs r01 to r10 were made on an earlier history of this repository whose
 commits were not kept, so their netlist identifiers cannot be checked out.
@@ -24,11 +27,11 @@ for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========
    Run  Netlist   Lanes  Stage         WNS / TNS (ns)      Hold    Overflow  DRC  Area (mm2)
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========
-   r01  93eac03   2      synthesis     -2.08 / -1,873      .       .         .    3.79
+   r01  93eac03   2      synthesis     -2.08 / -1,873      .       .         .    1.86
    r02  stand-in  2      placement     -0.247 / -0.953     .       .         .    .
    r02  stand-in  2      clock tree    -0.974 / -14.03     +0.08   .         .    .
    r02  stand-in  2      global route  -2.117 / -52.03     .       5,652     .    .
-   r03  93eac03   2      placement     0.000 / 0.000       .       .         .    4.133
+   r03  93eac03   2      placement     0.000 / 0.000       .       .         .    2.203
    r03  93eac03   2      clock tree    -0.956 / -26.83     .       .         .    .
    r03  93eac03   2      global route  -1.496 / -7.31      .       2,222     .    .
    r04  14c659d   2      placement     0.000 / 0.000       .       .         .    .

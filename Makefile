@@ -15,7 +15,7 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck formal early floorplan-check picture \
-        layout-checks clock-report scan-shift ci signoff handoff
+        layout-checks clock-report scan-shift endpoints ci signoff handoff
 
 all: layout-final
 
@@ -83,6 +83,12 @@ clock-report: $(FINAL_DEF)
 scan-shift: $(FINAL_DEF)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PNR_RESULTS)/6_final.v \
 	    --work $(BUILD)/scan_shift --threads $(THREADS)
+
+# Ten worst setup and hold endpoints of each mode, from the sign-off run's
+# parasitics where it left them
+ENDPOINT_SPEFS ?=
+endpoints: $(FINAL_DEF)
+	sh scripts/endpoints.sh $(PNR_RESULTS) $(BUILD)/endpoints $(ENDPOINT_SPEFS)
 
 picture: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) $(BUILD)/layout.png

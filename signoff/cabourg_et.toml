@@ -6,6 +6,16 @@ include  = "signoff/cabourg_et.limits.toml"
 design   = "design.json"
 patience = 3                    # 125,000 cells and 14 macros
 
+# The sign-off power is the workload's in full. The low run's activity in
+# mode low gives the LOW figure: -D power_run=test=low -D power_mode=low.
+[vars]
+power_run  = "test=workload"
+power_mode = "full"
+
+[power]
+workload = "$power_run"
+mode     = "$power_mode"
+
 # Over 10,000 cells a release leaves the kit's extra rules out; every run
 # does the same, so that the decks finish in the time of a run.
 [decks]

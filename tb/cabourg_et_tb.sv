@@ -333,6 +333,7 @@ module cabourg_et_tb;
   logic [47:0]  frame_ambient   [FRAME_LIMIT + 1];
   calibration_t case_calibration;
   bit           case_loaded     = 1'b0;
+  bit           frame_changed   [FRAME_LIMIT];
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -507,6 +508,15 @@ module cabourg_et_tb;
   int           epoch_bench_hits [EPOCH_LIMIT];
   int           epoch_dropped_packets              = 0;
 
+  // Second expected packet of a frame that started while a calibration
+  // change settled, and the bench counts that it would change
+  bit           epoch_has_earlier              [EPOCH_LIMIT];
+  logic [255:0] epoch_earlier                  [EPOCH_LIMIT];
+  bit           epoch_earlier_fit              [EPOCH_LIMIT];
+  int           epoch_earlier_hit_delta        [EPOCH_LIMIT];
+  int           epoch_earlier_outside_delta    [EPOCH_LIMIT];
+  int           epoch_earlier_saturated_delta  [EPOCH_LIMIT];
+
   longint       epoch_samples                      = 0;
   longint       epoch_ambient                      = 0;
   longint       epoch_outside                      = 0;
@@ -517,6 +527,10 @@ module cabourg_et_tb;
 
   calibration_t committed_calibration;
   calibration_t frame_calibration;
+
+  // Set that a frame start may still take until a given time
+  calibration_t earlier_calibration;
+  realtime      earlier_until                      = 0.0;
   frame_image   current_image;
   logic [47:0]  bench_ambient                      = '0;
 
@@ -538,11 +552,12 @@ module cabourg_et_tb;
     bench_ambient         = '0;
     frame_calibration     = reset_calibration();
     foreach (epoch_received[i]) begin
-      epoch_received[i]  = 1'b0;
-      epoch_drop_ok[i]   = 1'b0;
-      epoch_drop_must[i] = 1'b0;
-      epoch_excused[i]   = 1'b0;
-      epoch_end_edge[i]  = -1;
+      epoch_received[i]    = 1'b0;
+      epoch_drop_ok[i]     = 1'b0;
+      epoch_drop_must[i]   = 1'b0;
+      epoch_excused[i]     = 1'b0;
+      epoch_has_earlier[i] = 1'b0;
+      epoch_end_edge[i]    = -1;
     end
     switch_first.delete();
     switch_last.delete();
@@ -589,11 +604,43 @@ module cabourg_et_tb;
   // First clk_smp edge on which the sample domain is out of reset
   longint count_from_edge = 0;
 
+  realtime frame_start_seen = 0.0;
+  realtime smp_rise_time    = 0.0;
+  realtime pclk_rise_time   = 0.0;
+
+  always @(posedge clk_smp)
+    smp_rise_time = $realtime;
+
+  always @(posedge pclk)
+    pclk_rise_time = $realtime;
+
   function automatic bit near_smp_edge();
     real phase;
     phase = $realtime - 12.5;
     phase = phase - 25.0 * $floor(phase / 25.0);
     return phase < 1.0 || phase > 24.0;
+  endfunction
+
+  // A frame start close to a calibration change may also take the set in
+  // use before it
+  function automatic void expect_earlier(input int frame, input int epoch_frame);
+    logic [255:0] packet;
+    bit           fit_known;
+    frame_image   image;
+    frame_image   earlier;
+    image   = new();
+    earlier = new();
+    image_of_frame(frame, frame_calibration, image);
+    image_of_frame(frame, earlier_calibration, earlier);
+    packet = predict_packet(frame, earlier_calibration, fit_known);
+    packet[63:56] = epoch_frame[7:0];
+    packet[48 + FLAG_FIRST] = epoch_frame == 0;
+    epoch_has_earlier[epoch_frame]             = 1'b1;
+    epoch_earlier[epoch_frame]                 = packet;
+    epoch_earlier_fit[epoch_frame]             = fit_known;
+    epoch_earlier_hit_delta[epoch_frame]       = earlier.hits - image.hits;
+    epoch_earlier_outside_delta[epoch_frame]   = earlier.outside - image.outside;
+    epoch_earlier_saturated_delta[epoch_frame] = earlier.saturated - image.saturated;
   endfunction
 
   // Bookkeeping of a sample taken by the block
@@ -614,6 +661,7 @@ module cabourg_et_tb;
     end
 
     if (entry_frame_start(entry)) begin
+      frame_start_seen = $realtime;
       if (epoch_frames > 0)
         epoch_end_edge[epoch_frames - 1] = core_edges;
       epoch_frame = epoch_frames;
@@ -624,7 +672,8 @@ module cabourg_et_tb;
       epoch_frames++;
       frame_calibration       = committed_calibration;
       if (frame < case_frames) begin
-        if (same_calibration(frame_calibration, case_calibration) && frame == epoch_frame) begin
+        if (same_calibration(frame_calibration, case_calibration) && frame == epoch_frame &&
+            !frame_changed[frame]) begin
           epoch_expected[epoch_frame]  = case_packet[frame];
           epoch_fit_known[epoch_frame] = 1'b1;
         end else begin
@@ -634,6 +683,9 @@ module cabourg_et_tb;
           epoch_expected[epoch_frame]  = packet;
           epoch_fit_known[epoch_frame] = fit_known;
         end
+        epoch_has_earlier[epoch_frame] = 1'b0;
+        if ($realtime < earlier_until && !same_calibration(earlier_calibration, frame_calibration))
+          expect_earlier(frame, epoch_frame);
       end
       epoch_bench_hits[epoch_frame] = 0;
       current_image.clear();
@@ -928,12 +980,68 @@ module cabourg_et_tb;
     return 1'b0;
   endfunction
 
+  // Reason why a packet does not match an expected packet, or "" if it does
+  function automatic string packet_problem(input logic [255:0] packet, input logic [255:0] expected,
+                                           input bit fit_known, input int frame);
+    logic [7:0]  flags;
+    logic [7:0]  expected_flags;
+    logic [63:0] mask;
+    flags          = field_flags(packet[63:0]);
+    expected_flags = field_flags(expected[63:0]);
+
+    if (!losses_possible && field_lost(packet[63:0]) != 0)
+      return "lost is not 0 with no packet lost";
+
+    if (flags[FLAG_DROPPED]) begin
+      if (flags[FLAG_SWITCH] && !switch_allowed(frame))
+        return "SWITCH set with no clock switch during the frame";
+      if (!flags[FLAG_SWITCH] && !epoch_drop_ok[frame] && !epoch_drop_must[frame])
+        return "DROPPED set on a frame that lost no sample";
+      if (!flags[FLAG_NO_FIT])
+        return "DROPPED without NO_FIT";
+      if (flags[FLAG_FIRST] != expected_flags[FLAG_FIRST])
+        return "FIRST differs";
+      if (packet[127:64] != 64'h0)
+        return "ellipse of a dropped frame is not zero";
+    end else if (flags[FLAG_SWITCH]) begin
+      return "SWITCH without DROPPED";
+    end else if (epoch_drop_must[frame]) begin
+      return "frame lost samples but DROPPED is clear";
+    end else if (flags[FLAG_FITTER_BUSY] && !busy_allowed) begin
+      return "FITTER_BUSY although every frame outlasts a whole fit";
+    end else if (flags[FLAG_FITTER_BUSY]) begin
+      mask = 64'hffff_f0ff_ffff_f003;
+      mask[48 + FLAG_NO_FIT]       = 1'b0;
+      mask[48 + FLAG_FITTER_BUSY]  = 1'b0;
+      if (((packet[63:0] ^ expected[63:0]) & mask) != 0)
+        return "header differs";
+      if (!flags[FLAG_NO_FIT])
+        return "FITTER_BUSY without NO_FIT";
+      if (field_inlier_count(packet[63:0]) != 0 || packet[127:64] != 64'h0)
+        return "ellipse or inliers of a FITTER_BUSY frame are not zero";
+      if (packet[255:128] != expected[255:128])
+        return "glints differ";
+    end else begin
+      mask = 64'hffff_f0ff_ffff_ffff;
+      if (!fit_known) begin
+        mask[11:2]             = '0;
+        mask[48 + FLAG_NO_FIT] = 1'b0;
+      end
+      if (((packet[63:0] ^ expected[63:0]) & mask) != 0)
+        return "header differs";
+      if (fit_known && packet[127:64] != expected[127:64])
+        return "ellipse differs";
+      if (!fit_known && flags[FLAG_NO_FIT] && packet[127:64] != 64'h0)
+        return "ellipse of a NO_FIT frame is not zero";
+      if (packet[255:128] != expected[255:128])
+        return "glints differ";
+    end
+    return "";
+  endfunction
+
   function automatic void packet_received(input logic [255:0] packet);
     int          frame;
     logic [7:0]  flags;
-    logic [7:0]  expected_flags;
-    logic [255:0] expected;
-    logic [63:0] mask;
     string       problem;
 
     packets_received++;
@@ -941,7 +1049,6 @@ module cabourg_et_tb;
     last_packet = packet;
     frame       = field_frame(packet[63:0]);
     flags       = field_flags(packet[63:0]);
-    problem     = "";
     lost_field_sum += field_lost(packet[63:0]);
 
     if (frame >= epoch_frames - 1 || epoch_end_edge[frame] < 0) begin
@@ -956,61 +1063,26 @@ module cabourg_et_tb;
     epoch_received[frame] = 1'b1;
     epoch_flags[frame]    = flags;
     $display("packet at %0t: %s", $realtime, describe_packet(packet));
-    expected       = epoch_expected[frame];
-    expected_flags = field_flags(expected[63:0]);
-
-    if (!losses_possible && field_lost(packet[63:0]) != 0)
-      problem = "lost is not 0 with no packet lost";
-
-    if (flags[FLAG_DROPPED]) begin
+    if (flags[FLAG_DROPPED])
       epoch_dropped_packets++;
-      if (flags[FLAG_SWITCH] && !switch_allowed(frame))
-        problem = "SWITCH set with no clock switch during the frame";
-      else if (!flags[FLAG_SWITCH] && !epoch_drop_ok[frame] && !epoch_drop_must[frame])
-        problem = "DROPPED set on a frame that lost no sample";
-      else if (!flags[FLAG_NO_FIT])
-        problem = "DROPPED without NO_FIT";
-      else if (flags[FLAG_FIRST] != expected_flags[FLAG_FIRST])
-        problem = "FIRST differs";
-      else if (packet[127:64] != 64'h0)
-        problem = "ellipse of a dropped frame is not zero";
-    end else if (flags[FLAG_SWITCH]) begin
-      problem = "SWITCH without DROPPED";
-    end else if (epoch_drop_must[frame]) begin
-      problem = "frame lost samples but DROPPED is clear";
-    end else if (flags[FLAG_FITTER_BUSY] && !busy_allowed) begin
-      problem = "FITTER_BUSY although every frame outlasts a whole fit";
-    end else if (flags[FLAG_FITTER_BUSY]) begin
-      mask = 64'hffff_f0ff_ffff_f003;
-      mask[48 + FLAG_NO_FIT]       = 1'b0;
-      mask[48 + FLAG_FITTER_BUSY]  = 1'b0;
-      if (((packet[63:0] ^ expected[63:0]) & mask) != 0)
-        problem = "header differs";
-      else if (!flags[FLAG_NO_FIT])
-        problem = "FITTER_BUSY without NO_FIT";
-      else if (field_inlier_count(packet[63:0]) != 0 || packet[127:64] != 64'h0)
-        problem = "ellipse or inliers of a FITTER_BUSY frame are not zero";
-      else if (packet[255:128] != expected[255:128])
-        problem = "glints differ";
-    end else begin
-      mask = 64'hffff_f0ff_ffff_ffff;
-      if (!epoch_fit_known[frame]) begin
-        mask[11:2]             = '0;
-        mask[48 + FLAG_NO_FIT] = 1'b0;
-      end
-      if (((packet[63:0] ^ expected[63:0]) & mask) != 0)
-        problem = "header differs";
-      else if (epoch_fit_known[frame] && packet[127:64] != expected[127:64])
-        problem = "ellipse differs";
-      else if (!epoch_fit_known[frame] && flags[FLAG_NO_FIT] && packet[127:64] != 64'h0)
-        problem = "ellipse of a NO_FIT frame is not zero";
-      else if (packet[255:128] != expected[255:128])
-        problem = "glints differ";
+
+    problem = packet_problem(packet, epoch_expected[frame], epoch_fit_known[frame], frame);
+
+    // A frame that started while a calibration change settled may carry the
+    // earlier set instead; the bench counts then follow that set
+    if (problem != "" && epoch_has_earlier[frame] &&
+        packet_problem(packet, epoch_earlier[frame], epoch_earlier_fit[frame], frame) == "") begin
+      $display("frame %0d took the set in use before the change", frame);
+      problem                = "";
+      epoch_hits              += epoch_earlier_hit_delta[frame];
+      epoch_outside           += epoch_earlier_outside_delta[frame];
+      epoch_saturated         += epoch_earlier_saturated_delta[frame];
+      epoch_bench_hits[frame] += epoch_earlier_hit_delta[frame];
     end
 
     if (problem != "")
       fail($sformatf("packet of frame %0d at %0t: %s\n    received %s\n    expected %s", frame,
-                     $realtime, problem, describe_packet(packet), describe_packet(expected)));
+                     $realtime, problem, describe_packet(packet), describe_packet(epoch_expected[frame])));
   endfunction
 
   // ==========================================================================
@@ -1610,15 +1682,219 @@ module cabourg_et_tb;
     wait_into_frame(3, 40);
     configure_case();
     wait (epoch_frames >= 5);
+    presetn_commit_windows();
     if (u_core_pulse.longest_ps > 5000)
       fail($sformatf("core clock phase of %0d ps after presetn: the clock switched",
                      u_core_pulse.longest_ps));
-    source_last = frame_first[6];
     drain(60000);
     check_counters(1'b1, 0);
     if (counter_dropped != 0)
       fail("a frame was dropped around presetn");
     print_figures(1'b0);
+  endtask
+
+  // ==========================================================================
+  // presetn during a COMMIT
+  // ==========================================================================
+
+  bit presetn_fell = 1'b0;
+  bit presetn_done = 1'b0;
+
+  // Every 16th IR-on sample of the given frames moved to y angle 0. Only a
+  // zero X_SCALE or a large X_SHIFT bins those samples while Y keeps its reset
+  // values, so a staged write that reaches the committed set shows in hit_total.
+  function automatic void move_to_row_zero(input int first, input int last);
+    int moved;
+    for (int k = first; k <= last; k++) begin
+      moved = 0;
+      for (int i = frame_first[k] + 1; i < frame_first[k + 1]; i++) begin
+        if (entry_ambient(stream[i]))
+          continue;
+        if (moved % 16 == 0)
+          stream[i][71:60] = 12'h000;
+        moved++;
+      end
+      frame_changed[k] = 1'b1;
+    end
+  endfunction
+
+  // Frame 0 once more after the last frame, closed by the start of frame 1
+  function automatic void append_first_frame();
+    int length;
+    length = frame_first[1] - frame_first[0];
+    for (int i = 0; i <= length; i++)
+      stream[stream_length - 1 + i] = stream[frame_first[0] + i];
+    stream_length += length;
+    index_stream();
+  endfunction
+
+  // Time at which a frame start entry is taken, called at a falling edge of
+  // clk_smp while the source sends one sample per cycle
+  function automatic realtime frame_start_time(input int index);
+    return $realtime + 37.5 + 25.0 * real'(index - source_index);
+  endfunction
+
+  // Pulses are placed at one phase of the 100 ns beat of pclk and clk_smp.
+  // The COMMIT is set up on a pclk falling edge 64.5 ns before a clk_smp
+  // rising edge that leads a pclk rising edge by 5.5 ns. A pulse of 1 to 3 ns
+  // just after that clk_smp edge meets the acknowledged hold, and it is
+  // released before the next pclk edge.
+  function automatic bit beat_phase(input realtime setup);
+    real steps;
+    steps = (setup + 64.5 - smp_rise_time) / 25.0;
+    return steps - $floor(steps + 0.001) < 0.002;
+  endfunction
+
+  task automatic presetn_pulse(input realtime fall, input real width);
+    #(fall - $realtime);
+    presetn      = 1'b0;
+    presetn_fell = 1'b1;
+    if (!same_calibration(committed_calibration, reset_calibration()))
+      earlier_calibration = committed_calibration;
+    committed_calibration = reset_calibration();
+    earlier_until         = fall + 100.0;
+    #(width);
+    presetn      = 1'b1;
+    presetn_done = 1'b1;
+  endtask
+
+  // The case set is staged and committed, and presetn falls offset ns after
+  // the COMMIT setup edge. The frame start of the given frame is taken lead
+  // to lead + 100 ns after presetn falls. Staged writes follow in the first
+  // pclk cycle after release and later, with no COMMIT.
+  task automatic presetn_in_commit(input int frame, input string window, input real offset,
+                                   input real width, input real lead);
+    realtime     frame_time;
+    realtime     latest;
+    realtime     setup;
+    realtime     fall;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          ended;
+    string       label;
+
+    label = $sformatf("presetn %0.1f ns, %0.1f ns into the COMMIT (%s), frame %0d", width, offset,
+                      window, frame);
+    wait (source_index >= frame_first[frame] - 160);
+    for (int i = 0; i < config_count; i++)
+      apb_write(case_config[i][43:32], case_config[i][31:0]);
+
+    @(negedge clk_smp);
+    frame_time = frame_start_time(frame_first[frame]);
+    latest     = frame_time - lead - offset;
+    setup      = pclk_rise_time + 10.0;
+    while (setup + 20.0 <= latest)
+      setup += 20.0;
+    while (!beat_phase(setup) && setup > $realtime)
+      setup -= 20.0;
+    if (setup < $realtime + 30.0 || !beat_phase(setup)) begin
+      fail($sformatf("%s: no COMMIT start fits before the frame start", label));
+      return;
+    end
+    fall = setup + offset;
+
+    // COMMIT, left by the master once presetn has fallen
+    #(setup - $realtime - 1.0);
+    @(negedge pclk);
+    if ($realtime - setup > 0.01 || setup - $realtime > 0.01)
+      fail($sformatf("%s: COMMIT set up at %0t instead of %0t", label, $realtime, setup));
+    if (!same_calibration(committed_calibration, reset_calibration()) &&
+        !same_calibration(committed_calibration, case_calibration))
+      fail($sformatf("%s: committed set is neither the reset nor the case set", label));
+    earlier_calibration   = committed_calibration;
+    earlier_until         = 1.0e15;
+    committed_calibration = case_calibration;
+    presetn_fell = 1'b0;
+    presetn_done = 1'b0;
+    fork
+      presetn_pulse(fall, width);
+    join_none
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b1;
+    apb_paddr   <= REG_COMMIT;
+    apb_pwdata  <= 32'h1;
+    @(negedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    ended = 1'b0;
+    forever begin
+      if (presetn_fell)
+        break;
+      if (apb_pready === 1'b1) begin
+        ended = 1'b1;
+        break;
+      end
+      waits++;
+      @(negedge pclk);
+    end
+
+    if (ended) begin
+      if (apb_pslverr !== 1'b0 || waits < 1)
+        fail($sformatf("%s: COMMIT ends after %0d wait states with pslverr %b", label, waits,
+                       apb_pslverr));
+      earlier_until = $realtime + 100.0;
+      commits++;
+      @(negedge pclk);
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      wait (presetn_done);
+      @(negedge pclk);
+    end else if (!presetn_done) begin
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      wait (presetn_done);
+      @(negedge pclk);
+    end
+    if (ended)
+      $display("%s: COMMIT ended after %0d wait states", label, waits);
+    else
+      $display("%s: COMMIT left by the master after %0d wait states", label, waits);
+
+    // Staged writes from the first cycle after release, none committed
+    apb_transfer(1'b1, REG_X_SCALE, 32'h0, 1'b1, data, error, waits);
+    apb_write(REG_Y_OFFSET, 32'h0);
+    apb_write(REG_X_SHIFT, 32'h1f);
+    apb_expect(REG_X_SCALE, 32'h0, 32'hffff_ffff, {label, ", write in the first cycle"});
+    apb_expect(REG_X_SHIFT, 32'h1f, 32'hffff_ffff, {label, ", staged write"});
+    apb_expect(REG_X_OFFSET, 32'h0, 32'hffff_ffff, {label, ", staged value reset"});
+    apb_expect(REG_COMMIT, 32'h0, 32'hffff_ffff, {label, ", COMMIT"});
+    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff, {label, ", IRQ_ENABLE"});
+    apb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {label, ", MODE"});
+
+    wait (frame_start_seen >= frame_time - 0.01);
+    if (frame_start_seen - frame_time > 0.01)
+      fail($sformatf("%s: frame start taken at %0t instead of %0t", label, frame_start_seen,
+                     frame_time));
+    $display("%s: frame start %0.1f ns after presetn fell", label, frame_time - fall);
+  endtask
+
+  task automatic presetn_commit_windows();
+    real width;
+    move_to_row_zero(5, case_frames - 1);
+    append_first_frame();
+    move_to_row_zero(case_frames - 1, case_frames - 1);
+    source_last = frame_first[case_frames];
+
+    // Hold requested
+    presetn_in_commit(5, "hold requested", 40.25 + real'($urandom_range(0, 150)) / 10.0, 20.0,
+                      0.0);
+    presetn_in_commit(6, "hold requested", 40.25 + real'($urandom_range(0, 150)) / 10.0,
+                      2.0 + real'($urandom_range(0, 60)) / 10.0, 150.0);
+
+    // Hold acknowledged
+    presetn_in_commit(7, "hold acknowledged", 70.25 + real'($urandom_range(0, 300)) / 10.0,
+                      real'($urandom_range(2, 4)) * 20.0, 0.0);
+    presetn_in_commit(8, "hold acknowledged", 65.3 + real'($urandom_range(0, 7)) / 10.0,
+                      1.0 + real'($urandom_range(0, 20)) / 10.0, 150.0);
+
+    // Settled copy loading and release
+    width = 200.0 + real'($urandom_range(0, 200));
+    presetn_in_commit(9, "release", 115.25 + real'($urandom_range(0, 600)) / 10.0, width,
+                      real'($urandom_range(0, int'(width) - 100)));
+    presetn_in_commit(10, "after the write", 205.25 + real'($urandom_range(0, 300)) / 10.0,
+                      real'($urandom_range(1, 2)) * 20.0, 150.0);
   endtask
 
   // Stalls of gz_ready shorter and longer than a frame

@@ -174,7 +174,8 @@ Run names are those of the specification, section 7.
      - S
      - Staged registers and COMMIT; a frame uses the whole old or the whole
        new set (interface 3.1).
-     - reset_core and apb_debug: COMMIT against frame starts
+     - reset_core and apb_debug: COMMIT against frame starts; reset_apb:
+       presetn across COMMIT, staged writes after it
    * - C4
      - More than 512 edge points had no defined behaviour.
      - M

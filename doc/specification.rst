@@ -971,8 +971,10 @@ listed in the following table, with the cases of the design review
    reset_core          rst_n alone in mid-traffic, in FULL at random    clk_core pulse widths; switch to CLK_LO; clearing and CORE_READY;         R5, R6, R7,
                        phases; an access in the first cycle after       FIRST; apb_pslverr during reset; calibration in use after odd and even    C3
                        release                                          numbers of writes; COMMIT against frame starts
-   reset_apb           presetn alone in mid-traffic in FULL; an         no switch and no dropped frame; reset calibration in use from the next    R6, R7
-                       access in the first cycle after release          frame start in each domain
+   reset_apb           presetn alone in mid-traffic in FULL; an         no switch and no dropped frame; reset calibration in use from the next    R6, R7,
+                       access in the first cycle after release;         frame start in each domain; no staged value in use without COMMIT         C3
+                       presetn across the COMMIT handshake, with
+                       staged writes after release
    overscan            trajectory on which the image covers 90% of      outside count; no bin saturated by off-image samples; sample balance      R2
                        a sinusoidal sweep
    short_frames        frames of about 12,000 cycles                    no sample lost; only FITTER_BUSY and NO_FIT flags                         R3

@@ -15,7 +15,7 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck formal early floorplan-check picture \
-        layout-checks clock-report scan-shift ci signoff handoff
+        layout-checks clock-report scan-shift ci signoff handoff handoff-check
 
 all: layout-final
 
@@ -108,3 +108,12 @@ signoff: layout-final
 # and never rebuilds (doc/integration.rst, section 1).
 handoff:
 	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) sh tools/handoff.sh $(PNR_RESULTS) $(BUILD)/handoff
+
+# The views of make handoff timed from themselves in every mode and corner
+# against the sign-off slack of the same layout (make layout-checks writes
+# it), the Liberty views' port arcs against flat timing, the SDC files read
+# afresh, and the abstract's supply pins. Results go to build/handoff/check.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/layout/report.json
+
+handoff-check: $(FINAL_DEF)
+	THREADS=$(THREADS) sh scripts/handoff_check.sh $(BUILD)/handoff $(HANDOFF_SIGNOFF) $(PNR_RESULTS)

@@ -5,11 +5,14 @@
 
 # Usage: tools/handoff.sh RESULTS OUT
 # RESULTS holds the final layout (6_final.*), OUT receives the views. The
-# layout is only read. Each Liberty view is written by laypnr in a session of
-# its own with one corner loaded, at most THREADS sessions at a time. The
-# exit code is 1 if a view is missing, empty or incomplete.
+# layout is only read. Each SDC is written by OpenSTA from the routed
+# netlist and parasitics, each Liberty view by laypnr in a session of its
+# own with one corner loaded, at most THREADS sessions at a time. The exit
+# code is 1 if a view is missing, empty or incomplete, or if the abstract
+# covers a supply pin.
 
 PNR_EXE=${PNR_EXE:-/usr/local/bin/laypnr}
+STA_EXE=${STA_EXE:-sta}
 PYTHON=${PYTHON:-python3}
 THREADS=${THREADS:-3}
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -68,25 +71,33 @@ mode_files() {
 import sys, tomllib
 with open(sys.argv[1], "rb") as f:
     modes = {m["name"]: m["sdc"] for m in tomllib.load(f)["mode"]}
-print("\n".join(modes[sys.argv[2]]))
-' "$CONFIG" "$1"
+print(" ".join(sys.argv[3] + "/" + name for name in modes[sys.argv[2]]))
+' "$CONFIG" "$1" "$ROOT"
 }
 
-# Each mode's files in one SDC. The model's copy drops set_driving_cell,
-# which the model would count into every arc.
+# Each mode's files are read on the routed trees at all three corners and
+# written back out, so that the SDC names no file and calls no procedure.
+# The model's copy drops set_driving_cell, which the model would count into
+# every arc.
 for mode in full low shift; do
     files=$(mode_files $mode) || exit 1
-    sdc=$OUT/cabourg_et_$mode.sdc
+    (
+        HANDOFF_NETLIST="$OUT/cabourg_et.v" HANDOFF_SPEF_DIR="$OUT" HANDOFF_MODE=$mode \
+        HANDOFF_FILES="$files" HANDOFF_SDC="$LOG/written_$mode.sdc" \
+            "$STA_EXE" -no_splash -exit "$ROOT/flow/handoff_sdc.tcl" >"$LOG/sdc_$mode.log" 2>&1
+        echo "sdc_$mode: exit $?" >"$LOG/sdc_$mode.status"
+    ) &
+done
+wait
+for mode in full low shift; do
+    written=$LOG/written_$mode.sdc
+    [ -s "$written" ] || continue
     {
-        echo "# cabourg_et, mode $mode: $(echo $files | tr '\n' ' ')"
-        echo "# The port budgets count from the mean clock arrival of the routed trees."
-        echo "set ::clock_tree_built 1"
-        for file in $files; do
-            echo
-            cat "$ROOT/$file"
-        done
-    } >"$sdc"
-    grep -v '^[[:space:]]*set_driving_cell' "$sdc" >"$LOG/model_$mode.sdc"
+        echo "# cabourg_et, mode $mode, written by flow/handoff_sdc.tcl on the routed layout from"
+        echo "# $(mode_files $mode | sed "s|$ROOT/||g")"
+        cat "$written"
+    } >"$OUT/cabourg_et_$mode.sdc"
+    grep -v '^[[:space:]]*set_driving_cell' "$OUT/cabourg_et_$mode.sdc" >"$LOG/model_$mode.sdc"
 done
 
 # ----------------------------------------------------------------------------
@@ -103,7 +114,7 @@ run() {
 }
 
 run abstract "$ROOT/flow/handoff_abstract.tcl" \
-    HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_LEF="$OUT/cabourg_et.lef" &
+    HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_LEF="$LOG/cabourg_et_blocked.lef" &
 running=1
 for mode in $MODES; do
     for corner in $CORNERS; do
@@ -114,11 +125,28 @@ for mode in $MODES; do
         run "model_${mode}_$corner" "$ROOT/flow/handoff_model.tcl" \
             HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_SPEF="$OUT/cabourg_et_$corner.spef" \
             HANDOFF_SDC="$LOG/model_$mode.sdc" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
-            HANDOFF_LIB="$OUT/cabourg_et_${mode}_$corner.lib" &
+            HANDOFF_LIB="$LOG/cabourg_et_${mode}_${corner}_written.lib" &
         running=$((running + 1))
     done
 done
 wait
+
+# The abstract blocks every layer in use over the whole die, the supply
+# pins' layers too, so the pins are cut out of it for the chip's grid.
+"$PYTHON" "$ROOT/scripts/lef_abstract.py" "$LOG/cabourg_et_blocked.lef" \
+    --out "$OUT/cabourg_et.lef" >"$LOG/lef_abstract.log" 2>&1
+
+# laypnr writes the arcs' delays without the derates of the SDC, so they are
+# applied here, early and late, as the block's own timing applies them.
+for mode in $MODES; do
+    for corner in $CORNERS; do
+        written=$LOG/cabourg_et_${mode}_${corner}_written.lib
+        [ -s "$written" ] || continue
+        "$PYTHON" "$ROOT/tools/liberty_view.py" "$written" --sdc "$LOG/model_$mode.sdc" \
+            --out "$OUT/cabourg_et_${mode}_$corner.lib" >>"$LOG/liberty_view.log" 2>&1 ||
+            echo "liberty_view $mode $corner: failed" >>"$LOG/liberty_view.log"
+    done
+done
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -133,6 +161,7 @@ fail() {
 for session in "$LOG"/*.status; do
     grep -q ': exit 0$' "$session" || fail "$(cat "$session"), see $LOG"
 done
+grep -q 'failed' "$LOG/liberty_view.log" 2>/dev/null && fail "derates not applied, see $LOG/liberty_view.log"
 
 views="cabourg_et.gds cabourg_et.v cabourg_et.lef"
 for corner in $CORNERS; do
@@ -163,6 +192,8 @@ if [ -s "$lef" ]; then
         /^DIEAREA/ { printf "%g BY %g", ($7 - $3) / unit, ($8 - $4) / unit; exit }')
     size=$(sed -n 's/^[[:space:]]*SIZE \(.*\) ;$/\1/p' "$lef" | head -1)
     [ -n "$die" ] && [ "$size" = "$die" ] || fail "cabourg_et.lef: size '$size', die '$die'"
+    "$PYTHON" "$ROOT/scripts/check_lef_supply.py" "$lef" >"$LOG/supply_pins.txt" 2>&1 ||
+        fail "cabourg_et.lef: a supply pin is covered, see $LOG/supply_pins.txt"
 fi
 
 # Pins and clock arcs of each timing view

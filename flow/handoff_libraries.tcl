@@ -16,7 +16,7 @@ set srams {
 }
 
 set corner_libraries [dict create]
-foreach {corner cell_corner sram_corner} {
+foreach {kit_corner cell_corner sram_corner} {
   slow slow_1p08V_125C slow_1p08V_125C
   typ  typ_1p20V_25C   typ_1p20V_25C
   fast fast_1p32V_m40C fast_1p32V_m55C
@@ -25,5 +25,5 @@ foreach {corner cell_corner sram_corner} {
   foreach sram $srams {
     lappend files $sram_dir/${sram}_$sram_corner.lib
   }
-  dict set corner_libraries $corner $files
+  dict set corner_libraries $kit_corner $files
 }

@@ -9,9 +9,9 @@ foreach name { HANDOFF_DB HANDOFF_SPEF HANDOFF_SDC HANDOFF_MODE HANDOFF_CORNER H
     error "$name is not set"
   }
 }
+source [file join [file dirname [info script]] handoff_libraries.tcl]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-source [file join [file dirname [info script]] handoff_libraries.tcl]
 
 # ----------------------------------------------------------------------------
 # Design, parasitics and constraints

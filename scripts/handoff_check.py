@@ -19,8 +19,9 @@ CORE_CLOCK = {"full": ("clk_hi", 7.8125), "low": ("clk_lo", 31.25)}
 # full, the shortest in the block
 SLACK_TOLERANCE_PCT = 2.0
 
-# A view's port arc against the flat timing of the same port
-ARC_TOLERANCE_NS = 0.030
+# A view's port arc against the flat timing of the same port: the hold
+# uncertainty of every clock, which a chip's own margin must also cover
+ARC_TOLERANCE_NS = 0.050
 
 # ----------------------------------------------------------------------------
 # Interfaces

@@ -206,6 +206,12 @@ for mode in $MODES; do
         [ "$pins" -ge $SIGNAL_PINS ] || fail "$(basename "$lib"): $pins pins, not $SIGNAL_PINS"
         grep -qE "related_pin[[:space:]]*:[[:space:]]*\"?$clock\"?" "$lib" ||
             fail "$(basename "$lib"): no arc related to $clock"
+        volts=$(case $corner in slow) echo 1.08 ;; typ) echo 1.2 ;; fast) echo 1.32 ;; esac)
+        awk -v volts="$volts" -v name="cabourg_et_${mode}_$corner" '
+            /^library \(/ { named = ($0 == "library (" name ") {") }
+            /nom_voltage/ { gsub(/;/, "", $3); voltage = ($3 + 0 == volts + 0) }
+            END { exit !(named && voltage) }' "$lib" ||
+            fail "$(basename "$lib"): written for another corner"
     done
 done
 

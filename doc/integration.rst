@@ -6,20 +6,22 @@
 Cabourg-ET integration notes
 ==============================
 
-Cabourg-ET is delivered as one hard macro, cabourg_et, in IHP SG13G2, about
-2,820 x 2,300 um with 267 signal pins on its west, east and south edges. Its
+Cabourg-ET is delivered as one hard macro, cabourg_et, in IHP SG13G2. The
+die is 2,820 x 2,237.76 um, with 267 signal pins on its west, east and south
+edges and the supply pins VDD and VSS on TopMetal1 and TopMetal2. Its
 function, ports and registers are given in the block specification
 (*Cabourg-ET block specification*) and the interface (*Cabourg-ET
 interface*). These notes give what the chip must provide and what it
-receives.
+receives. Every figure names the run that produced it; the runs are
+recorded in the run table of the repository (runs/).
 
 1 Hand-off views
 ================
 
-``make handoff`` writes the hand-off views from the signed-off layout into
-build/handoff/. It reads the final layout and never rebuilds it, and it
-exits non-zero if a view is missing, empty or incomplete. The views are
-listed in the following table.
+``make handoff`` writes the views from the signed-off layout into
+build/handoff/, and ``make handoff-check`` times them and checks the
+abstract. The views of release 1.0 were built from the layout of run
+@RUN@, commit @COMMIT@. They are listed in the following table.
 
 .. table:: Hand-off views
 
@@ -35,42 +37,45 @@ listed in the following table.
    ========  ==========================  ======================================================================
 
 The corners are those of the kit's libraries: slow (1.08 V, 125 C), typ
-(1.2 V, 25 C) and fast (1.32 V, -40 C; the SRAMs at -55 C).
+(1.2 V, 25 C) and fast (1.32 V, -40 C; the SRAMs at -55 C). The kit has one
+set of nominal extraction rules. As at sign-off, the slow SPEF carries 1.12
+times the nominal capacitance and the fast SPEF 0.88 times, through the
+capacitance unit in the header.
 
-The LEF gives the die, 2,820 x 2,237.76 um, the 267 signal pins and the
+Each SDC file stands alone. It is written back out of a timing session of
+the routed netlist with its three corners' parasitics, after the mode's
+constraint files have been read, so it names only the block's ports, clocks
+and leaf pins, calls no procedure and sources no file. The port budgets
+count from the mean clock arrival of the routed trees, which the file
+carries as a reference pin on one register of each tree (in full and low a
+pclk register of the APB snapshot and a core register of the gaze port, in
+shift a scan_clk register of the fitter). The constraints apply to the
+block timed on its own.
+
+The LEF gives the die, the 267 signal pins with their layers, and the
 supply pins VDD and VSS on TopMetal1 and TopMetal2. Every layer from Metal1
-to TopMetal2 is an obstruction over the whole die.
+to TopMetal2 is an obstruction over the whole die, except the supply pin
+shapes, which are cut out of the TopMetal1 and TopMetal2 obstructions so
+that the chip's grid can reach every one of them. The hand-off check reads
+the LEF back and lists each supply pin shape with the obstruction of its
+layer.
 
-Each Liberty view is one cell, cabourg_et, in a library of the view's name,
-written with only that corner's libraries loaded, so that each corner keeps
-its own clock-to-output. The views carry no driving cell at the clock
-ports. Path exceptions that name -to or -through are not carried into the
-views, so at the ports that they bound (scan_out, for instance) the views
-can be tighter than the block's own timing.
+Each Liberty view is one cell, cabourg_et, in a library of the view's name.
+It is written with only that corner's libraries loaded, from that corner's
+SPEF, so that each corner keeps its own clock-to-output. The views carry no
+driving cell at the clock ports. The chip times the block in a mode with
+the matching view (full or low) and never mixes the two in one analysis.
+Scan shift is timed from the netlist, the SPEF and the shift SDC. Path
+exceptions that name -to or -through are not carried into the views, so at
+the ports that they bound (scan_in and scan_out in full and low) a view can
+be tighter than the block's own timing.
 
-The kit has one set of nominal extraction rules. As at sign-off, the slow
-SPEF carries 1.12 times the nominal capacitance and the fast SPEF 0.88
-times, through the capacitance unit in the header, and each Liberty view
-is written from its own corner's SPEF.
-
-Each SDC file holds the mode's constraint files in the order in which
-sign-off reads them. It sets ::clock_tree_built to 1 first, so that the
-port delays count from the mean clock arrival of the routed trees. It
-sources /opt/signoff/sdc.tcl, which defines at_mean_arrival and
-mean_clock_arrival: the chip's timing tool needs that file at that path,
-or the line changed to its own copy. The file works in OpenROAD and
-OpenSTA. The constraints name the block's ports and the leaf pins of its
-netlist, and apply to the block timed on its own.
-
-The Liberty views carry the port budgets of the specification, section 8.
-The chip times the block in a mode with the matching view (full or low) and
-never mixes the two in one analysis. Scan shift is timed from the netlist,
-the SPEF and the shift SDC.
+@TIMING@
 
 2 Clocks
 ========
 
-The block takes four clocks and gives one back, as the following table
+The block takes five clocks and gives one back, as the following table
 shows.
 
 .. table:: Clocks at the block
@@ -87,92 +92,204 @@ shows.
    ==========  ===========  ================================================================
 
 The core clock is switched between clk_hi and clk_lo by a write of MODE.
-CLK_HI must keep running from that write until STATUS.SWITCHING reads low,
-in both directions. The reference oscillator may be powered down only while
-STATUS.CLOCK_LOW is 1 and SWITCHING is 0. clk_lo must run whenever the block
-is powered, because the switch and its control run on it. Both oscillators
-must keep a 50% duty cycle: the shortest core clock pulse is half a CLK_HI
-period (3.906 ns) only under that condition.
+The switch runs in the clk_lo domain and is described in the specification,
+section 2.3. The chip must keep the following sequence.
 
-The sample source forwards clk_smp with the samples. The sample bus is
-timed at the clk_smp pin of the block: inputs arrive between 1 ns and 11 ns
-after the rising edge at that pin, and smp_ir_gate leaves within 11 ns. The
-source keeps 40 MS/s in FULL and at most one sample in four clk_smp cycles
-in LOW. It changes rate only at a frame start, and it should raise the rate
-to 40 MS/s only at a frame start after the switch to FULL has ended
-(SWITCHING low, CLOCK_LOW 0). The FIFO tolerates a frame start inside the
-switch, but the margin is smaller.
+.. table:: Switch sequence at the chip
 
-3 Gaze receiver
-===============
+   ====  ============================================  =============================================
+   Step  FULL to LOW                                   LOW to FULL
+   ====  ============================================  =============================================
+   1     CLK_HI and CLK_LO run                         start CLK_HI and wait until it is stable
+   2     write MODE = 1                                write MODE = 0
+   3     poll STATUS until SWITCHING is 0, or wait     poll STATUS until SWITCHING is 0, or wait
+         for SWITCH_DONE                               for SWITCH_DONE
+   4     CLOCK_LOW reads 1; CLK_HI may now stop        CLOCK_LOW reads 0; the core runs on CLK_HI
+   ====  ============================================  =============================================
 
-The gaze receiver of the display pipeline runs on clk_core. clk_core leaves
-the block from a leaf of the core tree balanced with the gaze registers, so
-the gaze data and gz_last change with the edge seen at the clk_core pin. The
-receiver must capture gz_valid, gz_last and gz_data and drive gz_ready within
-65% of the core period from that edge (5.08 ns in FULL, 20.3 ns in LOW). The
-chip routes clk_core to the receiver as a clock and balances its own tree
-from that pin. A beat is transferred on a rising edge of clk_core with
-gz_valid and gz_ready both high. The core clock pauses during a switch,
-for at most 97.7 ns from FULL to LOW and 39.1 ns from LOW to FULL
-(specification, section 2.3), and the receiver sees the same pause.
+CLK_HI must run from the MODE write until SWITCHING reads 0, in both
+directions, and may be stopped only while CLOCK_LOW is 1 and SWITCHING is 0.
+clk_lo must run whenever the block is powered, because the switch and its
+control run on it. Both oscillators must keep a 50% duty cycle, because the
+shortest core clock pulse is half a CLK_HI period (3.906 ns) only under that
+condition. A request written during a switch is held until the switch ends,
+and the latest one is then applied.
 
-4 Reset sequencing
-==================
+3 Resets
+========
 
 The block has two active-low reset inputs, rst_n and presetn, each asserted
 asynchronously and released inside the block through a synchronizer in each
-domain. The chip applies them as follows:
+domain. They must be applied in the following order.
 
-* At power-up both are held low together until clk_lo runs. This is the
-  only case that resets the clock switch, and the core starts on CLK_LO.
-* rst_n alone resets the sample and core domains and MODE. The core returns
-  to CLK_LO through the normal switch, so CLK_HI must run until SWITCHING
-  is low. Software then waits for STATUS.CORE_READY (after 512 core cycles
-  of image clearing) and writes MODE to return to FULL.
-* presetn alone resets the APB registers except MODE. The clock and the
-  traffic go on, and the reset calibration is used from the next frame start
-  until software commits its own.
+.. table:: Reset order
 
-During scan shift (test_mode high) the tester holds both resets high.
+   ===========================  =====================================================================
+   Case                         Chip action
+   ===========================  =====================================================================
+   power-up                     hold rst_n and presetn low together until clk_lo, clk_smp and pclk
+                                run; release them in any order. The core starts on CLK_LO.
+   block reset                  rst_n alone. The core returns to CLK_LO through the normal switch,
+                                so CLK_HI must run until SWITCHING is 0. Software waits for
+                                STATUS.CORE_READY (512 core cycles of image clearing) and writes
+                                MODE to return to FULL.
+   APB reset                    presetn alone resets the APB registers except MODE. The clock and
+                                the traffic go on, and the reset calibration is used from the next
+                                frame start until software commits its own.
+   scan shift                   both held high by the tester, with test_mode high
+   ===========================  =====================================================================
 
-5 Power
+4 Gaze port
+===========
+
+The gaze receiver of the display pipeline runs on clk_core, which leaves
+the block from a leaf of the core tree balanced with the gaze registers. The
+chip routes clk_core to the receiver as a clock and balances its own tree
+from that pin. A beat is transferred on a rising edge of clk_core with
+gz_valid and gz_ready both high. The timing at the block's pins, measured
+from the clk_core edge, is given in the following table.
+
+.. table:: Gaze port timing
+
+   ==================  =========  ================================================  ==============
+   Port                Direction  Requirement                                       FULL / LOW
+   ==================  =========  ================================================  ==============
+   gz_valid, gz_last,  out        valid at most 65% of the core period after the    5.08 / 20.3 ns
+   gz_data[63:0]                  clk_core edge; held at least 0 ns after it
+   gz_ready            in         set up by 65% of the core period after the        5.08 / 20.3 ns
+                                  clk_core edge; held at least 0 ns after it
+   ==================  =========  ================================================  ==============
+
+The core clock pauses during a switch, for at most 97.7 ns from FULL to LOW
+and 39.1 ns from LOW to FULL, and the receiver sees the same pause.
+
+5 Sample port
+=============
+
+The sample source forwards clk_smp with the samples, and the sample bus is
+timed at the clk_smp pin of the block, as the following table gives.
+
+.. table:: Sample port timing
+
+   ======================================  =========  ===================================================
+   Port                                    Direction  Requirement at the clk_smp pin
+   ======================================  =========  ===================================================
+   smp_data[71:0], smp_valid,              in         arrive between 1.0 ns and 11.0 ns after the rising
+   smp_ir_phase, smp_frame_start                      edge
+   smp_ir_gate                             out        valid within 11.0 ns of the rising edge
+   ======================================  =========  ===================================================
+
+The source keeps 40 MS/s in FULL and at most one sample in four clk_smp
+cycles in LOW. It changes rate only at a frame start, and it should raise
+the rate to 40 MS/s only at a frame start after the switch to FULL has ended
+(SWITCHING 0, CLOCK_LOW 0). The FIFO tolerates a frame start inside the
+switch, but the margin is smaller.
+
+6 APB
+=====
+
+The APB port is an APB slave with wait states and error response, on pclk
+at 50 MHz. Its timing is given in the following table, from the pclk edge
+as it arrives at the block's registers (the mean arrival of the routed
+tree).
+
+.. table:: APB timing
+
+   ======================================================  =========  =====================================
+   Port                                                    Direction  Requirement
+   ======================================================  =========  =====================================
+   apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],     in         arrive within 9.0 ns of the pclk edge
+   apb_pwdata[31:0]                                                   and hold at least 0 ns
+   apb_prdata[31:0], apb_pready, apb_pslverr, apb_irq      out        valid within 9.0 ns of the pclk edge
+   ======================================================  =========  =====================================
+
+Reads of SAMPLES, FRAMES and DEBUG_DATA and writes of COMMIT wait for the
+sample or core domain (interface, section 3.3). Every other access ends
+without wait state. apb_irq is a level, raised while an enabled bit of
+IRQ_STATUS is set.
+
+7 Test and scan
+===============
+
+Scan is full, in 16 chains stitched by placement. In scan shift, test_mode
+and scan_en are high and scan_clk clocks every flip-flop through the test
+muxes at the clock roots. The chains are given in the following table.
+
+.. table:: Scan chains
+
+   ===========================  ==================================================================
+   Item                         Value
+   ===========================  ==================================================================
+   chains                       16, scan_in[15:0] to scan_out[15:0]
+   length                       1,001 to 1,002 flip-flops (16,031 in all)
+   lockup latches               4, where a chain passes from one clock root to the next
+   shift clock                  scan_clk, 25 MHz (40 ns) at most
+   scan port timing             50% of the scan_clk period in and out, from the mean arrival of the
+                                scan_clk tree
+   not on a chain               hi_copy and lo_copy of the clock switch (falling-edge flip-flops)
+   ===========================  ==================================================================
+
+test_mode is static. It is low in functional operation and changes only
+while the block is in reset, because it switches the test muxes at the
+clock roots. scan_en is low in functional operation. The SRAMs have no BIST
+port at the block's pins; their BIST inputs are tied off inside the
+wrappers. The chain figures come from the floorplan and scan check and the
+scan shift of run @RUN@.
+
+8 Power
 =======
 
-The block has one supply net pair, VDD and VSS, at 1.2 V nominal (1.08 V at
-the slow corner). The SRAM supplies VDD! and VDDARRAY! are joined to VDD
-inside the block, and VSS! to VSS. The supply connection is given in the
-following table.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the
+slow corner). The SRAM supplies VDD! and VDDARRAY! are joined to VDD inside
+the block, and VSS! to VSS. The power at the typical corner, from the
+activity of the routed netlist in the testbench runs named below, is given
+in the following table. Glitch power is left out, because the activity
+comes from a simulation without cell delays, and the macros' power is that
+of the kit's SRAM Liberty.
 
-.. table:: Power connection
+.. table:: Power, typical corner
 
-   ==========  ===========  =========================================================
-   Layer       Direction    At the block
-   ==========  ===========  =========================================================
-   TopMetal1   north-south  ring and straps over the core
-   TopMetal2   east-west    ring and straps over the core; the chip's grid connects here
-   ==========  ===========  =========================================================
+   ======  ===========================================  ========  =======
+   Mode    Activity                                     Power     Run
+   ======  ===========================================  ========  =======
+   FULL    workload run, every frame at 40 MS/s         @PFULL@   @RUN@
+   LOW     low run, four frames at 10 MS/s on CLK_LO    @PLOW@    @RUN@
+   ======  ===========================================  ========  =======
 
-The chip's grid connects to the block's ring or straps on TopMetal2 and
-TopMetal1. The block routes signals on Metal2 to Metal5, and Metal5 also
-carries straps over the macros, so the chip routes no signal over the block
-below TopMetal1.
+The static IR drop at the FULL power is @IR@ of the supply (run @RUN@),
+measured from the block's supply pins on TopMetal2. The limit is 3% per net.
+The chip's grid adds its own drop before those pins, so the chip gives the
+block's 3% a place in its own budget.
 
-The block's static IR drop is held within 3% per net, measured from its own
-ring. The chip's grid adds its own drop before the ring, and the two add, so
-the chip gives the block's 3% a place in its own budget and keeps the drop
-up to the ring within what remains.
+The supply pins are the block's straps and ring on TopMetal1 and
+TopMetal2, as the following table gives (from the final DEF of run @RUN@).
+The chip's grid connects to them by vias from its own straps on TopMetal2
+or above, or by abutting the ring. The block routes signals on Metal2 to
+Metal5, and Metal5 also carries straps over the macros, so the chip routes
+no signal over the block below TopMetal1.
 
-6 Test
-======
+.. table:: Supply pins
 
-The block has 16 scan chains, from scan_in[15:0] to scan_out[15:0], stitched
-by placement, with lockup latches where a chain crosses clock domains. In
-scan shift, test_mode and scan_en are high and scan_clk clocks every
-flip-flop through the test muxes at the clock roots, at up to 25 MHz. The
-scan ports are timed at 50% of the scan_clk period in and out. test_mode is
-static. It is low in functional operation and changes only while the block
-is in reset, because it switches the test muxes at the clock roots. scan_en
-is low in functional operation.
-The SRAMs have no BIST port at the block's pins; their BIST inputs are tied
-off inside the wrappers.
+   ==========  ===========  =====================  ================================  ============================
+   Layer       Direction    Ring (5 um wide)       Straps (2.2 um wide)              Pitch
+   ==========  ===========  =====================  ================================  ============================
+   TopMetal1   north-south  VDD at x 16.24 and     VDD x 81.64 to 2,727.64 (39),     75.6 um per net, VDD and VSS
+                            2,803.76; VSS at x     VSS x 43.84 to 2,765.44 (38)      alternate every 37.8 um
+                            23.24 and 2,796.76
+   TopMetal2   east-west    VDD at y 16.24 and     VDD y 81.64 to 2,198.44 (29),     75.6 um per net
+                            2,221.52; VSS at y     VSS y 43.84 to 2,160.64 (29)
+                            23.24 and 2,214.52
+   ==========  ===========  =====================  ================================  ============================
+
+The abstract's supply pins are 143 shapes: VDD 41 on TopMetal1 and 31 on
+TopMetal2, VSS 40 on TopMetal1 and 31 on TopMetal2.
+
+9 Estimates
+===========
+
+The following figures rest on models that are not sign-off views of the
+layout and are estimates: the power of the SRAM macros (the kit's Liberty,
+without a layout-based model), the power of both modes (no glitch power),
+and the static IR drop, which treats each macro as a current drawn at its
+supply pins. The timing of the SRAMs comes from the kit's Liberty at all
+three corners.

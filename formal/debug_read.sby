@@ -38,8 +38,9 @@ image: cutpoint sram_256x32* sram_512x32* glint_finder* mean_divider*
 wired: cutpoint sram_256x32* sram_512x32* glint_finder* mean_divider*
 
 # The blocks' own assertions are checked in simulation, not here
+fitter: chformal -assert -remove fitter$*
 image: chformal -assert -remove image_proc* edge_list*
-wired: chformal -assert -remove image_proc* edge_list*
+wired: chformal -assert -remove image_proc* edge_list* fitter$*
 
 fitter: hierarchy -top fitter_formal
 image: hierarchy -top debug_read_formal

@@ -167,6 +167,11 @@ module fitter
   assign div_divisor   = ellipse_owns ? ellipse_div_divisor : solver_div_divisor;
   assign div_count     = ellipse_owns ? ellipse_div_count : solver_div_count;
 
+  // The ellipse stage raises a product request for one cycle and never
+  // holds it, so the multiplier must take it at once.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(ellipse_owns && ellipse_mul_valid) || mul_ready);
+
   fit_multiplier u_multiplier (
     .clk       (clk),
     .rst_n     (rst_n),

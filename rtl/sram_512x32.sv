@@ -61,4 +61,11 @@ module sram_512x32 (
     read_data <= macro_data;
   end
 
+  // Enable rule at the pins
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !enable || (read != write));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    enable || !(read || write));
+
 endmodule

@@ -61,4 +61,10 @@ module sram_512x64 (
     read_data <= macro_data;
   end
 
+  // Enable rule at the pins
+  // The six banks of an image share the read and write enables, so those
+  // two pins are free while this bank is disabled.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !enable || (read != write));
+
 endmodule

@@ -539,6 +539,16 @@ bounded by \|b| < 2^30, 0 < c < 2^30, \|u0|, \|v0| < 2^109 and
 d' u0 + e' v0 < 2^157, which sizes the datapath. Centres saturate to 13 bits
 signed. With NO_FIT every ellipse field and inlier_count is 0.
 
+**Shared multiplier.** The solver and the ellipse stage share one 48 x 48
+multiplier, which takes a new product at most every fifth cycle and returns
+it nine cycles after taking it. The solver issues a product whenever the
+multiplier is ready and keeps several in flight. The ellipse stage raises
+its request for one cycle only, so the multiplier must be ready in every
+cycle in which the stage raises it. The stage issues one product for each
+multiplication of its program and none while a product is in flight,
+because it takes the first product that returns as the result of its
+current step.
+
 3.5.1 Fitter widths
 ~~~~~~~~~~~~~~~~~~~
 
@@ -734,6 +744,46 @@ so hold is repaired with delay cells on address, enable and mask nets
 (sg13g2_dlygate4sd3_1 gives 0.61 ns at the slow corner and 0.28 ns at the
 fast one). Data bits reach A_DIN through the bank's adder. In LOW
 every read margin grows by 31.25 - 7.8125 = 23.4 ns.
+
+4.2 Memory enables
+------------------
+
+A macro draws its power mainly in the cycles in which A_MEN is high, but
+the kit's power tables also charge a cycle in which a disabled macro sees a
+read or write enable. A cycle with A_MEN, A_REN and A_WEN all high is a
+write-through, which drives the written word to A_DOUT as well. The energy
+at the clock pin per cycle is given in the following table, from the
+typical tables (1.20 V, 25 C).
+
+.. table:: Macro energy per cycle, typical corner
+
+   =====  =====  =====  =============  ============  ============  ============
+   A_MEN  A_REN  A_WEN  Operation      512x64 (pJ)   512x32 (pJ)   256x32 (pJ)
+   =====  =====  =====  =============  ============  ============  ============
+   0      0      0      none           0             0             0
+   0      1      0      none           0.35          0.32          0.30
+   0      0      1      none           0.55          0.54          0.50
+   0      1      1      none           2.13          1.22          1.14
+   1      0      0      none           0             0             0
+   1      1      0      read           68.90         36.01         26.01
+   1      0      1      write          80.02         42.32         33.45
+   1      1      1      write-through  91.42         47.61         37.73
+   =====  =====  =====  =============  ============  ============  ============
+
+Every macro of the block keeps the following rules in every cycle after
+reset.
+
+* A_MEN is high only in a cycle in which the macro reads or writes one
+  word, so exactly one of A_REN and A_WEN is high with it. Write-through is
+  never used, because its output is never taken and it costs 14% more than
+  a write.
+* The edge list and the line buffer have enable nets of their own. Their
+  A_REN and A_WEN are high only while A_MEN is high.
+
+The six banks of one image share their A_REN and A_WEN nets, so a disabled
+bank sees the read or write enable of the bank that is accessed. Binning a
+sample then costs 5 x (0.35 + 0.55) = 4.5 pJ in the five other banks, or
+0.18 mW at 40 MS/s, by the typical tables.
 
 5 Floorplan
 ===========
@@ -950,7 +1000,9 @@ reference model's scenes and checks every packet against the model's, bit
 for bit. In every run it also checks, once traffic has stopped, that
 SAMPLES = AMBIENT + OUTSIDE + DISCARDED + HITS, that every frame start has
 produced one packet unless a reset or a stall longer than a frame came in
-between, and that no flag is set that the model does not set. The runs are
+between, and that no flag is set that the model does not set. Assertions
+in the RTL check the rules of section 4.2 at the pins of every macro and
+the product requests of the ellipse stage (section 3.5). The runs are
 listed in the following table, with the cases of the design review
 (*Cabourg-ET design review*) that each covers.
 
@@ -1104,3 +1156,8 @@ lines and 97.5% of branches in the first whole sign-off (run r06), against a
 bar of 90%. A later change of the RTL needs a reason
 from a sign-off report, a review case or a failing test, written in its
 commit message.
+
+Later commits add assertions to the RTL and nothing else. Synthesis does
+not read them, and the netlist of the current RTL is identical, byte for
+byte, to that of 963583e (one synthesis of each, MD5
+92780216a1e77b64a4b11bb2c5b4608a), so the layout of run r11 stands for it.

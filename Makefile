@@ -14,7 +14,7 @@ include tools/pnr.mk
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
-.PHONY: all model-test cases bench mutants verify xcheck formal early floorplan-check picture \
+.PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
         layout-checks clock-report scan-shift ci signoff handoff
 
 all: layout-final
@@ -48,6 +48,11 @@ verify:
 # Four-state run of the RTL through power-up reset
 xcheck:
 	sh tools/xcheck.sh $(BUILD)/xcheck
+
+# RTL assertions must fail on planted changes of the memory enables and the
+# ellipse stage's product requests
+assert-mutants:
+	sh tools/assert_mutants.sh $(BUILD)/assert_mutants
 
 # Proofs of the edge list debug read (formal/README.rst). Every task runs in
 # turn, and a failed, undecided or timed-out task fails the target.
@@ -91,7 +96,7 @@ picture: $(FINAL_DEF)
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: model-test verify xcheck formal synth equiv-synth layout-final early floorplan-check \
+ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-final early floorplan-check \
     layout-checks equiv-layout scan-shift
 
 # The sign-off tool makes neither the reset check nor the scan shift, so both

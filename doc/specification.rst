@@ -775,8 +775,8 @@ reset.
 
 * A_MEN is high only in a cycle in which the macro reads or writes one
   word, so exactly one of A_REN and A_WEN is high with it. Write-through is
-  never used, because its output is never taken and it costs 14% more than
-  a write.
+  never used, because its output is never taken and it costs 12 to 14%
+  more than a write.
 * The edge list and the line buffer have enable nets of their own. Their
   A_REN and A_WEN are high only while A_MEN is high.
 

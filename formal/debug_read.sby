@@ -3,13 +3,15 @@
 # ============================================================================
 
 [tasks]
-fitter_lanes1     fitter  prove
-fitter_lanes2     fitter  prove
-fitter_lanes3     fitter  prove
-fitter_lanes4     fitter  prove
-debug_read        image   prove
-debug_read_wired  wired   prove
-debug_read_cover  image   cover
+fitter_lanes1      fitter  prove
+fitter_lanes2      fitter  prove
+fitter_lanes3      fitter  prove
+fitter_lanes4      fitter  prove
+debug_read         image   prove
+debug_read_wired   wired   prove
+debug_read_cover   image   cover
+fitter_claim       claim   prove
+fitter_claim_cover claim   cover
 
 [options]
 prove: mode prove
@@ -29,20 +31,24 @@ fitter_lanes2: read_slang --best-effort-hierarchy -G LANES=2 --top fitter_formal
 fitter_lanes3: read_slang --best-effort-hierarchy -G LANES=3 --top fitter_formal -f fitter.f
 fitter_lanes4: read_slang --best-effort-hierarchy -G LANES=4 --top fitter_formal -f fitter.f
 image: read_slang --best-effort-hierarchy --top debug_read_formal -f image.f
+claim: read_slang --best-effort-hierarchy --top fitter_claim_formal -f claim.f
 wired: read_slang --best-effort-hierarchy --top debug_read_wired_formal -f wired.f
 
 # Cut points
 fitter: cutpoint fit_lane* fit_solver* fit_ellipse* fit_multiplier* fit_divider*
 wired: cutpoint fit_lane* fit_solver* fit_ellipse* fit_multiplier* fit_divider*
 image: cutpoint sram_256x32* sram_512x32* glint_finder* mean_divider*
+claim: cutpoint sram_256x32* sram_512x32* glint_finder* mean_divider*
 wired: cutpoint sram_256x32* sram_512x32* glint_finder* mean_divider*
 
 # The blocks' own assertions are checked in simulation, not here
 image: chformal -assert -remove image_proc* edge_list*
+claim: chformal -assert -remove image_proc* edge_list*
 wired: chformal -assert -remove image_proc* edge_list*
 
 fitter: hierarchy -top fitter_formal
 image: hierarchy -top debug_read_formal
+claim: hierarchy -top fitter_claim_formal
 wired: hierarchy -top debug_read_wired_formal
 flatten
 
@@ -50,6 +56,7 @@ flatten
 kit_cells.v
 fitter_contract.sv
 debug_read.sv
+fitter_claim.sv
 ../rtl/cabourg_pkg.sv
 ../rtl/fitter.sv
 ../rtl/fit_lane.sv
@@ -85,6 +92,19 @@ clock_gate.sv
 cabourg_pkg.sv
 fitter_contract.sv
 debug_read.sv
+image_proc.sv
+mean_divider.sv
+glint_finder.sv
+edge_finder.sv
+edge_list.sv
+sram_512x32.sv
+sram_256x32.sv
+clock_gate.sv
+
+[file claim.f]
+cabourg_pkg.sv
+fitter_contract.sv
+fitter_claim.sv
 image_proc.sv
 mean_divider.sv
 glint_finder.sv

@@ -123,6 +123,7 @@ module debug_read_formal
     .ASSUME (1'b1)
   ) u_contract (
     .clk       (clk),
+    .rst_n     (rst_n),
     .fit_start (fit_start),
     .fit_busy  (fit_busy),
     .edge_read (edge_read)

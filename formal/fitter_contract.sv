@@ -3,12 +3,14 @@
 // ============================================================================
 
 // Rules on the fitter's outputs, asserted on the fitter and assumed of it by
-// the image processor proof. The history registers have no reset because the
-// fitter's outputs are low throughout its reset.
+// the image processor proofs. The history registers have no reset because the
+// fitter's outputs are low throughout its reset. A fit_start that a reset
+// meets, in its own cycle or the next, need not raise fit_busy.
 module fitter_contract #(
   parameter bit ASSUME = 1'b0
 ) (
   input logic clk,
+  input logic rst_n,
   input logic fit_start,
   input logic fit_busy,
   input logic edge_read
@@ -16,26 +18,32 @@ module fitter_contract #(
 
   logic busy_before;
   logic start_before;
+  logic run_before;
   logic rise_after_start;
   logic read_while_busy;
+  logic busy_after_start;
 
   always_ff @(posedge clk) begin
     busy_before  <= fit_busy;
     start_before <= fit_start;
+    run_before   <= rst_n;
   end
 
   assign rise_after_start = busy_before || start_before || !fit_busy;
   assign read_while_busy  = busy_before || !edge_read;
+  assign busy_after_start = !(start_before && run_before && rst_n) || fit_busy;
 
   if (ASSUME) begin : g_assume
     always_comb begin
       assume (rise_after_start);
       assume (read_while_busy);
+      assume (busy_after_start);
     end
   end else begin : g_assert
     always_comb begin
       assert (rise_after_start);
       assert (read_while_busy);
+      assert (busy_after_start);
     end
   end
 
@@ -83,6 +91,7 @@ module fitter_formal
     .ASSUME (1'b0)
   ) u_contract (
     .clk       (clk),
+    .rst_n     (rst_n),
     .fit_start (fit_start),
     .fit_busy  (fit_busy),
     .edge_read (edge_read)

@@ -93,6 +93,7 @@ module cabourg_et_tb;
   int      seed          = 1;
   real     clk_hi_period = 7.8125;
   real     clk_lo_phase  = 0.0;
+  real     pclk_phase    = 3.0;
   bit      scan_clock_on = 1'b0;
   bit      settings_done = 1'b0;
 
@@ -101,6 +102,9 @@ module cabourg_et_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_hi_period));
+    void'($value$plusargs("pclk_phase_ns=%f", pclk_phase));
+    if (pclk_phase < 0.0 || pclk_phase >= 20.0)
+      pclk_phase = 3.0;
     void'($urandom(seed));
     clk_lo_phase  = real'($urandom_range(0, 31249)) / 1000.0;
     scan_clock_on = test_name == "edge_cases";
@@ -144,7 +148,7 @@ module cabourg_et_tb;
 
   initial begin
     wait (settings_done);
-    #3.0;
+    #(pclk_phase);
     forever #10.0 pclk = ~pclk;
   end
 
@@ -220,7 +224,8 @@ module cabourg_et_tb;
   // APB master
   // ==========================================================================
 
-  localparam int APB_WAIT_LIMIT = 4000;
+  int     apb_wait_limit  = 4000;
+  longint apb_access_edge = 0;
 
   // Signals change on the falling edge of pclk and are read there, half a
   // cycle from the edges on which the block acts.
@@ -237,12 +242,13 @@ module cabourg_et_tb;
     apb_pwdata  <= write ? write_data : 32'h0;
     @(negedge pclk);
     apb_penable <= 1'b1;
+    apb_access_edge = core_edges;
     waits = 0;
     while (apb_pready !== 1'b1) begin
       waits++;
-      if (waits > APB_WAIT_LIMIT) begin
+      if (waits > apb_wait_limit) begin
         fail($sformatf("APB %s of %03h at %0t waits more than %0d cycles",
-                       write ? "write" : "read", address, $realtime, APB_WAIT_LIMIT));
+                       write ? "write" : "read", address, $realtime, apb_wait_limit));
         break;
       end
       @(negedge pclk);
@@ -497,6 +503,7 @@ module cabourg_et_tb;
   int           epoch                              = 0;
   int           epoch_frames                       = 0;
   longint       epoch_end_edge   [EPOCH_LIMIT];
+  longint       epoch_packet_edge [EPOCH_LIMIT];
   logic [255:0] epoch_expected   [EPOCH_LIMIT];
   bit           epoch_fit_known  [EPOCH_LIMIT];
   bit           epoch_received   [EPOCH_LIMIT];
@@ -538,11 +545,12 @@ module cabourg_et_tb;
     bench_ambient         = '0;
     frame_calibration     = reset_calibration();
     foreach (epoch_received[i]) begin
-      epoch_received[i]  = 1'b0;
-      epoch_drop_ok[i]   = 1'b0;
-      epoch_drop_must[i] = 1'b0;
-      epoch_excused[i]   = 1'b0;
-      epoch_end_edge[i]  = -1;
+      epoch_received[i]    = 1'b0;
+      epoch_drop_ok[i]     = 1'b0;
+      epoch_drop_must[i]   = 1'b0;
+      epoch_excused[i]     = 1'b0;
+      epoch_end_edge[i]    = -1;
+      epoch_packet_edge[i] = -1;
     end
     switch_first.delete();
     switch_last.delete();
@@ -847,6 +855,7 @@ module cabourg_et_tb;
   bit            latency_measured  = 1'b0;
   int            latency_skip      = -1;
   logic [255:0]  last_packet;
+  longint        beat_zero_edge    = -1;
 
   function automatic bit next_ready();
     case (ready_policy)
@@ -888,6 +897,8 @@ module cabourg_et_tb;
         waiting_last = gz_last;
         if (ready) begin
           beat_buffer[beat_index*64 +: 64] = gz_data;
+          if (beat_index == 0)
+            beat_zero_edge = core_edges;
           if (beat_index == 0 && latency_measured)
             note_latency(int'(gz_data[63:56]));
           beat_index++;
@@ -953,8 +964,9 @@ module cabourg_et_tb;
       fail($sformatf("second packet for frame %0d: %s", frame, describe_packet(packet)));
       return;
     end
-    epoch_received[frame] = 1'b1;
-    epoch_flags[frame]    = flags;
+    epoch_received[frame]    = 1'b1;
+    epoch_flags[frame]       = flags;
+    epoch_packet_edge[frame] = beat_zero_edge;
     $display("packet at %0t: %s", $realtime, describe_packet(packet));
     expected       = epoch_expected[frame];
     expected_flags = field_flags(expected[63:0]);
@@ -1983,6 +1995,465 @@ module cabourg_et_tb;
       fail("the frame without pupil edge found the fitter busy");
     check_counters(1'b1, 0);
     print_figures(1'b0);
+    edge_list_sweep();
+  endtask
+
+  // ==========================================================================
+  // Edge list debug reads across passes and fits
+  // ==========================================================================
+
+  // Frames of the edge-case set that the sweep plays: frame 7 has four edge
+  // points, so its fit ends within a few tens of cycles, and frame 6 has 72
+  // points on a line, whose fit ends at a pivot of the first solve.
+  localparam int SHORT_FIT_FRAME = 7;
+  localparam int LONG_FIT_FRAME  = 6;
+  localparam int SWEEP_LIMIT     = 400;
+  localparam int SWEEP_INDICES   = 4;
+
+  // Histogram windows, in core cycles from the frame end and from beat 0 of
+  // the packet of a frame with four edge points
+  localparam int END_FIRST      = -16;
+  localparam int END_SHORT_LAST = 8;
+  localparam int END_LAST       = 47;
+  localparam int PACKET_FIRST   = -40;
+  localparam int PACKET_LAST    = 7;
+  localparam int TOKEN_CYCLES   = 64;
+  localparam int WAIT_CYCLES    = 64;
+
+  typedef struct {
+    int          index;
+    logic [31:0] data;
+    longint      start_edge;
+    longint      end_edge;
+  } edge_read_t;
+
+  edge_read_t  edge_reads [$];
+  int          edge_index = 0;
+  int          sweep_case_frame [EPOCH_LIMIT];
+  bit          sweep_squeezed [EPOCH_LIMIT];
+  logic [31:0] short_fit_points [$];
+  logic [31:0] long_fit_points [$];
+  int          sweep_source_step = -1;
+  int          sweep_steps       = 12;
+
+  function automatic logic [31:0] sweep_point(input int frame, input int index);
+    return sweep_case_frame[frame] == SHORT_FIT_FRAME ? short_fit_points[index] :
+                                                        long_fit_points[index];
+  endfunction
+
+  // A frame whose pass wrote the list
+  function automatic bit list_writer(input int frame);
+    return sweep_case_frame[frame] >= 0 && epoch_received[frame] &&
+           !epoch_flags[frame][FLAG_FITTER_BUSY] && !epoch_flags[frame][FLAG_DROPPED];
+  endfunction
+
+  // DEBUG_ADDR is written first, and the read starts at the next pclk cycle
+  // after the given core cycle and time
+  task automatic edge_debug_read(input int index, input longint launch_edge,
+                                 input real launch_time);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    edge_read_t  read;
+    apb_write(REG_DEBUG_ADDR, 32'h2000 | index);
+    wait (core_edges >= launch_edge);
+    if (launch_time > $realtime)
+      #(launch_time - $realtime);
+    apb_transfer(1'b0, REG_DEBUG_DATA, 32'h0, 1'b0, data, error, waits);
+    if (error)
+      fail($sformatf("edge point %0d: DEBUG_DATA read ends with pslverr at %0t", index,
+                     $realtime));
+    read.index      = index;
+    read.data       = data;
+    read.start_edge = apb_access_edge;
+    read.end_edge   = core_edges;
+    edge_reads.push_back(read);
+  endtask
+
+  function automatic int next_edge_index();
+    edge_index = (edge_index + 1 + $urandom_range(0, SWEEP_INDICES - 2)) % SWEEP_INDICES;
+    return edge_index;
+  endfunction
+
+  // Offsets are dealt from a random start in strides of about 0.6 of each
+  // window, prime to its size, so that a short run spreads over the window
+  // and a long one hits every offset about equally often
+  int end_short_turn = -1;
+  int end_long_turn  = -1;
+  int packet_turn    = -1;
+
+  function automatic int next_offset(inout int turn, input int first, input int last);
+    int size;
+    int stride;
+    int a;
+    int b;
+    int t;
+    size = last - first + 1;
+    if (turn < 0)
+      turn = $urandom_range(0, size - 1);
+    stride = size * 5 / 8;
+    do begin
+      stride++;
+      a = stride;
+      b = size;
+      while (b != 0) begin
+        t = a % b;
+        a = b;
+        b = t;
+      end
+    end while (a != 1);
+    turn = (turn + stride) % size;
+    return first + turn;
+  endfunction
+
+  // Core cycles from the frame end to beat 0 of the packet, as last measured
+  // on a frame of each kind whose pass started at its frame end
+  longint fit_delay [2] = '{-1, -1};
+
+  function automatic int kind_of(input int case_frame);
+    return case_frame == SHORT_FIT_FRAME ? 0 : 1;
+  endfunction
+
+  // Frame length in sample periods for a number of core cycles
+  function automatic int periods_of(input longint cycles);
+    return int'($ceil(real'(cycles) * clk_hi_period / 25.0));
+  endfunction
+
+  function automatic void update_fit_delays(input int first_frame);
+    for (int frame = first_frame; frame < epoch_frames - 1; frame++)
+      if (epoch_received[frame] && !epoch_flags[frame][FLAG_FITTER_BUSY] &&
+          !sweep_squeezed[frame] && (frame == first_frame || !sweep_squeezed[frame - 1]))
+        fit_delay[kind_of(sweep_case_frame[frame])] = epoch_packet_edge[frame] -
+                                                      epoch_end_edge[frame];
+  endfunction
+
+  task automatic sweep_source(input int first_frame, input int plan [SWEEP_LIMIT],
+                              input bit squeeze [SWEEP_LIMIT],
+                              input int squeeze_cycles [SWEEP_LIMIT]);
+    int case_frame;
+    int previous;
+    int length;
+    int minimum;
+    for (int k = 0; k <= sweep_steps; k++) begin
+      case_frame = k < sweep_steps ? plan[k] : SHORT_FIT_FRAME;
+      source_gap[case_frame] = 0;
+      if (k > 0) begin
+        update_fit_delays(first_frame);
+        previous = plan[k - 1];
+        minimum  = frame_first[previous + 1] - frame_first[previous] + 16;
+        sweep_squeezed[first_frame + k - 1] = squeeze[k - 1] && fit_delay[0] > 0;
+        if (sweep_squeezed[first_frame + k - 1]) begin
+          length = periods_of(fit_delay[0] - squeeze_cycles[k - 1]);
+        end else if (k >= 2 && fit_delay[kind_of(plan[k - 2])] > 0) begin
+          length = periods_of(fit_delay[kind_of(plan[k - 2])] + 240);
+        end else begin
+          length = 4400;
+        end
+        if (length < minimum)
+          length = minimum;
+        source_gap[case_frame] = length - (frame_first[previous + 1] - frame_first[previous]);
+      end
+      if (k < sweep_steps) begin
+        sweep_case_frame[first_frame + k] = case_frame;
+        source_start(frame_first[case_frame], frame_first[case_frame + 1] - 1);
+      end else begin
+        source_start(frame_first[case_frame], frame_first[case_frame]);
+      end
+      sweep_source_step = k;
+      wait (source_index > source_last);
+    end
+  endtask
+
+  // Timed reads: one near the frame end, where the next pass starts, and one
+  // near the end of the fit, then an untimed read while the list is idle. A
+  // read after the pass start waits for the fit, so before a short fit the
+  // first read is kept ahead of the pass start. A squeezed frame ends within
+  // the fit before it, where the second read of that fit already lies.
+  int pass_probes_skipped = 0;
+
+  task automatic sweep_probes(input int first_frame);
+    int     frame;
+    int     offset;
+    int     idle;
+    real    end_time;
+    longint launch;
+    longint delay;
+    for (int j = 1; j < sweep_steps; j++) begin
+      frame = first_frame + j;
+      wait (sweep_source_step >= j + 1);
+      @(posedge clk_smp);
+      #0.1;
+
+      // Near the frame end
+      idle = source_idle;
+      if (!sweep_squeezed[frame]) begin
+        if (sweep_source_step == j + 1 && source_gap_done && idle >= 16) begin
+          end_time = $realtime + (idle + 2) * 25.0;
+          if (sweep_case_frame[frame] == SHORT_FIT_FRAME)
+            offset = next_offset(end_short_turn, END_FIRST, END_SHORT_LAST);
+          else
+            offset = next_offset(end_long_turn, END_FIRST, END_LAST);
+          edge_debug_read(next_edge_index(), 0, end_time + offset * clk_hi_period - 40.0);
+        end else begin
+          pass_probes_skipped++;
+        end
+      end
+
+      // Near the end of the fit, or anywhere in a long pass and fit
+      wait (epoch_end_edge[frame] >= 0);
+      update_fit_delays(first_frame);
+      delay = fit_delay[kind_of(sweep_case_frame[frame])];
+      if (delay > 0 && !sweep_squeezed[frame]) begin
+        if (sweep_case_frame[frame] == SHORT_FIT_FRAME)
+          offset = next_offset(packet_turn, PACKET_FIRST, PACKET_LAST);
+        else
+          offset = -int'($urandom_range(0, int'(delay) - 200));
+        launch = epoch_end_edge[frame] + delay + offset - 4;
+        if (launch > core_edges + 16)
+          edge_debug_read(next_edge_index(), launch, 0.0);
+      end
+
+      // Idle list
+      wait (epoch_received[frame]);
+      update_fit_delays(first_frame);
+      if (sweep_source_step < j + 2 || source_idle > 48)
+        edge_debug_read(next_edge_index(), 0, 0.0);
+    end
+  endtask
+
+  // A squeezed frame ends this many core cycles before beat 0 of the packet
+  // of the short fit before it
+  localparam int SQUEEZE_FIRST = 80;
+  localparam int SQUEEZE_LAST  = 224;
+
+  // The sweep alone, for long runs by hand
+  task automatic test_edge_sweep();
+    watchdog_ns = 400.0e6;
+    edge_list_sweep();
+  endtask
+
+  task automatic edge_list_sweep();
+    frame_image image;
+    int         found;
+    bit         overflow;
+    int         first_frame;
+    int         plan [SWEEP_LIMIT];
+    bit         squeeze [SWEEP_LIMIT];
+    int         squeeze_cycles [SWEEP_LIMIT];
+    int         squeezes;
+    void'($value$plusargs("steps=%d", sweep_steps));
+    if (sweep_steps < 4 || sweep_steps > SWEEP_LIMIT || sweep_steps >= EPOCH_LIMIT - 2)
+      fail($sformatf("+steps=%0d is outside 4 to %0d", sweep_steps, SWEEP_LIMIT));
+
+    // Points of the two frames, which must differ at every index read
+    load_case("edge_cases");
+    image = new();
+    image_of_frame(SHORT_FIT_FRAME, case_calibration, image);
+    image.find_edges(case_calibration.pupil_threshold, found, overflow, short_fit_points);
+    image_of_frame(LONG_FIT_FRAME, case_calibration, image);
+    image.find_edges(case_calibration.pupil_threshold, found, overflow, long_fit_points);
+    if (short_fit_points.size() != 4 || long_fit_points.size() < SWEEP_INDICES)
+      fail($sformatf("sweep frames have %0d and %0d edge points", short_fit_points.size(),
+                     long_fit_points.size()));
+    for (int i = 0; i < SWEEP_INDICES; i++)
+      for (int j = 0; j < SWEEP_INDICES; j++)
+        if (short_fit_points[i] == long_fit_points[j] ||
+            (i != j && (short_fit_points[i] == short_fit_points[j] ||
+                        long_fit_points[i] == long_fit_points[j])))
+          fail($sformatf("sweep points %0d and %0d are alike", i, j));
+
+    // Frame order: a frame with a long fit after each short one, and every
+    // third pair a second short frame that ends while the pass before it
+    // runs, so that its pass starts at the fit start of the first
+    squeezes = 0;
+    for (int k = 0; k < sweep_steps; k++) begin
+      squeeze[k]        = 1'b0;
+      squeeze_cycles[k] = 0;
+      if (k == 0 || (plan[k - 1] == LONG_FIT_FRAME)) begin
+        plan[k] = SHORT_FIT_FRAME;
+      end else if (!squeeze[k - 1] && k % 3 == 0 && k + 1 < sweep_steps) begin
+        plan[k]    = SHORT_FIT_FRAME;
+        squeeze[k] = 1'b1;
+        squeezes++;
+      end else begin
+        plan[k] = LONG_FIT_FRAME;
+      end
+    end
+    begin
+      int n;
+      n = 0;
+      for (int k = 0; k < sweep_steps; k++)
+        if (squeeze[k]) begin
+          squeeze_cycles[k] = SQUEEZE_FIRST + (SQUEEZE_LAST - SQUEEZE_FIRST) * n /
+                              (squeezes > 1 ? squeezes - 1 : 1);
+          n++;
+        end
+    end
+
+    x_check_on    = 1'b0;
+    gate_check_on = 1'b0;
+    gate_forget();
+    power_up();
+    configure_case();
+    set_mode(1'b0, 1'b1);
+    apb_wait_limit = 16000;
+    foreach (sweep_case_frame[i]) begin
+      sweep_case_frame[i] = -1;
+      sweep_squeezed[i]   = 1'b0;
+    end
+    first_frame = epoch_frames;
+    fork
+      sweep_source(first_frame, plan, squeeze, squeeze_cycles);
+      sweep_probes(first_frame);
+    join
+    drain(60000);
+    check_counters(1'b1, 0);
+    check_edge_reads(first_frame);
+  endtask
+
+  // Every read must return the point of a frame whose pass may have written
+  // the list last when the read was issued. The list of an older frame is
+  // allowed only until the next pass can have started: at the later of that
+  // frame's end and the packet of the frame before it, plus the token time.
+  task automatic check_edge_reads(input int first_frame);
+    int     end_count    [END_LAST - END_FIRST + 1];
+    int     packet_count [PACKET_LAST - PACKET_FIRST + 1];
+    int     coarse_count [16];
+    int     old_reads;
+    int     new_reads;
+    int     waited;
+    int     oldest;
+    int     matched;
+    int     next;
+    int     offset;
+    int     busy_squeezed;
+    longint bound;
+    bit     placed;
+    string  line;
+    foreach (end_count[i])    end_count[i]    = 0;
+    foreach (packet_count[i]) packet_count[i] = 0;
+    foreach (coarse_count[i]) coarse_count[i] = 0;
+    old_reads = 0;
+    new_reads = 0;
+    waited    = 0;
+
+    foreach (edge_reads[r]) begin
+      oldest = -1;
+      for (int w = first_frame; w < epoch_frames - 1; w++)
+        if (list_writer(w) && epoch_packet_edge[w] < edge_reads[r].start_edge)
+          oldest = w;
+      matched = -1;
+      if (oldest < 0) begin
+        fail($sformatf("edge read at core cycle %0d comes before any fitted frame",
+                       edge_reads[r].start_edge));
+        continue;
+      end
+      for (int c = oldest; c < epoch_frames - 1; c++) begin
+        if (!list_writer(c) || epoch_end_edge[c] >= edge_reads[r].end_edge)
+          continue;
+        next = -1;
+        for (int w = c + 1; w < epoch_frames - 1 && next < 0; w++)
+          if (list_writer(w) && epoch_end_edge[w] < edge_reads[r].end_edge)
+            next = w;
+        if (next >= 0) begin
+          bound = epoch_end_edge[next];
+          if (epoch_packet_edge[next - 1] > bound)
+            bound = epoch_packet_edge[next - 1];
+          if (edge_reads[r].start_edge > bound + TOKEN_CYCLES)
+            continue;
+        end
+        if (edge_reads[r].data === sweep_point(c, edge_reads[r].index))
+          matched = c;
+      end
+      if (matched < 0) begin
+        fail($sformatf("edge point %0d read from core cycle %0d to %0d returns %08h, no frame that may hold the list has it (frame %0d has %08h)",
+                       edge_reads[r].index, edge_reads[r].start_edge, edge_reads[r].end_edge,
+                       edge_reads[r].data, oldest, sweep_point(oldest, edge_reads[r].index)));
+        continue;
+      end
+      if (matched == oldest)
+        old_reads++;
+      else
+        new_reads++;
+      if (edge_reads[r].end_edge - edge_reads[r].start_edge > WAIT_CYCLES)
+        waited++;
+
+      // Offsets from the nearest frame end and from beat 0 of a short fit
+      placed = 1'b0;
+      for (int w = first_frame; w < epoch_frames - 1; w++) begin
+        offset = int'(edge_reads[r].start_edge - epoch_end_edge[w]);
+        if (offset >= END_FIRST && offset <= END_LAST) begin
+          end_count[offset - END_FIRST]++;
+          placed = 1'b1;
+        end
+        offset = int'(edge_reads[r].start_edge - epoch_packet_edge[w]);
+        if (sweep_case_frame[w] == SHORT_FIT_FRAME && list_writer(w) &&
+            offset >= PACKET_FIRST && offset <= PACKET_LAST) begin
+          packet_count[offset - PACKET_FIRST]++;
+          placed = 1'b1;
+        end
+      end
+      if (!placed) begin
+        for (int w = first_frame; w < epoch_frames - 1; w++) begin
+          offset = int'(edge_reads[r].start_edge - epoch_end_edge[w]);
+          if (offset >= 0 && offset < 16000)
+            coarse_count[offset / 1000]++;
+        end
+      end
+    end
+
+    // Squeezed frames: a pass that starts while the fitter holds the list
+    busy_squeezed = 0;
+    for (int w = first_frame + 1; w < epoch_frames - 1; w++) begin
+      if (!epoch_received[w] || !epoch_received[w - 1])
+        continue;
+      if (epoch_flags[w][FLAG_FITTER_BUSY]) begin
+        if (!list_writer(w - 1) || epoch_end_edge[w] >= epoch_packet_edge[w - 1])
+          fail($sformatf("frame %0d is flagged FITTER_BUSY but ended at core cycle %0d, after the packet of frame %0d at %0d",
+                         w - first_frame, epoch_end_edge[w], w - 1 - first_frame,
+                         epoch_packet_edge[w - 1]));
+        if (sweep_squeezed[w])
+          busy_squeezed++;
+      end else if (list_writer(w - 1) &&
+                   epoch_end_edge[w] + TOKEN_CYCLES + 8 < epoch_packet_edge[w - 1]) begin
+        fail($sformatf("frame %0d ended at core cycle %0d, before the fit of frame %0d ended (packet at %0d), and is not flagged FITTER_BUSY",
+                       w - first_frame, epoch_end_edge[w], w - 1 - first_frame,
+                       epoch_packet_edge[w - 1]));
+      end
+      if (sweep_squeezed[w])
+        $display("squeezed frame %0d ends %0d core cycles before the packet of the frame before it: %s",
+                 w - first_frame, epoch_packet_edge[w - 1] - epoch_end_edge[w],
+                 epoch_flags[w][FLAG_FITTER_BUSY] ? "FITTER_BUSY" : "written");
+    end
+
+    $display("edge list reads: %0d checked, %0d of the older list, %0d of the newer, %0d waited, %0d frame-end reads skipped",
+             edge_reads.size(), old_reads, new_reads, waited, pass_probes_skipped);
+    $display("edge list reads by core cycles from the frame end (offset:reads)");
+    line = "";
+    foreach (end_count[i]) begin
+      line = {line, $sformatf(" %0d:%0d", i + END_FIRST, end_count[i])};
+      if (i % 16 == 15 || i == $size(end_count) - 1) begin
+        $display("  %s", line);
+        line = "";
+      end
+    end
+    $display("edge list reads by core cycles from beat 0 of a four-point fit (offset:reads)");
+    foreach (packet_count[i]) begin
+      line = {line, $sformatf(" %0d:%0d", i + PACKET_FIRST, packet_count[i])};
+      if (i % 16 == 15 || i == $size(packet_count) - 1) begin
+        $display("  %s", line);
+        line = "";
+      end
+    end
+    $display("other edge list reads by thousands of core cycles from the frame end (from:reads)");
+    foreach (coarse_count[i])
+      line = {line, $sformatf(" %0d:%0d", i * 1000, coarse_count[i])};
+    $display("  %s", line);
+    $display("squeezed frames flagged FITTER_BUSY: %0d", busy_squeezed);
+    if (busy_squeezed == 0)
+      fail("no squeezed frame met the fitter");
+    if (old_reads == 0 || new_reads == 0 || waited == 0)
+      fail("the edge list reads did not meet both lists and a wait");
   endtask
 
   // ==========================================================================
@@ -2010,6 +2481,7 @@ module cabourg_et_tb;
       "back_pressure": test_back_pressure();
       "edge_cases":    test_edge_cases();
       "apb_debug":     test_apb_debug();
+      "edge_sweep":    test_edge_sweep();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     $display("run %s: %0d packets, %0d switches, %0d x reversals, %0d IR gate pulses, shortest clk_core phases %0d ps high, %0d ps low",

@@ -25,17 +25,22 @@ PNR_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.v \
   -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-# A new netlist or SDC drops every stage after it.
+# A netlist or SDC of new content drops every stage after it. One that is
+# only newer, as after synthesis of RTL that changed in assertions alone,
+# keeps them: the flow takes both files as old (-o).
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	mkdir -p $(PNR_RESULTS)
-	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
-	cp $< $@
+	if cmp -s $< $@; then touch $@; else \
+	    rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*; cp $< $@; fi
 
-# The SDC sources its neighbours, so the flow's copy only sources it.
+# The SDC sources its neighbours, so the flow's copy only sources it. Its
+# last line holds the checksum of every constraint file.
 $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
 	mkdir -p $(PNR_RESULTS)
-	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
-	echo "source $(abspath $(PNR_SDC))" > $@
+	{ echo "source $(abspath $(PNR_SDC))"; \
+	  cat $(sort $(wildcard $(dir $(PNR_SDC))*.sdc)) | md5sum | sed 's/^/# constraints /'; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; touch $@; else \
+	    rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*; mv $@.new $@; fi
 
 PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 

@@ -1117,7 +1117,7 @@ the following table.
    clk_smp tree                            insertion 2.7 ns, skew 0.5 ns
    clock-pin slew                          150 ps
    utilization and shape                   62% at the start, rectangular, aspect ratio at most 1.6
-   outline                                 under 7 mm2
+   outline                                 under 7 mm2; die area at most 6,400,000 um2 after the RTL freeze
    routing                                 signals Metal2 to Metal5; grid up to TopMetal2
    static IR drop                          3% on each supply net
    cycles_per_sample                       at most 3.2 over every run
@@ -1128,6 +1128,10 @@ the following table.
 The cell ceiling is twice the planned size, because the count of the
 requirements is an estimate that synthesis settings alone can move by half.
 The planned size is held by the project's own count against 105,000.
+
+The die-area goal is the outline that 62% starting utilization gives the
+frozen netlist and its 14 memories (6.31 mm2), with room for a few repair
+cells.
 
 The sign-off command checks the testbench on RTL and netlists, coverage and
 mutants; equivalence of the netlists and the RTL; clock-domain crossings;

@@ -26,7 +26,9 @@ link_design cabourg_et
 puts "handoff-sdc-begin"
 read_sdc $::env(HANDOFF_SDC)
 puts "handoff-sdc-end"
+puts "handoff-spef-begin"
 read_spef $::env(HANDOFF_SPEF)
+puts "handoff-spef-end"
 
 # ----------------------------------------------------------------------------
 # Worst slack

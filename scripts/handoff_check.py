@@ -175,7 +175,8 @@ def check_sdc(args):
         else:
             print(f"PASS  {os.path.basename(path)}: {count} statements, all SDC commands, no file or helper named")
 
-    # The SDC's own lines in each fresh session, between the markers
+    # The SDC's and the parasitics' own lines in each fresh session, between
+    # the markers
     for path in args.log:
         try:
             text = open(path).read()
@@ -183,17 +184,18 @@ def check_sdc(args):
             print(f"FAIL  {error}")
             failures += 1
             continue
-        match = re.search(r"^handoff-sdc-begin\n(.*?)^handoff-sdc-end$", text, re.S | re.M)
-        if not match:
-            print(f"FAIL  {path}: the SDC was not read to its end")
-            failures += 1
-            continue
-        messages = [line for line in match.group(1).splitlines() if line.strip()]
-        if messages:
-            print(f"FAIL  {path}: {len(messages)} messages while reading the SDC, first: {messages[0]}")
-            failures += 1
-        else:
-            print(f"PASS  {os.path.relpath(path)}: read without a message")
+        for marker, view in (("sdc", "SDC"), ("spef", "SPEF")):
+            match = re.search(rf"^handoff-{marker}-begin\n(.*?)^handoff-{marker}-end$", text, re.S | re.M)
+            if not match:
+                print(f"FAIL  {path}: the {view} was not read to its end")
+                failures += 1
+                continue
+            messages = [line for line in match.group(1).splitlines() if line.strip()]
+            if messages:
+                print(f"FAIL  {path}: {len(messages)} messages while reading the {view}, first: {messages[0]}")
+                failures += 1
+            else:
+                print(f"PASS  {os.path.relpath(path)}: {view} read without a message")
     print("HANDOFF SDC " + ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0
 
@@ -474,7 +476,7 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=write_context)
 
-    command = commands.add_parser("sdc", help="stand-alone SDC files and their fresh reads")
+    command = commands.add_parser("sdc", help="stand-alone SDC files, and fresh reads of them and the SPEF")
     command.add_argument("--sdc", nargs="+", required=True)
     command.add_argument("--log", nargs="*", default=[])
     command.set_defaults(run=check_sdc)

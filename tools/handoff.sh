@@ -5,11 +5,13 @@
 
 # Usage: tools/handoff.sh RESULTS OUT
 # RESULTS holds the final layout (6_final.*), OUT receives the views. The
-# layout is only read. Each SDC is written by OpenSTA from the routed
-# netlist and parasitics, each Liberty view by laypnr in a session of its
-# own with one corner loaded, at most THREADS sessions at a time. The exit
-# code is 1 if a view is missing, empty or incomplete, or if the abstract
-# covers a supply pin.
+# layout is only read. The netlist is written by laypnr from the final
+# database with the antenna diodes kept. Each SDC is written by OpenSTA from
+# the routed netlist and parasitics, each Liberty view by laypnr in a
+# session of its own with one corner loaded, at most THREADS sessions at a
+# time, and its inputs' setup and hold tables are then corrected for their
+# nets. The exit code is 1 if a view is missing, empty or incomplete, or if
+# the abstract covers a supply pin.
 
 PNR_EXE=${PNR_EXE:-/usr/local/bin/laypnr}
 STA_EXE=${STA_EXE:-sta}
@@ -41,12 +43,35 @@ rm -rf "$LOG"
 rm -f "$OUT"/cabourg_et*
 mkdir -p "$LOG"
 
+# run NAME SCRIPT VARIABLE=VALUE...
+run() {
+    name=$1
+    script=$2
+    shift 2
+    env "$@" "$PNR_EXE" -exit -no_splash -threads 1 "$script" >"$LOG/$name.log" 2>&1
+    echo "$name: exit $?" >"$LOG/$name.status"
+}
+
+# sta_run NAME SCRIPT VARIABLE=VALUE...
+sta_run() {
+    name=$1
+    script=$2
+    shift 2
+    env "$@" "$STA_EXE" -no_splash -exit "$script" >"$LOG/$name.log" 2>&1
+    echo "$name: exit $?" >"$LOG/$name.status"
+}
+
 # ----------------------------------------------------------------------------
 # Layout, netlist and parasitics
 # ----------------------------------------------------------------------------
 
 cp "$RESULTS/6_final.gds" "$OUT/cabourg_et.gds"
-cp "$RESULTS/6_final.v" "$OUT/cabourg_et.v"
+
+# The flow's 6_final.v leaves the antenna diodes out with the fillers, but
+# the SPEF loads the nets with them, so the netlist is written afresh from
+# the final database with the diodes kept.
+run netlist "$ROOT/flow/handoff_netlist.tcl" \
+    HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_NETLIST="$OUT/cabourg_et.v"
 
 # The kit has one set of nominal extraction rules. As in sign-off, the slow
 # corner takes 1.12 times its capacitance and the fast corner 0.88 times,
@@ -104,15 +129,6 @@ done
 # Abstract and timing views
 # ----------------------------------------------------------------------------
 
-# run NAME SCRIPT VARIABLE=VALUE...
-run() {
-    name=$1
-    script=$2
-    shift 2
-    env "$@" "$PNR_EXE" -exit -no_splash -threads 1 "$script" >"$LOG/$name.log" 2>&1
-    echo "$name: exit $?" >"$LOG/$name.status"
-}
-
 run abstract "$ROOT/flow/handoff_abstract.tcl" \
     HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_LEF="$LOG/cabourg_et_blocked.lef" &
 running=1
@@ -143,6 +159,63 @@ for mode in $MODES; do
         written=$LOG/cabourg_et_${mode}_${corner}_written.lib
         [ -s "$written" ] || continue
         "$PYTHON" "$ROOT/tools/liberty_view.py" "$written" --sdc "$LOG/model_$mode.sdc" \
+            --out "$LOG/cabourg_et_${mode}_${corner}_derated.lib" >>"$LOG/liberty_view.log" 2>&1 ||
+            echo "liberty_view $mode $corner: failed" >>"$LOG/liberty_view.log"
+    done
+done
+
+# ----------------------------------------------------------------------------
+# Input port nets
+# ----------------------------------------------------------------------------
+
+# The view gives each input its whole net as pin capacitance, which the
+# chip's driver charges as a lumped load, and its arcs also carry the net's
+# delay from an ideal ramp at the pin. Flat timing drives the same RC net
+# from the constraints' driving cell, which comes out up to 0.055 ns faster
+# on the long APB nets. That excess is measured for each input, edge and
+# corner with the mode full view in the hand-off check's context, and taken
+# off the setup and hold tables of both modes (the nets and driver are the
+# same in each).
+"$PYTHON" "$ROOT/scripts/handoff_check.py" context --netlist "$OUT/cabourg_et.v" \
+    --out "$LOG/context" >"$LOG/context.log" 2>&1 || echo "context: failed" >>"$LOG/liberty_view.log"
+for corner in $CORNERS; do
+    sta_run "port_nets_view_$corner" "$ROOT/flow/handoff_port_nets.tcl" HANDOFF_CORNER=$corner \
+        HANDOFF_LIB="$LOG/cabourg_et_full_${corner}_derated.lib" HANDOFF_WRAPPER="$LOG/context/wrapper.v" \
+        HANDOFF_CONTEXT="$LOG/context/context_full.sdc" HANDOFF_OUT="$LOG/port_nets_view_$corner.txt" &
+done
+wait
+running=0
+for corner in $CORNERS; do
+    "$PYTHON" "$ROOT/scripts/port_nets.py" slews --view "$LOG/port_nets_view_$corner.txt" \
+        --out "$LOG/port_nets_slews_$corner.txt" >>"$LOG/port_nets.log" 2>&1 ||
+        echo "port nets $corner: failed" >>"$LOG/liberty_view.log"
+    for session in driven ideal; do
+        if [ $running -ge "$THREADS" ]; then
+            wait
+            running=0
+        fi
+        if [ $session = driven ]; then
+            sdc=$OUT/cabourg_et_full.sdc
+            slews=
+        else
+            sdc=$LOG/model_full.sdc
+            slews=HANDOFF_SLEWS=$LOG/port_nets_slews_$corner.txt
+        fi
+        sta_run "port_nets_${session}_$corner" "$ROOT/flow/handoff_port_nets.tcl" HANDOFF_CORNER=$corner \
+            HANDOFF_NETLIST="$OUT/cabourg_et.v" HANDOFF_SPEF="$OUT/cabourg_et_$corner.spef" \
+            HANDOFF_SDC="$sdc" $slews HANDOFF_OUT="$LOG/port_nets_${session}_$corner.txt" &
+        running=$((running + 1))
+    done
+done
+wait
+for corner in $CORNERS; do
+    "$PYTHON" "$ROOT/scripts/port_nets.py" excess --view "$LOG/port_nets_view_$corner.txt" \
+        --ideal "$LOG/port_nets_ideal_$corner.txt" --driven "$LOG/port_nets_driven_$corner.txt" \
+        --out "$LOG/port_nets_excess_$corner.txt" >>"$LOG/port_nets.log" 2>&1 ||
+        echo "port nets $corner: failed" >>"$LOG/liberty_view.log"
+    for mode in $MODES; do
+        "$PYTHON" "$ROOT/tools/liberty_view.py" "$LOG/cabourg_et_${mode}_${corner}_written.lib" \
+            --sdc "$LOG/model_$mode.sdc" --excess "$LOG/port_nets_excess_$corner.txt" \
             --out "$OUT/cabourg_et_${mode}_$corner.lib" >>"$LOG/liberty_view.log" 2>&1 ||
             echo "liberty_view $mode $corner: failed" >>"$LOG/liberty_view.log"
     done
@@ -161,7 +234,7 @@ fail() {
 for session in "$LOG"/*.status; do
     grep -q ': exit 0$' "$session" || fail "$(cat "$session"), see $LOG"
 done
-grep -q 'failed' "$LOG/liberty_view.log" 2>/dev/null && fail "derates not applied, see $LOG/liberty_view.log"
+grep -q 'failed' "$LOG/liberty_view.log" 2>/dev/null && fail "derates or port nets not applied, see $LOG/liberty_view.log"
 
 views="cabourg_et.gds cabourg_et.v cabourg_et.lef"
 for corner in $CORNERS; do

@@ -29,7 +29,7 @@ listed in the following table.
    GDS       cabourg_et.gds              layout of the block, the kit's SRAM layouts merged
    LEF       cabourg_et.lef              abstract: outline, pins with layers, obstructions, supply pins
    Liberty   cabourg_et_MODE_CORNER.lib  timing of the ports, MODE full or low, CORNER slow, typ or fast
-   netlist   cabourg_et.v                final Verilog netlist with scan, for the chip's timing and equivalence
+   netlist   cabourg_et.v                final Verilog netlist with scan and antenna diodes, for the chip's timing and equivalence
    SPEF      cabourg_et_CORNER.spef      parasitics of the final layout, CORNER slow, typ or fast
    SDC       cabourg_et_MODE.sdc         constraints of each mode, MODE full, low or shift
    ========  ==========================  ======================================================================
@@ -47,6 +47,27 @@ its own clock-to-output. The views carry no driving cell at the clock
 ports. Path exceptions that name -to or -through are not carried into the
 views, so at the ports that they bound (scan_out, for instance) the views
 can be tighter than the block's own timing.
+
+The netlist is written from the final layout database. It holds every
+instance of the flow's final netlist and, in addition, the nine antenna
+diodes (sg13g2_antennanp) that the router placed on APB and sample inputs,
+because the SPEF names them. Fillers and decoupling cells are left out.
+
+Each input pin of a Liberty view carries the whole capacitance of its net
+inside the block, and its setup and hold tables carry the delay of that
+net. A chip's timing tool charges the pin capacitance on its driver as a
+lumped load, as if the net had no resistance, while the tables add the
+net's delay as if the driver were ideal. On the long APB input nets (up to
+0.31 pF at the slow corner of the r11 layout) the two together make the
+view too slow. The setup and hold tables of the APB, sample and gaze
+inputs are therefore corrected at each corner by the excess measured in
+the hand-off run, which is the view's delay from the port to the first
+cell input less the delay of flat timing over the same net. Both delays
+are measured with the driving cell of the constraints (sg13g2_buf_4), so
+the views are exact for that driver. presetn, rst_n and scan_in keep their
+tables as written. A stronger driver, or one placed far from
+the block, will see a different delay on the nets of the largest
+capacitance, and the chip's own margin must cover it.
 
 The kit has one set of nominal extraction rules. As at sign-off, the slow
 SPEF carries 1.12 times the nominal capacitance and the fast SPEF 0.88

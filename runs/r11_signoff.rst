@@ -64,3 +64,55 @@ The hand-off views were written from this layout (make handoff, 42 s,
 HANDOFF PASS), each Liberty view in a session of its own with one corner
 loaded. Not run in this pass: the kit's extra DRC rules, as in r08 to r10,
 and timing of the hand-off views against the sign-off figures.
+
+Hand-off views timed
+====================
+
+make handoff-check later timed the views of this layout against the slack
+run of sign-off and against flat timing. The slack matched within 0.063 ns
+in every mode and corner, but the APB input hold arcs of both Liberty
+views were optimistic by up to 0.070 ns at the slow corner
+(apb_pwdata[21]: view 0.049 ns, flat 0.119 ns), over the 0.050 ns
+tolerance.
+
+The APB inputs reach their input buffers over nets of up to 0.31 pF and
+about 760 ohm. The view gives the whole net as pin capacitance, so the
+sg13g2_buf_4 of the context drives it as a lumped load (0.270 ns on the
+falling edge), and the view's hold table adds the net's delay from an ideal
+ramp at the pin (0.079 ns) on top. Flat timing drives the RC net from the
+same cell and reaches the buffer input in 0.294 ns, as the path report
+shows::
+
+  0.2694    0.3593    0.2935    1.3371 v apb_pwdata[21] (in)
+            0.4185    0.0000    1.3371 v input17868/A (sg13g2_buf_1)
+
+make handoff now measures that excess for every input, edge and corner
+(largest 0.055 ns early, apb_pwdata[21], slow) and corrects the setup and
+hold tables with it. The hand-off netlist is also written from the final
+database, so it holds the nine antenna diodes on the APB and sample inputs
+and the SPEF reads without a warning. Both runs passed (make handoff,
+14.6 minutes, HANDOFF PASS; make handoff-check, 5.3 minutes, HANDOFF CHECK
+PASS). The worst difference of any port, over both modes, is given in the
+following table.
+
+.. table:: Input arcs of the views against flat timing (ns)
+
+   =============  =====  ===========  ==========  ==========  =========  ===========  ==========
+   Interface      Arc    Slow before  Slow after  Typ before  Typ after  Fast before  Fast after
+   =============  =====  ===========  ==========  ==========  =========  ===========  ==========
+   APB inputs     hold   -0.070       -0.019      -0.049      -0.013     -0.033       -0.007
+   APB inputs     setup  +0.042       +0.031      +0.043      +0.017     +0.032       +0.010
+   sample inputs  hold   -0.015       -0.006      -0.010      -0.006     -0.007       -0.003
+   sample inputs  setup  -0.006       +0.009      +0.007      -0.010     -0.005       +0.009
+   gaze ready     hold   +0.028       +0.028      +0.017      +0.017     +0.009       +0.009
+   gaze ready     setup  -0.002       +0.003      +0.008      +0.009     -0.004       -0.003
+   =============  =====  ===========  ==========  ==========  =========  ===========  ==========
+
+The outputs did not change (within 0.003 ns before and after). The
+correction is measured with the driving cell of the constraints, so the
+views are exact for that driver only. presetn, rst_n and scan_in are not
+timed in the check's context and keep their tables as written. The input
+arcs of the check now rest partly on the same kind of measurement that
+made the correction, so the check of those arcs shows what the port nets
+leave after it (the input buffers' slew and the clock), not the net
+itself.

@@ -15,7 +15,7 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
-        layout-checks clock-report scan-shift endpoints ci signoff handoff handoff-check
+        layout-checks clock-report scan-shift endpoints power-low ci signoff handoff handoff-check
 
 all: layout-final
 
@@ -89,6 +89,11 @@ scan-shift: $(FINAL_DEF)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PNR_RESULTS)/6_final.v \
 	    --work $(BUILD)/scan_shift --threads $(THREADS)
 
+# LOW power from the low run's activity in mode low
+power-low: $(FINAL_DEF)
+	signoff run $(CONFIG) --only power -j $(THREADS) -D power_run=test=low -D power_mode=low \
+	    --out $(BUILD)/signoff/power_low
+
 # Ten worst setup and hold endpoints of each mode, from the sign-off run's
 # parasitics where it left them
 ENDPOINT_SPEFS ?=
@@ -106,9 +111,10 @@ ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-fina
     layout-checks equiv-layout scan-shift
 
 # The sign-off tool makes neither the reset check nor the scan shift, so both
-# follow it.
+# follow it. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: layout-final
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) xcheck scan-shift
 
 # ----------------------------------------------------------------------------

@@ -20,8 +20,10 @@ recorded in the run table of the repository (runs/).
 
 ``make handoff`` writes the views from the signed-off layout into
 build/handoff/, and ``make handoff-check`` times them and checks the
-abstract. The views of release 1.0 were built from the layout of run
-@RUN@, commit @COMMIT@. They are listed in the following table.
+abstract. The views of release 1.0 were built by run r13 from the release
+commit that the README names, whose final DEF is that of runs r11 and r12
+(MD5 0654733b7f634391ec17654527f8077e). They are listed in the following
+table.
 
 .. table:: Hand-off views
 
@@ -90,7 +92,14 @@ driver. presetn, rst_n and scan_in keep their tables as written. A stronger
 driver, or one placed far from the block, will see a different delay on the
 nets of the largest capacitance, and the chip's own margin must cover it.
 
-@TIMING@
+``make handoff-check`` times the block from the views alone, in a fresh
+session for each mode and corner, and requires the worst setup and hold
+slack of each to lie within 2% of the period (0.156 ns) of the sign-off
+figures of the same layout. It also requires each port arc of each Liberty
+view to lie within 0.05 ns of flat timing of the same port, reads each SDC
+afresh, and checks that every supply pin of the LEF is free of obstruction
+on its own layer. The figures of the release views are given in the record
+of run r13.
 
 2 Clocks
 ========
@@ -158,6 +167,15 @@ domain. They must be applied in the following order.
                                 frame start until software commits its own.
    scan shift                   both held high by the tester, with test_mode high
    ===========================  =====================================================================
+
+presetn alone should be held low for at least 100 ns (five pclk cycles).
+The sample domain then drops any calibration hold that was in progress
+before the APB side leaves reset, so a COMMIT written just after the
+release waits for a fresh acknowledge. A frame that starts in the clk_smp
+cycle in which presetn falls may use a mix of the old and the reset
+calibration, because presetn resets the committed set at a moment unrelated
+to clk_smp. Both follow from the synchronizer depths by reasoning; no
+simulation shows a fault.
 
 4 Gaze port
 ===========
@@ -254,7 +272,7 @@ while the block is in reset, because it switches the test muxes at the
 clock roots. scan_en is low in functional operation. The SRAMs have no BIST
 port at the block's pins; their BIST inputs are tied off inside the
 wrappers. The chain figures come from the floorplan and scan check and the
-scan shift of run @RUN@.
+scan shift of run r12.
 
 8 Power
 =======
@@ -272,17 +290,18 @@ of the kit's SRAM Liberty.
    ======  ===========================================  ========  =======
    Mode    Activity                                     Power     Run
    ======  ===========================================  ========  =======
-   FULL    workload run, every frame at 40 MS/s         @PFULL@   @RUN@
-   LOW     low run, four frames at 10 MS/s on CLK_LO    @PLOW@    @RUN@
+   FULL    workload run, every frame at 40 MS/s         85.9 mW   r12    
+   LOW     low run, four frames at 10 MS/s on CLK_LO    27.2 mW   r12
    ======  ===========================================  ========  =======
 
-The static IR drop at the FULL power is @IR@ of the supply (run @RUN@),
+The static IR drop at the FULL power is 0.126% of the supply on VDD (1.51 mV) and
+0.114% on VSS (run r12),
 measured from the block's supply pins on TopMetal2. The limit is 3% per net.
 The chip's grid adds its own drop before those pins, so the chip gives the
 block's 3% a place in its own budget.
 
 The supply pins are the block's straps and ring on TopMetal1 and
-TopMetal2, as the following table gives (from the final DEF of run @RUN@).
+TopMetal2, as the following table gives (from the final DEF of run r12).
 The chip's grid connects to them by vias from its own straps on TopMetal2
 or above, or by abutting the ring. The block routes signals on Metal2 to
 Metal5, and Metal5 also carries straps over the macros, so the chip routes

@@ -15,7 +15,7 @@ cells and 14 SRAM macros, with a 128 MHz core clock in FULL, a 32 MHz core
 clock in LOW and full scan in 16 chains. It was signed off by the whole
 sign-off run r12 (SIGNOFF PASS, recorded) and by the release run r13 of
 the sign-off command (``--release``), made by ``make signoff`` in a clean
-clone of the release commit, both on the same final layout (DEF MD5
+clone of the release commit 89d5502, both on the same final layout (DEF MD5
 0654733b7f634391ec17654527f8077e). The RTL is that of the freeze at 963583e with concurrent
 assertions added, which leave the synthesized netlist unchanged, byte for
 byte.

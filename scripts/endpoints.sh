@@ -27,12 +27,7 @@ for corner in slow fast; do
         [ -s "$source" ] || { echo "$0: $source missing" >&2; exit 2; }
         ln -s "$(cd "$(dirname "$source")" && pwd)/$(basename "$source")" "$OUT/$corner.spef"
     else
-        factor=$( [ $corner = slow ] && echo 1.12 || echo 0.88 )
-        awk -v factor="$factor" '
-            !done && /^\*C_UNIT [0-9.eE+-]+ [A-Z]+$/ { printf "*C_UNIT %g %s\n", $2 * factor, $3; done = 1; next }
-            { print }
-            END { exit done ? 0 : 1 }' "$RESULTS/6_final.spef" >"$OUT/$corner.spef" ||
-            { echo "$0: no *C_UNIT line in $RESULTS/6_final.spef" >&2; exit 2; }
+        sh "$ROOT/scripts/scale_spef.sh" $corner "$RESULTS/6_final.spef" "$OUT/$corner.spef" || exit 2
     fi
 done
 

@@ -73,17 +73,9 @@ cp "$RESULTS/6_final.gds" "$OUT/cabourg_et.gds"
 run netlist "$ROOT/flow/handoff_netlist.tcl" \
     HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_NETLIST="$OUT/cabourg_et.v"
 
-# The kit has one set of nominal extraction rules. As in sign-off, the slow
-# corner takes 1.12 times its capacitance and the fast corner 0.88 times,
-# set by the capacitance unit in the header.
+# Capacitance of each corner as sign-off scales it
 for corner in $CORNERS; do
-    factor=$(case $corner in slow) echo 1.12 ;; typ) echo 1 ;; fast) echo 0.88 ;; esac)
-    [ -n "$factor" ] || { echo "$0: no capacitance factor for corner $corner" >&2; exit 1; }
-    awk -v factor="$factor" '
-        !done && /^\*C_UNIT [0-9.eE+-]+ [A-Z]+$/ { printf "*C_UNIT %g %s\n", $2 * factor, $3; done = 1; next }
-        { print }
-        END { exit done ? 0 : 1 }' "$RESULTS/6_final.spef" >"$OUT/cabourg_et_$corner.spef" ||
-        { echo "$0: no *C_UNIT line in $RESULTS/6_final.spef" >&2; exit 1; }
+    sh "$ROOT/scripts/scale_spef.sh" $corner "$RESULTS/6_final.spef" "$OUT/cabourg_et_$corner.spef" || exit 1
 done
 
 # ----------------------------------------------------------------------------

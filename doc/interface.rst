@@ -186,9 +186,11 @@ clock switch is in progress or waiting), bit 2 CORE_READY (the core domain
 is out of reset and has cleared both images), bit 3 FROZEN (an image is held
 for the debug window) and bit 4 COMMIT_BUSY.
 
-MODE is reset by rst_n and at power-up, not by presetn. Every other
-read-write register is reset by presetn. The counters at 0x100 to 0x128 are
-reset by rst_n and wrap at 2^32.
+MODE is reset by rst_n and at power-up, not by presetn. The staged
+calibration registers (0x020 to 0x040) and COMMIT are reset only at
+power-up, with rst_n and presetn both low. Every other read-write register
+is reset by presetn. The counters at 0x100 to 0x128 are reset by rst_n and
+wrap at 2^32.
 
 3.1 Calibration sets
 --------------------
@@ -201,9 +203,10 @@ that frame's token. A frame therefore uses one whole set, the old or the new,
 for its mapping and its processing alike. The first frame start at least
 four clk_smp cycles after the COMMIT write ends uses the new set. The COMMIT
 write holds apb_pready low until the sample domain has acknowledged the
-change, which takes a few cycles of pclk and clk_smp. The committed set is
-reset by presetn, so after presetn alone the next frame start puts the reset
-values in use.
+change, which takes a few cycles of pclk and clk_smp. presetn alone changes
+neither set. A COMMIT in progress when presetn falls goes on to its end and
+takes the staged set as written before the reset, and after presetn is
+released no transfer starts until it has ended (section 3.3).
 
 3.2 Debug window
 ----------------
@@ -227,7 +230,11 @@ reads it. DEBUG_DATA reads always wait for the core domain.
 Reads of SAMPLES, FRAMES and DEBUG_DATA, and writes of COMMIT, wait for the
 sample or core domain. While rst_n is low or STATUS.CORE_READY is 0 they end
 at once with apb_pslverr high, read data 0 and no effect. Every other access
-ends without error and without wait state.
+ends without error and without wait state, except after presetn. A transfer
+that begins while a COMMIT cut by presetn is still in its handshake waits
+until it has ended, up to 21 pclk cycles while clk_smp runs, and then
+proceeds as usual. A write whose access cycle meets the falling edge of
+presetn may leave the register it addresses with any value.
 
 4 Requests that meet
 ====================
@@ -254,5 +261,7 @@ one address or resource.
    rst_n and a frame in progress                           the frame is lost without packet; the first frame after reset is flagged FIRST
    rst_n and a waiting packet                              the packet is lost; gz_valid falls with the reset
    rst_n and an APB access to the core domain              ends with apb_pslverr
-   presetn and traffic                                     samples, frames and packets go on; MODE and the clock are unchanged
+   presetn and traffic                                     samples, frames and packets go on; MODE, the calibration sets and the clock are unchanged
+   presetn and a COMMIT in progress                        the COMMIT goes on and takes the staged set; the next transfer waits until it has ended
+   presetn and an APB write in its access cycle            the register written may take any value
    ====================================================  ====================================================================

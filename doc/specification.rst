@@ -150,9 +150,9 @@ The two reset inputs are listed in the following table.
    ===================  ================================================================================
    Reset                Effect
    ===================  ================================================================================
-   power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO
+   power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO, the calibration sets and the COMMIT handshake
    rst_n alone          front end, FIFO, core domain, counters and MODE; MODE returns to LOW, which is applied through the normal switch
-   presetn alone        every APB register except MODE, together with the committed set and the interrupt state; the clock and the traffic go on
+   presetn alone        APB transfer logic, interrupt state and DEBUG registers; the calibration sets, a COMMIT in progress, MODE, the clock and the traffic go on
    ===================  ================================================================================
 
 The effect on each domain is given in the following table.
@@ -170,10 +170,13 @@ The effect on each domain is given in the following table.
    core domain             reset, images cleared       reset, images cleared (512 cycles); waiting     kept; frames and packets go on
                                                        packets lost, gz_valid low
    counters 0x100-0x128    0                           0                                               kept
-   staged and committed    reset values                kept; each domain copies the committed set      reset values, in use from the next frame
-   calibration                                         at its next frame start                         start in each domain
+   staged and committed    reset values                kept; each domain copies the committed set      kept
+   calibration                                         at its next frame start
+   COMMIT handshake        reset                       kept; the sample side's acknowledge falls       kept; a COMMIT in progress goes on to its end
+                                                       with rst_n and answers again after it
    IRQ, DEBUG registers    reset values                kept                                            reset values
-   core-domain APB access  APB in reset                apb_pslverr until CORE_READY                    APB in reset
+   APB transfers           APB in reset                apb_pslverr on core-domain accesses until       APB in reset; after release no transfer
+                                                       CORE_READY                                      starts until the COMMIT handshake is idle
    ======================  ==========================  ==============================================  =============================================
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -185,9 +188,35 @@ because none acts before CORE_READY. After rst_n is released, the binner writes 
 to every word of both images (512 cycles, six banks in parallel), then sets
 CORE_READY. Until CORE_READY is seen in the sample domain the front end
 discards every sample, and it then waits for a frame start. The first frame
-binned after rst_n is flagged FIRST. After presetn alone the committed set
-holds its reset values, which the next frame start in each domain puts in
-use; MODE is unchanged, so the clock does not switch.
+binned after rst_n is flagged FIRST.
+
+The staged and committed calibration sets and the COMMIT handshake (commit
+state, hold request and the synchronizer of the hold acknowledge) have a
+reset of their own in the pclk domain. It is asserted only while rst_n and
+presetn are both low and released through a two-stage synchronizer. The
+sample domain's settled copy loads the committed set at every clk_smp edge
+outside a hold, so nothing may change that set at a moment unrelated to
+clk_smp, and presetn alone never does. Because presetn alone resets neither
+side of the hold handshake, the acknowledge that the APB side sees always
+answers the request that is current.
+
+A COMMIT in progress when presetn falls goes on to its end. The committed
+set takes the staged set as written before the reset, and the APB transfer
+itself ends with the reset. After presetn is released the APB port starts
+no transfer until the handshake is idle, so that no write reaches the
+staged set while it may still be copied. Such a transfer waits with
+apb_pready low, for at most 21 pclk cycles while clk_smp runs (three
+handshake steps of up to three clk_smp and three pclk cycles each). A
+COMMIT written in the first pclk cycle after release therefore raises a
+hold of its own once the earlier one has ended, and ends without error
+after the sample domain has acknowledged and released it. MODE is
+unchanged, so the clock does not switch, and the next frame start uses the
+committed set by the rule of the interface (section 3.1).
+
+A write whose access cycle meets the falling edge of presetn may leave the
+register it addresses (MODE or a staged register) with any value, because
+its enable falls at a moment unrelated to pclk. Software writes the staged
+set again after presetn before it commits.
 
 3 Data path
 ===========

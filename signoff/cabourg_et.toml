@@ -1,147 +1,14 @@
 # ----------------------------------------------------------------------------
-# cabourg_et.toml   Sign-off configuration of cabourg_et
+# cabourg_et.toml   Sign-off configuration of release 1.0
 # ----------------------------------------------------------------------------
 
-include  = "signoff/cabourg_et.limits.toml"
-design   = "design.json"
-patience = 3                    # 125,000 cells and 14 macros
-
-# The sign-off power is the workload's in full. The low run's activity in
-# mode low gives the LOW figure: -D power_run=test=low -D power_mode=low.
-[vars]
-power_run  = "test=workload"
-power_mode = "full"
-
-[power]
-workload = "$power_run"
-mode     = "$power_mode"
-
-# Over 10,000 cells a release leaves the kit's extra rules out; every run
-# does the same, so that the decks finish in the time of a run.
-[decks]
-extra_rules = false
+include = "signoff/cabourg_et.common.toml"
+design  = "design.json"
 
 [files]
 synth = "build/synth/cabourg_et.v"
 def   = "build/flow/results/ihp-sg13g2/cabourg_et/base/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/cabourg_et/base/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "full"
-sdc  = ["constraints/clocks.sdc", "constraints/clocks_full.sdc", "constraints/common.sdc",
-        "constraints/ports.sdc", "constraints/resets.sdc", "constraints/crossings.sdc"]
-
-[[mode]]
-name = "low"
-sdc  = ["constraints/clocks.sdc", "constraints/clocks_low.sdc", "constraints/common.sdc",
-        "constraints/ports.sdc", "constraints/resets.sdc", "constraints/crossings.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/clocks_shift.sdc", "constraints/common.sdc", "constraints/ports_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and scan outputs are added after synthesis"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches (sg13g2_dllrq_1, reset tied off) where a scan chain passes from one clock root to the next"
-
-# ----------------------------------------------------------------------------
-# Ports
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]",
-          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
-          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the byte address bits 1:0 are ignored, and no register has a bit above 23"
-
-# ----------------------------------------------------------------------------
-# Crossings, resets and test
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "presetn"]
-modes  = ["full", "low"]
-reason = "asserted asynchronously, released through a two-stage synchronizer in each domain"
-
-[[crossing]]
-scheme = "static"
-from   = ["test_mode"]
-reason = "set only while every clock is stopped and held for the whole test or operation"
-
-# ----------------------------------------------------------------------------
-# Crossings, clock switch
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock_ctrl.u_switch.hi_copy"]
-reason = "falling-edge copy of the clk_hi gate enable, synchronized into clk_lo"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_clock_ctrl.u_switch.applied_high", "u_clock_ctrl.u_switch.lo_copy"]
-to       = ["u_clock_ctrl.u_switch.u_hi_enable_sync.stage1"]
-gated_by = ["u_clock_ctrl.u_switch.applied_high", "u_clock_ctrl.u_switch.lo_copy"]
-reason   = "applied request for clk_hi and the falling-edge copy of the clk_lo enable, joined by an AND ahead of the clk_hi enable synchronizer. Both are clk_lo registers on opposite edges, so at most one of them changes at a time and the AND cannot glitch"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock_ctrl.u_switch.switch_toggle", "u_clock_ctrl.u_switch.clock_low", "u_clock_ctrl.u_switch.switching"]
-reason = "clk_lo switch state, synchronized into the front end and the APB registers"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_regs.mode_low"]
-reason = "MODE.LOW, a level that the switch applies only once it has passed the clk_lo request synchronizer"
-
-# ----------------------------------------------------------------------------
-# Crossings, sample FIFO and front end
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_smp_fifo.u_wr_pointer.gray", "u_smp_fifo.u_rd_pointer.gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per write or read"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_smp_fifo.entries*"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_binner.core_ready"]
-reason = "CORE_READY, a level raised once the images are cleared after rst_n, into the front end and the APB registers"
 
 # ----------------------------------------------------------------------------
 # Crossings, APB registers
@@ -202,14 +69,3 @@ scheme = "synchroniser"
 from   = ["u_binner.frozen"]
 to     = ["u_apb_regs.u_frozen_sync.stage1"]
 reason = "STATUS.FROZEN, a register raised while an image is held for debug, into pclk"
-
-# ----------------------------------------------------------------------------
-# Crossings, binner thresholds
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme   = "qualified"
-from     = ["u_apb_regs.u_smp_shadow.shadow"]
-to       = ["u_binner.frame_cfg"]
-gated_by = ["u_smp_fifo.g_sync*.u_wr_to_rd.stage2"]
-reason   = "core thresholds of the config shadow, which changes only at a frame start ahead of that frame's token. The binner loads them the cycle after it pops the token, which the read side takes only once its synchronized write pointer shows it written"

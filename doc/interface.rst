@@ -206,7 +206,8 @@ write holds apb_pready low until the sample domain has acknowledged the
 change, which takes a few cycles of pclk and clk_smp. presetn alone changes
 neither set. A COMMIT in progress when presetn falls goes on to its end and
 takes the staged set as written before the reset, and after presetn is
-released no transfer starts until it has ended (section 3.3).
+released writes of the staged registers and of COMMIT wait until it has
+ended (section 3.3). A COMMIT needs clk_smp running.
 
 3.2 Debug window
 ----------------
@@ -228,13 +229,15 @@ reads it. DEBUG_DATA reads always wait for the core domain.
 --------------------------
 
 Reads of SAMPLES, FRAMES and DEBUG_DATA, and writes of COMMIT, wait for the
-sample or core domain. While rst_n is low or STATUS.CORE_READY is 0 they end
-at once with apb_pslverr high, read data 0 and no effect. Every other access
-ends without error and without wait state, except after presetn. A transfer
-that begins while a COMMIT cut by presetn is still in its handshake waits
-until it has ended, up to 21 pclk cycles while clk_smp runs, and then
-proceeds as usual. A write whose access cycle meets the falling edge of
-presetn may leave the register it addresses with any value.
+sample or core domain. While STATUS.CORE_READY is 0, which it becomes at
+most two pclk cycles after rst_n falls, they end at once with apb_pslverr
+high, read data 0 and no effect. Every other access
+ends without error and without wait state, except after presetn. A write
+of the staged registers (0x020 to 0x040) or of COMMIT that begins while a
+COMMIT cut by presetn is still in its handshake waits until it has ended,
+up to 21 pclk cycles while clk_smp runs, and then proceeds as usual. A
+write whose access cycle meets the falling edge of presetn may leave the
+register it addresses with any value.
 
 4 Requests that meet
 ====================
@@ -262,6 +265,7 @@ one address or resource.
    rst_n and a waiting packet                              the packet is lost; gz_valid falls with the reset
    rst_n and an APB access to the core domain              ends with apb_pslverr
    presetn and traffic                                     samples, frames and packets go on; MODE, the calibration sets and the clock are unchanged
-   presetn and a COMMIT in progress                        the COMMIT goes on and takes the staged set; the next transfer waits until it has ended
+   presetn and a COMMIT in progress                        the COMMIT goes on and takes the staged set; writes of the staged set and COMMIT wait until it has ended
+   rst_n and a COMMIT in progress                          cancelled with apb_pslverr unless its acknowledge was seen first; a COMMIT that presetn cut is cancelled too
    presetn and an APB write in its access cycle            the register written may take any value
    ====================================================  ====================================================================

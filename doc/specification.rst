@@ -175,8 +175,9 @@ The effect on each domain is given in the following table.
    COMMIT handshake        reset                       kept; the sample side's acknowledge falls       kept; a COMMIT in progress goes on to its end
                                                        with rst_n and answers again after it
    IRQ, DEBUG registers    reset values                kept                                            reset values
-   APB transfers           APB in reset                apb_pslverr on core-domain accesses until       APB in reset; after release no transfer
-                                                       CORE_READY                                      starts until the COMMIT handshake is idle
+   APB transfers           APB in reset                apb_pslverr on core-domain accesses until       APB in reset; after release writes of the
+                                                       CORE_READY; a COMMIT in its handshake is        staged set and COMMIT wait until the COMMIT
+                                                       cancelled                                       handshake is idle
    ======================  ==========================  ==============================================  =============================================
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -191,32 +192,52 @@ discards every sample, and it then waits for a frame start. The first frame
 binned after rst_n is flagged FIRST.
 
 The staged and committed calibration sets and the COMMIT handshake (commit
-state, hold request and the synchronizer of the hold acknowledge) have a
-reset of their own in the pclk domain. It is asserted only while rst_n and
-presetn are both low and released through a two-stage synchronizer. The
-sample domain's settled copy loads the committed set at every clk_smp edge
-outside a hold, so nothing may change that set at a moment unrelated to
-clk_smp, and presetn alone never does. Because presetn alone resets neither
-side of the hold handshake, the acknowledge that the APB side sees always
-answers the request that is current.
+state, hold request, and the synchronizers of the hold acknowledge and of
+CORE_READY) have a reset of their own in the pclk domain. It is asserted
+only while rst_n and presetn are both low and released through a
+two-stage synchronizer. The sample domain's settled copy loads the
+committed set at every clk_smp edge outside a hold, so nothing may change
+that set at a moment unrelated to clk_smp, and neither reset alone does.
+Because presetn alone resets neither side of the hold handshake, the
+acknowledge that the APB side sees always answers the request that is
+current. The handshake starts from the registered COMMIT access, so it
+never starts while the APB logic is in reset, and no register that rst_n
+or presetn alone resets can change the load of the committed set between
+two pclk edges.
 
-A COMMIT in progress when presetn falls goes on to its end. The committed
-set takes the staged set as written before the reset, and the APB transfer
-itself ends with the reset. After presetn is released the APB port starts
-no transfer until the handshake is idle, so that no write reaches the
-staged set while it may still be copied. Such a transfer waits with
-apb_pready low, for at most 21 pclk cycles while clk_smp runs (three
-handshake steps of up to three clk_smp and three pclk cycles each). A
-COMMIT written in the first pclk cycle after release therefore raises a
-hold of its own once the earlier one has ended, and ends without error
-after the sample domain has acknowledged and released it. MODE is
-unchanged, so the clock does not switch, and the next frame start uses the
-committed set by the rule of the interface (section 3.1).
+A COMMIT whose handshake has started when presetn falls goes on to its
+end. The committed set takes the staged set as written before the reset,
+and the APB transfer itself ends with the reset. A COMMIT cut in the pclk
+cycle in which its access is registered may or may not start. After
+presetn is released, writes of the staged set and of COMMIT wait with
+apb_pready low until the handshake is idle, so that no write reaches the
+staged set while it may still be copied. The wait lasts at most 21 pclk
+cycles while clk_smp runs (three handshake steps of up to three clk_smp and
+three pclk cycles each). Every other access goes on as usual. A COMMIT
+written in the first pclk cycle after release therefore raises a hold of
+its own once the earlier one has ended, and ends without error after the
+sample domain has acknowledged and released it. MODE is unchanged, so the
+clock does not switch, and the next frame start uses the committed set by
+the rule of the interface (section 3.1).
 
-A write whose access cycle meets the falling edge of presetn may leave the
-register it addresses (MODE or a staged register) with any value, because
-its enable falls at a moment unrelated to pclk. Software writes the staged
-set again after presetn before it commits.
+A COMMIT needs clk_smp running. rst_n cancels a COMMIT whose acknowledge
+has not yet been seen, one that presetn cut included, once CORE_READY is
+seen low, and nothing else ends a handshake that waits on a stopped
+clk_smp. A COMMIT whose acknowledge is seen first completes, while the
+settled copy is still held in reset. CORE_READY reaches the APB side only
+through its synchronizer, so accesses to the core domain end with
+apb_pslverr within two pclk cycles of rst_n falling rather than at once.
+The synchronizers of STATUS.CLOCK_LOW, SWITCHING and FROZEN are reset only
+at power-up, so after presetn alone they still show the state of their
+sources.
+
+rst_n and presetn must each be held low for at least 100 ns, and one must
+not rise within 100 ns of the other falling unless both are then held low
+for 100 ns together, so that the power-up reset is never a runt. A write whose
+access cycle meets the falling edge of presetn may leave the register it
+addresses (MODE or a staged register) with any value, because its enable
+falls at a moment unrelated to pclk. Software writes the staged set again
+after presetn before it commits.
 
 3 Data path
 ===========

@@ -229,15 +229,17 @@ reads it. DEBUG_DATA reads always wait for the core domain.
 --------------------------
 
 Reads of SAMPLES, FRAMES and DEBUG_DATA, and writes of COMMIT, wait for the
-sample or core domain. While STATUS.CORE_READY is 0, which it becomes at
-most two pclk cycles after rst_n falls, they end at once with apb_pslverr
-high, read data 0 and no effect. Every other access
-ends without error and without wait state, except after presetn. A write
-of the staged registers (0x020 to 0x040) or of COMMIT that begins while a
-COMMIT cut by presetn is still in its handshake waits until it has ended,
-up to 21 pclk cycles while clk_smp runs, and then proceeds as usual. A
-write whose access cycle meets the falling edge of presetn may leave the
-register it addresses with any value.
+sample or core domain. While STATUS.CORE_READY is 0 they end at once with
+apb_pslverr high, read data 0 and no effect. CORE_READY reaches the APB
+side through a synchronizer, so the APB side sees it low at most two pclk
+cycles after rst_n falls. Such an access that begins before then ends with
+apb_pslverr high, read data 0 and no effect too, after at most three wait
+states. Every other access ends without error and without wait state,
+except after presetn. A write of the staged registers (0x020 to 0x040) or
+of COMMIT that begins while a COMMIT cut by presetn is still in its
+handshake waits until it has ended, up to 21 pclk cycles while clk_smp
+runs, and then proceeds as usual. A write whose access cycle meets the
+falling edge of presetn may leave the register it addresses with any value.
 
 4 Requests that meet
 ====================

@@ -74,15 +74,14 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ECO_HOME=$(CURDIR)/eco \
   FLOW_SCRIPTS=$(CURDIR)/flow \
   ECO_RECORD=$(ECO_RECORD) \
-  ECO_PATCH=$(abspath $(ECO_DIR))/patch.tcl \
-  ECO_DUMP=$(abspath $(ECO_DIR))/start.dump
+  ECO_PATCH=$(abspath $(ECO_DIR))/patch.tcl
 
 # A step writes its database last, so a step that stops leaves none, and
 # the flow's log pipe cannot hide the failure.
 define eco_step
 	rm -f $@
 	mkdir -p $(ECO_RECORD)
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@)) > /dev/null
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $@)) $(2) > /dev/null
 	@test -s $@ || { tail -20 $(ECO_LOGS)/$(basename $(notdir $@)).log; echo "$@ was not written"; exit 1; }
 endef
 
@@ -92,7 +91,7 @@ $(ECO_RESULTS)/eco_0_start.odb: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_fina
 	cp $< $@
 
 $(ECO_DIR)/start.dump: $(ECO_RESULTS)/eco_0_start.odb eco/dump_netlist.tcl
-	$(call eco_step,eco/dump_netlist.tcl)
+	$(call eco_step,eco/dump_netlist.tcl,ECO_DUMP_STAGE=eco_0_start ECO_DUMP=$(abspath $@))
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.dump $(SYNTH_DIR)/cabourg_et.v $(ECO_SYNTH)/cabourg_et.v eco/cone_patch.py
 	mkdir -p $(ECO_RECORD)
@@ -121,5 +120,35 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_4_route.odb eco/fill.tcl $(ECO_C
 # The flow's own final report and GDS, on the ECO's variant
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $(ECO_RESULTS)/6_final.*
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) do-6_report do-gds > $(ECO_LOGS)/eco_final.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_final.log; exit 1; }
 	@test -s $(ECO_RESULTS)/6_final.def && test -s $@
+
+$(ECO_DIR)/final.dump: $(ECO_RESULTS)/6_final.gds eco/dump_netlist.tcl
+	$(call eco_step,eco/dump_netlist.tcl,ECO_DUMP_STAGE=6_final ECO_DUMP=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+# Figures of the change against the start database, and the flow's final
+# slack beside the release's
+$(ECO_RECORD)/figures.txt: $(ECO_DIR)/final.dump $(ECO_DIR)/start.dump eco/figures.py
+	python3 eco/figures.py --start $(ECO_DIR)/start.dump --final $(ECO_DIR)/final.dump \
+	    --record $(ECO_RECORD) --release-metrics $(PNR_WORK)/logs/ihp-sg13g2/cabourg_et/$(PNR_VARIANT)/6_report.json \
+	    --metrics $(ECO_LOGS)/6_report.json > $@.new
+	mv $@.new $@
+
+eco: eco-start eco-synth
+	$(MAKE) --no-print-directory $(ECO_RECORD)/figures.txt
+	cat $(ECO_RECORD)/figures.txt
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+ECO_PICTURE ?= $(ECO_DIR)/eco_cells.png
+
+eco-picture: $(ECO_DIR)/final.dump $(ECO_DIR)/start.dump
+	$(PYTHON) eco/picture.py --def $(ECO_RESULTS)/6_final.def --start $(ECO_DIR)/start.dump \
+	    --final $(ECO_DIR)/final.dump --release runs/pictures/layout.png $(ECO_PICTURE)

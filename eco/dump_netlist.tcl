@@ -6,7 +6,7 @@
 # holds them, for cone_patch.py.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_0_start.odb eco_0_start.sdc
+load_design $::env(ECO_DUMP_STAGE).odb $::env(ECO_DUMP_STAGE).sdc
 
 set block [ord::get_db_block]
 set out [open $::env(ECO_DUMP) w]

@@ -7,7 +7,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-synth eco-start eco eco-picture
+.PHONY: eco-source eco-synth eco-start eco eco-picture eco-equiv
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -96,7 +96,7 @@ $(ECO_DIR)/start.dump: $(ECO_RESULTS)/eco_0_start.odb eco/dump_netlist.tcl
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.dump $(SYNTH_DIR)/cabourg_et.v $(ECO_SYNTH)/cabourg_et.v eco/cone_patch.py
 	mkdir -p $(ECO_RECORD)
 	python3 eco/cone_patch.py --liberty $(ECO_LIBERTY) --release $(SYNTH_DIR)/cabourg_et.v \
-	    --new $(ECO_SYNTH)/cabourg_et.v --layout $(ECO_DIR)/start.dump \
+	    --new $(ECO_SYNTH)/cabourg_et.v --layout $(ECO_DIR)/start.dump --threads $(PNR_THREADS) \
 	    --patch $@.new --report $(ECO_RECORD)/cones.txt
 	mv $@.new $@
 
@@ -127,13 +127,21 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_DIR)/final.dump: $(ECO_RESULTS)/6_final.gds eco/dump_netlist.tcl
 	$(call eco_step,eco/dump_netlist.tcl,ECO_DUMP_STAGE=6_final ECO_DUMP=$(abspath $@))
 
+# The final netlist must agree with the new one at every register input and
+# output, on vectors other than those that chose the patch.
+$(ECO_RECORD)/verify.txt: $(ECO_DIR)/final.dump $(ECO_SYNTH)/cabourg_et.v eco/cone_patch.py
+	python3 eco/cone_patch.py --verify --liberty $(ECO_LIBERTY) --release $(SYNTH_DIR)/cabourg_et.v \
+	    --new $(ECO_SYNTH)/cabourg_et.v --layout $(ECO_DIR)/final.dump --threads $(PNR_THREADS) \
+	    --report $@.new
+	mv $@.new $@
+
 # ----------------------------------------------------------------------------
 # ECO stage
 # ----------------------------------------------------------------------------
 
 # Figures of the change against the start database, and the flow's final
 # slack beside the release's
-$(ECO_RECORD)/figures.txt: $(ECO_DIR)/final.dump $(ECO_DIR)/start.dump eco/figures.py
+$(ECO_RECORD)/figures.txt: $(ECO_RECORD)/verify.txt $(ECO_DIR)/final.dump $(ECO_DIR)/start.dump eco/figures.py
 	python3 eco/figures.py --start $(ECO_DIR)/start.dump --final $(ECO_DIR)/final.dump \
 	    --record $(ECO_RECORD) --release-metrics $(PNR_WORK)/logs/ihp-sg13g2/cabourg_et/$(PNR_VARIANT)/6_report.json \
 	    --metrics $(ECO_LOGS)/6_report.json > $@.new
@@ -152,3 +160,13 @@ ECO_PICTURE ?= $(ECO_DIR)/eco_cells.png
 eco-picture: $(ECO_DIR)/final.dump $(ECO_DIR)/start.dump
 	$(PYTHON) eco/picture.py --def $(ECO_RESULTS)/6_final.def --start $(ECO_DIR)/start.dump \
 	    --final $(ECO_DIR)/final.dump --release runs/pictures/layout.png $(ECO_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The patched RTL against its synthesized netlist, then that netlist against
+# the ECO's routed one, as make equiv-layout does for the release
+eco-equiv: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory equiv-layout BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)" \
+	    LAYOUT_NETLIST=$(ECO_RESULTS)/6_final.v

@@ -17,6 +17,7 @@ rest on a wrong map."""
 
 import argparse
 import hashlib
+import multiprocessing
 import random
 import re
 import sys
@@ -24,6 +25,12 @@ from collections import defaultdict
 
 WIDTH = 1 << 15
 MASK = (1 << WIDTH) - 1
+
+# Signatures are taken in several passes of WIDTH vectors with seeds of their
+# own, and nets match only if they match in every pass. A single pass of
+# 32,768 vectors took 21 nets of the APB read decode for equal to nets that
+# differ in about one vector of 16,000.
+PASSES = 8
 
 # A net that is 0 or 1 in fewer than this many vectors is not reused: its
 # signature says too little about its function.
@@ -273,8 +280,15 @@ def plain(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name.replace("\\", ""))
 
 
+SALT = ""
+BASE_SALT = ""
+NETLISTS = []
+CELLS = {}
+FUNCTIONS = {}
+
+
 def leaf(key):
-    seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
+    seed = int.from_bytes(hashlib.blake2b((SALT + key).encode(), digest_size=8).digest(), "little")
     return random.Random(seed).getrandbits(WIDTH)
 
 
@@ -352,6 +366,42 @@ def rare(value):
     return min(ones, WIDTH - ones) < RARE
 
 
+def digest(value):
+    return hashlib.blake2b(value.to_bytes(WIDTH // 8, "little"), digest_size=16).digest()
+
+
+def pass_keys(index):
+    """Digests of every net and endpoint of each netlist for one seed, and
+    the layout's rare nets in the first pass"""
+    global SALT
+    SALT = "%s%d " % (BASE_SALT, index)
+    result = {}
+    for label, netlist in NETLISTS:
+        values = signatures(netlist, CELLS, FUNCTIONS)
+        points = endpoints(netlist, CELLS, values, label == "layout")
+        rare_nets = None
+        if index == 0 and label == "layout":
+            rare_nets = {net for net, value in values.items() if rare(value)}
+        result[label] = ({net: digest(value) for net, value in values.items()},
+                         {key: digest(value) for key, value in points.items()}, rare_nets)
+        del values
+    return result
+
+
+def all_keys(netlists, processes):
+    NETLISTS[:] = netlists
+    with multiprocessing.get_context("fork").Pool(processes) as pool:
+        passes = pool.map(pass_keys, range(PASSES))
+    values = {}
+    points = {}
+    for label, _ in netlists:
+        nets = passes[0][label][0]
+        values[label] = {net: b"".join(one[label][0][net] for one in passes) for net in nets}
+        keys = passes[0][label][1]
+        points[label] = {key: b"".join(one[label][1][key] for one in passes) for key in keys}
+    return values, points, passes[0]["layout"][2]
+
+
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
@@ -371,9 +421,17 @@ def main():
     parser.add_argument("--release", required=True, help="release synthesized netlist")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="dump of the start database")
-    parser.add_argument("--patch", required=True, help="Tcl patch to write")
+    parser.add_argument("--patch", help="Tcl patch to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--verify", action="store_true",
+                        help="compare the new netlist with the layout, by vectors other than the patch's")
     args = parser.parse_args()
+    global BASE_SALT
+    if args.verify:
+        BASE_SALT = "verify "
+    elif not args.patch:
+        parser.error("--patch is needed unless --verify is given")
 
     cells = {}
     for path in args.liberty:
@@ -391,17 +449,27 @@ def main():
                 sys.exit("cone_patch: no Liberty or layout description of %s (%s)" % (master, name))
         netlist.index(cells)
 
-    values = {}
-    points = {}
-    for label, netlist in (("layout", layout), ("release", release), ("new", new)):
-        values[label] = signatures(netlist, cells, functions)
-        points[label] = endpoints(netlist, cells, values[label], label == "layout")
+    CELLS.update(cells)
+    FUNCTIONS.update(functions)
+    values, points, rare_nets = all_keys((("layout", layout), ("release", release), ("new", new)),
+                                         min(args.threads, PASSES))
 
     report = open(args.report, "w")
 
     def say(text):
         print(text)
         report.write(text + "\n")
+
+    # After the patch the new netlist and the layout must agree everywhere.
+    if args.verify:
+        disagree = [key for key, value in points["new"].items()
+                    if key in points["layout"] and points["layout"][key] != value]
+        missing = [key for key in points["new"] if key not in points["layout"]]
+        say("new netlist against layout: %d points, %d differ, %d missing" %
+            (len(points["new"]), len(disagree), len(missing)))
+        for key in (disagree + missing)[:20]:
+            say("  differs: %s/%s" % key)
+        sys.exit(1 if disagree or missing else 0)
 
     # The map: the release netlist and the layout must agree everywhere.
     disagree = [key for key, value in points["release"].items()
@@ -434,7 +502,7 @@ def main():
     # out, and so are nets without a driving cell other than input ports.
     reuse = {}
     for net, value in values["layout"].items():
-        if layout.net_type.get(net, "SIGNAL") != "SIGNAL" or rare(value):
+        if layout.net_type.get(net, "SIGNAL") != "SIGNAL" or net in rare_nets:
             continue
         driver = layout.driver.get(net)
         if driver is None:
@@ -569,6 +637,9 @@ def main():
     say("changed inputs by pin: %s" % ", ".join("%s %d" % item for item in sorted(by_pin.items())))
     for key in rewired:
         report.write("  changed %s/%s\n" % key)
+    for net, target in sorted(copies.items()):
+        if not target.startswith("eco_net_") and target not in state_out.values():
+            report.write("  reused %s %s\n" % (net, target))
 
 
 if __name__ == "__main__":

@@ -128,6 +128,23 @@ foreach inst $cells {
     continue
   }
   lassign [pin_mean $inst $targets] x y
+
+  # New registers that this one feeds or is fed by, and that have no leaf
+  # yet, should find room on the same leaf.
+  set need 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if { $cell ne $inst && [is_new $cell] && ![info exists fixed($cell)]
+           && [odb::dbStringProperty_find $cell eco_clock_siblings] ne "NULL" } {
+        incr need
+      }
+    }
+  }
   set leaves {}
   foreach name [lsort -unique [split [$property getValue] "\n"]] {
     set sibling [$block findInst $name]
@@ -150,12 +167,33 @@ foreach inst $cells {
     }
     lassign [[$driver getInst] getLocation] leaf_x leaf_y
     set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    set full [expr { [dict get $leaf_loads $leaf] >= 8 }]
+    set full [expr { [dict get $leaf_loads $leaf] + $need > 8 }]
     if { $best eq "NULL" || $full < $best_full || ($full == $best_full && $distance < $best_distance) } {
       set best $leaf
       set best_full $full
       set best_distance $distance
       set best_place [list $leaf_x $leaf_y]
+    }
+  }
+
+  # A new register that this one connects to has its leaf already: both
+  # share it where it has room, as a synchronizer's stages should.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if { $cell eq $inst || ![info exists fixed($cell)] } {
+        continue
+      }
+      set leaf [[$cell findITerm CLK] getNet]
+      if { [dict get $leaf_loads $leaf] + 1 <= 8 } {
+        set best $leaf
+        set best_place [[[driver_of $leaf] getInst] getLocation]
+        set best_distance [expr { abs([lindex $best_place 0] - $x) + abs([lindex $best_place 1] - $y) }]
+      }
     }
   }
   if { $best eq "NULL" } {

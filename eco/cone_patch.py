@@ -34,7 +34,7 @@ PASSES = 8
 
 # A net that is 0 or 1 in fewer than this many vectors is not reused: its
 # signature says too little about its function.
-RARE = WIDTH >> 8
+RARE = WIDTH >> 11
 
 SCAN_PINS = {"SCD"}
 HELD_LOW = {"scan_en"}

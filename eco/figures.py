@@ -52,12 +52,16 @@ def main():
           (len(added), len(added_logic), len(added) - len(added_logic)))
     print("cells_removed  %6d  (%d logic, %d filler)" %
           (len(removed), len(removed_logic), len(removed) - len(removed_logic)))
-    print("cells_moved    %6d" % len(moved))
-    print("cells_resized  %6d" % len(resized))
+    moved_logic = [name for name in moved if not is_fill(start, name)]
+    resized_logic = [name for name in resized if not is_fill(start, name) or not is_fill(final, name)]
+    print("cells_moved    %6d  (%d logic, %d filler)" %
+          (len(moved), len(moved_logic), len(moved) - len(moved_logic)))
+    print("cells_resized  %6d  (%d logic, %d filler of another width in its place)" %
+          (len(resized), len(resized_logic), len(resized) - len(resized_logic)))
     print("nets_rerouted  %6s" % rerouted[0].split()[1])
-    for name in moved[:20]:
+    for name in moved_logic[:20]:
         print("moved    %s %s -> %s" % (name, start.place[name][:2], final.place[name][:2]))
-    for name in resized[:20]:
+    for name in resized_logic[:20]:
         print("resized  %s %s -> %s" % (name, start.insts[name][0], final.insts[name][0]))
 
     print()

@@ -118,8 +118,9 @@ foreach inst $cells {
 
 # A new register takes the leaf nearest to its target among those of the
 # registers that share its clock in the new netlist and have room under the
-# fanout limit of 8, and goes beside that leaf's driver. The other new cells
-# then aim again.
+# fanout limit of 8, and goes towards that leaf's driver until it is at most
+# 150 um from it, so that its data and reset wires stay short. The other new
+# cells then aim again.
 set clock_record ""
 set leaf_loads [dict create]
 foreach inst $cells {
@@ -130,7 +131,8 @@ foreach inst $cells {
   lassign [pin_mean $inst $targets] x y
 
   # New registers that this one feeds or is fed by, and that have no leaf
-  # yet, should find room on the same leaf.
+  # yet, are given a leaf with room for all of them if one lies at most
+  # 100 um further than the nearest with room for this one.
   set need 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -156,7 +158,7 @@ foreach inst $cells {
       lappend leaves $leaf
     }
   }
-  set best NULL
+  set candidates {}
   foreach leaf $leaves {
     set driver [driver_of $leaf]
     if { $driver eq "NULL" } {
@@ -166,14 +168,32 @@ foreach inst $cells {
       dict set leaf_loads $leaf [expr { [llength [$leaf getITerms]] - 1 }]
     }
     lassign [[$driver getInst] getLocation] leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    set full [expr { [dict get $leaf_loads $leaf] + $need > 8 }]
-    if { $best eq "NULL" || $full < $best_full || ($full == $best_full && $distance < $best_distance) } {
-      set best $leaf
-      set best_full $full
-      set best_distance $distance
-      set best_place [list $leaf_x $leaf_y]
+    lappend candidates [list [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }] $leaf]
+  }
+  set best NULL
+  set group NULL
+  set nearest NULL
+  foreach item [lsort -integer -index 0 $candidates] {
+    lassign $item distance leaf
+    set loads [dict get $leaf_loads $leaf]
+    if { $nearest eq "NULL" } {
+      set nearest $item
     }
+    if { $best eq "NULL" && $loads + 1 <= 8 } {
+      set best $item
+    }
+    if { $group eq "NULL" && $loads + $need <= 8 } {
+      set group $item
+    }
+  }
+  if { $group ne "NULL" && $best ne "NULL" && [lindex $group 0] <= [lindex $best 0] + 100000 } {
+    set best $group
+  }
+  if { $best eq "NULL" } {
+    set best $nearest
+  }
+  if { $best ne "NULL" } {
+    lassign $best best_distance best
   }
 
   # A new register that this one connects to has its leaf already: both
@@ -191,8 +211,8 @@ foreach inst $cells {
       set leaf [[$cell findITerm CLK] getNet]
       if { [dict get $leaf_loads $leaf] + 1 <= 8 } {
         set best $leaf
-        set best_place [[[driver_of $leaf] getInst] getLocation]
-        set best_distance [expr { abs([lindex $best_place 0] - $x) + abs([lindex $best_place 1] - $y) }]
+        lassign [[[driver_of $leaf] getInst] getLocation] leaf_x leaf_y
+        set best_distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
       }
     }
   }
@@ -202,7 +222,10 @@ foreach inst $cells {
   [$inst findITerm CLK] connect $best
   mark_touched $best
   dict incr leaf_loads $best
-  dict set targets $inst $best_place
+  lassign [[[driver_of $best] getInst] getLocation] leaf_x leaf_y
+  set reach [expr { $best_distance > 150000 ? 150000.0 / $best_distance : 1.0 }]
+  dict set targets $inst [list [expr { round($leaf_x + ($x - $leaf_x) * $reach) }] \
+                               [expr { round($leaf_y + ($y - $leaf_y) * $reach) }]]
   set fixed($inst) 1
   append clock_record [format "clock %s %s %d loads, %.1f um from the target\n" [$inst getName] \
     [$best getName] [dict get $leaf_loads $best] [expr { $best_distance / 1000.0 }]]

@@ -2,18 +2,9 @@
 # ============================================================================
 # cone_patch.py   Functional patch from two netlists onto the layout
 # ============================================================================
-"""Compares the release and the new synthesized netlist by the function of
-every register, memory and output port input, and writes the patch that
-brings the layout's netlist to the new function as a Tcl script for
-eco/apply_patch.tcl.
-
-Functions are compared by random simulation. Every net gets a signature,
-its value under WIDTH random vectors, with scan_en held low and the outputs
-of registers, clock gates and memories taken as free inputs named after
-their instance. A gate of the new netlist is copied only where no net of
-the layout has its signature. Exits 1 when the release netlist and the
-layout disagree anywhere outside the scan logic, since the patch would then
-rest on a wrong map."""
+"""Writes the Tcl patch that brings the layout's netlist to the function of
+the new synthesized netlist, or with --verify compares the two, by random
+signatures (eco/README.rst, section 3)."""
 
 import argparse
 import hashlib

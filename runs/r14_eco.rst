@@ -77,6 +77,8 @@ start):
            note: clock_tree: frozen.except allows 2 changes
    PASS  electrical   28 of 28 items passed, 698 s
    PASS  slack        57 of 57 items passed, 700 s
+   PASS  clocks       27 of 27 items passed, 1434 s
+   PASS  routing      6 of 6 items passed, 2171 s
 
 The frozen check kept ports, pins, pin order, outline, placement and the
 clock tree, with the 479 swept cells and the two new flip-flops as its
@@ -129,9 +131,8 @@ logic, the same path has +1.275 ns.
 4 Open
 ======
 
-The routing check of sign-off on this layout had not ended when this
-record was written. Sign-off's equiv, rtl, structure, crossings, gatesim,
-drc and lvs checks were not run on the ECO. The testbench patch (eco/03)
+Sign-off's equiv, rtl, structure, crossings, gatesim, power, drc and lvs
+checks were not run on the ECO in this record. The testbench patch (eco/03)
 does not exist yet, so no simulation of the new behaviour was run. The
 setup repair of the ECO's new nets ended, by its own estimates, with a
 worse slack on fitter endpoints that it cannot touch (-0.086 ns against

@@ -80,6 +80,16 @@ start):
    PASS  clocks       27 of 27 items passed, 1434 s
    PASS  routing      6 of 6 items passed, 2171 s
 
+A second run checked the netlist against the new synthesized one and the
+new reset synchronizer's structure:
+
+::
+
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  equiv        6 of 6 items passed, 125 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  crossings    24 of 24 items passed, 160 s
+
 The frozen check kept ports, pins, pin order, outline, placement and the
 clock tree, with the 479 swept cells and the two new flip-flops as its
 exceptions. The worst slacks of sign-off against release 1.0 (r13) are
@@ -131,8 +141,8 @@ logic, the same path has +1.275 ns.
 4 Open
 ======
 
-Sign-off's equiv, rtl, structure, crossings, gatesim, power, drc and lvs
-checks were not run on the ECO in this record. The testbench patch (eco/03)
+Sign-off's rtl, gatesim, power, drc and lvs checks were not run on the
+ECO in this record. The testbench patch (eco/03)
 does not exist yet, so no simulation of the new behaviour was run. The
 setup repair of the ECO's new nets ended, by its own estimates, with a
 worse slack on fitter endpoints that it cannot touch (-0.086 ns against

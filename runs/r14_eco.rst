@@ -26,6 +26,11 @@ of u_clock_ctrl.u_apb_power_reset new, none removed, and 396 changed
 register inputs: 241 reset pins that move from presetn to the new reset
 and 155 data inputs of the APB transfer logic.
 
+A clean clone of commit dfcd351 with an empty build folder ran make eco
+(PNR_THREADS=4, THREADS=4) in 15.6 minutes: it rebuilt the release with the
+same DEF and wrote the same ECO DEF, byte for byte (MD5
+9207dc15c832cab32ba90505ccc9a9f3), with the same figures.
+
 1 Figures
 =========
 

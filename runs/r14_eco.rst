@@ -67,8 +67,8 @@ tree's buffers reaching the clock switch at the south edge.
 
 The check on fresh vectors found the final database equal to the new
 netlist at all 51,981 points. The equivalence checker proved the patched
-RTL equal to its netlist and that netlist equal to the routed one (both
-EQUIVALENT, exit 0). The scan shift passed through all 16 chains (SCAN
+RTL equal to its netlist and that netlist equal to the routed one (exit 0
+for both). The scan shift passed through all 16 chains (SCAN
 SHIFT PASS, 16,033 flip-flops). Sign-off ran on a scratch configuration
 outside the repository (files at the ECO's results, design at a copy of
 design.json with the patched sources, [frozen] with the release DEF as its
@@ -134,7 +134,7 @@ the new flip-flops on their clock leaves' drivers. It reused 21 nets of the
 APB read decode that differ from the new netlist's in about one vector of
 16,000, and 32 apb_prdata data inputs came out wrong. The check on fresh
 vectors found the 32 inputs, and the equivalence checker named the same
-points and ended INCONCLUSIVE (exit 2). Eight passes cured it, and also
+points and ended undecided (exit 2). Eight passes cured it, and also
 found five changed data inputs that the single pass had taken for
 unchanged. Sign-off on that layout passed routing (6 of 6 items) and slack,
 but gave +0.535 ns of recovery in low at the slow corner on the presetn

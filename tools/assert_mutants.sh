@@ -3,18 +3,21 @@
 # assert_mutants.sh   RTL assertions against planted changes, in Poppy
 # ============================================================================
 #
-#   sh tools/assert_mutants.sh [WORK]        RUN=workload by default
+#   sh tools/assert_mutants.sh [WORK] [SOURCES]     RUN=workload by default
 #
 # The changes are planted in a copy of the RTL under WORK, each behind a
 # plusarg, and the testbench runs once without them and once with each.
+# SOURCES holds design.json, rtl/ and tb/ (the repository by default), so
+# that a patched copy can be checked.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:-build/assert_mutants}
+sources=$(cd "${2:-$root}" && pwd) || exit 1
 run=${RUN:-workload}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 rm -rf "$work" && mkdir -p "$work/rtl" || exit 1
-cp "$root"/rtl/*.sv "$work/rtl/" || exit 1
+cp "$sources"/rtl/*.sv "$work/rtl/" || exit 1
 
 # ----------------------------------------------------------------------------
 # Planted changes
@@ -82,14 +85,14 @@ EOF
 {
     echo "-D FUNCTIONAL --timescale 1ns/1ps -nospecify"
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$root/design.json" | sed "s|^rtl/|$work/rtl/|"
+        "$sources/design.json" | sed "s|^rtl/|$work/rtl/|"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     for macro in core_behavioral_bm_bist 512x64_c2_bm_bist 512x32_c2_bm_bist 256x32_c2_bm_bist; do
         echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_$macro.v"
     done
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-        "$root/design.json" | sed "s|^|$root/|"
+        "$sources/design.json" | sed "s|^|$sources/|"
 } > "$work/files.f"
 
 # ----------------------------------------------------------------------------

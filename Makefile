@@ -15,7 +15,8 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
-        layout-checks clock-report scan-shift endpoints power-low ci signoff handoff handoff-check
+        layout-checks clock-report scan-shift endpoints power-low ci signoff handoff handoff-check \
+        eco-faults eco-source-check eco-xcheck eco-assert-mutants
 
 all: layout-final
 
@@ -53,6 +54,36 @@ xcheck:
 # ellipse stage's product requests
 assert-mutants:
 	sh tools/assert_mutants.sh $(BUILD)/assert_mutants
+
+# ----------------------------------------------------------------------------
+# Release 1.1 ECO: fault runs and checks of the patched copy
+# ----------------------------------------------------------------------------
+
+# The patched copy (design.json, rtl/ and tb/ with every patch of eco/
+# applied) is made by make eco-source.
+ECO_SOURCE ?= $(BUILD)/eco/src
+ECO_FAULTS := $(BUILD)/eco/faults
+
+# Release 1.0 RTL with the rule assertions and the 1.1 bench only. Each fault
+# run must fail first on the assertion of its rule.
+eco-faults:
+	rm -rf $(ECO_FAULTS)/src
+	mkdir -p $(ECO_FAULTS)/src
+	cp -r rtl tb design.json $(ECO_FAULTS)/src/
+	for file in eco/01_rule_assertions.patch eco/03_bench.patch; do \
+	    patch -d $(ECO_FAULTS)/src -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	sh tools/eco_faults.sh $(ECO_FAULTS)/src $(ECO_FAULTS)
+
+eco-source-check:
+	@test -f $(ECO_SOURCE)/design.json -a -d $(ECO_SOURCE)/rtl -a -d $(ECO_SOURCE)/tb || \
+	    { echo "$(ECO_SOURCE) is missing: make the patched copy first (make eco-source)"; exit 1; }
+
+eco-xcheck: eco-source-check
+	sh tools/xcheck.sh $(BUILD)/eco/xcheck $(ECO_SOURCE)
+
+eco-assert-mutants: eco-source-check
+	sh tools/assert_mutants.sh $(BUILD)/eco/assert_mutants $(ECO_SOURCE)
 
 # Proofs of the edge list debug read (formal/README.rst). Every task runs in
 # turn, and a failed, undecided or timed-out task fails the target.

@@ -1,6 +1,56 @@
---- a/tb/cabourg_et_tb.sv	2026-12-22 21:41:58.515486651 +0000
-+++ b/tb/cabourg_et_tb.sv	2026-12-22 22:39:31.893993810 +0000
-@@ -1583,6 +1583,12 @@
+--- a/tb/cabourg_et_tb.sv	2026-12-22 23:58:11.167957059 +0000
++++ b/tb/cabourg_et_tb.sv	2026-12-22 23:58:11.172327511 +0000
+@@ -224,8 +224,19 @@
+   // APB master
+   // ==========================================================================
+ 
+-  int     apb_wait_limit  = 4000;
+-  longint apb_access_edge = 0;
++  int      apb_wait_limit  = 4000;
++  longint  apb_access_edge = 0;
++  realtime apb_setup_time  = 0.0;
++  realtime rst_n_fall_time = -1.0e9;
++  realtime ready_low_time  = -1.0e9;
++
++  // Latest moment at which the APB side may still see CORE_READY high
++  always @(negedge rst_n) begin
++    rst_n_fall_time = $realtime;
++    ready_low_time  = 1.0e15;
++    repeat (2) @(posedge pclk);
++    ready_low_time = $realtime;
++  end
+ 
+   // Signals change on the falling edge of pclk and are read there, half a
+   // cycle from the edges on which the block acts.
+@@ -235,6 +246,7 @@
+                               output int waits);
+     if (!immediate)
+       @(negedge pclk);
++    apb_setup_time = $realtime;
+     apb_psel    <= 1'b1;
+     apb_penable <= 1'b0;
+     apb_pwrite  <= write;
+@@ -298,10 +310,16 @@
+     logic [31:0] data;
+     bit          error;
+     int          waits;
++    int          limit;
+     apb_transfer(write, address, 32'h1, immediate, data, error, waits);
+-    if (error !== 1'b1 || waits != 0 || (!write && data !== 32'h0))
+-      fail($sformatf("%s: %s of %03h gives pslverr %b, data %08h after %0d wait states, expected pslverr at once with data 0",
+-                     what, write ? "write" : "read", address, error, data, waits));
++
++    // CORE_READY is seen low at most two pclk edges after rst_n falls, and
++    // an access set up before then may wait up to three cycles
++    limit = apb_setup_time < ready_low_time ? 3 : 0;
++    if (error !== 1'b1 || waits > limit || (!write && data !== 32'h0))
++      fail($sformatf("%s: %s of %03h set up %0.1f ns after rst_n fell gives pslverr %b, data %08h after %0d wait states, expected pslverr with data 0 after at most %0d",
++                     what, write ? "write" : "read", address, apb_setup_time - rst_n_fall_time,
++                     error, data, waits, limit));
+   endtask
+ 
+   task automatic wait_status(input int bit_index, input bit value, input real timeout_ns,
+@@ -1583,6 +1601,12 @@
      if (error !== 1'b1)
        fail($sformatf("%s: read of %03h in progress when rst_n fell ends without pslverr",
                       label, waiting_address));
@@ -13,7 +63,7 @@
      for (int r = 0; r < epoch_frames; r++)
        if (!epoch_received[r] && epoch_end_edge[r] >= 0 && reset_edge - epoch_end_edge[r] < 45000)
          epoch_excused[r] = 1'b1;
-@@ -1651,19 +1657,73 @@
+@@ -1651,19 +1675,73 @@
  
      // Even number of COMMITs
      reset_core_once(4, REG_FRAMES, "second rst_n");
@@ -93,7 +143,7 @@
      load_case(case_name != "" ? case_name : "short");
      if (case_frames < 6)
        fail("case too short for the presetn run");
-@@ -1675,42 +1735,120 @@
+@@ -1675,42 +1753,120 @@
      u_core_pulse.clear_longest();
      source_start(0, frame_first[case_frames]);
  
@@ -233,7 +283,7 @@
  
    // Every 16th IR-on sample of the given frames moved to y angle 0. Only a
    // zero X_SCALE or a large X_SHIFT bins those samples while Y keeps its reset
-@@ -1730,12 +1868,12 @@
+@@ -1730,12 +1886,12 @@
      end
    endfunction
  
@@ -250,7 +300,7 @@
      stream_length += length;
      index_stream();
    endfunction
-@@ -1761,36 +1899,84 @@
+@@ -1761,36 +1917,87 @@
      #(fall - $realtime);
      presetn      = 1'b0;
      presetn_fell = 1'b1;
@@ -284,18 +334,21 @@
 +    $display("COMMIT at the phase of the windows: %0d wait states", waits);
 +  endtask
 +
-+  // An access that starts while the COMMIT that presetn cut is still in its
-+  // handshake must end after it, within the limit. apb_pready was seen on
-+  // the falling edge waits + 1 cycles after the access started.
++  // A staged write or COMMIT that starts while the COMMIT that presetn cut
++  // is still in its handshake must end after it, within the limit. Any other
++  // access goes on as usual. apb_pready was seen on the falling edge
++  // waits + 1 cycles after the access started.
 +  function automatic void judge_after_release(input string label, input realtime start,
 +                                              input realtime uncut_end, input int waits,
 +                                              input bit error, input int limit,
-+                                              input int least);
++                                              input int least, input bit held);
 +    realtime finish;
++    bit      early;
 +    bit      busy;
-+    busy   = uncut_end > start + 0.01;
++    early  = uncut_end > start + 0.01;
++    busy   = held && early;
 +    finish = start + 20.0 * real'(1 + waits);
-+    if (busy)
++    if (early)
 +      $display("%s: starts %0.1f ns before the end of an uncut COMMIT, %0d wait states (limit %0d)",
 +               label, uncut_end - start, waits, limit);
 +    else
@@ -348,7 +401,7 @@
  
      @(negedge clk_smp);
      frame_time = frame_start_time(frame_first[frame]);
-@@ -1804,19 +1990,17 @@
+@@ -1804,19 +2011,17 @@
        fail($sformatf("%s: no COMMIT start fits before the frame start", label));
        return;
      end
@@ -371,7 +424,7 @@
      presetn_fell = 1'b0;
      presetn_done = 1'b0;
      fork
-@@ -1860,17 +2044,48 @@
+@@ -1860,17 +2065,50 @@
        @(negedge pclk);
      end
      if (ended)
@@ -382,21 +435,25 @@
 -      $display("%s: COMMIT left by the master after %0d wait states", label, waits);
 +      $display("%s: COMMIT left by the master after %0d wait states, presetn fell at %0.3f ns",
 +               label, waits, fall);
-+
-+    // First access after release. While the cut COMMIT is still in its
-+    // handshake it must wait until that has ended, at most 21 cycles, and a
-+    // COMMIT then runs a handshake of its own.
+ 
+-    // Staged writes from the first cycle after release, none committed
+-    apb_transfer(1'b1, REG_X_SCALE, 32'h0, 1'b1, data, error, waits);
++    // First access after release. A COMMIT or staged write that meets the
++    // cut COMMIT in its handshake waits until that has ended, at most 21
++    // cycles, and a COMMIT then runs a handshake of its own. A read does not
++    // wait for the handshake.
 +    first_start = $realtime;
 +    busy        = uncut_end > first_start + 0.01;
 +    if (first_commit) begin
 +      apb_transfer(1'b1, REG_COMMIT, 32'h1, 1'b1, data, error, waits);
 +      commits++;
 +      judge_after_release({label, ", COMMIT"}, first_start, uncut_end, waits, error,
-+                          busy ? 2 * HANDSHAKE_LIMIT : PORT_RESET_WAITS + HANDSHAKE_LIMIT, 1);
++                          busy ? 2 * HANDSHAKE_LIMIT : PORT_RESET_WAITS + HANDSHAKE_LIMIT, 1,
++                          1'b1);
 +    end else begin
 +      apb_transfer(1'b0, REG_IRQ_ENABLE, 32'h0, 1'b1, data, error, waits);
 +      judge_after_release({label, ", read"}, first_start, uncut_end, waits, error,
-+                          busy ? HANDSHAKE_LIMIT : PORT_RESET_WAITS, 0);
++                          PORT_RESET_WAITS, 0, 1'b0);
 +      if (data !== 32'h0)
 +        fail($sformatf("%s: IRQ_ENABLE reads %08h after presetn", label, data));
 +
@@ -405,13 +462,11 @@
 +      busy        = uncut_end > first_start + 0.01;
 +      apb_transfer(1'b1, REG_X_SCALE, 32'h0, 1'b1, data, error, waits);
 +      judge_after_release({label, ", staged write"}, first_start, uncut_end, waits, error,
-+                          busy ? HANDSHAKE_LIMIT : 0, 0);
++                          busy ? HANDSHAKE_LIMIT : 0, 0, 1'b1);
 +    end
 +    if (!ended)
 +      earlier_until = $realtime + 100.0;
- 
--    // Staged writes from the first cycle after release, none committed
--    apb_transfer(1'b1, REG_X_SCALE, 32'h0, 1'b1, data, error, waits);
++
 +    // Staged writes, none committed; the rest of the set is kept
 +    if (first_commit)
 +      apb_write(REG_X_SCALE, 32'h0);
@@ -427,7 +482,7 @@
      apb_expect(REG_COMMIT, 32'h0, 32'hffff_ffff, {label, ", COMMIT"});
      apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff, {label, ", IRQ_ENABLE"});
      apb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {label, ", MODE"});
-@@ -1882,31 +2097,54 @@
+@@ -1882,31 +2120,70 @@
      $display("%s: frame start %0.1f ns after presetn fell", label, frame_time - fall);
    endtask
  
@@ -464,6 +519,8 @@
 +    calibration_t other;
 +    calibration_t staged;
 +    real          width;
++    real          pclk_shift;
++    real          smp_shift;
 +    int           last;
 +    last  = 16;
 +    other = moved_calibration('h40, -'h40);
@@ -473,6 +530,15 @@
 +    source_last = frame_first[reset_apb_window > 0 ? reset_apb_window + 1 : last + 1];
 +    commit_reference();
 +
++    // The offsets below are those of a COMMIT of 9 wait states. A handshake
++    // that starts later moves its pclk steps by whole pclk cycles and the
++    // acknowledge to a later clk_smp edge, so each window moves with the
++    // reference COMMIT to stay in its phase.
++    pclk_shift = 20.0 * real'(commit_reference_waits - 9);
++    smp_shift  = 25.0 * $ceil(pclk_shift / 25.0);
++    $display("COMMIT windows moved by %0.1f ns (pclk steps) and %0.1f ns (acknowledge)",
++             pclk_shift, smp_shift);
++
 +    for (int frame = 5; frame <= last; frame++) begin
 +      bit first_commit;
 +      if (reset_apb_window > 0 && frame != reset_apb_window)
@@ -481,19 +547,24 @@
 +      staged       = frame % 2 == 1 ? other : case_calibration;
 +      case ((frame - 5) % 6)
 +        // Hold requested
-+        0: presetn_in_commit(frame, "hold requested", 40.25 + real'($urandom_range(0, 150)) / 10.0,
-+                             20.0, 0.0, first_commit, staged);
-+        1: presetn_in_commit(frame, "hold requested", 40.25 + real'($urandom_range(0, 150)) / 10.0,
++        0: presetn_in_commit(frame, "hold requested",
++                             pclk_shift + 40.25 + real'($urandom_range(0, 150)) / 10.0, 20.0, 0.0,
++                             first_commit, staged);
++        1: presetn_in_commit(frame, "hold requested",
++                             pclk_shift + 40.25 + real'($urandom_range(0, 150)) / 10.0,
 +                             2.0 + real'($urandom_range(0, 60)) / 10.0, 150.0, first_commit, staged);
 +        // Hold acknowledged
-+        2: presetn_in_commit(frame, "hold acknowledged", 70.25 + real'($urandom_range(0, 300)) / 10.0,
++        2: presetn_in_commit(frame, "hold acknowledged",
++                             smp_shift + 70.25 + real'($urandom_range(0, 300)) / 10.0,
 +                             real'($urandom_range(2, 4)) * 20.0, 0.0, first_commit, staged);
-+        3: presetn_in_commit(frame, "hold acknowledged", 65.3 + real'($urandom_range(0, 7)) / 10.0,
++        3: presetn_in_commit(frame, "hold acknowledged",
++                             smp_shift + 65.3 + real'($urandom_range(0, 7)) / 10.0,
 +                             1.0 + real'($urandom_range(0, 20)) / 10.0, 150.0, first_commit, staged);
 +        // Settled copy loading
 +        4: begin
 +          width = 200.0 + real'($urandom_range(0, 200));
-+          presetn_in_commit(frame, "release", 115.25 + real'($urandom_range(0, 600)) / 10.0, width,
++          presetn_in_commit(frame, "release",
++                            pclk_shift + 115.25 + real'($urandom_range(0, 600)) / 10.0, width,
 +                            real'($urandom_range(0, int'(width) - 100)), first_commit, staged);
 +        end
 +        // After the write, which ends after the reference COMMIT's wait states
@@ -506,7 +577,7 @@
    endtask
  
    // Stalls of gz_ready shorter and longer than a frame
-@@ -2126,6 +2364,38 @@
+@@ -2126,6 +2403,38 @@
      end
      apb_expect(REG_X_OFFSET, 32'h0, 32'hffff_ffff, "X_OFFSET after writes elsewhere");
  

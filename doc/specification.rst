@@ -1073,10 +1073,13 @@ listed in the following table, with the cases of the design review
    reset_core          rst_n alone in mid-traffic, in FULL at random    clk_core pulse widths; switch to CLK_LO; clearing and CORE_READY;         R5, R6, R7,
                        phases; an access in the first cycle after       FIRST; apb_pslverr during reset; calibration in use after odd and even    C3
                        release                                          numbers of writes; COMMIT against frame starts
-   reset_apb           presetn alone in mid-traffic in FULL; an         no switch and no dropped frame; reset calibration in use from the next    R6, R7,
-                       access in the first cycle after release;         frame start in each domain; no staged value in use without COMMIT         C3
-                       presetn across the COMMIT handshake, with
-                       staged writes after release
+   reset_apb           presetn alone in mid-traffic in FULL, twice,     no switch and no dropped frame; staged and committed sets kept, so the    R6, R7,
+                       with a set staged and not committed; presetn in  set in use changes only with COMMIT; IRQ and DEBUG registers and COMMIT   C3
+                       each phase of the COMMIT handshake (hold         at reset values; a cut COMMIT goes on and takes the staged set; after
+                       requested, acknowledged, copy reloading, after   release, staged writes and COMMIT wait until its handshake has ended
+                       the write), followed in the first cycle after    (section 2.4), and reads do not wait
+                       release by a COMMIT or by a read and a staged
+                       write
    overscan            trajectory on which the image covers 90% of      outside count; no bin saturated by off-image samples; sample balance      R2
                        a sinusoidal sweep
    short_frames        frames of about 12,000 cycles                    no sample lost; only FITTER_BUSY and NO_FIT flags                         R3

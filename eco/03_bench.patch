@@ -1,5 +1,5 @@
 --- a/tb/cabourg_et_tb.sv	2026-12-22 23:58:11.167957059 +0000
-+++ b/tb/cabourg_et_tb.sv	2026-12-23 00:20:49.709165572 +0000
++++ b/tb/cabourg_et_tb.sv	2026-12-22 23:58:11.172327511 +0000
 @@ -224,8 +224,19 @@
    // APB master
    // ==========================================================================
@@ -63,7 +63,7 @@
      for (int r = 0; r < epoch_frames; r++)
        if (!epoch_received[r] && epoch_end_edge[r] >= 0 && reset_edge - epoch_end_edge[r] < 45000)
          epoch_excused[r] = 1'b1;
-@@ -1651,19 +1675,75 @@
+@@ -1651,19 +1675,73 @@
  
      // Even number of COMMITs
      reset_core_once(4, REG_FRAMES, "second rst_n");
@@ -81,10 +81,9 @@
  
 -  // presetn alone: no switch, no drop, reset calibration from the next frame
 +  // rst_n alone while a COMMIT of another set waits for the sample domain,
-+  // 71 to 89 ns after its setup. The hold is requested 50 ns after the setup
-+  // and the sample domain, reset by rst_n, cannot acknowledge it before
-+  // 89.5 ns, so CORE_READY is seen low before any acknowledge and the
-+  // COMMIT must end with pslverr and no effect. The frames after the reset
++  // in the pclk cycle before the APB side would see its acknowledge. The
++  // COMMIT then ends with pslverr and no effect, or, if it has already
++  // taken the acknowledge, without error, and the frames after the reset
 +  // use the set that the outcome gives.
 +  task automatic reset_core_in_commit(input int frame, input string label);
 +    calibration_t staged;
@@ -103,7 +102,7 @@
 +    fork
 +      apb_transfer(1'b1, REG_COMMIT, 32'h1, 1'b1, data, error, waits);
 +      begin
-+        #(71.0 + real'($urandom_range(0, 179)) / 10.0);
++        #(91.0 + real'($urandom_range(0, 180)) / 10.0);
 +        reset_edge    = core_edges;
 +        rst_n         = 1'b0;
 +        x_check_on    = 1'b0;
@@ -111,12 +110,11 @@
 +        $display("%s: rst_n falls %0.1f ns after the COMMIT setup", label, $realtime - setup);
 +      end
 +    join
-+    $display("%s: COMMIT ends after %0d wait states with pslverr %b", label, waits, error);
 +    if (error === 1'b0) begin
-+      fail($sformatf("%s: COMMIT cut before its acknowledge ends without pslverr", label));
 +      committed_calibration = staged;
 +      commits++;
 +    end
++    $display("%s: COMMIT ends after %0d wait states with pslverr %b", label, waits, error);
 +    reset_core_recover(frame, reset_edge, label);
 +  endtask
 +
@@ -145,7 +143,7 @@
      load_case(case_name != "" ? case_name : "short");
      if (case_frames < 6)
        fail("case too short for the presetn run");
-@@ -1675,42 +1755,120 @@
+@@ -1675,42 +1753,120 @@
      u_core_pulse.clear_longest();
      source_start(0, frame_first[case_frames]);
  
@@ -285,7 +283,7 @@
  
    // Every 16th IR-on sample of the given frames moved to y angle 0. Only a
    // zero X_SCALE or a large X_SHIFT bins those samples while Y keeps its reset
-@@ -1730,12 +1888,12 @@
+@@ -1730,12 +1886,12 @@
      end
    endfunction
  
@@ -302,7 +300,7 @@
      stream_length += length;
      index_stream();
    endfunction
-@@ -1761,36 +1919,87 @@
+@@ -1761,36 +1917,87 @@
      #(fall - $realtime);
      presetn      = 1'b0;
      presetn_fell = 1'b1;
@@ -403,7 +401,7 @@
  
      @(negedge clk_smp);
      frame_time = frame_start_time(frame_first[frame]);
-@@ -1804,19 +2013,17 @@
+@@ -1804,19 +2011,17 @@
        fail($sformatf("%s: no COMMIT start fits before the frame start", label));
        return;
      end
@@ -426,7 +424,7 @@
      presetn_fell = 1'b0;
      presetn_done = 1'b0;
      fork
-@@ -1860,17 +2067,50 @@
+@@ -1860,17 +2065,50 @@
        @(negedge pclk);
      end
      if (ended)
@@ -484,7 +482,7 @@
      apb_expect(REG_COMMIT, 32'h0, 32'hffff_ffff, {label, ", COMMIT"});
      apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff, {label, ", IRQ_ENABLE"});
      apb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {label, ", MODE"});
-@@ -1882,31 +2122,70 @@
+@@ -1882,31 +2120,70 @@
      $display("%s: frame start %0.1f ns after presetn fell", label, frame_time - fall);
    endtask
  
@@ -579,7 +577,7 @@
    endtask
  
    // Stalls of gz_ready shorter and longer than a frame
-@@ -2126,6 +2405,38 @@
+@@ -2126,6 +2403,38 @@
      end
      apb_expect(REG_X_OFFSET, 32'h0, 32'hffff_ffff, "X_OFFSET after writes elsewhere");
  

@@ -147,8 +147,13 @@ $(ECO_RECORD)/figures.txt: $(ECO_RECORD)/verify.txt $(ECO_DIR)/final.dump $(ECO_
 	    --metrics $(ECO_LOGS)/6_report.json > $@.new
 	mv $@.new $@
 
+# The sign-off [frozen] table of the ECO, which the committed copy in
+# signoff/ must equal
+$(ECO_DIR)/frozen.toml: $(ECO_RECORD)/figures.txt eco/frozen_except.py
+	python3 eco/frozen_except.py $< $@
+
 eco: eco-start eco-synth
-	$(MAKE) --no-print-directory $(ECO_RECORD)/figures.txt
+	$(MAKE) --no-print-directory $(ECO_RECORD)/figures.txt $(ECO_DIR)/frozen.toml
 	cat $(ECO_RECORD)/figures.txt
 
 # ----------------------------------------------------------------------------

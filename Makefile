@@ -6,6 +6,7 @@ BUILD     ?= build
 THREADS   ?= 4
 FIT_LANES ?= 2
 CONFIG    := signoff/cabourg_et.toml
+ECO_CONFIG = signoff/cabourg_et_eco.toml
 PYTHON    ?= python3
 
 include tools/synth.mk
@@ -17,7 +18,8 @@ FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
         layout-checks clock-report scan-shift endpoints power-low ci signoff handoff handoff-check \
-        eco-faults eco-source-check eco-xcheck eco-assert-mutants
+        eco-faults eco-source-check eco-xcheck eco-assert-mutants eco-verify eco-layout-checks eco-scan-shift \
+        signoff-1.0
 
 all: layout-final
 
@@ -86,6 +88,10 @@ eco-xcheck: eco-source-check
 eco-assert-mutants: eco-source-check
 	sh tools/assert_mutants.sh $(BUILD)/eco/assert_mutants $(ECO_SOURCE)
 
+# The 1.1 testbench on the patched RTL, with its coverage and mutants
+eco-verify: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/eco_verify
+
 # Proofs of the edge list debug read (formal/README.rst). Every task runs in
 # turn, and a failed, undecided or timed-out task fails the target.
 formal:
@@ -135,17 +141,38 @@ endpoints: $(FINAL_DEF)
 picture: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) $(BUILD)/layout.png
 
+# The same checks on the ECO's layout, with the frozen comparison against
+# the release 1.0 layout, and the scan shift of its netlist
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
+
+$(ECO_FINAL_DEF):
+	@test -s $@ || { echo "$@ is missing: run make eco first"; exit 1; }
+
+eco-layout-checks: $(ECO_FINAL_DEF)
+	signoff run $(ECO_CONFIG) --only routing,slack,frozen,rebuilt -j $(THREADS) --out $(BUILD)/signoff/eco_layout
+
+eco-scan-shift: $(ECO_FINAL_DEF)
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v \
+	    --work $(BUILD)/eco/scan_shift --threads $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-final early floorplan-check \
-    layout-checks equiv-layout scan-shift
+# Release 1.1: the release 1.0 layout is rebuilt from the frozen sources as
+# the ECO's start, and the checks judge the ECO and its patched RTL.
+ci: model-test eco-verify eco-xcheck eco-assert-mutants eco-faults formal synth layout-final early \
+    floorplan-check eco eco-equiv eco-layout-checks eco-scan-shift
 
 # The sign-off tool makes neither the reset check nor the scan shift, so both
-# follow it. SIGNOFF_FLAGS=--release applies the release bars.
+# follow it. SIGNOFF_FLAGS=--release applies the release bars. make signoff
+# signs off release 1.1 (the ECO), and make signoff-1.0 release 1.0.
 SIGNOFF_FLAGS ?=
-signoff: layout-final
+signoff: eco
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-xcheck eco-scan-shift
+
+signoff-1.0: layout-final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) xcheck scan-shift
 
@@ -153,16 +180,19 @@ signoff: layout-final
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Views for the chip from the signed-off layout, which this target only reads
-# and never rebuilds (doc/integration.rst, section 1).
+# Views for the chip from the signed-off layout of release 1.1, which this
+# target only reads and never rebuilds (doc/integration.rst, section 1)
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+
 handoff:
-	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) sh tools/handoff.sh $(PNR_RESULTS) $(BUILD)/handoff
+	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) sh tools/handoff.sh $(HANDOFF_RESULTS) $(BUILD)/handoff
 
 # The views of make handoff timed from themselves in every mode and corner
-# against the sign-off slack of the same layout (make layout-checks writes
-# it), the Liberty views' port arcs against flat timing, the SDC files read
-# afresh, and the abstract's supply pins. Results go to build/handoff/check.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/layout/report.json
+# against the sign-off slack of the same layout (make eco-layout-checks
+# writes it), the Liberty views' port arcs against flat timing, the SDC files
+# read afresh, and the abstract's supply pins. Results go to
+# build/handoff/check.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/eco_layout/report.json
 
-handoff-check: $(FINAL_DEF)
-	THREADS=$(THREADS) sh scripts/handoff_check.sh $(BUILD)/handoff $(HANDOFF_SIGNOFF) $(PNR_RESULTS)
+handoff-check: $(HANDOFF_RESULTS)/6_final.def
+	THREADS=$(THREADS) sh scripts/handoff_check.sh $(BUILD)/handoff $(HANDOFF_SIGNOFF) $(HANDOFF_RESULTS)

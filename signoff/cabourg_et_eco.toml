@@ -2,7 +2,7 @@
 # cabourg_et_eco.toml   Sign-off configuration of the release 1.1 ECO
 # ----------------------------------------------------------------------------
 
-include = "signoff/cabourg_et.common.toml"
+include = ["signoff/cabourg_et.common.toml", "signoff/cabourg_et_eco.frozen.toml"]
 name    = "cabourg_et"
 design  = "eco/design.json"
 
@@ -12,12 +12,17 @@ synth = "build/eco/synth/cabourg_et.v"
 def   = "build/flow/results/ihp-sg13g2/cabourg_et/eco/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/cabourg_et/eco/6_final.gds"
 
-# The release 1.0 layout, rebuilt by make eco-start
-[frozen]
-start  = "build/flow/results/ihp-sg13g2/cabourg_et/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be written"
+# The [frozen] table, with the release 1.0 layout (make eco-start) as its
+# start, stands in the included file that make eco generates; the committed
+# copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/cabourg_et_eco.frozen.toml"
+built     = "build/eco/frozen.toml"
+
+# An ECO moves no cell of the start layout
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Crossings, APB registers

@@ -13,7 +13,8 @@ case below failed on the plan as first written, and its fix now stands in
 the specification (*Cabourg-ET block specification*) and the interface
 (*Cabourg-ET interface*). Cases C5 and C6 came from later work, a reading of
 the calibration crossing and the first layout, and changed the architecture,
-so they were worked through in the same way.
+so they were worked through in the same way. Section 2 holds the review of
+the reset change of release 1.1.
 
 1 Cases
 =======
@@ -201,3 +202,139 @@ Run names are those of the specification, section 7.
        half chosen by the write mask, so the loop holds no select and no
        long wire (specification 3.3.1).
      - binner assertions and every bench run; routed timing
+
+2 Release 1.1: presetn alone
+============================
+
+Release 1.0 reset the calibration sets and the whole COMMIT handshake with
+presetn. Cases P1 and P2 show the two faults that this gave, each tripping
+an RTL assertion of the specification's rule in a testbench run on the
+release 1.0 RTL. The proposed change (a power-up reset for the calibration
+sets and the handshake, specification 2.4) was then reviewed before its RTL
+was written, twice, each time by a reviewer who had no part in it and got
+only the requirements, the specification and the proposed change. The
+first review worked through the change as first proposed (cases A1 to A4),
+the second through the change with those fixes (cases B1 to B6). The
+cases are listed in the following table.
+
+.. list-table:: Review cases of release 1.1
+   :header-rows: 1
+   :widths: 5 38 4 35 18
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - presetn reset the committed set at a moment unrelated to clk_smp,
+       while the settled copy loaded it at every clk_smp edge outside a
+       hold, so a frame could take a mix of old and reset bits.
+     - S
+     - The calibration sets and the handshake are reset only at power-up
+       (specification 2.4).
+     - config_shadow assertion; make eco-faults (traffic part of reset_apb
+       fails on 1.0)
+   * - P2
+     - A presetn pulse of 1 to 3 ns just after the sample domain
+       acknowledged a hold left the acknowledge standing at release, and a
+       COMMIT in the first pclk cycle after it loaded the committed set
+       while the settled copy was loading.
+     - S
+     - presetn alone resets neither side of the hold handshake
+       (specification 2.4).
+     - apb_regs assertion; make eco-faults (window 8 of reset_apb fails on
+       1.0)
+   * - A1
+     - A COMMIT cut by presetn could not be cancelled: rst_n after the cut
+       kept every transfer waiting for as long as rst_n was low (262 wait
+       states), a stopped clk_smp blocked the bus for good, and a 2 ns
+       rst_n pulse let a stale acknowledge load the committed set 20 ns
+       before the settled copy took it.
+     - S
+     - CORE_READY seen low cancels the handshake whatever the APB access;
+       only writes of the staged set and COMMIT wait for it; a COMMIT needs
+       clk_smp; both resets last at least 100 ns (specification 2.4).
+     - reset_core cuts a COMMIT with rst_n after its acknowledge. The
+       cancel before the acknowledge ran only in a trial of the testbench
+       (testbench notes, section 9), not in the committed one
+   * - A2
+     - The handshake started from the combinational access start, which
+       presetn does not hold, so a COMMIT set up while the APB logic was
+       still in reset ran a handshake of its own and then another (22 wait
+       states), and psel held through presetn loaded the committed set
+       during the reset.
+     - S
+     - The handshake starts from the registered access (op), which presetn
+       clears.
+     - reset_apb: a COMMIT first after the second traffic presetn and in
+       windows 5 to 10, within the wait-state limit
+   * - A3
+     - rst_n cleared the synchronized CORE_READY without a clock, and it
+       cancelled the load of the committed set, so rst_n falling in the
+       setup window of that pclk edge could leave a set that is neither
+       old nor new.
+     - S
+     - The CORE_READY synchronizer is reset only at power-up, so rst_n
+       reaches the handshake and the transfer logic at a pclk edge.
+     - by reasoning (zero-delay simulation cannot show a setup window)
+   * - A4
+     - The STATUS synchronizers were reset by presetn, so the first read
+       after presetn showed CLOCK_LOW 0 and SWITCHING 1 on CLK_LO, or a
+       finished switch while one was running.
+     - M
+     - CLOCK_LOW, SWITCHING and FROZEN synchronizers are reset only at
+       power-up.
+     - not covered: the testbench reads STATUS after other accesses, when
+       a synchronizer reset by presetn would have refilled
+   * - B1
+     - A debug read that presetn cut during a core clock stop left its
+       request with the core side, and the next debug read took its late
+       acknowledge and returned bin 0 for bin 7 without error (26 of 601
+       phases).
+     - S
+     - None in 1.1: the fault is older than the change, which leaves the
+       debug bridges as they were. Software discards a debug read started
+       within 1 us of presetn (integration notes, section 3); a fix keeps
+       the request through presetn, as the COMMIT handshake does.
+     - not covered; listed in the README
+   * - B2
+     - rst_n could clear the synchronized CORE_READY between pclk edges
+       while a read waited, so op and apb_pready could take the cancel
+       apart and leave the transfer waiting until presetn. This predates
+       1.1.
+     - S
+     - As A3: the synchronizer is reset only at power-up, so the cancel
+       reaches op and apb_pready together at a pclk edge. Accesses to the
+       core domain now fail within two pclk cycles of rst_n falling.
+     - apb_debug: errors while rst_n is low, up to three wait states
+       before CORE_READY is seen low
+   * - B3
+     - The start of the handshake reads op, which presetn clears between
+       edges; a one-hot recoding of the state could then leave no state.
+     - M
+     - None needed: synthesis keeps the two-bit binary state
+       (commit_state[1:0] in the netlist), so the start moves one bit, and
+       a COMMIT cut in that cycle starts or not (specification 2.4).
+     - the synthesized netlist
+   * - B4
+     - rst_n | presetn can give a runt power-up reset when one input rises
+       as the other falls.
+     - M
+     - Specification 2.4: one reset never rises within 100 ns of the other
+       falling unless both stay low together for 100 ns.
+     - integration notes, section 3
+   * - B5
+     - A COMMIT whose acknowledge is seen in the cycle in which rst_n falls
+       completes without error, which the interface did not allow.
+     - M
+     - The interface now says so: the load is safe, because the settled
+       copy is held in reset.
+     - not pinned: the third rst_n of reset_core accepts either outcome
+   * - B6
+     - presetn falling at the pclk edge where a counter snapshot arrives
+       can capture part of it, so the counter registers read a mix until
+       the next snapshot. This predates 1.1.
+     - M
+     - None in 1.1 (snapshots unchanged); listed in the README.
+     - not covered

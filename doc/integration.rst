@@ -162,20 +162,23 @@ domain. They must be applied in the following order.
                                 so CLK_HI must run until SWITCHING is 0. Software waits for
                                 STATUS.CORE_READY (512 core cycles of image clearing) and writes
                                 MODE to return to FULL.
-   APB reset                    presetn alone resets the APB registers except MODE. The clock and
-                                the traffic go on, and the reset calibration is used from the next
-                                frame start until software commits its own.
+   APB reset                    presetn alone resets the APB transfer logic, the interrupt and
+                                DEBUG registers. MODE, the staged and committed calibration and a
+                                COMMIT in progress are kept, and the clock and the traffic go on.
    scan shift                   both held high by the tester, with test_mode high
    ===========================  =====================================================================
 
-presetn alone should be held low for at least 100 ns (five pclk cycles).
-The sample domain then drops any calibration hold that was in progress
-before the APB side leaves reset, so a COMMIT written just after the
-release waits for a fresh acknowledge. A frame that starts in the clk_smp
-cycle in which presetn falls may use a mix of the old and the reset
-calibration, because presetn resets the committed set at a moment unrelated
-to clk_smp. Both follow from the synchronizer depths by reasoning; no
-simulation shows a fault.
+rst_n and presetn must each be held low for at least 100 ns (five pclk
+cycles). From release 1.1 the calibration sets and the COMMIT handshake are
+reset only at power-up, so an APB reset used for bus recovery leaves the
+tracking as it was. After presetn, writes of the staged registers and of
+COMMIT wait with apb_pready low until a COMMIT that the reset cut has
+finished, at most 21 pclk cycles while clk_smp runs; every other access
+goes on at once. Software that cannot tell whether its last writes landed
+writes the staged set again and commits it. A COMMIT needs clk_smp
+running; with clk_smp stopped only rst_n or power-up ends one. Release 1.0
+reset the calibration with presetn and is replaced by release 1.1
+(*Cabourg-ET release notes*, section 5).
 
 4 Gaze port
 ===========

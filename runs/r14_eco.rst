@@ -95,6 +95,18 @@ new reset synchronizer's structure:
            note: compared only with scan_en = 0, test_mode = 0
    PASS  crossings    24 of 24 items passed, 160 s
 
+A third run checked the layout and the RTL:
+
+::
+
+   PASS  placement    3 of 3 items passed, 113 s
+   PASS  grid         7 of 7 items passed, 232 s
+   PASS  macros       15 of 15 items passed, 306 s
+   PASS  rtl          7 of 7 items passed, 2158 s
+           note: not a full proof: 1464 of 51940 compare points rest on 20000 random cycles
+   PASS  lvs          12 of 12 items passed, 2903 s
+   PASS  drc          3 of 3 items passed, 3191 s
+
 The frozen check kept ports, pins, pin order, outline, placement and the
 clock tree, with the 479 swept cells and the two new flip-flops as its
 exceptions. The worst slacks of sign-off against release 1.0 (r13) are
@@ -146,8 +158,9 @@ logic, the same path has +1.275 ns.
 4 Open
 ======
 
-Sign-off's rtl, gatesim, power, drc and lvs checks were not run on the
-ECO in this record. The testbench patch (eco/03)
+Sign-off's lock, design, bench, coverage, mutants, gatesim, size, power,
+ir, corners, parasitics, sdc, constrained, exceptions and record checks
+were not run on the ECO, and no whole sign-off run was made. The testbench patch (eco/03)
 does not exist yet, so no simulation of the new behaviour was run. The
 setup repair of the ECO's new nets ended, by its own estimates, with a
 worse slack on fitter endpoints that it cannot touch (-0.086 ns against

@@ -255,9 +255,11 @@ cases are listed in the following table.
      - CORE_READY seen low cancels the handshake whatever the APB access;
        only writes of the staged set and COMMIT wait for it; a COMMIT needs
        clk_smp; both resets last at least 100 ns (specification 2.4).
-     - reset_core cuts a COMMIT with rst_n after its acknowledge. The
-       cancel before the acknowledge ran only in a trial of the testbench
-       (testbench notes, section 9), not in the committed one
+     - reset_core: rst_n cancels a COMMIT in its hold before the
+       acknowledge (pslverr, set in use unchanged) and lets one after the
+       acknowledge complete (testbench notes, section 9.3). Not run: the
+       cancel in COMMIT_WAIT, rst_n after a COMMIT cut by presetn, and a
+       stopped clk_smp
    * - A2
      - The handshake started from the combinational access start, which
        presetn does not hold, so a COMMIT set up while the APB logic was
@@ -330,7 +332,9 @@ cases are listed in the following table.
      - M
      - The interface now says so: the load is safe, because the settled
        copy is held in reset.
-     - not pinned: the third rst_n of reset_core accepts either outcome
+     - reset_core: rst_n falls 91 to 109 ns after the COMMIT setup, after
+       the acknowledge, and the COMMIT must end without error and the next
+       frame use the staged set
    * - B6
      - presetn falling at the pclk edge where a counter snapshot arrives
        can capture part of it, so the counter registers read a mix until

@@ -1,5 +1,5 @@
---- a/tb/cabourg_et_tb.sv	2026-12-22 23:58:11.167957059 +0000
-+++ b/tb/cabourg_et_tb.sv	2026-12-22 23:58:11.172327511 +0000
+--- a/tb/cabourg_et_tb.sv
++++ b/tb/cabourg_et_tb.sv
 @@ -224,8 +224,19 @@
    // APB master
    // ==========================================================================
@@ -63,15 +63,21 @@
      for (int r = 0; r < epoch_frames; r++)
        if (!epoch_received[r] && epoch_end_edge[r] >= 0 && reset_edge - epoch_end_edge[r] < 45000)
          epoch_excused[r] = 1'b1;
-@@ -1651,19 +1675,73 @@
+@@ -1651,19 +1675,84 @@
  
      // Even number of COMMITs
      reset_core_once(4, REG_FRAMES, "second rst_n");
 -    wait (epoch_frames >= 3);
 -    source_last = frame_first[3];
 +
-+    // COMMIT cut by rst_n, then frame 0 alone
-+    reset_core_in_commit(1, "third rst_n");
++    // COMMIT cut by rst_n before its acknowledge, then after it. The packet
++    // of frame 0 arrives during frame 2, and the second cut waits for it
++    // because a reset excuses the packets of the frames just before it.
++    reset_core_in_commit(1, 1'b0, "third rst_n");
++    wait (epoch_received[0]);
++    if (epoch_frames + 1 >= case_frames)
++      fail("case too short for the fourth reset");
++    reset_core_in_commit(epoch_frames, 1'b1, "fourth rst_n");
 +    wait (epoch_frames >= 1);
 +    source_last = frame_first[1];
      drain(60000);
@@ -80,12 +86,14 @@
    endtask
  
 -  // presetn alone: no switch, no drop, reset calibration from the next frame
-+  // rst_n alone while a COMMIT of another set waits for the sample domain,
-+  // in the pclk cycle before the APB side would see its acknowledge. The
-+  // COMMIT then ends with pslverr and no effect, or, if it has already
-+  // taken the acknowledge, without error, and the frames after the reset
-+  // use the set that the outcome gives.
-+  task automatic reset_core_in_commit(input int frame, input string label);
++  // rst_n alone while a COMMIT of another set waits for the sample domain.
++  // Before the acknowledge (71 to 89 ns) the sample domain never answers
++  // and the COMMIT is cancelled with pslverr. After it (91 to 109 ns) the
++  // pclk edge at 90 ns has already sampled the acknowledge and CORE_READY
++  // is seen low only at 130 ns, after the load, so the COMMIT completes.
++  // Frame 0 after the reset shows which set is in use.
++  task automatic reset_core_in_commit(input int frame, input bit acknowledged,
++                                      input string label);
 +    calibration_t staged;
 +    longint       reset_edge;
 +    realtime      setup;
@@ -102,7 +110,7 @@
 +    fork
 +      apb_transfer(1'b1, REG_COMMIT, 32'h1, 1'b1, data, error, waits);
 +      begin
-+        #(91.0 + real'($urandom_range(0, 180)) / 10.0);
++        #((acknowledged ? 91.0 : 71.0) + real'($urandom_range(0, 180)) / 10.0);
 +        reset_edge    = core_edges;
 +        rst_n         = 1'b0;
 +        x_check_on    = 1'b0;
@@ -110,6 +118,9 @@
 +        $display("%s: rst_n falls %0.1f ns after the COMMIT setup", label, $realtime - setup);
 +      end
 +    join
++    if (error !== !acknowledged)
++      fail($sformatf("%s: COMMIT cut by rst_n %s its acknowledge ends with pslverr %b, expected %b",
++                     label, acknowledged ? "after" : "before", error, !acknowledged));
 +    if (error === 1'b0) begin
 +      committed_calibration = staged;
 +      commits++;
@@ -143,7 +154,7 @@
      load_case(case_name != "" ? case_name : "short");
      if (case_frames < 6)
        fail("case too short for the presetn run");
-@@ -1675,42 +1753,120 @@
+@@ -1675,42 +1764,120 @@
      u_core_pulse.clear_longest();
      source_start(0, frame_first[case_frames]);
  
@@ -283,7 +294,7 @@
  
    // Every 16th IR-on sample of the given frames moved to y angle 0. Only a
    // zero X_SCALE or a large X_SHIFT bins those samples while Y keeps its reset
-@@ -1730,12 +1886,12 @@
+@@ -1730,12 +1897,12 @@
      end
    endfunction
  
@@ -300,7 +311,7 @@
      stream_length += length;
      index_stream();
    endfunction
-@@ -1761,36 +1917,87 @@
+@@ -1761,36 +1928,87 @@
      #(fall - $realtime);
      presetn      = 1'b0;
      presetn_fell = 1'b1;
@@ -401,7 +412,7 @@
  
      @(negedge clk_smp);
      frame_time = frame_start_time(frame_first[frame]);
-@@ -1804,19 +2011,17 @@
+@@ -1804,19 +2022,17 @@
        fail($sformatf("%s: no COMMIT start fits before the frame start", label));
        return;
      end
@@ -424,7 +435,7 @@
      presetn_fell = 1'b0;
      presetn_done = 1'b0;
      fork
-@@ -1860,17 +2065,50 @@
+@@ -1860,17 +2076,50 @@
        @(negedge pclk);
      end
      if (ended)
@@ -482,7 +493,7 @@
      apb_expect(REG_COMMIT, 32'h0, 32'hffff_ffff, {label, ", COMMIT"});
      apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff, {label, ", IRQ_ENABLE"});
      apb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {label, ", MODE"});
-@@ -1882,31 +2120,70 @@
+@@ -1882,31 +2131,70 @@
      $display("%s: frame start %0.1f ns after presetn fell", label, frame_time - fall);
    endtask
  
@@ -577,7 +588,7 @@
    endtask
  
    // Stalls of gz_ready shorter and longer than a frame
-@@ -2126,6 +2403,38 @@
+@@ -2126,6 +2414,38 @@
      end
      apb_expect(REG_X_OFFSET, 32'h0, 32'hffff_ffff, "X_OFFSET after writes elsewhere");
  

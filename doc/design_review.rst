@@ -287,8 +287,10 @@ cases are listed in the following table.
      - M
      - CLOCK_LOW, SWITCHING and FROZEN synchronizers are reset only at
        power-up.
-     - not covered: the testbench reads STATUS after other accesses, when
-       a synchronizer reset by presetn would have refilled
+     - apb_debug: STATUS is the first read after presetn in LOW and must
+       read 0x5. A copy of the fix with these synchronizers reset by
+       presetn fails it (0x6). FROZEN is 0 there, so its synchronizer is
+       not tested
    * - B1
      - A debug read that presetn cut during a core clock stop left its
        request with the core side, and the next debug read took its late

@@ -588,7 +588,7 @@
    endtask
  
    // Stalls of gz_ready shorter and longer than a frame
-@@ -2126,6 +2414,38 @@
+@@ -2126,6 +2414,42 @@
      end
      apb_expect(REG_X_OFFSET, 32'h0, 32'hffff_ffff, "X_OFFSET after writes elsewhere");
  
@@ -610,10 +610,14 @@
 +      #(20.0 + real'($urandom_range(0, 40000)) / 1000.0);
 +      release_before_pclk();
 +      presetn = 1'b1;
-+      apb_transfer(1'b0, REG_ID, 32'h0, 1'b1, data, error, waits);
-+      if (data !== 32'hCAB00100 || error !== 1'b0)
-+        fail($sformatf("ID read in the first cycle after presetn gives %08h, pslverr %b", data,
-+                       error));
++
++      // STATUS first, in LOW, where a synchronizer that presetn cleared
++      // would still read CLOCK_LOW 0 and SWITCHING 1
++      apb_transfer(1'b0, REG_STATUS, 32'h0, 1'b1, data, error, waits);
++      if (data !== 32'h5 || error !== 1'b0)
++        fail($sformatf("STATUS read in the first cycle after presetn gives %08h, pslverr %b",
++                       data, error));
++      apb_expect(REG_ID,          32'hCAB00100, 32'hffff_ffff, "ID after presetn");
 +      expect_staged(pattern, "staged set after presetn");
 +      apb_expect(REG_MODE,        32'h1, 32'hffff_ffff, "MODE after presetn");
 +      apb_expect(REG_COMMIT,      32'h0, 32'hffff_ffff, "COMMIT after presetn");

@@ -288,9 +288,10 @@ cases are listed in the following table.
      - CLOCK_LOW, SWITCHING and FROZEN synchronizers are reset only at
        power-up.
      - apb_debug: STATUS is the first read after presetn in LOW and must
-       read 0x5. A copy of the fix with these synchronizers reset by
-       presetn fails it (0x6). FROZEN is 0 there, so its synchronizer is
-       not tested
+       read 0x5. Copies of the fix with all three synchronizers, or the
+       CLOCK_LOW one alone, reset by presetn fail it (0x6). SWITCHING and
+       FROZEN are 0 there, as after reset, so a change of either alone
+       passes (testbench notes, section 9.6)
    * - B1
      - A debug read that presetn cut during a core clock stop left its
        request with the core side, and the next debug read took its late

@@ -255,10 +255,10 @@ cases are listed in the following table.
      - CORE_READY seen low cancels the handshake whatever the APB access;
        only writes of the staged set and COMMIT wait for it; a COMMIT needs
        clk_smp; both resets last at least 100 ns (specification 2.4).
-     - reset_core: rst_n cancels a COMMIT in its hold before the
-       acknowledge (pslverr, set in use unchanged) and lets one after the
-       acknowledge complete (testbench notes, section 9.3). Not run: the
-       cancel in COMMIT_WAIT, rst_n after a COMMIT cut by presetn, and a
+     - reset_core: rst_n cancels a COMMIT in COMMIT_WAIT and one in its
+       hold before the acknowledge (pslverr, set in use unchanged) and
+       lets one after the acknowledge complete (testbench notes,
+       section 9.3). Not run: rst_n after a COMMIT cut by presetn, and a
        stopped clk_smp
    * - A2
      - The handshake started from the combinational access start, which

@@ -63,21 +63,26 @@
      for (int r = 0; r < epoch_frames; r++)
        if (!epoch_received[r] && epoch_end_edge[r] >= 0 && reset_edge - epoch_end_edge[r] < 45000)
          epoch_excused[r] = 1'b1;
-@@ -1651,19 +1675,84 @@
+@@ -1651,19 +1675,96 @@
  
      // Even number of COMMITs
      reset_core_once(4, REG_FRAMES, "second rst_n");
 -    wait (epoch_frames >= 3);
 -    source_last = frame_first[3];
 +
-+    // COMMIT cut by rst_n before its acknowledge, then after it. The packet
-+    // of frame 0 arrives during frame 2, and the second cut waits for it
-+    // because a reset excuses the packets of the frames just before it.
-+    reset_core_in_commit(1, 1'b0, "third rst_n");
++    // COMMIT cut by rst_n before its hold, before its acknowledge, then
++    // after it. The packet of frame 0 arrives during frame 2, and each later
++    // cut waits for it because a reset excuses the packets of the frames
++    // just before it.
++    reset_core_in_commit(1, 0, "third rst_n");
 +    wait (epoch_received[0]);
 +    if (epoch_frames + 1 >= case_frames)
 +      fail("case too short for the fourth reset");
-+    reset_core_in_commit(epoch_frames, 1'b1, "fourth rst_n");
++    reset_core_in_commit(epoch_frames, 1, "fourth rst_n");
++    wait (epoch_received[0]);
++    if (epoch_frames + 1 >= case_frames)
++      fail("case too short for the fifth reset");
++    reset_core_in_commit(epoch_frames, 2, "fifth rst_n");
 +    wait (epoch_frames >= 1);
 +    source_last = frame_first[1];
      drain(60000);
@@ -87,19 +92,23 @@
  
 -  // presetn alone: no switch, no drop, reset calibration from the next frame
 +  // rst_n alone while a COMMIT of another set waits for the sample domain.
-+  // Before the acknowledge (71 to 89 ns) the sample domain never answers
-+  // and the COMMIT is cancelled with pslverr. After it (91 to 109 ns) the
-+  // pclk edge at 90 ns has already sampled the acknowledge and CORE_READY
-+  // is seen low only at 130 ns, after the load, so the COMMIT completes.
-+  // Frame 0 after the reset shows which set is in use.
-+  task automatic reset_core_in_commit(input int frame, input bit acknowledged,
++  // Falling 1 to 9 ns after the setup, before the edge that registers the
++  // COMMIT, CORE_READY is seen low while the handshake is in COMMIT_WAIT.
++  // Before the acknowledge (71 to 89 ns) the sample domain never answers.
++  // Both are cancelled with pslverr. After it (91 to 109 ns) the pclk edge
++  // at 90 ns has already sampled the acknowledge and CORE_READY is seen low
++  // only at 130 ns, after the load, so the COMMIT completes. Frame 0 after
++  // the reset shows which set is in use.
++  task automatic reset_core_in_commit(input int frame, input int phase,
 +                                      input string label);
++    bit           acknowledged;
 +    calibration_t staged;
 +    longint       reset_edge;
 +    realtime      setup;
 +    logic [31:0]  data;
 +    bit           error;
 +    int           waits;
++    acknowledged = phase == 2;
 +    staged = moved_calibration('h40, 'h40);
 +    wait_into_frame(frame, $urandom_range(10, 35));
 +    stage_set(staged);
@@ -110,7 +119,10 @@
 +    fork
 +      apb_transfer(1'b1, REG_COMMIT, 32'h1, 1'b1, data, error, waits);
 +      begin
-+        #((acknowledged ? 91.0 : 71.0) + real'($urandom_range(0, 180)) / 10.0);
++        if (phase == 0)
++          #(1.0 + real'($urandom_range(0, 80)) / 10.0);
++        else
++          #((acknowledged ? 91.0 : 71.0) + real'($urandom_range(0, 180)) / 10.0);
 +        reset_edge    = core_edges;
 +        rst_n         = 1'b0;
 +        x_check_on    = 1'b0;
@@ -154,7 +166,7 @@
      load_case(case_name != "" ? case_name : "short");
      if (case_frames < 6)
        fail("case too short for the presetn run");
-@@ -1675,42 +1764,120 @@
+@@ -1675,42 +1776,120 @@
      u_core_pulse.clear_longest();
      source_start(0, frame_first[case_frames]);
  
@@ -294,7 +306,7 @@
  
    // Every 16th IR-on sample of the given frames moved to y angle 0. Only a
    // zero X_SCALE or a large X_SHIFT bins those samples while Y keeps its reset
-@@ -1730,12 +1897,12 @@
+@@ -1730,12 +1909,12 @@
      end
    endfunction
  
@@ -311,7 +323,7 @@
      stream_length += length;
      index_stream();
    endfunction
-@@ -1761,36 +1928,87 @@
+@@ -1761,36 +1940,87 @@
      #(fall - $realtime);
      presetn      = 1'b0;
      presetn_fell = 1'b1;
@@ -412,7 +424,7 @@
  
      @(negedge clk_smp);
      frame_time = frame_start_time(frame_first[frame]);
-@@ -1804,19 +2022,17 @@
+@@ -1804,19 +2034,17 @@
        fail($sformatf("%s: no COMMIT start fits before the frame start", label));
        return;
      end
@@ -435,7 +447,7 @@
      presetn_fell = 1'b0;
      presetn_done = 1'b0;
      fork
-@@ -1860,17 +2076,50 @@
+@@ -1860,17 +2088,50 @@
        @(negedge pclk);
      end
      if (ended)
@@ -493,7 +505,7 @@
      apb_expect(REG_COMMIT, 32'h0, 32'hffff_ffff, {label, ", COMMIT"});
      apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff, {label, ", IRQ_ENABLE"});
      apb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {label, ", MODE"});
-@@ -1882,31 +2131,70 @@
+@@ -1882,31 +2143,70 @@
      $display("%s: frame start %0.1f ns after presetn fell", label, frame_time - fall);
    endtask
  
@@ -588,7 +600,7 @@
    endtask
  
    // Stalls of gz_ready shorter and longer than a frame
-@@ -2126,6 +2414,42 @@
+@@ -2126,6 +2426,42 @@
      end
      apb_expect(REG_X_OFFSET, 32'h0, 32'hffff_ffff, "X_OFFSET after writes elsewhere");
  

@@ -255,9 +255,11 @@ cases are listed in the following table.
      - CORE_READY seen low cancels the handshake whatever the APB access;
        only writes of the staged set and COMMIT wait for it; a COMMIT needs
        clk_smp; both resets last at least 100 ns (specification 2.4).
-     - reset_core cuts a COMMIT with rst_n after its acknowledge. The
-       cancel before the acknowledge ran only in a trial of the testbench
-       (testbench notes, section 9), not in the committed one
+     - reset_core: rst_n cancels a COMMIT in COMMIT_WAIT and one in its
+       hold before the acknowledge (pslverr, set in use unchanged) and
+       lets one after the acknowledge complete (testbench notes,
+       section 9.3). Not run: rst_n after a COMMIT cut by presetn, and a
+       stopped clk_smp
    * - A2
      - The handshake started from the combinational access start, which
        presetn does not hold, so a COMMIT set up while the APB logic was
@@ -285,8 +287,11 @@ cases are listed in the following table.
      - M
      - CLOCK_LOW, SWITCHING and FROZEN synchronizers are reset only at
        power-up.
-     - not covered: the testbench reads STATUS after other accesses, when
-       a synchronizer reset by presetn would have refilled
+     - apb_debug: STATUS is the first read after presetn in LOW and must
+       read 0x5. Copies of the fix with all three synchronizers, or the
+       CLOCK_LOW one alone, reset by presetn fail it (0x6). SWITCHING and
+       FROZEN are 0 there, as after reset, so a change of either alone
+       passes (testbench notes, section 9.6)
    * - B1
      - A debug read that presetn cut during a core clock stop left its
        request with the core side, and the next debug read took its late
@@ -330,7 +335,9 @@ cases are listed in the following table.
      - M
      - The interface now says so: the load is safe, because the settled
        copy is held in reset.
-     - not pinned: the third rst_n of reset_core accepts either outcome
+     - reset_core: rst_n falls 91 to 109 ns after the COMMIT setup, after
+       the acknowledge, and the COMMIT must end without error and the next
+       frame use the staged set
    * - B6
      - presetn falling at the pclk edge where a counter snapshot arrives
        can capture part of it, so the counter registers read a mix until

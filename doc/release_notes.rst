@@ -93,3 +93,95 @@ sign-off check.
 * The power and IR figures are estimates: no glitch power, the SRAMs'
   power from the kit's Liberty, and each macro drawn as a current at its
   supply pins.
+
+5 Release 1.1
+=============
+
+Release 1.1 changes what a reset of the APB domain alone does, by a
+functional ECO on the routed database of release 1.0. Release 1.0 reset the
+staged and committed calibration sets and the COMMIT handshake with
+presetn, which gave two faults: presetn could change the committed set at a
+moment unrelated to clk_smp while the sample domain's settled copy loaded
+it, and a short presetn pulse could leave the hold acknowledge standing for
+a COMMIT written just after it. Both trip an RTL assertion of the
+specification's rule in a testbench run on the release 1.0 RTL (make
+eco-faults; *Cabourg-ET design review*, section 2).
+
+In release 1.1 the calibration sets, the COMMIT handshake and the
+synchronizers of CORE_READY and STATUS are reset only at power-up, through
+a new reset synchronizer in the pclk domain. presetn alone keeps the
+calibration in use, a COMMIT that it cuts goes on to its end, and writes of
+the staged set and of COMMIT wait until that handshake has ended. The
+change was reviewed twice before its RTL was written, and the findings and
+their fixes are listed in the design review, section 2. The integration
+notes, section 3, give the reset order for the chip.
+
+5.1 What changed
+----------------
+
+The RTL of release 1.0 stays as it is in rtl/, so make rebuilds the release
+database. The change stands as patches in eco/ (RTL assertions of the two
+rules, the RTL fix, the 1.1 testbench), and make eco applies the RTL to the
+release layout as an ECO (eco/README.rst): the new netlist is compared with
+the release one by cone, the changed logic is copied into the routed
+database, swept, placed beside its logic with every other cell held, and
+the touched nets are rerouted. The figures of the ECO are given in the
+following table.
+
+.. table:: ECO of release 1.1
+
+   ========================  ==============================================  =====
+   Figure                    Value                                           Run
+   ========================  ==============================================  =====
+   logic cells added         530 (2 flip-flops of the new synchronizer)      r15
+   logic cells removed       479 (swept, the old presetn buffer tree too)    r15
+   cells moved               0                                               r15
+   nets rerouted             1,653 (sign-off's count)                        r15
+   scan                      both new flip-flops in chain 15, places 275     r15
+                             and 276 (1,003 flip-flops in that chain)
+   final DEF                 MD5 9207dc15c832cab32ba90505ccc9a9f3            r15
+   ========================  ==============================================  =====
+
+5.2 Figures and status
+----------------------
+
+The ECO left the release's figures within the record's 2% of the period,
+as given in the following table, except the count of endpoints under
+exceptions (2,768 to 2,780), which the record check holds to its recorded
+value. Run r15, the release run from a clean clone, therefore ended SIGNOFF
+FAIL on the record alone, with every other check passed. Until a run with
+--record renews runs/signoff.csv and a release run passes, release 1.1 is
+not signed off.
+
+.. table:: Figures of release 1.1
+
+   ==============================  ======================================  =====
+   Figure                          Value                                   Run
+   ==============================  ======================================  =====
+   setup slack, slow corner        +0.229 ns (full), +1.195 ns (low)       r15
+   hold slack, fast corner         +0.060 ns (every mode)                  r15
+   CORE insertion, skew            2.20 to 2.45 ns, 0.25 ns (full)         r15
+   power, typical corner           85.9 mW (FULL)                          r15
+   static IR drop                  0.126% (VDD), 0.114% (VSS)              r15
+   logic cells, registers          115,344, 16,035                         r15
+   coverage, lines and branches    98.1%, 97.5%                            r15
+   mutants, all and control        96.7%, 90%                              r15
+   ==============================  ======================================  =====
+
+5.3 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 4) stand, except the two presetn
+faults, which release 1.1 closes. The following are added.
+
+* A debug read that presetn cuts during a core clock stop can answer the
+  next debug read with its own data (design review, case B1). Software
+  discards a debug read started within 1 us of presetn.
+* presetn at the pclk edge where a counter snapshot arrives can capture
+  part of it (design review, case B6).
+* The worst setup slack in shift fell by 1.24 ns (3.1% of the period) on
+  the copied APB read logic; 11.87 ns remain.
+* After presetn, writes of the staged set and of COMMIT wait up to 21 pclk
+  cycles for a COMMIT that the reset cut, and a COMMIT needs clk_smp
+  running.
+

@@ -160,8 +160,9 @@ logic, the same path has +1.275 ns.
 
 Sign-off's lock, design, bench, coverage, mutants, gatesim, size, power,
 ir, corners, parasitics, sdc, constrained, exceptions and record checks
-were not run on the ECO, and no whole sign-off run was made. The testbench patch (eco/03)
-does not exist yet, so no simulation of the new behaviour was run. The
+were not run in this run, and no whole sign-off run was made; the
+testbench patch (eco/03) did not exist yet. Run r15 made the whole
+sign-off of the same layout with that patch. The
 setup repair of the ECO's new nets ended, by its own estimates, with a
 worse slack on fitter endpoints that it cannot touch (-0.086 ns against
 +0.009 ns at its start, with the margin of 0.1 ns); sign-off shows no such

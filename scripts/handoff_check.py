@@ -309,7 +309,10 @@ def compare(args):
     except (OSError, ValueError) as error:
         print(f"FAIL  sign-off report: {error}")
         return 1
-    recorded = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("6_final.def")]
+    # An ECO's report also holds its start layout, so the variant folder
+    # names the one meant
+    variant_def = "/".join(os.path.normpath(args.def_file).split(os.sep)[-2:])
+    recorded = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(variant_def)]
     if recorded != [sha256(args.def_file)]:
         print(f"FAIL  {args.signoff} is not of the layout {args.def_file}")
         return 1

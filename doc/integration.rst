@@ -20,10 +20,12 @@ recorded in the run table of the repository (runs/).
 
 ``make handoff`` writes the views from the signed-off layout into
 build/handoff/, and ``make handoff-check`` times them and checks the
-abstract. The views of release 1.0 were built by run r13 from the release
-commit that the README names, whose final DEF is that of runs r11 and r12
-(MD5 0654733b7f634391ec17654527f8077e). They are listed in the following
-table.
+abstract. From release 1.1 they are written from the ECO's layout (final
+DEF MD5 9207dc15c832cab32ba90505ccc9a9f3, runs r14 and r15), whose ports,
+pins, outline and placement are those of release 1.0; HANDOFF_RESULTS
+selects another layout. The views of release 1.0 were built by run r13
+(final DEF MD5 0654733b7f634391ec17654527f8077e). They are listed in the
+following table.
 
 .. table:: Hand-off views
 
@@ -98,8 +100,8 @@ slack of each to lie within 2% of the period (0.156 ns) of the sign-off
 figures of the same layout. It also requires each port arc of each Liberty
 view to lie within 0.05 ns of flat timing of the same port, reads each SDC
 afresh, and checks that every supply pin of the LEF is free of obstruction
-on its own layer. The figures of the release views are given in the record
-of run r13.
+on its own layer. The figures of the release 1.0 views are given in the
+record of run r13, and those of release 1.1 in the record of run r15.
 
 2 Clocks
 ========

@@ -103,3 +103,19 @@ eco). Its figures were cells_added 530, cells_removed 479, cells_resized 0,
 cells_moved 0 (the ECO's goal is 0) and nets_rerouted 1,653. The ECO's
 own figures count 1,044 rerouted nets; the difference between the two
 counts was not traced.
+
+3 Hand-off views
+================
+
+make handoff (HANDOFF_RESULTS at r15's ECO results, THREADS=3) wrote every
+view from the ECO layout (HANDOFF PASS). It first stopped on a missing mode
+table, because the configuration split had moved the modes into the shared
+settings (tools/handoff.sh, mended in 9940d04). make handoff-check against
+r15's sign-off report then failed on its own guard, since an ECO's report
+also lists the start layout among its inputs; the report is now matched to
+the layout by its variant folder (f38a90e), and a report of another layout
+still fails the guard. The check then passed (HANDOFF CHECK PASS): the views
+timed from themselves lie within 0.056 ns of sign-off in every mode and
+corner (full slow setup +0.218 against +0.229 ns, fast hold +0.085 against
++0.060 ns), every port arc within 0.03 ns of flat timing, the three SDC
+files read afresh with no message, and all 143 supply pin shapes are free.

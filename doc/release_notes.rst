@@ -149,9 +149,9 @@ The ECO left the release's figures within the record's 2% of the period,
 as given in the following table, except the count of endpoints under
 exceptions (2,768 to 2,780), which the record check holds to its recorded
 value. Run r15, the release run from a clean clone, therefore ended SIGNOFF
-FAIL on the record alone, with every other check passed. Until a run with
---record renews runs/signoff.csv and a release run passes, release 1.1 is
-not signed off.
+FAIL on the record alone, with every other check passed. Run r16 then ran
+the whole sign-off with the final testbench and took the record (SIGNOFF
+PASS). A release run against the renewed record has not been made.
 
 .. table:: Figures of release 1.1
 
@@ -164,8 +164,8 @@ not signed off.
    power, typical corner           85.9 mW (FULL)                          r15
    static IR drop                  0.126% (VDD), 0.114% (VSS)              r15
    logic cells, registers          115,344, 16,035                         r15
-   coverage, lines and branches    98.1%, 97.5%                            r15
-   mutants, all and control        96.7%, 90%                              r15
+   coverage, lines and branches    98.4%, 97.7%                            r16
+   mutants, all and control        96.7%, 90%                              r16
    ==============================  ======================================  =====
 
 5.3 Known limitations

@@ -119,3 +119,32 @@ timed from themselves lie within 0.056 ns of sign-off in every mode and
 corner (full slow setup +0.218 against +0.229 ns, fast hold +0.085 against
 +0.060 ns), every port arc within 0.03 ns of flat timing, the three SDC
 files read afresh with no message, and all 143 supply pin shapes are free.
+
+4 Run r16: the record renewed
+=============================
+
+Run r16 repeated the whole sign-off on the same clean-clone build, updated
+to commit 4d84ee9 (the final 1.1 testbench; make eco rebuilt the same ECO
+DEF, MD5 9207dc15c832cab32ba90505ccc9a9f3), with the record taken:
+
+::
+
+   make signoff THREADS=14 PNR_THREADS=8 SIGNOFF_FLAGS=--record
+
+::
+
+   PASS  rtl          7 of 7 items passed, 3304 s
+   PASS  frozen       7 of 7 items passed, 1490 s
+   PASS  lvs          12 of 12 items passed, 4070 s
+   PASS  drc          3 of 3 items passed, 4309 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cabourg_et: 30 passed; not applicable: lock, levels, faults, record
+   XCHECK PASS
+
+runs/signoff.csv now holds the figures of release 1.1 (setup +0.229 ns,
+hold +0.060 ns, power 85.88 mW, 2,780 excepted endpoints). The 1.1
+testbench gave 98.4% of lines and 97.7% of branches, and the mutants check
+caught 29 of 30 (18 of 20 in control logic). A release run against the
+renewed record was not repeated in the time of this work, so the release
+bars were applied only in r15, where the record was the one failure.

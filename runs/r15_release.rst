@@ -141,6 +141,7 @@ DEF, MD5 9207dc15c832cab32ba90505ccc9a9f3), with the record taken:
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cabourg_et: 30 passed; not applicable: lock, levels, faults, record
    XCHECK PASS
+   SCAN SHIFT PASS
 
 runs/signoff.csv now holds the figures of release 1.1 (setup +0.229 ns,
 hold +0.060 ns, power 85.88 mW, 2,780 excepted endpoints). The 1.1

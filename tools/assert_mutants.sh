@@ -82,18 +82,7 @@ EOF
 # Files
 # ----------------------------------------------------------------------------
 
-{
-    echo "-D FUNCTIONAL --timescale 1ns/1ps -nospecify"
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$sources/design.json" | sed "s|^rtl/|$work/rtl/|"
-    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    for macro in core_behavioral_bm_bist 512x64_c2_bm_bist 512x32_c2_bm_bist 256x32_c2_bm_bist; do
-        echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_$macro.v"
-    done
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-        "$sources/design.json" | sed "s|^|$sources/|"
-} > "$work/files.f"
+sh "$root/tools/sim_files.sh" "$sources/design.json" "$work" "$sources" > "$work/files.f" || exit 1
 
 # ----------------------------------------------------------------------------
 # Runs

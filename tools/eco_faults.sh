@@ -21,18 +21,7 @@ mkdir -p "$work" || exit 1
 # Files
 # ----------------------------------------------------------------------------
 
-{
-    echo "-D FUNCTIONAL --timescale 1ns/1ps -nospecify"
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$root/design.json" | sed "s|^rtl/|$sources/rtl/|"
-    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    for macro in core_behavioral_bm_bist 512x64_c2_bm_bist 512x32_c2_bm_bist 256x32_c2_bm_bist; do
-        echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_$macro.v"
-    done
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-        "$root/design.json" | sed "s|^tb/|$sources/tb/|"
-} > "$work/files.f"
+sh "$root/tools/sim_files.sh" "$root/design.json" "$sources" "$sources" > "$work/files.f" || exit 1
 
 grep -q 'part=%s' "$sources/tb/cabourg_et_tb.sv" || {
     echo "$sources/tb has no +part plusarg of reset_apb: the release 1.1 bench is not applied"

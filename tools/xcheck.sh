@@ -12,19 +12,10 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$work" || exit 1
 
 # File list
-# The kit's SRAM models need FUNCTIONAL, and -nospecify runs the cells
-# without delays, as sign-off does.
 {
-    echo "-D FUNCTIONAL --timescale 1ns/1ps -nospecify"
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$sources/design.json" | sed "s|^|$sources/|"
-    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    for macro in core_behavioral_bm_bist 512x64_c2_bm_bist 512x32_c2_bm_bist 256x32_c2_bm_bist; do
-        echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_$macro.v"
-    done
+    sh "$root/tools/sim_files.sh" "$sources/design.json" "$sources" || exit 1
     echo "$root/tb/reset_x_tb.sv"
-} > "$work/files.f"
+} > "$work/files.f" || exit 1
 
 # Run
 start=$(date +%s)

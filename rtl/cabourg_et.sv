@@ -62,6 +62,7 @@ module cabourg_et
   logic smp_rst_n;
   logic apb_rst_n;
   logic apb_block_rst_n;
+  logic apb_power_rst_n;
   logic mode_low;
   logic clock_low;
   logic switching;
@@ -90,6 +91,7 @@ module cabourg_et
     .smp_rst_n       (smp_rst_n),
     .apb_rst_n       (apb_rst_n),
     .apb_block_rst_n (apb_block_rst_n),
+    .apb_power_rst_n (apb_power_rst_n),
     .clock_low       (clock_low),
     .switching       (switching),
     .switch_toggle   (switch_toggle)
@@ -296,6 +298,7 @@ module cabourg_et
     .pclk             (apb_clk),
     .apb_rst_n        (apb_rst_n),
     .apb_block_rst_n  (apb_block_rst_n),
+    .apb_power_rst_n  (apb_power_rst_n),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

@@ -25,6 +25,7 @@ module clock_ctrl (
   output logic smp_rst_n,
   output logic apb_rst_n,
   output logic apb_block_rst_n,
+  output logic apb_power_rst_n,
   output logic clock_low,
   output logic switching,
   output logic switch_toggle
@@ -165,6 +166,16 @@ module clock_ctrl (
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (apb_block_rst_n)
+  );
+
+  // Calibration sets and COMMIT handshake
+  // Only power-up resets them, so that presetn alone never changes what the
+  // sample domain copies and never cuts the hold handshake in half.
+  reset_sync u_apb_power_reset (
+    .clk       (apb_clk),
+    .rst_n_in  (power_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_power_rst_n)
   );
 
 endmodule

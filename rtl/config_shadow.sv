@@ -43,4 +43,12 @@ module config_shadow #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The committed set changes only while the copy is held
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    hold_ack || $stable(committed));
+
 endmodule

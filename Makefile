@@ -6,20 +6,17 @@ BUILD     ?= build
 THREADS   ?= 4
 FIT_LANES ?= 2
 CONFIG    := signoff/cabourg_et.toml
-ECO_CONFIG = signoff/cabourg_et_eco.toml
 PYTHON    ?= python3
 
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eco.mk
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
         layout-checks clock-report scan-shift endpoints power-low ci signoff handoff handoff-check \
-        eco-faults eco-source-check eco-xcheck eco-assert-mutants eco-verify eco-layout-checks eco-scan-shift \
-        signoff-1.0
+        release-build
 
 all: layout-final
 
@@ -57,40 +54,6 @@ xcheck:
 # ellipse stage's product requests
 assert-mutants:
 	sh tools/assert_mutants.sh $(BUILD)/assert_mutants
-
-# ----------------------------------------------------------------------------
-# Release 1.1 ECO: fault runs and checks of the patched copy
-# ----------------------------------------------------------------------------
-
-# The patched copy (design.json, rtl/ and tb/ with every patch of eco/
-# applied) is made by make eco-source.
-ECO_SOURCE ?= $(BUILD)/eco/src
-ECO_FAULTS := $(BUILD)/eco/faults
-
-# Release 1.0 RTL with the rule assertions and the 1.1 bench only. Each fault
-# run must fail first on the assertion of its rule.
-eco-faults:
-	rm -rf $(ECO_FAULTS)/src
-	mkdir -p $(ECO_FAULTS)/src
-	cp -r rtl tb design.json $(ECO_FAULTS)/src/
-	for file in eco/01_rule_assertions.patch eco/03_bench.patch; do \
-	    patch -d $(ECO_FAULTS)/src -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$file || exit 1; \
-	done
-	sh tools/eco_faults.sh $(ECO_FAULTS)/src $(ECO_FAULTS)
-
-eco-source-check:
-	@test -f $(ECO_SOURCE)/design.json -a -d $(ECO_SOURCE)/rtl -a -d $(ECO_SOURCE)/tb || \
-	    { echo "$(ECO_SOURCE) is missing: make the patched copy first (make eco-source)"; exit 1; }
-
-eco-xcheck: eco-source-check
-	sh tools/xcheck.sh $(BUILD)/eco/xcheck $(ECO_SOURCE)
-
-eco-assert-mutants: eco-source-check
-	sh tools/assert_mutants.sh $(BUILD)/eco/assert_mutants $(ECO_SOURCE)
-
-# The 1.1 testbench on the patched RTL, with its coverage and mutants
-eco-verify: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/eco_verify
 
 # Proofs of the edge list debug read (formal/README.rst). Every task runs in
 # turn, and a failed, undecided or timed-out task fails the target.
@@ -141,58 +104,53 @@ endpoints: $(FINAL_DEF)
 picture: $(FINAL_DEF)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) $(BUILD)/layout.png
 
-# The same checks on the ECO's layout, with the frozen comparison against
-# the release 1.0 layout, and the scan shift of its netlist
-ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
-
-$(ECO_FINAL_DEF):
-	@test -s $@ || { echo "$@ is missing: run make eco first"; exit 1; }
-
-eco-layout-checks: $(ECO_FINAL_DEF)
-	signoff run $(ECO_CONFIG) --only routing,slack,frozen,rebuilt -j $(THREADS) --out $(BUILD)/signoff/eco_layout
-
-eco-scan-shift: $(ECO_FINAL_DEF)
-	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v \
-	    --work $(BUILD)/eco/scan_shift --threads $(THREADS)
-
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.1: the release 1.0 layout is rebuilt from the frozen sources as
-# the ECO's start, and the checks judge the ECO and its patched RTL.
-ci: model-test eco-verify eco-xcheck eco-assert-mutants eco-faults formal synth layout-final early \
-    floorplan-check eco eco-equiv eco-layout-checks eco-scan-shift
+ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-final early floorplan-check \
+    layout-checks equiv-layout scan-shift
 
 # The sign-off tool makes neither the reset check nor the scan shift, so both
-# follow it. SIGNOFF_FLAGS=--release applies the release bars. make signoff
-# signs off release 1.1 (the ECO), and make signoff-1.0 release 1.0.
+# follow it. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-signoff: eco
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-xcheck eco-scan-shift
-
-signoff-1.0: layout-final
+signoff: layout-final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) xcheck scan-shift
+
+# ----------------------------------------------------------------------------
+# Earlier releases
+# ----------------------------------------------------------------------------
+
+# make release-build RELEASE=1.0 or 1.1 rebuilds that release from its own
+# commit in a clean work tree under build/release and checks its final DEF
+# against the MD5 recorded at its sign-off. Each entry gives the commit, the
+# make target that builds its layout, the layout variant and the MD5.
+RELEASE     ?= 1.1
+release_1.0 := 89d5502 layout-final base 0654733b7f634391ec17654527f8077e
+release_1.1 := f191ede eco eco 9207dc15c832cab32ba90505ccc9a9f3
+
+release-build:
+	@test -n "$(release_$(RELEASE))" || { echo "unknown release '$(RELEASE)'"; exit 1; }
+	sh scripts/build_release.sh $(RELEASE) $(release_$(RELEASE)) $(abspath $(BUILD))/release/$(RELEASE) $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Views for the chip from the signed-off layout of release 1.1, which this
-# target only reads and never rebuilds (doc/integration.rst, section 1)
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
+# Views for the chip from the signed-off layout, which this target only
+# reads and never rebuilds (doc/integration.rst, section 1)
+HANDOFF_RESULTS ?= $(PNR_RESULTS)
 
 handoff:
 	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) sh tools/handoff.sh $(HANDOFF_RESULTS) $(BUILD)/handoff
 
 # The views of make handoff timed from themselves in every mode and corner
-# against the sign-off slack of the same layout (make eco-layout-checks
+# against the sign-off slack of the same layout (make layout-checks
 # writes it), the Liberty views' port arcs against flat timing, the SDC files
 # read afresh, and the abstract's supply pins. Results go to
 # build/handoff/check.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/eco_layout/report.json
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/layout/report.json
 
 handoff-check: $(HANDOFF_RESULTS)/6_final.def
 	THREADS=$(THREADS) sh scripts/handoff_check.sh $(BUILD)/handoff $(HANDOFF_SIGNOFF) $(HANDOFF_RESULTS)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cabourg_et.toml   Sign-off configuration of release 1.0
+# cabourg_et.toml   Sign-off configuration of cabourg_et
 # ----------------------------------------------------------------------------
 
 include = "signoff/cabourg_et.common.toml"
@@ -11,19 +11,37 @@ def   = "build/flow/results/ihp-sg13g2/cabourg_et/base/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/cabourg_et/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Footprint and power
+# ----------------------------------------------------------------------------
+
+# The layout replaces that of release 1.1 in the chip, so its die, rows,
+# pins and macros stay where they were. The start is the footprint of the
+# release 1.1 layout (scripts/footprint_def.py), whose only cells are the
+# macros, so placement holds every macro in place and nothing else.
+[frozen]
+start  = "signoff/footprint_1.1.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 2.0 is a new netlist and layout on the footprint of release 1.1: the same die, rows, pins in the same order and the 14 macros in place"
+
+# Workload power in FULL at the typical corner (specification 9.1)
+[[goal]]
+figure = "power_mw"
+max    = 60
+
+# ----------------------------------------------------------------------------
 # Crossings, APB registers
 # ----------------------------------------------------------------------------
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.hold_request", "u_apb_regs.u_smp_shadow.u_hold_sync.stage2"]
-reason = "commit hold request of the config shadow and its acknowledge, levels held until the other side answers"
+reason = "commit hold request of the config shadow and its acknowledge, levels held until the other side answers. presetn alone resets neither side, so the acknowledge seen always answers the current request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.committed_smp", "u_apb_regs.committed_core"]
 to     = ["u_apb_regs.u_smp_shadow.settled"]
-reason = "committed set, which changes only while the synchronized hold acknowledge keeps the settled copy from loading"
+reason = "committed set, which changes only while the synchronized hold acknowledge keeps the settled copy from loading. Its reset is asserted only at power-up, while rst_n also holds the settled copy in reset, so presetn alone never changes it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1004,11 +1004,11 @@ The setup side leaves 25 - 11 - 0.75 = 13.25 ns for the path from pin to
 register, so the delay cells cost no setup.
 
 Clock gates are the scan-enabled sg13g2_slgcp_1, with the test input on
-scan_en, so that every flip-flop behind a closed gate still shifts. The
-kit has this gate in one size only, so a leaf gate drives at most five
-flip-flops directly, or a buffer follows it, which keeps the clock-pin slew
-within 150 ps. No clock net drives more than 8 sinks, the fanout limit of
-the kit's Liberty.
+scan_en, so that every flip-flop behind a closed gate still shifts (section
+6.3). The kit has this gate in one size only, so a leaf gate drives at most
+four flip-flops directly, or a buffer follows it, which keeps the clock-pin
+slew within 150 ps. No clock net drives more than 8 sinks, the fanout limit
+of the kit's Liberty.
 
 6.2 Power grid
 --------------
@@ -1038,6 +1038,231 @@ The static drop must stay within 3% of the supply on each net (VDD and
 VSS) at the workload's power. The level is flat, so it has the whole 3%.
 When the block sits on the chip, its share of the chip's budget is set
 by the chip, as the integration notes say.
+
+6.3 Clock gating
+----------------
+
+Every register group that holds its value in some cycle of its clock sits
+behind a clock gate. The gates are clock_gate instances in the RTL
+(sg13g2_slgcp_1, a latch gate with a test input). The RTL ties the test
+input low, and scan insertion joins it to scan_en, so every gate is open in
+shift. Synthesis adds no gate of its own, because it keeps every register
+by name and keeps the enable of a kept register as a multiplexer.
+
+The gates form two levels. A unit gate stops the whole clock subtree of the
+image processor, the fitter or the gaze port's packet logic while that unit
+is idle. Fine gates stop single register groups, below a unit gate or on the
+free core, sample or APB clock. Release 1.1 gated 3,378 of its 16,035
+flip-flops (21.1%, counted on its routed netlist), while the workload held
+99.4% of all flip-flop cycles at the same value and spent 80.8 of its 85.9
+mW in the clock tree and at the flip-flops' clock pins (run r17).
+
+6.3.1 Gate rule
+~~~~~~~~~~~~~~~
+
+A gate may be closed in a cycle only if every register behind it keeps its
+value in that cycle. Its enable is therefore a superset of the load
+conditions of its registers, synchronous clears and resets included. Where
+the enable equals the load condition, the register loses its hold
+multiplexer. Where the exact condition comes too late for the gate, the
+enable is an earlier superset (a state or a valid bit), and the register
+keeps the exact condition as a multiplexer behind the gate.
+
+Two unit gates rest on a wider argument, which is given with them in
+section 6.3.2: the gaze port and the image processor close while some of
+their registers are written in every cycle, but only once every such
+register already holds the value that it would write.
+
+An enable is a register output or a function of a few gates of registers
+of the same clock. It is never the end of an arithmetic path, a memory read
+or a wide compare, for the timing reason of section 6.3.5. A group of fewer
+than four bits keeps its multiplexer, since the gate then costs about as
+much clock energy as it saves.
+
+6.3.2 Unit gates
+~~~~~~~~~~~~~~~~
+
+Each unit gate is driven by an enable register of its unit that runs on the
+free core clock. The register resets to 1, so the unit's clock runs during
+rst_n and in the cycle after it, and the units' registers without a reset
+settle as in release 1.1. Each enable also takes the unit's incoming start
+or valid signal directly, because the unit takes its input in the cycle in
+which that signal is high. The unit gates are given in the following table.
+
+.. table:: Unit gates
+
+   ==========  ==========================================  ==============================================  ==============================================
+   Unit        Enable register (reset 1)                   Gate enable                                     Closes
+   ==========  ==========================================  ==============================================  ==============================================
+   image_proc  unit_active <= img_valid, or state not      unit_active or img_valid                        in the second cycle after the pass has ended
+               idle, or fit_start, or fitter_claimed                                                       and the fitter has claimed the edge list
+   fitter      unit_active <= fit_start or fit_busy        fit_start or unit_active                        in the cycle after fit_busy falls, once
+                                                                                                           gaze_tx has taken the packet
+   gaze_tx     port_active <= fit_valid or nofit_valid,    port_active or fit_valid or nofit_valid         one cycle after the queue is empty, once
+               or a packet in the queue                                                                    gz_data and gz_last hold their idle value
+   ==========  ==========================================  ==============================================  ==============================================
+
+The edge list (its memory, queue, pointers and debug port) stays outside
+the image processor's unit gate, on fine gates of its own, because the
+fitter reads it through a whole fit and APB debug reads reach it while the
+image processor is idle. clk_core leaves the block from the free core clock
+beside gaze_tx, not from the port's unit gate.
+
+The fitter's registers change only while it is busy, so its unit gate meets
+the rule of section 6.3.1 directly. The image processor closes in the
+second cycle after its pass, when its pass pipeline is empty and its mean
+divider's stages hold values that nothing reads until the next pass, which
+loads them again; the divider is the only group that it closes while it is
+written in every cycle. The gaze port closes one cycle after its queue has
+emptied, when every register of its packet logic, gz_data and gz_last
+included, holds the value that it would load again.
+
+6.3.3 Fine gates
+~~~~~~~~~~~~~~~~
+
+The fine gates of each unit are given in the following table, with the
+flip-flops behind them and the share of workload cycles in which they are
+closed. The figures are from the plan's count of the release 1.1 registers
+and the simulated workload, before synthesis (estimate); the routed
+netlist's count stands in the run record of release 2.0.
+
+.. table:: Fine gates by unit (plan)
+
+   ==============  =====  ==========  ==========  ===========================================================
+   Unit            Gates  Flip-flops  Off-share   Main groups
+   ==============  =====  ==========  ==========  ===========================================================
+   fitter          38     8,885       98%         lane stages, moment sums, solver matrix and work registers,
+                                                  multiplier, divider, CORDIC, square root, ellipse results
+   image_proc      19     1,720       93%         pass pipeline, window, glint list and centroids, edge list
+   binner          35     1,408       94%         image sample and bin registers, memory capture, frame and
+                                                  statistics registers, debug port
+   smp_frontend    2      75          99%         ambient samples, side data
+   smp_fifo        3      457         15%         entries (closed only while no sample is written), pointers
+   apb_regs        14     1,298       99.9%       transfer, staged and committed sets, snapshots, bridges,
+                                                  settled and shadow copies
+   gaze_tx         3      865         99.9%       packet places, skid register, lost count
+   ==============  =====  ==========  ==========  ===========================================================
+
+6.3.4 Registers without a gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that no gate stops fall into the classes of the following
+table. The project's gate count (section 7.3) fails on a flip-flop of the
+routed netlist that is neither behind a gate nor in one of these classes.
+
+.. table:: Classes of ungated registers
+
+   ================  ==========================================================  ===============================================
+   Class             Registers                                                   Reason
+   ================  ==========================================================  ===============================================
+   synchronizer      sync_bit and pulse_sync stages, reset synchronizers,        must see every edge of their clock
+                     the FIFO's Gray pointer synchronizers
+   clock switch      the clock switch and its own synchronizers                  runs on clk_hi and clk_lo ahead of the core
+                                                                                 mux, with latch gates of its own
+   gate enable       unit_active, port_active, reload_pending, the memory        they open the gates, so they run on the free
+                     wrappers' read_taken                                        clock
+   every cycle       pipeline and shift registers that load in every cycle       any superset of their load is always open
+                     (sample front end stages and input capture, FIFO read
+                     register, lane stage bits, multiplier steps, pulses)
+   narrow            groups under four bits                                      a gate costs about what it saves
+   late state        state registers whose next state ends a wide compare        the exact enable is too late for a gate
+                     (fitter and solver state machines)
+   ================  ==========================================================  ===============================================
+
+The FIFO's read register and read valid stay on the free clock, because no
+enable may read the FIFO output on the path to image B's bank enables, the
+thinnest setup path of release 1.1 (+0.239 ns). The front end's input
+capture register loads on every valid sample and stays ungated, so that its
+branch keeps the short insertion that the sample inputs' hold needs
+(section 6.1).
+
+6.3.5 Gate fanout, clock tree and enable timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate is placed at the centre of the registers that it clocks. The gate has
+one size, so it drives at most four flip-flops directly, a buffer of four
+beside it for five to eight, and otherwise a tree that the tree builder
+grows from the gate, with its first buffer beside the gate. The three unit
+gates get taps of their own on the core trunk, which the branch balance
+delays like every other tap. A fine gate on the free clock is a sink of the
+tap of its region. The register leaves that no gate stops come earlier than
+the gated ones by the gate and its tree, so delay cells in front of those
+leaves bring them within 0.25 ns of the latest register.
+
+A gate level adds the gate's delay (about 0.2 ns at the slow corner,
+estimate) and its tree to the insertion of its registers. Below a unit gate
+a fine gate is a second level. The core insertion must stay within 3.0 ns
+and the skew within 0.6 ns, against 2.20 to 2.45 ns in release 1.1, so the
+two levels and their trees have about 0.5 ns between them (estimate). A gate
+and its latch switch in every cycle of the clock at their input, so a gate
+below a closed unit gate costs nothing, and a fine gate on the free clock
+costs its clock pin in every cycle.
+
+A gate's latch samples its enable before the rising edge at the gate, which
+is a gate and a tree earlier than at its flip-flops. The enable therefore
+has 0.3 to 0.5 ns less time than a D input of the same registers (estimate),
+which is why enables are registers or a few gates. On the thinnest paths of
+release 1.1 the enables are exact register bits or state decodes: the lane
+stages (+0.336 ns to e_term3 and unit3_hold) load on their stage bit, the
+solver's addend_reg (+0.337 ns) on one state, so both lose their hold
+multiplexer and one cell of the path. The unit gates' enables come from
+registers of the neighbouring unit (img_valid from the binner, fit_start
+from the image processor, the packet valids from the fitter and the image
+processor), so each unit gate and its enable register are placed where
+those signals arrive.
+
+6.3.6 Mode changes, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate of the core domain sits behind the core clock switch. While the
+switch changes source, the core clock stays low for up to 97.7 ns, the
+latches are open, and their enables come from registers that see no edge.
+The first pulse after the switch is a whole pulse, so a gate that closes
+across a switch passes no runt. The enables are unchanged by the mode, so
+FULL and LOW gate the same cycles.
+
+rst_n alone sets the unit enable registers to 1 and resets the other
+registers asynchronously, whatever their gates do. The registers without
+reset behind a unit gate see clocks through the reset, as in release 1.1.
+presetn alone resets the transfer registers of apb_regs asynchronously, so
+the enables of its transfer and write gates may fall at any moment. A pulse
+cut by that reaches only registers whose multiplexer holds them, except the
+register being written, whose value specification section 2.4 already
+leaves open. The committed set's gate takes only registers with the
+power-up-only reset, so neither reset alone moves it.
+
+In shift every gate is open through its test input. In capture the gates
+follow their enables, which come from scan flip-flops loaded by the shift,
+so a closed gate holds its registers through the capture cycle as the
+patterns expect.
+
+A unit gate stays open until the last result of its unit has been taken.
+The fitter's gate stays open in the cycle of pkt_valid and the image
+processor's in the cycle of fit_start and nofit_valid, so gaze_tx and the
+fitter see each pulse fall. The done pulses of the divider, CORDIC, square
+root and ellipse stage are in their gates' enables, and an assertion in
+each checks that a done pulse lasts one cycle.
+
+6.4 Power targets
+-----------------
+
+The power targets of release 2.0 are given in the following table, at the
+typical corner with the activity of the testbench runs. A 240 Hz frame in
+FULL lasts 533,333 core cycles with under 25,000 of processing, so its power
+is estimated from the measured figures by the method of the run record.
+
+.. table:: Power targets
+
+   ===============================  ===========  ===========================
+   Figure                           Target       Release 1.1
+   ===============================  ===========  ===========================
+   workload in FULL                 60 mW        85.9 mW (r16)
+   low run in LOW                   19 mW        27.2 mW (r17)
+   240 Hz frame in FULL             none         84.5 mW (r17, estimate)
+   ===============================  ===========  ===========================
+
+The workload's 60 mW is a goal of the sign-off configuration. The LOW
+figure comes from the sign-off power step on the low run (make power-low).
 
 7 Verification plan
 ===================

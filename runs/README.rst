@@ -50,5 +50,5 @@ for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
    r14  147a06d   2      ECO           +0.229 / 0          +0.060  .         0    .
    r15  b6cd02f   2      release 1.1   +0.229 / 0          +0.060  .         0    2.189
    r16  4d84ee9   2      sign-off      +0.229 / 0          +0.060  .         0    2.189
-   r14  147a06d   2      ECO           +0.229 / 0          +0.060  .         0    .
+   r17  f191ede   2      power         .                   .       .         .    .
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========

@@ -14,7 +14,8 @@ the specification (*Cabourg-ET block specification*) and the interface
 (*Cabourg-ET interface*). Cases C5 and C6 came from later work, a reading of
 the calibration crossing and the first layout, and changed the architecture,
 so they were worked through in the same way. Section 2 holds the review of
-the reset change of release 1.1.
+the reset change of release 1.1, and section 3 that of the clock gating of
+release 2.0.
 
 1 Cases
 =======
@@ -345,3 +346,149 @@ cases are listed in the following table.
      - M
      - None in 1.1 (snapshots unchanged); listed in the README.
      - not covered
+
+3 Release 2.0: clock gating
+===========================
+
+Release 2.0 gates the clocks of the block (specification section 6.3),
+because release 1.1 spent 80.8 of its 85.9 mW in the clock tree and at the
+clock pins of flip-flops that held their value in 99.4% of their cycles (run
+r17). The gating plan was reviewed before its RTL was committed, by a
+reviewer who had no part in it and got only the requirements and the
+specification with the plan. The reviewer worked through a live clock
+switch, each reset alone while a unit's clock is stopped, scan shift and
+capture with gates closed, the enable paths at the slow corner, unit gates
+that close while their last result is leaving, and the clock-tree and power
+budgets. The cases are listed in the following table.
+
+.. list-table:: Review cases of release 2.0
+   :header-rows: 1
+   :widths: 5 38 4 35 18
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A unit gate could close in the cycle after its unit set an outgoing
+       pulse (nofit_valid, fit_start, img_release, pkt_valid), so the pulse
+       stayed high, gaze_tx took a packet in every cycle and the fitter
+       restarted.
+     - S
+     - Each unit's outgoing pulses are terms of its gate enable, and an
+       RTL assertion in each unit checks that a high pulse has an open gate.
+     - assertions in image_proc, fitter and gaze_tx, in every testbench run
+   * - G2
+     - If "a packet in the queue" left out the packet being sent, the
+       gaze port's gate closed with gz_valid high, and the receiver took
+       the same beat again in every cycle.
+     - S
+     - port_active also loads gz_valid and the skid register's valid, and
+       an assertion checks that either has an open gate.
+     - assertion in gaze_tx; back_pressure
+   * - G3
+     - The settled calibration copy loads at every clk_smp edge outside a
+       hold (specification 2.4), so a gate with a 99.9% off-share needed
+       an event enable that the plan did not define, and a COMMIT that
+       ended during rst_n could be missed.
+     - S
+     - The settled copy stays ungated (114 flip-flops at 40 MHz), in the
+       class of registers loaded in every cycle.
+     - reset_core, reset_apb
+   * - G4
+     - Registers without reset behind a unit gate see only a few edges
+       after rst_n before the gate closes, where release 1.1 clocked them
+       through the 512-cycle clear.
+     - M
+     - None. Every valid, done, step and state register behind a unit gate
+       has an asynchronous reset, and the registers without one are data
+       that are read only under such a valid bit.
+     - four-state reset check (make xcheck); sign-off's netlist runs from
+       a random start state
+   * - G5
+     - Two gate levels and their trees did not fit the 0.55 ns between
+       release 1.1's insertion and the 3.0 ns limit by the plan's own
+       estimates.
+     - M
+     - The gates drive the trees that the builder grows straight from
+       their output, with no driver of their own, and a branch balance
+       pads only whole early branches. The figures of the release layout
+       stand in its record.
+     - clock report of the release 2.0 layout
+   * - G6
+     - Padding the ungated leaves could delay the FIFO read register, the
+       launch of the thinnest path of release 1.1 (+0.239 ns to image B's
+       bank enables), against macro clock pins that stay early.
+     - M
+     - The branch balance pads only branches whose every register is
+       early, and the memory clock pins keep their lead on their capture
+       registers; the path is listed in the timing record.
+     - sign-off slack, endpoint report of the release 2.0 layout
+   * - G7
+     - The gaze port's registers sat at different gate depths, so its
+       budget from the mean clock arrival could lose up to 0.25 ns.
+     - M
+     - gz_valid, gz_last and gz_data hang on the unit gate alone, at one
+       depth, and clk_core is padded to their mean arrival, which the
+       clock report holds within 0.3 ns.
+     - clock report; sign-off port budgets
+   * - G8
+     - The FIFO entries behind one gate on clk_smp either delay the input
+       capture (hold of the sample inputs) or open a skew against it.
+     - M
+     - The input capture register stays ungated and unpadded, since the
+       branch balance is a core-tree step, and the clk_smp skew is
+       measured against its 0.5 ns limit.
+     - clock report (clk_smp); sign-off hold on the sample inputs
+   * - G9
+     - Scan capture with gates closed is timed in no mode, because shift
+       holds scan_en at 1, so the fall of scan_en at the gates' test
+       inputs is not checked.
+     - M
+     - None. As for the scan flip-flops' SE inputs since release 1.0,
+       scan_en settles for a whole scan_clk period (40 ns) before a
+       capture edge; capture timing is listed as not checked.
+     - not covered
+   * - G10
+     - The targets of 60 and 19 mW are loose against the plan's off-shares,
+       so they could not show the plan failing.
+     - M
+     - The targets are the requirements'. The run record of release 2.0
+       sets its measured power against the plan's estimate.
+     - run record of release 2.0
+   * - G11
+     - The gate count and the done-pulse assertions were not in the
+       verification plan, and no testbench run aims at a gating case.
+     - M
+     - The gate count is in specification 7.3 and the assertions in 7.1.
+       The testbench is locked for this release, so no run was added; the
+       missing runs are listed.
+     - make gate-count; assertions in every run
+   * - G12
+     - The power figures disagreed: 85.9 mW was given to two runs, and the
+       80.8 mW of clock power was read as all of it gateable.
+     - L
+     - Specification 6.3 and 6.4 now name run r16 for the sign-off figure
+       and r17 for the breakdown, and give the macros apart.
+     - none needed
+   * - G13
+     - A unit gate's enable loses up to 1.1 ns against its registers, not
+       0.3 to 0.5 ns, because it comes from another unit.
+     - L
+     - Specification 6.3.5 gives the unit-gate case and the latch's setup.
+     - sign-off slack (gate enables are timed as setup checks)
+   * - G14
+     - The plan conflicted with the RTL freeze, which allowed only
+       assertions.
+     - L
+     - Specification 8.1 gives release 2.0 as a new RTL release for
+       requirement 6, with the power report of r17 as its reason.
+     - none needed
+
+The reviewer also named rules that two engineers could build differently:
+what fitter_claimed covers, where padding applies, where a unit gate is
+placed, how the divider may close, fit_valid against pkt_valid, whether the
+line buffer sits behind the image processor's gate, gates of registers that
+load from a port, the edge that ends a pass, and the meaning of the gaze
+queue. Specification 6.3 now answers each of them.

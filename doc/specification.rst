@@ -1053,9 +1053,11 @@ The gates form two levels. A unit gate stops the whole clock subtree of the
 image processor, the fitter or the gaze port's packet logic while that unit
 is idle. Fine gates stop single register groups, below a unit gate or on the
 free core, sample or APB clock. Release 1.1 gated 3,378 of its 16,035
-flip-flops (21.1%, counted on its routed netlist), while the workload held
-99.4% of all flip-flop cycles at the same value and spent 80.8 of its 85.9
-mW in the clock tree and at the flip-flops' clock pins (run r17).
+flip-flops (21.1%, counted on its routed netlist). Its workload held 99.4%
+of all flip-flop cycles at the same value, and of its 85.9 mW (sign-off run
+r16) 23.2 mW went to the clock tree and 57.6 mW to the flip-flops, nearly
+all at their clock pins, against 3.5 mW for the macros (breakdown of run
+r17).
 
 6.3.1 Gate rule
 ~~~~~~~~~~~~~~~
@@ -1073,47 +1075,67 @@ section 6.3.2: the gaze port and the image processor close while some of
 their registers are written in every cycle, but only once every such
 register already holds the value that it would write.
 
+Every gate is also open while the reset of its registers is asserted, so
+that the registers see clock edges during a reset as they did in release
+1.1. Their asynchronous reset does not need them, but a simulation with two
+states and a random start can begin with a reset that never falls, and then
+only a clock edge resets them. The resets leave reset synchronizers, so the
+term is timed like any other.
+
 An enable is a register output or a function of a few gates of registers
 of the same clock. It is never the end of an arithmetic path, a memory read
 or a wide compare, for the timing reason of section 6.3.5. A group of fewer
 than four bits keeps its multiplexer, since the gate then costs about as
-much clock energy as it saves.
+much clock energy as it saves. A register that loads from a port (the APB
+transfer registers on apb_psel, the skid register on gz_ready) may take the
+port itself as its enable term, since the port's input delay leaves more
+time than a few gates do.
 
 6.3.2 Unit gates
 ~~~~~~~~~~~~~~~~
 
 Each unit gate is driven by an enable register of its unit that runs on the
 free core clock. The register resets to 1, so the unit's clock runs during
-rst_n and in the cycle after it, and the units' registers without a reset
-settle as in release 1.1. Each enable also takes the unit's incoming start
-or valid signal directly, because the unit takes its input in the cycle in
-which that signal is high. The unit gates are given in the following table.
+rst_n and in the cycle after it. Each enable also takes the unit's incoming
+start or valid signal directly, because the unit takes its input in the
+cycle in which that signal is high, and the unit's outgoing pulses, so that
+each of them falls after one cycle whatever the unit's state did. An RTL
+assertion in each unit checks that an outgoing pulse or a beat on the port
+has an open gate. The unit gates are given in the following table.
 
 .. table:: Unit gates
 
    ==========  ==========================================  ==============================================  ==============================================
    Unit        Enable register (reset 1)                   Gate enable                                     Closes
    ==========  ==========================================  ==============================================  ==============================================
-   image_proc  unit_active <= img_valid, or state not      unit_active or img_valid                        in the second cycle after the pass has ended
-               idle, or fit_start, or fitter_claimed                                                       and the fitter has claimed the edge list
-   fitter      unit_active <= fit_start or fit_busy        fit_start or unit_active                        in the cycle after fit_busy falls, once
-                                                                                                           gaze_tx has taken the packet
-   gaze_tx     port_active <= fit_valid or nofit_valid,    port_active or fit_valid or nofit_valid         one cycle after the queue is empty, once
-               or a packet in the queue                                                                    gz_data and gz_last hold their idle value
+   image_proc  unit_active <= img_valid, or state not      unit_active, img_valid, fit_start,              two cycles after the state returns to idle,
+               idle, or fit_start, or fitter_claimed       nofit_valid or img_release                      once fitter_claimed has fallen
+   fitter      unit_active <= fit_start or fit_busy        fit_start, unit_active or pkt_valid             in the cycle after pkt_valid and fit_busy fall
+   gaze_tx     port_active <= fit_valid, nofit_valid, a    port_active, fit_valid or nofit_valid           one cycle after gz_valid and the skid valid
+               place occupied, gz_valid or the skid valid                                                  fall with every place empty
    ==========  ==========================================  ==============================================  ==============================================
+
+fit_valid in gaze_tx is the fitter's pkt_valid, and nofit_valid is the
+image processor's packet without a fit. fitter_claimed is set by fit_start
+and cleared once fit_busy is seen. A place of gaze_tx is occupied from the
+cycle in which it takes a packet to the cycle after the packet's last beat
+was accepted, so a packet waiting with gz_ready low keeps the port open.
 
 The edge list (its memory, queue, pointers and debug port) stays outside
 the image processor's unit gate, on fine gates of its own, because the
 fitter reads it through a whole fit and APB debug reads reach it while the
-image processor is idle. clk_core leaves the block from the free core clock
-beside gaze_tx, not from the port's unit gate.
+image processor is idle. The line buffer, which only the pass reads, sits
+behind the unit gate with its memory clock pin. clk_core leaves the block
+from the free core clock beside gaze_tx, not from the port's unit gate.
 
 The fitter's registers change only while it is busy, so its unit gate meets
-the rule of section 6.3.1 directly. The image processor closes in the
-second cycle after its pass, when its pass pipeline is empty and its mean
-divider's stages hold values that nothing reads until the next pass, which
-loads them again; the divider is the only group that it closes while it is
-written in every cycle. The gaze port closes one cycle after its queue has
+the rule of section 6.3.1 directly. The image processor closes two cycles
+after its state returns to idle, when its pass pipeline is empty. Its mean
+divider's stages load in every cycle and then hold the last values of the
+pass, which differ from what they would load next, but nothing reads them
+without a valid bit, and those bits are all 0. The divider is the only group
+that a gate stops while it would still change, and the gate only
+keeps data that no valid bit qualifies. The gaze port closes one cycle after its queue has
 emptied, when every register of its packet logic, gz_data and gz_last
 included, holds the value that it would load again.
 
@@ -1138,8 +1160,8 @@ netlist's count stands in the run record of release 2.0.
                                                   statistics registers, debug port
    smp_frontend    2      75          99%         ambient samples, side data
    smp_fifo        3      457         15%         entries (closed only while no sample is written), pointers
-   apb_regs        14     1,298       99.9%       transfer, staged and committed sets, snapshots, bridges,
-                                                  settled and shadow copies
+   apb_regs        13     1,184       99.9%       transfer, staged and committed sets, snapshots, bridges,
+                                                  shadow copy
    gaze_tx         3      865         99.9%       packet places, skid register, lost count
    ==============  =====  ==========  ==========  ===========================================================
 
@@ -1159,11 +1181,12 @@ routed netlist that is neither behind a gate nor in one of these classes.
                      the FIFO's Gray pointer synchronizers
    clock switch      the clock switch and its own synchronizers                  runs on clk_hi and clk_lo ahead of the core
                                                                                  mux, with latch gates of its own
-   gate enable       unit_active, port_active, reload_pending, the memory        they open the gates, so they run on the free
-                     wrappers' read_taken                                        clock
+   gate enable       unit_active, port_active, the memory wrappers'              they open the gates, so they run on the free
+                     read_taken                                                  clock
    every cycle       pipeline and shift registers that load in every cycle       any superset of their load is always open
                      (sample front end stages and input capture, FIFO read
-                     register, lane stage bits, multiplier steps, pulses)
+                     register, settled calibration copy, lane stage bits,
+                     multiplier steps, pulses)
    narrow            groups under four bits                                      a gate costs about what it saves
    late state        state registers whose next state ends a wide compare        the exact enable is too late for a gate
                      (fitter and solver state machines)
@@ -1179,15 +1202,23 @@ branch keeps the short insertion that the sample inputs' hold needs
 6.3.5 Gate fanout, clock tree and enable timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A gate is placed at the centre of the registers that it clocks. The gate has
-one size, so it drives at most four flip-flops directly, a buffer of four
-beside it for five to eight, and otherwise a tree that the tree builder
-grows from the gate, with its first buffer beside the gate. The three unit
-gates get taps of their own on the core trunk, which the branch balance
-delays like every other tap. A fine gate on the free clock is a sink of the
-tap of its region. The register leaves that no gate stops come earlier than
-the gated ones by the gate and its tree, so delay cells in front of those
-leaves bring them within 0.25 ns of the latest register.
+A gate is placed at the centre of the registers that it clocks, a unit
+gate too. The gate has one size, so it drives at most four flip-flops
+directly, a buffer of four beside it for five to eight, and otherwise a tree
+that the tree builder grows from the gate, with its first buffer beside the
+gate. The three unit gates get taps of their own on the core trunk, which
+the branch balance delays like every other tap. A fine gate on the free
+clock is a sink of the tap of its region.
+
+The builder balances the sinks of one net, and a gate is one sink, so the
+registers behind a gate would come later than those beside it by the gate
+and its tree. The core trees are therefore built from the bottom up: a net
+is built once every gate among its sinks has its tree, and each of its
+sinks first gets delay cells up to the latency of the deepest gate beside
+it. Registers share delay cells in runs of eight by position, and a memory
+clock pin is delayed to 0.1 ns before its capture gate, so that it still
+leads its capture registers. The clk_smp and APB trees are built by the
+builder alone, so the sample input capture keeps its short branch.
 
 A gate level adds the gate's delay (about 0.2 ns at the slow corner,
 estimate) and its tree to the insertion of its registers. Below a unit gate
@@ -1199,9 +1230,13 @@ below a closed unit gate costs nothing, and a fine gate on the free clock
 costs its clock pin in every cycle.
 
 A gate's latch samples its enable before the rising edge at the gate, which
-is a gate and a tree earlier than at its flip-flops. The enable therefore
-has 0.3 to 0.5 ns less time than a D input of the same registers (estimate),
-which is why enables are registers or a few gates. On the thinnest paths of
+is a gate and a tree earlier than at its flip-flops. The enable of a fine
+gate therefore has 0.3 to 0.5 ns less time than a D input of the same
+registers (estimate), which is why enables are registers or a few gates.
+A unit gate's enable can lose up to about 1.1 ns, since its gate is early
+by both levels and its enable comes from a register of another unit, which
+still leaves about 6 ns in FULL. Sign-off times every enable as a setup and
+hold check at the gate's latch. On the thinnest paths of
 release 1.1 the enables are exact register bits or state decodes: the lane
 stages (+0.336 ns to e_term3 and unit3_hold) load on their stage bit, the
 solver's addend_reg (+0.337 ns) on one state, so both lose their hold
@@ -1236,10 +1271,16 @@ follow their enables, which come from scan flip-flops loaded by the shift,
 so a closed gate holds its registers through the capture cycle as the
 patterns expect.
 
+Capture with gates closed is not timed in any mode, as the scan
+flip-flops' scan enable is not: scan_en is held at 1 in shift and at 0 in
+the functional modes, and it settles for a whole scan_clk period of 40 ns
+before a capture edge.
+
 A unit gate stays open until the last result of its unit has been taken.
 The fitter's gate stays open in the cycle of pkt_valid and the image
-processor's in the cycle of fit_start and nofit_valid, so gaze_tx and the
-fitter see each pulse fall. The done pulses of the divider, CORDIC, square
+processor's in the cycle of fit_start, nofit_valid and img_release, because
+those pulses are terms of the gate enables, so gaze_tx, the fitter and the
+binner see each pulse fall. The done pulses of the divider, CORDIC, square
 root and ellipse stage are in their gates' enables, and an assertion in
 each checks that a done pulse lasts one cycle.
 
@@ -1257,7 +1298,7 @@ is estimated from the measured figures by the method of the run record.
    Figure                           Target       Release 1.1
    ===============================  ===========  ===========================
    workload in FULL                 60 mW        85.9 mW (r16)
-   low run in LOW                   19 mW        27.2 mW (r17)
+   low run in LOW                   19 mW        27.2 mW (r17, on the r16 layout)
    240 Hz frame in FULL             none         84.5 mW (r17, estimate)
    ===============================  ===========  ===========================
 
@@ -1358,7 +1399,21 @@ The project's own scripts cover the rest, as follows:
   floorplan and scan targets: utilization, aspect ratio, halos and
   keep-outs, pin sides, macro orientations, chains and lockup latches, and
   routing layers (R14);
-* the cell count of synthesis against the planned 105,000 (R10).
+* the cell count of synthesis against the planned 105,000 (R10);
+* a gate count of the routed netlist, which traces every flip-flop's clock
+  back to the clock roots, counts the flip-flops behind fine gates, unit
+  gates or both by unit, and fails on an ungated flip-flop outside the
+  classes of section 6.3.4;
+* the power of the low run in LOW from the sign-off power step
+  (section 6.4).
+
+RTL assertions check the rules of the clock gating in every testbench run:
+a done pulse of the divider, CORDIC, square root and ellipse stage lasts
+one cycle, and an outgoing pulse of a unit (fit_start, nofit_valid,
+img_release, pkt_valid) or a beat on the gaze port has an open unit gate.
+No testbench run aims at a gating case, because the testbench of release
+1.1 is kept as it stands for this release. The cases that a run of its own
+would cover are listed in the design review (case G11).
 
 Placed and routed timing in full and low checks the hold of the sample
 inputs (R12) and the memory margins of section 4.1.
@@ -1441,7 +1496,12 @@ bar of 90%. A later change of the RTL needs a reason
 from a sign-off report, a review case or a failing test, written in its
 commit message.
 
-Later commits add assertions to the RTL and nothing else. Synthesis does
-not read them, and the netlist of the current RTL is identical, byte for
-byte, to that of 963583e (one synthesis of each, MD5
-92780216a1e77b64a4b11bb2c5b4608a), so the layout of run r11 stands for it.
+Until release 1.0 later commits added assertions to the RTL and nothing
+else. Synthesis does not read them, and the netlist of that RTL was
+identical, byte for byte, to that of 963583e (one synthesis of each, MD5
+92780216a1e77b64a4b11bb2c5b4608a), so the layout of run r11 stood for it.
+Release 1.1 changed the RTL by a functional ECO on that layout, with its
+patches kept apart from the frozen RTL. Release 2.0 is a new RTL release:
+it folds those patches in and adds the clock gating of section 6.3 for
+requirement 6, on the grounds of the power breakdown of run r17, and it is
+synthesized and laid out anew on the footprint of release 1.1.

@@ -203,10 +203,23 @@ module apb_regs
   // Transfer control
   // --------------------------------------------------------------------------
 
+  // Transfer clock
+  logic transfer_enable;
+  logic transfer_clk;
+
+  assign transfer_enable = apb_psel || apb_pready || (op != OP_NONE);
+
+  clock_gate u_transfer_gate (
+    .clk     (pclk),
+    .enable  (transfer_enable || !apb_rst_n),
+    .scan_en (1'b0),
+    .gclk    (transfer_clk)
+  );
+
   // pready, pslverr and prdata are registers. A transfer without wait state
   // is decided in its setup cycle, so pready is high in its first access
   // cycle.
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge transfer_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       op          <= OP_NONE;
       apb_pready  <= 1'b0;
@@ -244,7 +257,7 @@ module apb_regs
 
   assign op_start = setup && setup_op != OP_NONE && core_ready_seen;
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge transfer_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       active <= 1'b0;
     end else if (setup) begin
@@ -255,10 +268,30 @@ module apb_regs
   end
 
   // --------------------------------------------------------------------------
+  // Write clock
+  // --------------------------------------------------------------------------
+
+  // A write ends in the cycle that apb_pready is high. presetn can cut that
+  // pulse, but only the register being written has an input that differs
+  // from its output then, so the sets reset at power-up only keep their
+  // values.
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = apb_pready;
+
+  clock_gate u_write_gate (
+    .clk     (pclk),
+    .enable  (write_enable || !apb_block_rst_n || !apb_power_rst_n || !apb_rst_n),
+    .scan_en (1'b0),
+    .gclk    (write_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Mode, reset by rst_n and not by presetn
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge pclk or negedge apb_block_rst_n) begin
+  always_ff @(posedge write_clk or negedge apb_block_rst_n) begin
     if (!apb_block_rst_n) begin
       mode_low <= 1'b1;
     end else if (write_access && word == ADDR_MODE) begin
@@ -276,7 +309,7 @@ module apb_regs
   logic       freeze_request;
 
   // Staged set, reset at power-up only
-  always_ff @(posedge pclk or negedge apb_power_rst_n) begin
+  always_ff @(posedge write_clk or negedge apb_power_rst_n) begin
     if (!apb_power_rst_n) begin
       staged_smp  <= SMP_CFG_RESET;
       staged_core <= CORE_CFG_RESET;
@@ -296,7 +329,7 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge write_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       irq_enable     <= '0;
       freeze_request <= 1'b0;
@@ -337,6 +370,8 @@ module apb_regs
   logic          smp_hold_seen;
   logic          commit_cancel;
   logic          commit_done;
+  logic          commit_load;
+  logic          committed_clk;
 
   // The committed set changes only while the sample domain holds its copy
   // off. The write ends once it has let go again, so the next frame start
@@ -346,14 +381,13 @@ module apb_regs
   assign commit_cancel = !core_ready_seen && (commit_state == COMMIT_WAIT || commit_state == COMMIT_HOLD);
   assign commit_done   = (commit_state == COMMIT_RELEASE) && !smp_hold_seen;
   assign commit_idle   = commit_state == COMMIT_IDLE;
+  assign commit_load   = (commit_state == COMMIT_HOLD) && smp_hold_seen && !commit_cancel;
 
   // The handshake and the committed set are reset at power-up only
   always_ff @(posedge pclk or negedge apb_power_rst_n) begin
     if (!apb_power_rst_n) begin
       commit_state   <= COMMIT_IDLE;
       hold_request   <= 1'b0;
-      committed_smp  <= SMP_CFG_RESET;
-      committed_core <= CORE_CFG_RESET;
     end else begin
       case (commit_state)
         COMMIT_IDLE: begin
@@ -374,8 +408,6 @@ module apb_regs
             hold_request <= 1'b0;
             commit_state <= COMMIT_IDLE;
           end else if (smp_hold_seen) begin
-            committed_smp  <= staged_smp;
-            committed_core <= staged_core;
             hold_request   <= 1'b0;
             commit_state   <= COMMIT_RELEASE;
           end
@@ -386,6 +418,26 @@ module apb_regs
           end
         end
       endcase
+    end
+  end
+
+  // Committed set
+  // The enable comes from registers reset at power-up only, so neither
+  // reset alone can move the gate between two pclk edges.
+  clock_gate u_committed_gate (
+    .clk     (pclk),
+    .enable  (commit_load || !apb_power_rst_n),
+    .scan_en (1'b0),
+    .gclk    (committed_clk)
+  );
+
+  always_ff @(posedge committed_clk or negedge apb_power_rst_n) begin
+    if (!apb_power_rst_n) begin
+      committed_smp  <= SMP_CFG_RESET;
+      committed_core <= CORE_CFG_RESET;
+    end else if (commit_load) begin
+      committed_smp  <= staged_smp;
+      committed_core <= staged_core;
     end
   end
 
@@ -538,6 +590,8 @@ module apb_regs
   logic       packet_event;
   logic       dropped_event;
   logic       lost_event;
+  logic       irq_status_enable;
+  logic       irq_status_clk;
 
   pulse_sync u_packet_event (
     .src_clk   (core_clk),
@@ -568,17 +622,32 @@ module apb_regs
 
   assign irq_event = {lost_event, switching_last && !switching_seen, dropped_event, packet_event};
 
+  assign irq_status_enable = apb_pready || (irq_event != 4'd0);
+
+  clock_gate u_irq_status_gate (
+    .clk     (pclk),
+    .enable  (irq_status_enable || !apb_rst_n),
+    .scan_en (1'b0),
+    .gclk    (irq_status_clk)
+  );
+
   // An event in the cycle of a clearing write wins
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge irq_status_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       irq_status <= '0;
-      apb_irq    <= 1'b0;
     end else begin
       if (write_access && word == ADDR_IRQ_STATUS) begin
         irq_status <= (irq_status & ~apb_pwdata[3:0]) | irq_event;
       end else begin
         irq_status <= irq_status | irq_event;
       end
+    end
+  end
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_irq <= 1'b0;
+    end else begin
       apb_irq <= |(irq_status & irq_enable);
     end
   end

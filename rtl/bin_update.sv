@@ -31,6 +31,8 @@ module bin_update
   logic        bin_half;
   logic [11:0] bin_intensity;
   logic        update;
+  logic        bin_enable;
+  logic        bin_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -40,7 +42,16 @@ module bin_update
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign bin_enable = load;
+
+  clock_gate u_bin_gate (
+    .clk     (clk),
+    .enable  (bin_enable),
+    .scan_en (1'b0),
+    .gclk    (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
     if (load) begin
       bin_half      <= half;
       bin_intensity <= intensity;

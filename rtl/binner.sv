@@ -61,8 +61,19 @@ module binner
 
   logic       clearing;
   logic [8:0] clear_address;
+  logic       clear_enable;
+  logic       clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign clear_enable = clearing;
+
+  clock_gate u_clear_gate (
+    .clk     (clk),
+    .enable  (clear_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing      <= 1'b1;
       clear_address <= '0;
@@ -119,6 +130,8 @@ module binner
   logic        token_switch;
   logic        sample_a;
   logic        sample_b;
+  logic        slot_a;
+  logic        slot_b;
 
   assign entry_sample  = (fifo_data[27:26] == ENTRY_SAMPLE);
   assign entry_token   = (fifo_data[27:26] == ENTRY_FRAME);
@@ -129,6 +142,10 @@ module binner
   assign token_dropped = fifo_data[TOKEN_SWITCH] | fifo_data[TOKEN_OVERFLOW];
   assign sample_a      = take_sample & ~active;
   assign sample_b      = take_sample & active;
+
+  // Issue slots for the image gates, free of the entry decode
+  assign slot_a = fifo_pop & ~active;
+  assign slot_b = fifo_pop & active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,6 +188,7 @@ module binner
     .clear          (clearing),
     .clear_address  (clear_address),
     .sample         (sample_a),
+    .sample_slot    (slot_a),
     .sample_bin     (fifo_data[24:12]),
     .sample_value   (fifo_data[11:0]),
     .saturated      (saturated_a),
@@ -197,6 +215,7 @@ module binner
     .clear          (clearing),
     .clear_address  (clear_address),
     .sample         (sample_b),
+    .sample_slot    (slot_b),
     .sample_bin     (fifo_data[24:12]),
     .sample_value   (fifo_data[11:0]),
     .saturated      (saturated_b),
@@ -234,8 +253,17 @@ module binner
   logic        saturated;
   logic        finished_last;
   frame_rec_t  finished;
+  logic        finish_enable;
+  logic        finish_clk;
+  logic        frame_enable;
+  logic        frame_clk;
+  logic        cfg_enable;
+  logic        cfg_clk;
 
   assign finish = take_token & fifo_data[TOKEN_PREVIOUS] & frame_open;
+
+  // A pop that may finish a frame, without the entry decode
+  assign finish_enable = fifo_pop & fifo_data[TOKEN_PREVIOUS] & frame_open;
 
   // A saturated bin is counted in the cycle after its write, so the flags of
   // the six banks meet in a register ahead of the counters. The last sample
@@ -264,36 +292,57 @@ module binner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_start <= 1'b0;
+      cfg_due     <= 1'b0;
+    end else begin
+      frame_start <= take_token;
+      cfg_due     <= frame_start;
+    end
+  end
+
+  assign frame_enable = fifo_pop | saturated;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_open      <= 1'b0;
       frame_number    <= '0;
       frame_first     <= 1'b0;
       frame_saturated <= 1'b0;
       frame_hits      <= '0;
-      frame_start     <= 1'b0;
-      cfg_due         <= 1'b0;
+    end else if (take_token) begin
+      frame_open      <= 1'b1;
+      frame_number    <= frame_open ? frame_number + 8'd1 : 8'd0;
+      frame_first     <= ~frame_open;
+      frame_saturated <= 1'b0;
+      frame_hits      <= '0;
     end else begin
-      frame_start <= take_token;
-      cfg_due     <= frame_start;
-
-      if (take_token) begin
-        frame_open      <= 1'b1;
-        frame_number    <= frame_open ? frame_number + 8'd1 : 8'd0;
-        frame_first     <= ~frame_open;
-        frame_saturated <= 1'b0;
-        frame_hits      <= '0;
-      end else begin
-        if (saturated && !finished_last) begin
-          frame_saturated <= 1'b1;
-        end
-        if (take_sample && frame_hits != HIT_TOTAL_MAX) begin
-          frame_hits <= frame_hits + 18'd1;
-        end
+      if (saturated && !finished_last) begin
+        frame_saturated <= 1'b1;
+      end
+      if (take_sample && frame_hits != HIT_TOTAL_MAX) begin
+        frame_hits <= frame_hits + 18'd1;
       end
     end
   end
 
   // The thresholds follow the frame start by one cycle
-  always_ff @(posedge clk) begin
+  assign cfg_enable = cfg_due;
+
+  clock_gate u_cfg_gate (
+    .clk     (clk),
+    .enable  (cfg_enable),
+    .scan_en (1'b0),
+    .gclk    (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (cfg_due) begin
       frame_cfg <= cfg;
     end
@@ -305,16 +354,40 @@ module binner
 
   frame_rec_t record_a;
   frame_rec_t record_b;
+  logic       record_a_enable;
+  logic       record_a_clk;
+  logic       record_b_enable;
+  logic       record_b_clk;
 
-  always_ff @(posedge clk) begin
+  assign record_a_enable = (finish_enable & ~active) | (saturated & finished_last & active);
+  assign record_b_enable = (finish_enable & active) | (saturated & finished_last & ~active);
+
+  clock_gate u_record_a_gate (
+    .clk     (clk),
+    .enable  (record_a_enable),
+    .scan_en (1'b0),
+    .gclk    (record_a_clk)
+  );
+
+  clock_gate u_record_b_gate (
+    .clk     (clk),
+    .enable  (record_b_enable),
+    .scan_en (1'b0),
+    .gclk    (record_b_clk)
+  );
+
+  always_ff @(posedge record_a_clk) begin
     if (finish && !active) begin
       record_a <= finished;
     end
-    if (finish && active) begin
-      record_b <= finished;
-    end
     if (saturated && finished_last && active) begin
       record_a.flags[FLAG_SATURATED] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge record_b_clk) begin
+    if (finish && active) begin
+      record_b <= finished;
     end
     if (saturated && finished_last && !active) begin
       record_b.flags[FLAG_SATURATED] <= 1'b1;
@@ -399,12 +472,24 @@ module binner
   logic        debug_image;
   logic        debug_half;
   logic [63:0] debug_word;
+  logic        debug_enable;
+  logic        debug_clk;
 
   assign debug_a    = dbg_read & held_a;
   assign debug_b    = dbg_read & ~held_a & held_b;
   assign debug_word = debug_image ? word_b : word_a;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open from the request until DBG_DONE has fallen again
+  assign debug_enable = dbg_read | (|debug_stage) | dbg_done;
+
+  clock_gate u_debug_gate (
+    .clk     (clk),
+    .enable  (debug_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (debug_clk)
+  );
+
+  always_ff @(posedge debug_clk or negedge rst_n) begin
     if (!rst_n) begin
       debug_stage <= '0;
       debug_image <= 1'b0;
@@ -434,32 +519,77 @@ module binner
   // Counters
   // --------------------------------------------------------------------------
 
+  logic count_enable;
+  logic count_clk;
+  logic saturated_enable;
+  logic saturated_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_dropped       <= 1'b0;
-      stat_frames         <= '0;
-      stat_dropped        <= '0;
-      stat_hits           <= '0;
-      stat_saturated      <= '0;
-      stat_last_hit_total <= '0;
+      frame_dropped <= 1'b0;
     end else begin
       frame_dropped <= finish & token_dropped;
+    end
+  end
 
+  assign count_enable = fifo_pop;
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_frames <= '0;
+      stat_hits   <= '0;
+    end else begin
       if (take_token) begin
         stat_frames <= stat_frames + 32'd1;
       end
+      if (take_sample) begin
+        stat_hits <= stat_hits + 32'd1;
+      end
+    end
+  end
+
+  clock_gate u_finish_gate (
+    .clk     (clk),
+    .enable  (finish_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_dropped        <= '0;
+      stat_last_hit_total <= '0;
+    end else begin
       if (finish && token_dropped) begin
         stat_dropped <= stat_dropped + 32'd1;
       end
       if (finish) begin
         stat_last_hit_total <= frame_hits;
       end
-      if (take_sample) begin
-        stat_hits <= stat_hits + 32'd1;
-      end
-      if (saturated) begin
-        stat_saturated <= stat_saturated + 32'd1;
-      end
+    end
+  end
+
+  assign saturated_enable = saturated;
+
+  clock_gate u_saturated_gate (
+    .clk     (clk),
+    .enable  (saturated_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (saturated_clk)
+  );
+
+  always_ff @(posedge saturated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_saturated <= '0;
+    end else if (saturated) begin
+      stat_saturated <= stat_saturated + 32'd1;
     end
   end
 

@@ -14,6 +14,7 @@ module binner_image
 
   // Sample read-modify-write
   input  logic        sample,
+  input  logic        sample_slot,
   input  logic [12:0] sample_bin,
   input  logic [11:0] sample_value,
   output logic        saturated,
@@ -56,6 +57,8 @@ module binner_image
   logic        stage_read;
   logic        stage_wait;
   logic        stage_write;
+  logic        sample_enable;
+  logic        sample_clk;
 
   function automatic logic [5:0] bank_select(input logic [2:0] bank);
     logic [5:0] select;
@@ -68,13 +71,12 @@ module binner_image
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_enable    <= '0;
-      port_write     <= 1'b0;
-      port_read      <= 1'b0;
-      port_address   <= '0;
-      stage_read     <= 1'b0;
-      stage_wait     <= 1'b0;
-      stage_write    <= 1'b0;
+      port_enable <= '0;
+      port_write  <= 1'b0;
+      port_read   <= 1'b0;
+      stage_read  <= 1'b0;
+      stage_wait  <= 1'b0;
+      stage_write <= 1'b0;
     end else begin
       stage_read  <= sample;
       stage_wait  <= stage_read;
@@ -85,26 +87,47 @@ module binner_image
       port_read   <= 1'b0;
 
       if (clear) begin
-        port_enable    <= '1;
-        port_write     <= 1'b1;
-        port_address   <= clear_address;
+        port_enable <= '1;
+        port_write  <= 1'b1;
       end else if (sample) begin
-        port_enable  <= bank_select(sample_bin[12:10]);
-        port_read    <= 1'b1;
-        port_address <= sample_bin[9:1];
+        port_enable <= bank_select(sample_bin[12:10]);
+        port_read   <= 1'b1;
       end else if (stage_wait) begin
-        port_enable    <= sample_bank;
-        port_write     <= 1'b1;
+        port_enable <= sample_bank;
+        port_write  <= 1'b1;
       end else if (debug_read) begin
-        port_enable  <= bank_select(debug_word[11:9]);
-        port_read    <= 1'b1;
-        port_address <= debug_word[8:0];
+        port_enable <= bank_select(debug_word[11:9]);
+        port_read   <= 1'b1;
       end
     end
   end
 
+  // Address and sample copy
+  // The gate opens on the issue slot and not on sample, which arrives late
+  // through the FIFO entry decode.
+  assign sample_enable = clear | sample_slot | debug_read;
+
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (sample_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_address <= '0;
+    end else if (clear) begin
+      port_address <= clear_address;
+    end else if (sample) begin
+      port_address <= sample_bin[9:1];
+    end else if (!stage_wait && debug_read) begin
+      port_address <= debug_word[8:0];
+    end
+  end
+
   // Sample held through its write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (sample) begin
       sample_bank      <= bank_select(sample_bin[12:10]);
       sample_half      <= sample_bin[0];

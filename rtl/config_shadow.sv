@@ -16,6 +16,7 @@ module config_shadow #(
 );
 
   logic [WIDTH-1:0] settled;
+  logic             shadow_clk;
 
   sync_bit u_hold_sync (
     .clk   (clk),
@@ -35,7 +36,14 @@ module config_shadow #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shadow_gate (
+    .clk     (clk),
+    .enable  (frame_start || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow <= RESET;
     end else if (frame_start) begin

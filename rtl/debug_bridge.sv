@@ -30,6 +30,8 @@ module debug_bridge #(
   logic        ack_seen;
   logic        arrive;
   logic [31:0] result;
+  logic        rdata_enable;
+  logic        rdata_clk;
 
   sync_bit u_ack_sync (
     .clk   (pclk),
@@ -63,7 +65,16 @@ module debug_bridge #(
     end
   end
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  assign rdata_enable = request && ack_seen;
+
+  clock_gate u_rdata_gate (
+    .clk     (pclk),
+    .enable  (rdata_enable || !apb_rst_n),
+    .scan_en (1'b0),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       rdata <= '0;
     end else if (arrive) begin
@@ -78,6 +89,8 @@ module debug_bridge #(
   // The index is taken once the request is seen, while APB holds it stable.
   logic request_seen;
   logic busy;
+  logic read_enable;
+  logic read_clk;
 
   sync_bit u_request_sync (
     .clk   (core_clk),
@@ -86,7 +99,18 @@ module debug_bridge #(
     .q     (request_seen)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // read is only high together with busy, and ack is cleared after
+  // request_seen has fallen.
+  assign read_enable = request_seen || busy || ack;
+
+  clock_gate u_read_gate (
+    .clk     (core_clk),
+    .enable  (read_enable || !core_rst_n),
+    .scan_en (1'b0),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read       <= 1'b0;
       read_index <= '0;

@@ -57,11 +57,21 @@ module edge_finder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (evaluate) begin
-      point_x <= centre_x;
-      point_y <= centre_y;
-    end
+  logic point_enable;
+  logic point_clk;
+
+  assign point_enable = evaluate;
+
+  clock_gate u_point_gate (
+    .clk     (clk),
+    .enable  (point_enable),
+    .scan_en (1'b0),
+    .gclk    (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
+    point_x <= centre_x;
+    point_y <= centre_y;
   end
 
 endmodule

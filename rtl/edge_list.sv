@@ -50,7 +50,19 @@ module edge_list
   assign keep_horizontal = write_enable && horizontal && (found < 10'(EDGE_MAX));
   assign keep_vertical   = write_enable && vertical && ((found + 10'(horizontal)) < 10'(EDGE_MAX));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = start | horizontal | vertical;
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       found    <= '0;
       overflow <= 1'b0;
@@ -87,7 +99,35 @@ module edge_list
   assign pop            = (level != '0);
   assign room           = (level < 5'(ROOM_LEVEL));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Queue gates
+  // The pointer compare stands in for pop, which ends on the subtraction.
+  logic queued;
+  logic arriving;
+  logic pointer_enable;
+  logic pointer_clk;
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queued         = (write_pointer != read_pointer);
+  assign arriving       = write_enable & (horizontal | vertical);
+  assign pointer_enable = arriving | queued;
+  assign queue_enable   = arriving;
+
+  clock_gate u_pointer_gate (
+    .clk     (clk),
+    .enable  (pointer_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (pointer_clk)
+  );
+
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .enable  (queue_enable),
+    .scan_en (1'b0),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -99,7 +139,7 @@ module edge_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (keep_horizontal) begin
       queue[write_pointer[3:0]] <= {1'b0, point_y, point_x};
     end
@@ -133,7 +173,20 @@ module edge_list
   assign debug_issue = debug_pending && list_idle && !fit_busy && !pop && !port_write;
   assign empty       = !pop && !port_write && !horizontal && !vertical;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Port gate
+  logic port_gate_enable;
+  logic port_clk;
+
+  assign port_gate_enable = start | dbg_read | queued | debug_pending | port_enable;
+
+  clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (port_gate_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_enable   <= 1'b0;
       port_write    <= 1'b0;
@@ -170,7 +223,7 @@ module edge_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (pop) begin
       port_data <= {head_y, head_x};
     end
@@ -215,7 +268,19 @@ module edge_list
   // Debug answer
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic answer_enable;
+  logic answer_clk;
+
+  assign answer_enable = debug_pending | (|debug_stage) | dbg_done;
+
+  clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (answer_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       debug_stage <= '0;
       dbg_done    <= 1'b0;

@@ -59,7 +59,19 @@ module fit_cordic (
   assign x_high = x[33:17] + x_operand[33:17] + {16'd0, x_carry};
   assign y_high = y[33:17] + y_operand[33:17] + {16'd0, y_carry};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic run_enable;
+  logic run_clk;
+
+  assign run_enable = start || running || done;
+
+  clock_gate u_run_gate (
+    .clk     (clk),
+    .enable  (run_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
       done      <= 1'b0;
@@ -122,6 +134,10 @@ module fit_cordic (
       end
     end
   end
+
+  // done must fall after one cycle, which needs it in the gate enable
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    done |=> !done);
 
   assign x_out = x;
   assign z_out = z;

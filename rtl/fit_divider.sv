@@ -34,7 +34,19 @@ module fit_divider #(
   assign difference = {1'b0, trial} - {2'b00, denominator};
   assign fits       = !difference[DEN_W+1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic run_enable;
+  logic run_clk;
+
+  assign run_enable = start || running || done;
+
+  clock_gate u_run_gate (
+    .clk     (clk),
+    .enable  (run_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       steps   <= '0;
@@ -55,7 +67,7 @@ module fit_divider #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (start) begin
       bits        <= numerator;
       remainder   <= rem_init;
@@ -71,5 +83,9 @@ module fit_divider #(
   end
 
   assign quotient = bits;
+
+  // done must fall after one cycle, which needs it in the gate enable
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    done |=> !done);
 
 endmodule

@@ -221,11 +221,20 @@ module fit_ellipse (
   assign mul_valid = (state == EXECUTE) && (kind == DO_MUL);
 
   logic signed [95:0] product;
+  logic               product_enable;
+  logic               product_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == MUL_WAIT && mul_done) begin
-      product <= mul_product;
-    end
+  assign product_enable = (state == MUL_WAIT) && mul_done;
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_enable),
+    .scan_en (1'b0),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= mul_product;
   end
 
   // --------------------------------------------------------------------------
@@ -286,15 +295,25 @@ module fit_ellipse (
 
   assign chunk_sum = {1'b0, chunk_acc} + {1'b0, chunk_operand} + {16'd0, chunk_carry};
 
+  logic acc_enable;
+  logic acc_clk;
+
+  assign acc_enable = (state == ACCUMULATE);
+
+  clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (acc_enable),
+    .scan_en (1'b0),
+    .gclk    (acc_clk)
+  );
+
   // Each chunk is written through a constant select. A select at a variable
   // base on the left is read by synthesis as a shift by a negative amount,
   // which the simulator does not place correctly.
-  always_ff @(posedge clk) begin
-    if (state == ACCUMULATE) begin
-      for (int k = 0; k < 10; k++) begin
-        if (chunk_select[k]) begin
-          acc[16*k +: 16] <= chunk_sum[15:0];
-        end
+  always_ff @(posedge acc_clk) begin
+    for (int k = 0; k < 10; k++) begin
+      if (chunk_select[k]) begin
+        acc[16*k +: 16] <= chunk_sum[15:0];
       end
     end
   end
@@ -421,7 +440,20 @@ module fit_ellipse (
   // Sequencer
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sequencer_enable;
+  logic sequencer_clk;
+
+  // done is in the enable, so that the pulse is cleared in the first IDLE cycle
+  assign sequencer_enable = (state != IDLE) || start || done;
+
+  clock_gate u_sequencer_gate (
+    .clk     (clk),
+    .enable  (sequencer_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= IDLE;
       step               <= '0;
@@ -582,5 +614,9 @@ module fit_ellipse (
       endcase
     end
   end
+
+  // done must fall after one cycle, which needs it in the gate enable
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    done |=> !done);
 
 endmodule

@@ -28,7 +28,19 @@ module fit_isqrt (
   assign low_difference  = {1'b0, rest[11:0]} - {1'b0, trial[11:0]};
   assign high_difference = {1'b0, rest[23:12]} - {1'b0, trial[23:12]} - {12'd0, low_borrow};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic run_enable;
+  logic run_clk;
+
+  assign run_enable = start || running || done;
+
+  clock_gate u_run_gate (
+    .clk     (clk),
+    .enable  (run_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       running    <= 1'b0;
       done       <= 1'b0;
@@ -69,5 +81,9 @@ module fit_isqrt (
   end
 
   assign root = result[11:0];
+
+  // done must fall after one cycle, which needs it in the gate enable
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    done |=> !done);
 
 endmodule

@@ -40,6 +40,11 @@ module fit_lane (
 
   assign busy = |stage;
 
+  // Every stage register below loads exactly when its valid bit is set, so
+  // the bit is the enable of the stage's clock gate and no hold multiplexer
+  // stands in front of the registers. That keeps one cell off the thin
+  // multiplier paths into unit3_hold and e_term3.
+
   // --------------------------------------------------------------------------
   // Stage 1: squares
   // --------------------------------------------------------------------------
@@ -50,16 +55,33 @@ module fit_lane (
   logic signed [20:0] pq_hold;
   logic signed [20:0] q2_hold;
 
-  always_ff @(posedge clk) begin
-    if (point_valid) begin
-      p1 <= p;
-      q1 <= q;
-    end
-    if (stage[0]) begin
-      p2_hold <= p1 * p1;
-      pq_hold <= p1 * q1;
-      q2_hold <= q1 * q1;
-    end
+  logic point_clk;
+
+  clock_gate u_point_gate (
+    .clk     (clk),
+    .enable  (point_valid),
+    .scan_en (1'b0),
+    .gclk    (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
+    p1 <= p;
+    q1 <= q;
+  end
+
+  logic stage0_clk;
+
+  clock_gate u_stage0_gate (
+    .clk     (clk),
+    .enable  (stage[0]),
+    .scan_en (1'b0),
+    .gclk    (stage0_clk)
+  );
+
+  always_ff @(posedge stage0_clk) begin
+    p2_hold <= p1 * p1;
+    pq_hold <= p1 * q1;
+    q2_hold <= q1 * q1;
   end
 
   // --------------------------------------------------------------------------
@@ -73,15 +95,22 @@ module fit_lane (
   logic signed [20:0] qq2;
   logic signed [20:0] diff2;
 
-  always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      p2s   <= p1;
-      q2s   <= q1;
-      pp2   <= p2_hold;
-      pq2   <= pq_hold;
-      qq2   <= q2_hold;
-      diff2 <= q2_hold - p2_hold;
-    end
+  logic stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (stage[1]),
+    .scan_en (1'b0),
+    .gclk    (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    p2s   <= p1;
+    q2s   <= q1;
+    pp2   <= p2_hold;
+    pq2   <= pq_hold;
+    qq2   <= q2_hold;
+    diff2 <= q2_hold - p2_hold;
   end
 
   logic signed [47:0] unit1_a;
@@ -120,12 +149,19 @@ module fit_lane (
   logic signed [58:0] unit2_hold;
   logic signed [58:0] unit3_hold;
 
-  always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      unit1_hold <= unit1;
-      unit2_hold <= unit2;
-      unit3_hold <= unit3;
-    end
+  logic stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk     (clk),
+    .enable  (stage[2]),
+    .scan_en (1'b0),
+    .gclk    (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    unit1_hold <= unit1;
+    unit2_hold <= unit2;
+    unit3_hold <= unit3;
   end
 
   // --------------------------------------------------------------------------
@@ -144,20 +180,27 @@ module fit_lane (
   logic signed [20:0] pq3;
   logic signed [20:0] qq3;
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      b_low3  <= unit1_hold;
-      c_low3  <= unit2_hold;
-      d_term3 <= unit3_hold;
-      b_high3 <= unit1;
-      c_high3 <= unit2;
-      e_term3 <= unit3;
-      p3s     <= p2s;
-      q3s     <= q2s;
-      pp3     <= pp2;
-      pq3     <= pq2;
-      qq3     <= qq2;
-    end
+  logic stage3_clk;
+
+  clock_gate u_stage3_gate (
+    .clk     (clk),
+    .enable  (stage[3]),
+    .scan_en (1'b0),
+    .gclk    (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    b_low3  <= unit1_hold;
+    c_low3  <= unit2_hold;
+    d_term3 <= unit3_hold;
+    b_high3 <= unit1;
+    c_high3 <= unit2;
+    e_term3 <= unit3;
+    p3s     <= p2s;
+    q3s     <= q2s;
+    pp3     <= pp2;
+    pq3     <= pq2;
+    qq3     <= qq2;
   end
 
   function automatic logic [143:0] compress(input logic [71:0] x,
@@ -211,13 +254,20 @@ module fit_lane (
   assign cube1   = cube1_a * p3s;
   assign cube2   = cube2_a * q3s;
 
-  always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      sum_hold   <= level4[71:0];
-      carry_hold <= level4[143:72];
-      cube1_hold <= cube1[30:0];
-      cube2_hold <= cube2[30:0];
-    end
+  logic stage4_clk;
+
+  clock_gate u_stage4_gate (
+    .clk     (clk),
+    .enable  (stage[4]),
+    .scan_en (1'b0),
+    .gclk    (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    sum_hold   <= level4[71:0];
+    carry_hold <= level4[143:72];
+    cube1_hold <= cube1[30:0];
+    cube2_hold <= cube2[30:0];
   end
 
   // --------------------------------------------------------------------------
@@ -241,22 +291,29 @@ module fit_lane (
 
   assign low_sum = {1'b0, sum_hold[35:0]} + {1'b0, carry_hold[35:0]};
 
-  always_ff @(posedge clk) begin
-    if (stage[5]) begin
-      low_carry4  <= low_sum[36];
-      low_bits4   <= low_sum[35:30];
-      sum_high4   <= sum_hold[71:36];
-      carry_high4 <= carry_hold[71:36];
-      p3_4        <= cube1_hold;
-      p2q_4       <= cube2_hold;
-      pq2_4       <= cube1[30:0];
-      q3_4        <= cube2[30:0];
-      p4s         <= p3s;
-      q4s         <= q3s;
-      pp4         <= pp3;
-      pq4         <= pq3;
-      qq4         <= qq3;
-    end
+  logic stage5_clk;
+
+  clock_gate u_stage5_gate (
+    .clk     (clk),
+    .enable  (stage[5]),
+    .scan_en (1'b0),
+    .gclk    (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    low_carry4  <= low_sum[36];
+    low_bits4   <= low_sum[35:30];
+    sum_high4   <= sum_hold[71:36];
+    carry_high4 <= carry_hold[71:36];
+    p3_4        <= cube1_hold;
+    p2q_4       <= cube2_hold;
+    pq2_4       <= cube1[30:0];
+    q3_4        <= cube2[30:0];
+    p4s         <= p3s;
+    q4s         <= q3s;
+    pp4         <= pp3;
+    pq4         <= pq3;
+    qq4         <= qq3;
   end
 
   logic signed [41:0] residual;
@@ -265,10 +322,17 @@ module fit_lane (
 
   assign residual = $signed({sum_high4 + carry_high4 + {35'd0, low_carry4}, low_bits4});
 
-  always_ff @(posedge clk) begin
-    if (stage[6]) begin
-      residual_hold <= residual;
-    end
+  logic stage6_clk;
+
+  clock_gate u_stage6_gate (
+    .clk     (clk),
+    .enable  (stage[6]),
+    .scan_en (1'b0),
+    .gclk    (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    residual_hold <= residual;
   end
 
   assign inlier = !test
@@ -297,12 +361,10 @@ module fit_lane (
   assign quartic2   = quartic2_a * quartic2_b;
   assign quartic3   = quartic3_a * q4s;
 
-  always_ff @(posedge clk) begin
-    if (stage[6]) begin
-      quartic1_hold <= quartic1[40:0];
-      quartic2_hold <= quartic2[40:0];
-      quartic3_hold <= quartic3[40:0];
-    end
+  always_ff @(posedge stage6_clk) begin
+    quartic1_hold <= quartic1[40:0];
+    quartic2_hold <= quartic2[40:0];
+    quartic3_hold <= quartic3[40:0];
   end
 
   // --------------------------------------------------------------------------
@@ -312,32 +374,39 @@ module fit_lane (
   logic               take5;
   logic [14:0][48:0]  value5;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage7_clk;
+
+  clock_gate u_stage7_gate (
+    .clk     (clk),
+    .enable  (stage[7] || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (stage7_clk)
+  );
+
+  always_ff @(posedge stage7_clk or negedge rst_n) begin
     if (!rst_n) begin
       take5 <= 1'b0;
-    end else if (stage[7]) begin
+    end else begin
       take5 <= inlier;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      value5[0]  <= 49'd1;
-      value5[1]  <= 49'(p4s);
-      value5[2]  <= 49'(q4s);
-      value5[3]  <= 49'(pp4);
-      value5[4]  <= 49'(pq4);
-      value5[5]  <= 49'(qq4);
-      value5[6]  <= 49'(p3_4);
-      value5[7]  <= 49'(p2q_4);
-      value5[8]  <= 49'(pq2_4);
-      value5[9]  <= 49'(q3_4);
-      value5[10] <= 49'(quartic1_hold);
-      value5[11] <= 49'(quartic2_hold);
-      value5[12] <= 49'(quartic3_hold);
-      value5[13] <= 49'($signed(quartic2[40:0]));
-      value5[14] <= 49'($signed(quartic1[40:0]));
-    end
+  always_ff @(posedge stage7_clk) begin
+    value5[0]  <= 49'd1;
+    value5[1]  <= 49'(p4s);
+    value5[2]  <= 49'(q4s);
+    value5[3]  <= 49'(pp4);
+    value5[4]  <= 49'(pq4);
+    value5[5]  <= 49'(qq4);
+    value5[6]  <= 49'(p3_4);
+    value5[7]  <= 49'(p2q_4);
+    value5[8]  <= 49'(pq2_4);
+    value5[9]  <= 49'(q3_4);
+    value5[10] <= 49'(quartic1_hold);
+    value5[11] <= 49'(quartic2_hold);
+    value5[12] <= 49'(quartic3_hold);
+    value5[13] <= 49'($signed(quartic2[40:0]));
+    value5[14] <= 49'($signed(quartic1[40:0]));
   end
 
   logic add_low;

@@ -99,18 +99,41 @@ module fit_multiplier (
   assign low_chunk = {1'b0, acc_sum[11:0]} + {1'b0, acc_carry[11:0]}
                    + {12'd0, low_carry && !step[1]};
 
+  logic operand_enable;
+  logic operand_clk;
+  logic digit_enable;
+  logic digit_clk;
+
+  assign operand_enable = (in_valid && in_ready) || (|step);
+  assign digit_enable   = |step;
+
+  clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (operand_enable),
+    .scan_en (1'b0),
+    .gclk    (operand_clk)
+  );
+
+  clock_gate u_digit_gate (
+    .clk     (clk),
+    .enable  (digit_enable),
+    .scan_en (1'b0),
+    .gclk    (digit_clk)
+  );
+
   // b is rotated, so it is whole again when the signs are folded in
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (in_valid && in_ready) begin
       a_reg <= a;
       b_reg <= b;
     end else if (|step) begin
       b_reg <= {b_reg[11:0], b_reg[47:12]};
     end
-    if (|step) begin
-      acc_sum   <= next_sum;
-      acc_carry <= next_carry;
-    end
+  end
+
+  always_ff @(posedge digit_clk) begin
+    acc_sum   <= next_sum;
+    acc_carry <= next_carry;
     if (step[1] || step[2] || step[3]) begin
       low_carry <= low_chunk[12];
       low_bits  <= {low_chunk[11:0], low_bits[35:12]};
@@ -150,7 +173,19 @@ module fit_multiplier (
 
   assign top_chunk = {1'b0, top_sum[11:0]} + {1'b0, top_carry[11:0]} + {12'd0, top_in};
 
-  always_ff @(posedge clk) begin
+  logic top_enable;
+  logic top_clk;
+
+  assign top_enable = finish || (|chunk);
+
+  clock_gate u_top_gate (
+    .clk     (clk),
+    .enable  (top_enable),
+    .scan_en (1'b0),
+    .gclk    (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
     if (finish) begin
       top_sum   <= fold_one;
       top_carry <= {fold_two[46:0], b_reg[47]};

@@ -161,10 +161,36 @@ module fit_solver (
   assign sum_middle = {1'b0, term_first ? 17'd0 : sum[34:18]} + {1'b0, addend_reg[34:18]} + {17'd0, sum_carry};
   assign sum_high   = {1'b0, term_first ? 17'd0 : sum[51:35]} + {1'b0, addend_reg[51:35]} + {17'd0, sum_carry};
 
-  always_ff @(posedge clk) begin
-    if (state == BUILD_FETCH) begin
-      addend_reg <= addend;
-    end
+  logic addend_enable;
+  logic addend_clk;
+  logic sum_enable;
+  logic sum_clk;
+
+  // addend_reg loads in BUILD_FETCH alone and has no hold multiplexer,
+  // which keeps a cell off the thin path from term through the moment
+  // select and the shift.
+  assign addend_enable = (state == BUILD_FETCH);
+  assign sum_enable    = (state == BUILD_LOW) || (state == BUILD_MIDDLE) || (state == BUILD_HIGH);
+
+  clock_gate u_addend_gate (
+    .clk     (clk),
+    .enable  (addend_enable),
+    .scan_en (1'b0),
+    .gclk    (addend_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_enable),
+    .scan_en (1'b0),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    addend_reg <= addend;
+  end
+
+  always_ff @(posedge sum_clk) begin
     if (state == BUILD_LOW) begin
       sum[17:0] <= sum_low[17:0];
       sum_carry <= sum_low[18];
@@ -262,6 +288,168 @@ module fit_solver (
   end
 
   // --------------------------------------------------------------------------
+  // Product returns
+  // --------------------------------------------------------------------------
+
+  logic high_clk;
+
+  clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (mul_done || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_target  <= TO_WORK;
+      high_operand <= '0;
+      high_borrow  <= 1'b0;
+    end else begin
+      high_target  <= low_target;
+      high_operand <= mul_product[77:54];
+      high_borrow  <= low_difference[24];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Working value
+  // --------------------------------------------------------------------------
+
+  logic work_enable;
+  logic work_clk;
+
+  // Quotient loads wait for div_done, as DIVIDE_WAIT lasts the whole division
+  assign work_enable = mul_done || high_pending
+                    || (state == ROW) || (state == NEGATE_LOW) || (state == NEGATE_HIGH)
+                    || (state == BACK_START) || (state == DIVIDE_WAIT && div_done);
+
+  clock_gate u_work_gate (
+    .clk     (clk),
+    .enable  (work_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work <= '0;
+    end else begin
+      if (mul_done && low_target == TO_WORK) begin
+        work[23:0] <= low_difference[23:0];
+      end
+      if (high_pending && high_target == TO_WORK) begin
+        work[47:24] <= high_difference;
+      end
+      case (state)
+        ROW:         work        <= read_value;
+        NEGATE_LOW:  work[23:0]  <= negate_low[23:0];
+        NEGATE_HIGH: work[47:24] <= ~work[47:24] + {23'd0, negate_carry};
+        DIVIDE_WAIT: begin
+          if (div_done) begin
+            work <= div_quotient[47:0];
+          end
+        end
+        BACK_START:  work        <= read_value;
+        default: ;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Build program counters and scale
+  // --------------------------------------------------------------------------
+
+  logic program_enable;
+  logic program_clk;
+
+  // IDLE stands for start, which comes from a compare of the inlier count
+  assign program_enable = (state == IDLE) || (state == BUILD_HIGH) || (state == BUILD_END)
+                       || write_entry;
+
+  clock_gate u_program_gate (
+    .clk     (clk),
+    .enable  (program_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (program_clk)
+  );
+
+  always_ff @(posedge program_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term         <= '0;
+      entry        <= '0;
+      measure      <= 1'b0;
+      magnitude_or <= '0;
+      shift        <= '0;
+    end else begin
+      if (write_entry && measure) begin
+        magnitude_or <= magnitude_or | magnitude;
+      end
+      if (write_entry) begin
+        entry <= entry + 5'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            term         <= '0;
+            entry        <= '0;
+            measure      <= 1'b1;
+            magnitude_or <= '0;
+            shift        <= '0;
+          end
+        end
+
+        BUILD_HIGH: begin
+          if (term != 5'd26) begin
+            term <= term + 5'd1;
+          end
+        end
+
+        BUILD_END: begin
+          if (measure) begin
+            measure <= 1'b0;
+            term    <= '0;
+            entry   <= '0;
+            shift   <= '0;
+            for (int bit_index = 38; bit_index < 52; bit_index++) begin
+              if (magnitude_or[bit_index] || magnitude[bit_index]) begin
+                shift <= 4'(bit_index - 37);
+              end
+            end
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Unknowns
+  // --------------------------------------------------------------------------
+
+  logic theta_enable;
+  logic theta_clk;
+
+  assign theta_enable = (state == STORE) && (i == 3'd0);
+
+  clock_gate u_theta_gate (
+    .clk     (clk),
+    .enable  (theta_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (theta_clk)
+  );
+
+  always_ff @(posedge theta_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta <= '0;
+    end else begin
+      theta[k] <= work;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
 
@@ -296,62 +484,31 @@ module fit_solver (
     if (!rst_n) begin
       state         <= IDLE;
       resume        <= AFTER_DIVIDE;
-      term          <= '0;
-      entry         <= '0;
-      measure       <= 1'b0;
       write_entry   <= 1'b0;
-      magnitude_or  <= '0;
-      shift         <= '0;
       k             <= '0;
       i             <= '0;
       issued        <= '0;
       returned      <= '0;
       products      <= '0;
       high_pending  <= 1'b0;
-      high_target   <= TO_WORK;
-      high_operand  <= '0;
-      high_borrow   <= 1'b0;
-      work          <= '0;
       work_negative <= 1'b0;
       negate_carry  <= 1'b0;
       done          <= 1'b0;
       no_fit        <= 1'b0;
-      theta         <= '0;
     end else begin
       done         <= 1'b0;
       write_entry  <= 1'b0;
       high_pending <= mul_done;
 
       if (mul_done) begin
-        high_target  <= low_target;
-        high_operand <= mul_product[77:54];
-        high_borrow  <= low_difference[24];
-        returned     <= returned + 3'd1;
-        if (low_target == TO_WORK) begin
-          work[23:0] <= low_difference[23:0];
-        end
-      end
-      if (high_pending && high_target == TO_WORK) begin
-        work[47:24] <= high_difference;
-      end
-
-      if (write_entry && measure) begin
-        magnitude_or <= magnitude_or | magnitude;
-      end
-      if (write_entry) begin
-        entry <= entry + 5'd1;
+        returned <= returned + 3'd1;
       end
 
       case (state)
         IDLE: begin
           if (start) begin
-            state        <= BUILD_FETCH;
-            term         <= '0;
-            entry        <= '0;
-            measure      <= 1'b1;
-            magnitude_or <= '0;
-            shift        <= '0;
-            no_fit       <= 1'b0;
+            state  <= BUILD_FETCH;
+            no_fit <= 1'b0;
           end
         end
 
@@ -372,23 +529,13 @@ module fit_solver (
           if (term == 5'd26) begin
             state <= BUILD_END;
           end else begin
-            term  <= term + 5'd1;
             state <= BUILD_FETCH;
           end
         end
 
         BUILD_END: begin
           if (measure) begin
-            measure <= 1'b0;
-            term    <= '0;
-            entry   <= '0;
-            state   <= BUILD_FETCH;
-            shift   <= '0;
-            for (int bit_index = 38; bit_index < 52; bit_index++) begin
-              if (magnitude_or[bit_index] || magnitude[bit_index]) begin
-                shift <= 4'(bit_index - 37);
-              end
-            end
+            state <= BUILD_FETCH;
           end else begin
             k     <= '0;
             state <= PIVOT;
@@ -412,21 +559,18 @@ module fit_solver (
         end
 
         ROW: begin
-          work          <= read_value;
           work_negative <= read_value[47];
           resume        <= AFTER_DIVIDE;
           state         <= read_value[47] ? NEGATE_LOW : DIVIDE;
         end
 
         NEGATE_LOW: begin
-          work[23:0]   <= negate_low[23:0];
           negate_carry <= negate_low[24];
-          state       <= NEGATE_HIGH;
+          state        <= NEGATE_HIGH;
         end
 
         NEGATE_HIGH: begin
-          work[47:24] <= ~work[47:24] + {23'd0, negate_carry};
-          state       <= (resume == AFTER_DIVIDE) ? DIVIDE : STORE;
+          state <= (resume == AFTER_DIVIDE) ? DIVIDE : STORE;
         end
 
         DIVIDE: begin
@@ -435,7 +579,6 @@ module fit_solver (
 
         DIVIDE_WAIT: begin
           if (div_done) begin
-            work   <= div_quotient[47:0];
             resume <= AFTER_QUOTIENT;
             state  <= work_negative ? NEGATE_LOW : STORE;
           end
@@ -443,7 +586,6 @@ module fit_solver (
 
         STORE: begin
           if (i == 3'd0) begin
-            theta[k] <= work;
             if (k == 3'd0) begin
               state <= FINISH;
             end else begin
@@ -483,7 +625,6 @@ module fit_solver (
         end
 
         BACK_START: begin
-          work  <= read_value;
           state <= BACK;
         end
 

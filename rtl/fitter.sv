@@ -41,6 +41,38 @@ module fitter
   logic [9:0] inliers;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+
+  logic unit_active;
+  logic unit_enable;
+  logic unit_clk;
+
+  // The gate is open in reset and for one cycle after it, so that the
+  // registers loaded in every cycle settle as they would on a free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_active <= 1'b1;
+    end else begin
+      unit_active <= fit_start || fit_busy;
+    end
+  end
+
+  // fit_start opens the gate in its own cycle, as fit_rec is valid only then.
+  // pkt_valid keeps it open, so that the packet pulse always falls.
+  assign unit_enable = fit_start || unit_active || pkt_valid;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pkt_valid |-> unit_enable);
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Edge list pass
   // --------------------------------------------------------------------------
 
@@ -82,7 +114,7 @@ module fitter
     end
 
     fit_lane u_lane (
-      .clk         (clk),
+      .clk         (unit_clk),
       .rst_n       (rst_n),
       .clear       (pass_clear),
       .point_valid (lane_valid[l]),
@@ -173,7 +205,7 @@ module fitter
     !(ellipse_owns && ellipse_mul_valid) || mul_ready);
 
   fit_multiplier u_multiplier (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .in_valid  (mul_valid),
     .in_ready  (mul_ready),
@@ -184,7 +216,7 @@ module fitter
   );
 
   fit_divider u_divider (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .start     (div_start),
     .numerator (div_numerator),
@@ -207,7 +239,7 @@ module fitter
   assign moment_value = (moment_index <= 4'd14) ? lane_sums[0][moment_index] : 49'd0;
 
   fit_solver u_solver (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .start         (solver_start),
     .moment_index  (moment_index),
@@ -231,7 +263,7 @@ module fitter
   );
 
   fit_ellipse u_ellipse (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .start         (ellipse_start),
     .theta         (theta),
@@ -259,18 +291,76 @@ module fitter
   assign shape.inlier_count = inliers;
 
   // --------------------------------------------------------------------------
+  // Record and inlier count
+  // --------------------------------------------------------------------------
+
+  logic record_enable;
+  logic record_clk;
+
+  assign record_enable = fit_start || (state == CHECK);
+
+  clock_gate u_record_gate (
+    .clk     (unit_clk),
+    .enable  (record_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record  <= '0;
+      inliers <= '0;
+    end else begin
+      if (state == IDLE && fit_start) begin
+        record  <= fit_rec;
+        inliers <= '0;
+      end
+      if (state == CHECK) begin
+        inliers <= lane_sums[0][0][9:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue count
+  // --------------------------------------------------------------------------
+
+  logic issue_enable;
+  logic issue_clk;
+
+  assign issue_enable = pass_clear || (state == PASS);
+
+  clock_gate u_issue_gate (
+    .clk     (unit_clk),
+    .enable  (issue_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued     <= '0;
+      issue_slot <= 1'b0;
+    end else if (pass_clear) begin
+      issued     <= '0;
+      issue_slot <= 1'b1;
+    end else begin
+      issue_slot <= !issue_slot;
+      if (edge_read) begin
+        issued <= issued + 10'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
-      record       <= '0;
       iteration    <= '0;
       no_fit       <= 1'b0;
-      inliers      <= '0;
-      issued       <= '0;
-      issue_slot   <= 1'b0;
       in_flight    <= '0;
       lane_select  <= '0;
       merge_lane   <= '0;
@@ -292,27 +382,19 @@ module fitter
       case (state)
         IDLE: begin
           if (fit_start) begin
-            record    <= fit_rec;
             iteration <= '0;
             no_fit    <= 1'b0;
-            inliers   <= '0;
             fit_busy  <= 1'b1;
             state     <= PASS_START;
           end
         end
 
         PASS_START: begin
-          issued      <= '0;
-          issue_slot  <= 1'b1;
           lane_select <= '0;
           state       <= PASS;
         end
 
         PASS: begin
-          issue_slot <= !issue_slot;
-          if (edge_read) begin
-            issued <= issued + 10'd1;
-          end
           if (issued == record.edge_count && in_flight == '0 && !edge_read) begin
             state <= FLUSH;
           end
@@ -338,7 +420,6 @@ module fitter
         end
 
         CHECK: begin
-          inliers <= lane_sums[0][0][9:0];
           if (lane_sums[0][0] >= 49'(MIN_POINTS)) begin
             state <= SOLVE;
           end else begin

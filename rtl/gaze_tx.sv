@@ -25,9 +25,46 @@ module gaze_tx (
   // Clock output
   // --------------------------------------------------------------------------
 
+  // clk_core stays on the free clock, because the receiver needs it while
+  // the packet logic is stopped.
   clock_buffer u_clk_core (
     .clk_in  (clk),
     .clk_out (clk_core)
+  );
+
+  // --------------------------------------------------------------------------
+  // Packet logic clock
+  // --------------------------------------------------------------------------
+
+  // The gate is open while a packet is held and one cycle after the last one
+  // has gone, so that the output registers take their idle value before it
+  // closes. An arrival opens it in its own cycle, because a packet is taken
+  // in the cycle its valid is high. Reset holds it open, which gives gz_last
+  // a value during reset.
+  logic [1:0] occupied;
+  logic       port_active;
+  logic       skid_valid;
+  logic       port_enable;
+  logic       port_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_active <= 1'b1;
+    end else begin
+      port_active <= fit_valid || nofit_valid || (occupied != 2'd0) || gz_valid || skid_valid;
+    end
+  end
+
+  assign port_enable = port_active || fit_valid || nofit_valid;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (gz_valid || skid_valid) |-> port_enable);
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (port_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (port_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -37,7 +74,6 @@ module gaze_tx (
   // Packets accepted and not yet taken by the receiver, the one being sent
   // included. packet_sent arrives a cycle after the last beat is taken, so a
   // place is freed one cycle late and gz_ready stays out of this logic.
-  logic [1:0] occupied;
   logic       take_fit;
   logic       take_nofit;
   logic [1:0] lost_now;
@@ -46,7 +82,7 @@ module gaze_tx (
   assign take_nofit = nofit_valid && ((occupied + 2'(take_fit)) < 2'(PLACES));
   assign lost_now   = 2'(fit_valid && !take_fit) + 2'(nofit_valid && !take_nofit);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied <= '0;
     end else begin
@@ -67,6 +103,8 @@ module gaze_tx (
   logic [1:0]   beat;
   logic [1:0]   tail_after;
   logic [1:0]   nofit_place;
+  logic         places_enable;
+  logic         places_clk;
 
   function automatic logic [1:0] next_place(input logic [1:0] place);
     return (place == 2'(PLACES - 1)) ? 2'd0 : place + 2'd1;
@@ -77,7 +115,16 @@ module gaze_tx (
   assign tail_after  = next_place(tail);
   assign nofit_place = take_fit ? tail_after : tail;
 
-  always_ff @(posedge clk) begin
+  assign places_enable = fit_valid || nofit_valid;
+
+  clock_gate u_places_gate (
+    .clk     (port_clk),
+    .enable  (places_enable),
+    .scan_en (1'b0),
+    .gclk    (places_clk)
+  );
+
+  always_ff @(posedge places_clk) begin
     for (int i = 0; i < PLACES; i++) begin
       if (take_fit && tail == 2'(i)) begin
         places[i] <= fit_packet;
@@ -87,7 +134,7 @@ module gaze_tx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
       head   <= '0;
@@ -109,7 +156,6 @@ module gaze_tx (
   // Beat sequencer
   // --------------------------------------------------------------------------
 
-  logic        skid_valid;
   logic [63:0] beat_data;
   logic [3:0]  lost_since;
 
@@ -123,7 +169,7 @@ module gaze_tx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
     end else if (push) begin
@@ -136,7 +182,7 @@ module gaze_tx (
 
   assign lost_total = ((push && beat == 2'd0) ? 5'd0 : 5'(lost_since)) + 5'(lost_now);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_since <= '0;
     end else if (lost_total > 5'd15) begin
@@ -153,19 +199,28 @@ module gaze_tx (
   logic        output_load;
   logic [63:0] skid_data;
   logic        skid_last;
+  logic        skid_clk;
 
   // gz_ready only enables the output registers. The sequencer sees the skid
   // register instead, because the port leaves little time inside the block.
+  // For the same reason the output registers have no gate of their own.
   assign output_load = !gz_valid || gz_ready;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_skid_gate (
+    .clk     (port_clk),
+    .enable  (push),
+    .scan_en (1'b0),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (push) begin
       skid_data <= beat_data;
       skid_last <= (beat == 2'd3);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else if (output_load) begin
@@ -175,7 +230,7 @@ module gaze_tx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       gz_valid <= 1'b0;
     end else if (output_load) begin
@@ -183,7 +238,7 @@ module gaze_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (output_load) begin
       if (skid_valid) begin
         gz_data <= skid_data;
@@ -202,18 +257,35 @@ module gaze_tx (
   // The count of lost packets is registered first to keep the admission
   // logic off the 32-bit adder.
   logic [1:0] lost_last;
+  logic       lost_enable;
+  logic       lost_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_sent <= 1'b0;
       packet_lost <= 1'b0;
       lost_last   <= '0;
-      stat_lost   <= '0;
     end else begin
       packet_sent <= gz_valid && gz_ready && gz_last;
       packet_lost <= (lost_now != 2'd0);
       lost_last   <= lost_now;
-      stat_lost   <= stat_lost + 32'(lost_last);
+    end
+  end
+
+  assign lost_enable = lost_last != 2'd0;
+
+  clock_gate u_lost_gate (
+    .clk     (port_clk),
+    .enable  (lost_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_lost <= '0;
+    end else begin
+      stat_lost <= stat_lost + 32'(lost_last);
     end
   end
 

@@ -81,7 +81,21 @@ module glint_finder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The candidate test is too late for the gate, so the gate opens on every
+  // evaluated bin and the candidate selects the load.
+  logic sum_enable;
+  logic sum_clk;
+
+  assign sum_enable = evaluate;
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_enable),
+    .scan_en (1'b0),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (candidate) begin
       found_mean    <= mean[1][1];
       found_x       <= centre_x;
@@ -138,7 +152,19 @@ module glint_finder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic kept_enable;
+  logic kept_clk;
+
+  assign kept_enable = start | found;
+
+  clock_gate u_kept_gate (
+    .clk     (clk),
+    .enable  (kept_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < GLINT_MAX; k++) begin
         kept[k] <= '0;
@@ -242,7 +268,19 @@ module glint_finder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic centroid_enable;
+  logic centroid_clk;
+
+  assign centroid_enable = start | centroid_busy;
+
+  clock_gate u_centroid_gate (
+    .clk     (clk),
+    .enable  (centroid_enable),
+    .scan_en (1'b0),
+    .gclk    (centroid_clk)
+  );
+
+  always_ff @(posedge centroid_clk) begin
     if (start) begin
       glints <= '0;
     end else if (centroid_busy && centroid_load) begin

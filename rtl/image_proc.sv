@@ -91,13 +91,54 @@ module image_proc
   assign issue_real = (word_index <= 12'(LAST_REAL));
   assign drained    = !(|pipe_valid) && !evaluate && glint_idle && edge_empty;
 
+  // Unit clock
+  // The gate also opens on img_valid itself, so that an offered image is
+  // taken in the cycle it arrives even when the unit clock was stopped. It
+  // is open in reset, so that the mean divider's data stages, which have no
+  // reset, settle as they do on the free clock while the reset lasts.
+  logic unit_active;
+  logic unit_enable;
+  logic unit_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_active <= 1'b1;
+    end else begin
+      unit_active <= img_valid | (state != PASS_IDLE) | fit_start | fitter_claimed;
+    end
+  end
+
+  // The unit's outgoing pulses open the gate themselves, so that each one
+  // falls after its cycle whatever the pass state did.
+  assign unit_enable = unit_active | img_valid | fit_start | nofit_valid | img_release;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (fit_start || nofit_valid || img_release) |-> unit_enable);
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (unit_clk)
+  );
+
+  // The issue grid stays on the free clock, which keeps the first issue of
+  // a pass on the same cycle whether or not the unit clock was stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      // Words are issued on a three-cycle grid, which keeps the line buffer
+      // accesses of successive words apart after a hold.
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= PASS_IDLE;
       fitter_was_busy <= 1'b0;
       fitter_claimed  <= 1'b0;
-      word_index      <= '0;
-      phase           <= '0;
     end else begin
       if (fit_start) begin
         fitter_claimed <= 1'b1;
@@ -105,24 +146,16 @@ module image_proc
         fitter_claimed <= 1'b0;
       end
 
-      // Words are issued on a three-cycle grid, which keeps the line buffer
-      // accesses of successive words apart after a hold.
-      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-
       case (state)
         PASS_IDLE: begin
           if (take) begin
             state           <= PASS_SCAN;
             fitter_was_busy <= fit_busy | fitter_claimed | fit_start;
-            word_index      <= '0;
           end
         end
         PASS_SCAN: begin
-          if (issue) begin
-            word_index <= word_index + 12'd1;
-            if (word_index == 12'(LAST_WORD)) begin
-              state <= PASS_DRAIN;
-            end
+          if (issue && word_index == 12'(LAST_WORD)) begin
+            state <= PASS_DRAIN;
           end
         end
         PASS_DRAIN: begin
@@ -139,21 +172,60 @@ module image_proc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      record <= img_rec;
+  // Word index
+  logic index_enable;
+  logic index_clk;
+
+  assign index_enable = take | ((state == PASS_SCAN) && (phase == 2'd0));
+
+  clock_gate u_index_gate (
+    .clk     (unit_clk),
+    .enable  (index_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+      scan_word  <= '0;
+    end else begin
+      if (take) begin
+        word_index <= '0;
+      end else if (issue) begin
+        word_index <= word_index + 12'd1;
+      end
+      if (issue && issue_real) begin
+        scan_word <= word_index;
+      end
     end
+  end
+
+  // Record
+  logic record_enable;
+  logic record_clk;
+
+  assign record_enable = take;
+
+  clock_gate u_record_gate (
+    .clk     (unit_clk),
+    .enable  (record_enable),
+    .scan_en (1'b0),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= img_rec;
   end
 
   // --------------------------------------------------------------------------
   // Scan port
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_read     <= 1'b0;
       scan_clear    <= 1'b0;
-      scan_word     <= '0;
       pipe_valid    <= '0;
       pipe_real     <= '0;
       release_stage <= '0;
@@ -161,9 +233,6 @@ module image_proc
     end else begin
       scan_read  <= issue & issue_real;
       scan_clear <= pipe_real[0];
-      if (issue && issue_real) begin
-        scan_word <= word_index;
-      end
 
       pipe_valid <= {pipe_valid[PIPE_STAGES-2:0], issue};
       pipe_real  <= {pipe_real[PIPE_STAGES-2:0], issue & issue_real};
@@ -182,14 +251,25 @@ module image_proc
   logic                mean_valid;
   logic [BIN_BITS-1:0] mean;
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[AT_DATA]) begin
-      image_word <= pipe_real[AT_DATA] ? scan_rdata : '0;
-    end
+  // Image word
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = pipe_valid[AT_DATA];
+
+  clock_gate u_word_gate (
+    .clk     (unit_clk),
+    .enable  (word_enable),
+    .scan_en (1'b0),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    image_word <= pipe_real[AT_DATA] ? scan_rdata : '0;
   end
 
   mean_divider u_mean_divider (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .in_valid  (pipe_valid[AT_LOW_BIN] | pipe_valid[AT_HIGH_BIN]),
     .in_bin    (pipe_valid[AT_HIGH_BIN] ? image_word[63:32] : image_word[31:0]),
@@ -217,7 +297,7 @@ module image_proc
   logic [BIN_BITS-1:0] mean_high;
   logic [31:0]         line_above;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_enable  <= 1'b0;
       line_write   <= 1'b0;
@@ -268,21 +348,54 @@ module image_proc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[AT_WRITE-1]) begin
-      line_data <= {{(32 - 2 * BIN_BITS){1'b0}}, mean_high, mean_low};
-    end
-    if (pipe_valid[AT_MEAN_LOW]) begin
-      mean_low   <= mean;
-      line_above <= line_rdata;
-    end
-    if (pipe_valid[AT_MEAN_HIGH]) begin
-      mean_high <= mean;
-    end
+  // Line data and means
+  logic line_data_enable;
+  logic line_data_clk;
+  logic mean_low_enable;
+  logic mean_low_clk;
+  logic mean_high_enable;
+  logic mean_high_clk;
+
+  assign line_data_enable = pipe_valid[AT_WRITE-1];
+  assign mean_low_enable  = pipe_valid[AT_MEAN_LOW];
+  assign mean_high_enable = pipe_valid[AT_MEAN_HIGH];
+
+  clock_gate u_line_data_gate (
+    .clk     (unit_clk),
+    .enable  (line_data_enable),
+    .scan_en (1'b0),
+    .gclk    (line_data_clk)
+  );
+
+  clock_gate u_mean_low_gate (
+    .clk     (unit_clk),
+    .enable  (mean_low_enable),
+    .scan_en (1'b0),
+    .gclk    (mean_low_clk)
+  );
+
+  clock_gate u_mean_high_gate (
+    .clk     (unit_clk),
+    .enable  (mean_high_enable),
+    .scan_en (1'b0),
+    .gclk    (mean_high_clk)
+  );
+
+  always_ff @(posedge line_data_clk) begin
+    line_data <= {{(32 - 2 * BIN_BITS){1'b0}}, mean_high, mean_low};
+  end
+
+  always_ff @(posedge mean_low_clk) begin
+    mean_low   <= mean;
+    line_above <= line_rdata;
+  end
+
+  always_ff @(posedge mean_high_clk) begin
+    mean_high <= mean;
   end
 
   sram_256x32 u_line_buf (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
     .enable     (line_enable),
@@ -328,15 +441,44 @@ module image_proc
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Window and column counters
+  logic window_enable;
+  logic window_clk;
+  logic column_enable;
+  logic column_clk;
+
+  assign window_enable = push;
+  assign column_enable = take | push;
+
+  clock_gate u_window_gate (
+    .clk     (unit_clk),
+    .enable  (window_enable),
+    .scan_en (1'b0),
+    .gclk    (window_clk)
+  );
+
+  clock_gate u_column_gate (
+    .clk     (unit_clk),
+    .enable  (column_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      evaluate      <= 1'b0;
+      evaluate <= 1'b0;
+    end else begin
+      evaluate <= push;
+    end
+  end
+
+  always_ff @(posedge column_clk or negedge rst_n) begin
+    if (!rst_n) begin
       centre_filled <= 1'b0;
       right_filled  <= 1'b0;
       column_x      <= '0;
       column_row    <= '0;
     end else begin
-      evaluate <= push;
       if (take) begin
         centre_filled <= 1'b0;
         right_filled  <= 1'b0;
@@ -353,14 +495,12 @@ module image_proc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      window     <= {column, window[2:1]};
-      centre_x   <= right_x;
-      centre_row <= right_row;
-      right_x    <= column_x;
-      right_row  <= column_row;
-    end
+  always_ff @(posedge window_clk) begin
+    window     <= {column, window[2:1]};
+    centre_x   <= right_x;
+    centre_row <= right_row;
+    right_x    <= column_x;
+    right_row  <= column_row;
   end
 
   // The middle column's centre row is one above the row being read
@@ -386,7 +526,7 @@ module image_proc
   assign glint_finish = (state == PASS_DRAIN) && drained;
 
   glint_finder u_glint_finder (
-    .clk         (clk),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
     .start       (take),
     .threshold   (record.cfg.glint_threshold),
@@ -403,7 +543,7 @@ module image_proc
   );
 
   edge_finder u_edge_finder (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .threshold  (record.cfg.pupil_threshold),
     .evaluate   (centre_valid),
@@ -418,6 +558,8 @@ module image_proc
 
   // The list is busy from the start of a pass that writes it until the
   // fitter has taken it or the packet has been sent without a fit.
+  // It stays on the free clock with gates of its own, because the fitter
+  // and debug reads use it while the unit clock is stopped.
   assign list_idle = !((state != PASS_IDLE) && !fitter_was_busy) && !fitter_claimed && !fit_start;
 
   edge_list u_edge_list (
@@ -469,7 +611,7 @@ module image_proc
   assign fit_rec      = result;
   assign nofit_packet = pack_packet(result, '0, 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_start   <= 1'b0;
       nofit_valid <= 1'b0;

@@ -32,13 +32,25 @@ module smp_fifo
   logic [PTR_BITS-1:0] wr_gray;
   logic [PTR_BITS-1:0] wr_gray_next;
   logic [PTR_BITS-1:0] rd_gray_seen;
+  logic                write_enable;
+  logic                write_clk;
 
   assign write = wr_en && !wr_full;
+
+  // Array and write pointer
+  assign write_enable = write;
+
+  clock_gate u_write_gate (
+    .clk     (wr_clk),
+    .enable  (write_enable || !wr_rst_n),
+    .scan_en (1'b0),
+    .gclk    (write_clk)
+  );
 
   fifo_gray_pointer #(
     .WIDTH (PTR_BITS)
   ) u_wr_pointer (
-    .clk         (wr_clk),
+    .clk         (write_clk),
     .rst_n       (wr_rst_n),
     .advance     (write),
     .binary      (wr_binary),
@@ -46,7 +58,7 @@ module smp_fifo
     .gray_next   (wr_gray_next)
   );
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge write_clk) begin
     if (write) begin
       entries[wr_binary[PTR_BITS-2:0]] <= wr_data;
     end
@@ -91,16 +103,29 @@ module smp_fifo
   logic                load;
   logic [PTR_BITS-1:0] rd_binary;
   logic                stored;
+  logic                read_enable;
+  logic                read_clk;
 
   // The read pointer names the oldest entry still in the array. The head
   // entry sits in the output register, so its place is freed on loading.
   assign stored = (rd_gray != wr_gray_seen);
   assign load   = stored && (!rd_valid || rd_pop);
 
+  // The pointer gate opens on stored alone, because rd_pop comes late from
+  // the binner's issue logic.
+  assign read_enable = stored;
+
+  clock_gate u_read_gate (
+    .clk     (rd_clk),
+    .enable  (read_enable || !rd_rst_n),
+    .scan_en (1'b0),
+    .gclk    (read_clk)
+  );
+
   fifo_gray_pointer #(
     .WIDTH (PTR_BITS)
   ) u_rd_pointer (
-    .clk         (rd_clk),
+    .clk         (read_clk),
     .rst_n       (rd_rst_n),
     .advance     (load),
     .binary      (rd_binary),
@@ -130,6 +155,8 @@ module smp_fifo
 
   logic [PTR_BITS-1:0] wr_binary_seen;
   logic [PTR_BITS-1:0] held;
+  logic                high_water_enable;
+  logic                high_water_clk;
 
   always_comb begin
     wr_binary_seen[PTR_BITS-1] = wr_gray_seen[PTR_BITS-1];
@@ -140,13 +167,26 @@ module smp_fifo
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      held          <= '0;
-      rd_high_water <= '0;
+      held <= '0;
     end else begin
       held <= (wr_binary_seen - rd_binary) + PTR_BITS'(rd_valid);
-      if (held > rd_high_water) begin
-        rd_high_water <= held;
-      end
+    end
+  end
+
+  assign high_water_enable = held > rd_high_water;
+
+  clock_gate u_high_water_gate (
+    .clk     (rd_clk),
+    .enable  (high_water_enable || !rd_rst_n),
+    .scan_en (1'b0),
+    .gclk    (high_water_clk)
+  );
+
+  always_ff @(posedge high_water_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_high_water <= '0;
+    end else if (held > rd_high_water) begin
+      rd_high_water <= held;
     end
   end
 

@@ -69,8 +69,19 @@ module smp_frontend
   // --------------------------------------------------------------------------
 
   logic [11:0] ambient [4];
+  logic        ambient_enable;
+  logic        ambient_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign ambient_enable = p0_valid && p0_ambient;
+
+  clock_gate u_ambient_gate (
+    .clk     (clk),
+    .enable  (ambient_enable || !rst_n),
+    .scan_en (1'b0),
+    .gclk    (ambient_clk)
+  );
+
+  always_ff @(posedge ambient_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         ambient[i] <= '0;
@@ -311,6 +322,8 @@ module smp_frontend
   logic                  token_dropped;
   logic                  sample_to_side;
   logic                  discard;
+  logic                  side_enable;
+  logic                  side_clk;
 
   assign token_now  = p3_valid && p3_start && ready_seen;
   assign token_data = {ENTRY_FRAME, 23'd0, lost_overflow, lost_switch || (switch_now && frame_open), frame_open};
@@ -355,7 +368,18 @@ module smp_frontend
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A token or sample goes to the side register only at a frame start or
+  // behind an entry that is already waiting there.
+  assign side_enable = p3_valid && (p3_start || side_valid);
+
+  clock_gate u_side_gate (
+    .clk     (clk),
+    .enable  (side_enable),
+    .scan_en (1'b0),
+    .gclk    (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
     if (token_to_side) begin
       side_data <= token_data;
     end else if (sample_to_side) begin

@@ -27,6 +27,8 @@ module status_snapshot #(
   logic             ack_seen;
   logic             arrive;
   logic [WIDTH-1:0] captured;
+  logic             snapshot_enable;
+  logic             snapshot_clk;
 
   sync_bit u_ack_sync (
     .clk   (pclk),
@@ -62,7 +64,18 @@ module status_snapshot #(
   end
 
   // Captured values are stable while the acknowledge is high
-  always_ff @(posedge pclk or negedge copy_rst_n) begin
+  // presetn can drop this enable at an unrelated moment only in a cycle in
+  // which the copy loads anyway.
+  assign snapshot_enable = request && ack_seen;
+
+  clock_gate u_snapshot_gate (
+    .clk     (pclk),
+    .enable  (snapshot_enable || !copy_rst_n),
+    .scan_en (1'b0),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge copy_rst_n) begin
     if (!copy_rst_n) begin
       snapshot <= '0;
     end else if (arrive) begin
@@ -75,6 +88,8 @@ module status_snapshot #(
   // --------------------------------------------------------------------------
 
   logic request_seen;
+  logic capture_enable;
+  logic capture_clk;
 
   sync_bit u_request_sync (
     .clk   (dst_clk),
@@ -85,13 +100,26 @@ module status_snapshot #(
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      ack      <= 1'b0;
-      captured <= '0;
+      ack <= 1'b0;
     end else begin
       ack <= request_seen;
-      if (request_seen && !ack) begin
-        captured <= counters;
-      end
+    end
+  end
+
+  assign capture_enable = request_seen && !ack;
+
+  clock_gate u_capture_gate (
+    .clk     (dst_clk),
+    .enable  (capture_enable || !dst_rst_n),
+    .scan_en (1'b0),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      captured <= '0;
+    end else if (capture_enable) begin
+      captured <= counters;
     end
   end
 

@@ -43,14 +43,12 @@ def flag(plusarg):
 # port_read high outside reads, sample writes included
 plant("binner_image.sv",
       "      end else if (debug_read) begin\n"
-      "        port_enable  <= bank_select(debug_word[11:9]);\n"
-      "        port_read    <= 1'b1;\n"
-      "        port_address <= debug_word[8:0];\n"
+      "        port_enable <= bank_select(debug_word[11:9]);\n"
+      "        port_read   <= 1'b1;\n"
       "      end\n",
       "      end else if (debug_read) begin\n"
-      "        port_enable  <= bank_select(debug_word[11:9]);\n"
-      "        port_read    <= 1'b1;\n"
-      "        port_address <= debug_word[8:0];\n"
+      "        port_enable <= bank_select(debug_word[11:9]);\n"
+      "        port_read   <= 1'b1;\n"
       "      end\n"
       "      if (plant_port_read && !clear) begin\n"
       "        port_read <= 1'b1;\n"

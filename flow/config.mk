@@ -32,6 +32,10 @@ export CORNERS = slow fast
 # The outline is computed by floorplan.tcl from these values and the
 # macros' LEF sizes.
 export FLOORPLAN_UTILIZATION = 62
+
+# Release 2.0 keeps the die of release 1.1 (2,820.0 x 2,237.76 um), whose
+# core height its release 1.0 netlist set at 62%.
+export FLOORPLAN_CORE_HEIGHT = 2177.28
 export MACRO_HALO            = 10
 export CHANNEL_WIDTH         = 120
 export CORRIDOR_WIDTH        = 376

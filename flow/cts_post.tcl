@@ -10,12 +10,273 @@ source $flow/geometry.tcl
 # Tap trees
 # ----------------------------------------------------------------------------
 
-# The builder grows a tree from each tap and gate driver that cts_pre.tcl
-# made. It runs here rather than in the stock step, so that its cells in
-# the channels join the fences before any legalization can push them out.
-clock_tree_synthesis -clk_nets $::clock_build_nets {*}$::clock_tree_args
+# The trees below the taps and the unit gates are built here, the trees
+# behind the fine gates by the builder and the others by region_tree below.
+# It runs here rather than in the stock step, so that its cells in the
+# channels join the fences before any legalization can push them out.
+#
+# The builder balances the sinks of one net, and a clock gate is one sink,
+# so the registers behind a gate would come later than those beside it by
+# the gate and its tree. The nets are therefore built from the bottom up: a
+# net waits until every gate among its sinks has its tree. region_tree puts
+# registers, gates and memory clock pins in leaves of their own, and once
+# every tree stands, each leaf gets delay cells in front of it up to the
+# latest leaf of its net; a memory leaf goes to 0.1 ns before it, so that
+# the memory clock still leads its capture registers.
+set ::pad_delays {
+  sg13g2_dlygate4sd3_1 0.66
+  sg13g2_dlygate4sd2_1 0.32
+  sg13g2_dlygate4sd1_1 0.18
+  sg13g2_buf_1         0.14
+}
+set ::sink_pads 0
+
+proc net_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc is_gate { inst } {
+  return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Latest register arrival behind a net, through buffers, inverters, delay
+# cells and gates
+proc latest_behind { net } {
+  set late -1e9
+  set pending [list $net]
+  while { [llength $pending] } {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [net_sinks $current] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { [$master isSequential] && ![is_gate $inst] } {
+        set late [expr { max($late, [get_property [sta_pin $iterm] arrival_max_rise]) }]
+      } elseif { [regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [$master getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $late
+}
+
+# A chain of delay cells for a gap in front of the given pins, the last of
+# them strong enough for the pins
+proc pad_chain { pins gap x y } {
+  set block [ord::get_db_block]
+  set location [list $x $y]
+  set load $pins
+  set cells {}
+  foreach { cell delay } $::pad_delays {
+    while { $gap >= $delay - 0.05 } {
+      lappend cells $cell
+      set gap [expr { $gap - $delay }]
+    }
+  }
+  if { [llength $pins] > 2 && [llength $cells] } {
+    set cells [lreplace $cells end end sg13g2_buf_2]
+  }
+  foreach cell [lreverse $cells] {
+    set pad [insert_buffer -load_pins $load -buffer_cell $cell -location $location \
+      -buffer_name clksink_pad -net_name clksink_pad_net]
+    set inst [$block findInst [get_full_name $pad]]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    lappend ::clock_pads $inst
+    set load [get_pins [get_full_name $pad]/A]
+    incr ::sink_pads
+  }
+}
+
+proc pin_location { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2000.0 }] [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]]
+}
+
+# A unit gate's sinks spread over its whole unit, where the builder made
+# up to nine levels between the gate and its fine gates. The trees of the
+# unit gates and the taps are built here instead: the sinks are halved
+# along the longer side of their box until at most eight remain in a group,
+# a buffer goes to the middle of each group, and the buffers are grouped the
+# same way until eight or fewer are left, which a strong buffer beside the
+# driver drives. Registers, gates and memories form groups of their own.
+proc halves { items } {
+  if { [llength $items] <= 8 } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set ordered [lsort -real -index [expr { $wide >= $high ? 1 : 2 }] $items]
+  set middle [expr { [llength $ordered] / 2 }]
+  return [concat [halves [lrange $ordered 0 [expr { $middle - 1 }]]] [halves [lrange $ordered $middle end]]]
+}
+
+proc sink_kind { iterm } {
+  set inst [$iterm getInst]
+  if { [is_gate $inst] } {
+    return gate
+  } elseif { [[$inst getMaster] isBlock] } {
+    return memory
+  }
+  return register
+}
+
+set ::region_leaves {}
+proc region_tree { name net } {
+  set driver [[driver_of $net] getInst]
+  set level 0
+  while { 1 } {
+    set sinks [net_sinks $net]
+    if { [llength $sinks] <= 8 && $level > 0 } {
+      lassign [$driver getLocation] x y
+      move_sinks $sinks [clock_cell ${name}_drive sg13g2_buf_16 [expr { $x / 1000.0 + 4 }] [expr { $y / 1000.0 }] $net]
+      return [expr { $level + 1 }]
+    }
+    set groups {}
+    if { $level == 0 } {
+      foreach kind { register gate memory } {
+        set items {}
+        foreach iterm $sinks {
+          if { [sink_kind $iterm] eq $kind } {
+            lappend items [concat [list $iterm] [pin_location $iterm]]
+          }
+        }
+        if { [llength $items] } {
+          foreach group [halves $items] {
+            lappend groups [list $kind $group]
+          }
+        }
+      }
+    } else {
+      foreach group [halves [lmap iterm $sinks { concat [list $iterm] [pin_location $iterm] }]] {
+        lappend groups [list buffer $group]
+      }
+    }
+    set master [expr { $level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16" }]
+    set run 0
+    set leaves {}
+    foreach pair $groups {
+      lassign $pair kind group
+      set members [lmap item $group { lindex $item 0 }]
+      lassign [centre $members] x y
+      set output [clock_cell ${name}_${level}_$run $master $x $y $net]
+      move_sinks $members $output
+      if { $level == 0 } {
+        lappend leaves [list [lindex $::clock_cells end] $kind]
+      }
+      incr run
+    }
+    if { $level == 0 } {
+      lappend ::region_leaves [list $name $leaves]
+    }
+    incr level
+  }
+}
+
+# Leaves of each region tree up to its latest
+proc level_leaves { } {
+  set pads 0
+  foreach entry $::region_leaves {
+    lassign $entry name leaves
+    set late {}
+    foreach pair $leaves {
+      lassign $pair inst kind
+      set output [[$inst findITerm X] getNet]
+      if { $kind eq "memory" } {
+        set arrival -1e9
+        foreach iterm [net_sinks $output] {
+          set arrival [expr { max($arrival, [get_property [sta_pin $iterm] arrival_max_rise]) }]
+        }
+      } else {
+        set arrival [latest_behind $output]
+      }
+      lappend late [list $inst $kind $arrival]
+    }
+    set target [tcl::mathfunc::max {*}[lmap item $late { expr { [lindex $item 1] eq "memory" ? -1e9 : [lindex $item 2] } }]]
+    foreach item $late {
+      lassign $item inst kind arrival
+      set goal [expr { $kind eq "memory" ? $target - 0.1 : $target }]
+      if { $goal - $arrival > 0.1 } {
+        lassign [$inst getLocation] x y
+        pad_chain [list [get_pins [$inst getName]/A]] [expr { $goal - $arrival }] \
+          [expr { $x / 1000.0 }] [expr { $y / 1000.0 - 4 }]
+        incr pads
+      }
+    }
+  }
+  return $pads
+}
+
+# Nets by level: a net is built once the nets of the gates among its sinks
+# are
+set remaining $::clock_build_nets
+set level 0
+while { [llength $remaining] } {
+  set ready {}
+  set waiting {}
+  foreach name $remaining {
+    set net [$block findNet $name]
+    set blocked 0
+    foreach iterm [net_sinks $net] {
+      set inst [$iterm getInst]
+      if { [is_gate $inst] && [lsearch -exact $remaining [[[$inst findITerm GCLK] getNet] getName]] >= 0 } {
+        set blocked 1
+        break
+      }
+    }
+    if { $blocked } {
+      lappend waiting $name
+    } else {
+      lappend ready $name
+    }
+  }
+  if { ![llength $ready] } {
+    error "clock nets wait on each other: [lrange $waiting 0 4]"
+  }
+  set built {}
+  foreach name $ready {
+    set driver_pin [driver_of [$block findNet $name]]
+    set driver [expr { $driver_pin eq "NULL" ? "" : [$driver_pin getInst] }]
+    if { $driver eq "" } {
+      lappend built $name
+    } elseif { [string match *.u_unit_gate.* [$driver getName]] } {
+      set unit [lindex [split [$driver getName] .] 0]
+      puts "Tree of $unit: [region_tree clkunit_$unit [$block findNet $name]] levels"
+    } elseif { [string match clktrunk_* [$driver getName]] } {
+      puts "Tree of [$driver getName]: [region_tree clktap_[string range [$driver getName] 9 end] [$block findNet $name]] levels"
+    } else {
+      lappend built $name
+    }
+  }
+  puts "Tree level $level: [llength $ready] nets, [expr { [llength $ready] - [llength $built] }] by region"
+  if { [llength $built] } {
+    clock_tree_synthesis -clk_nets $built {*}$::clock_tree_args
+  }
+  set remaining $waiting
+  incr level
+}
 source $flow/fences.tcl
 detailed_placement
+estimate_parasitics -placement
+puts "Leaf balance: [level_leaves] leaves padded with $::sink_pads delay cells"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -89,7 +350,7 @@ proc pad_tap { name pins target } {
   set load [get_pins [$tap getName]/A]
   set count 0
   set now [latest $pins]
-  while { $target - $now > 0.02 && $count < 12 } {
+  while { $target - $now > 0.02 && $count < 24 } {
     set gap [expr { $target - $now }]
     set pad [insert_buffer -load_pins $load -buffer_cell sg13g2_buf_1 -location $location \
       -buffer_name clkpad_$name -net_name clkpad_${name}_net]

@@ -149,12 +149,15 @@ proc channel_tree { name net } {
   }
 }
 
-# A gate goes to the middle of the registers that it clocks and drives a
-# single buffer beside it, because the gate comes in one weak size. The
-# builder grows the large gated trees of the fitter, which lie outside the
-# fences.
+# A gate goes to the middle of the registers that it clocks. The gate comes
+# in one weak size, so one with five to eight loads drives a buffer of four
+# beside it, which drives them all. Gates inside a channel fence drive a
+# larger buffer with a tree built here. The builder grows the trees of the
+# others straight from the gate, whose first buffer it puts beside it: a
+# driver of our own there was one more stage on every gated branch.
 set gate_nets {}
 set gate_count 0
+set driven_count 0
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
     continue
@@ -171,16 +174,25 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
   $net setSigType CLOCK
   incr gate_count
-  set master [expr { [llength $loads] > 64 ? "sg13g2_buf_8" : "sg13g2_buf_16" }]
-  set driven [clock_cell clkgate_drive_$gate_count $master [expr { $x + 8 }] $y $net]
-  move_sinks $loads $driven
-  if { [llength $loads] > 64 } {
-    lappend gate_nets [$driven getName]
-  } else {
+  set count [llength $loads]
+  if { $count <= 4 } {
+    continue
+  }
+  incr driven_count
+  if { $count <= 8 } {
+    move_sinks $loads [clock_cell clkgate_drive_$gate_count sg13g2_buf_4 [expr { $x + 4 }] $y $net]
+    continue
+  }
+  if { [$inst getGroup] ne "NULL" } {
+    set master [expr { $count > 64 ? "sg13g2_buf_16" : "sg13g2_buf_8" }]
+    set driven [clock_cell clkgate_drive_$gate_count $master [expr { $x + 8 }] $y $net]
+    move_sinks $loads $driven
     channel_tree clkgate_leaf_$gate_count $driven
+  } else {
+    lappend gate_nets [$net getName]
   }
 }
-puts "Clock gates: $gate_count gates moved to their registers, each with a driver"
+puts "Clock gates: $gate_count gates moved to their registers, $driven_count with a driver"
 
 # ----------------------------------------------------------------------------
 # Core trunk
@@ -190,8 +202,10 @@ puts "Clock gates: $gate_count gates moved to their registers, each with a drive
 # a hub in each channel and on to a station at each bank column. Every sink
 # of the old root net moves to a tap. The builder grows the trees of the
 # south band and corridor taps, and the trees of the channel taps are built
-# here. Clock gates, memory clock pins and clk_core get taps of their own,
-# so that cts_post.tcl can delay each branch to meet the others.
+# here. The unit gates, the memory clock pins with their capture gates, and
+# clk_core get taps of their own, so that cts_post.tcl can delay each branch
+# to meet the others. The fine gates outside the units are sinks of the taps
+# of their region.
 proc trunk_cell { name master x y input } {
   set output [clock_cell clktrunk_$name $master $x $y $input]
   dict set ::clock_trunk $name [list [lindex $::clock_cells end] $output]
@@ -255,8 +269,8 @@ foreach iterm [$root getITerms] {
     dict lappend groups gate_$station $iterm
   } elseif { $station ne "" && [[$inst getMaster] isBlock] } {
     dict lappend groups memory_$station $iterm
-  } elseif { [string match sg13g2_slgcp* $master] } {
-    dict lappend groups gate_[regsub -all {[^a-z0-9]+} [string range $name 2 end] _] $iterm
+  } elseif { [regexp {^u_(\w+)\.u_unit_gate\.} $name -> unit] } {
+    dict lappend groups unit_$unit $iterm
   } elseif { $name eq "u_gaze_tx.u_clk_core.u_cell" } {
     dict lappend groups clk_core $iterm
   } else {
@@ -329,7 +343,11 @@ foreach image { a b } {
     move_sinks [dict get $groups memory_$station] $memory_net
   }
 }
+# A memory behind a unit gate is a sink of that gate's tree instead.
 foreach station { edge_list line_buf } {
+  if { ![dict exists $groups memory_$station] || ![dict exists $::clock_trunk gate_$station] } {
+    continue
+  }
   lassign [centre [dict get $groups memory_$station]] x y
   set memory_net [trunk_cell memory_$station sg13g2_buf_8 $x [expr { $y - 12 }] \
     [lindex [dict get $::clock_trunk gate_$station] 1]]

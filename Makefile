@@ -15,7 +15,7 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
-        layout-checks clock-report scan-shift endpoints power-low ci signoff handoff handoff-check \
+        layout-checks clock-report scan-shift endpoints power-low gate-count ci signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -90,10 +90,17 @@ scan-shift: $(FINAL_DEF)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PNR_RESULTS)/6_final.v \
 	    --work $(BUILD)/scan_shift --threads $(THREADS)
 
-# LOW power from the low run's activity in mode low
+# LOW power from the low run's activity in mode low, against its target of
+# 19 mW (specification 6.4)
 power-low: $(FINAL_DEF)
 	signoff run $(CONFIG) --only power -j $(THREADS) -D power_run=test=low -D power_mode=low \
 	    --out $(BUILD)/signoff/power_low
+	$(PYTHON) scripts/figure_check.py $(BUILD)/signoff/power_low/report.json power_mw 19 --check power
+
+# Flip-flops behind clock gates by unit, and the ungated ones by the classes
+# of specification 6.3.4
+gate-count: $(FINAL_DEF)
+	$(PYTHON) scripts/gate_count.py $(PNR_RESULTS)/6_final.v scripts/ungated.tsv --table $(BUILD)/gate_count.rst
 
 # Ten worst setup and hold endpoints of each mode, from the sign-off run's
 # parasitics where it left them
@@ -109,14 +116,15 @@ picture: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 
 ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-final early floorplan-check \
-    layout-checks equiv-layout scan-shift
+    layout-checks equiv-layout scan-shift gate-count
 
-# The sign-off tool makes neither the reset check nor the scan shift, so both
-# follow it. SIGNOFF_FLAGS=--release applies the release bars.
+# The sign-off tool makes neither the reset check, the scan shift, the gate
+# count nor the LOW power figure, so these follow it. SIGNOFF_FLAGS=--release
+# applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: layout-final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) xcheck scan-shift
+	$(MAKE) xcheck scan-shift gate-count power-low
 
 # ----------------------------------------------------------------------------
 # Earlier releases

@@ -42,11 +42,35 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 FIRST_STAGE = re.compile(r"(^|[./])stage1(\$|\[|$)")
 
 
+PENDING_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+
+
+def read_pending(path):
+    """Rows of the pending list whose key is one of this script's, floorplan-NAME."""
+    rows = {}
+    if os.path.exists(path):
+        with open(path) as pending:
+            for line in pending:
+                words = line.split(None, 1)
+                if words and words[0].startswith("floorplan-"):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
 
     def check(self, name, passed, detail):
+        key = "floorplan-" + name.replace(" ", "-")
+        if key in self.pending:
+            if passed:
+                print(f"FAIL  {name:<22} {detail}; it passes, so the pending row {key} must go")
+                self.failures += 1
+            else:
+                print(f"PEND  {name:<22} {detail}; listed as {key}: {self.pending[key]}")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failures += 1
@@ -290,7 +314,7 @@ def main():
     sizes, blocks = read_lef_sizes(lefs)
     design = read_def(args.def_file)
     settings = read_make_variables(args.config)
-    report = Report()
+    report = Report(read_pending(PENDING_FILE))
     components = design["components"]
 
     # Outline

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gate_count.py   Flip-flops behind clock gates, by unit and class
+# ============================================================================
+"""Count the flip-flops of a netlist behind clock gates.
+
+Each flip-flop's clock is traced back through buffers, inverters and delay
+cells to the clock roots in u_clock_ctrl. A flip-flop is behind a fine gate,
+a unit gate (an instance u_unit_gate in its unit), both, or none. Every
+ungated flip-flop must match a pattern of the class file, whose lines hold a
+class, a pattern of register names without bit indexes and the reason,
+separated by tabs. The
+script fails on an unparsed cell, a clock that it cannot trace, an ungated
+flip-flop of no class, and a class pattern that matches a gated one."""
+
+import argparse
+import collections
+import fnmatch
+import re
+import sys
+
+
+def fail(message):
+    print(f"GATE COUNT FAIL: {message}")
+    sys.exit(1)
+
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("netlist", help="flat Verilog netlist")
+parser.add_argument("classes", help="class file of the ungated flip-flops")
+parser.add_argument("--table", help="write the table as reStructuredText here")
+arguments = parser.parse_args()
+
+# Class file
+classes = []
+try:
+    with open(arguments.classes) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not all(field.strip() for field in fields):
+                fail(f"{arguments.classes}:{number}: expected class, pattern and reason")
+            classes.append(fields)
+except OSError as error:
+    fail(str(error))
+if not classes:
+    fail(f"{arguments.classes} holds no class")
+
+# Netlist instances
+try:
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+except OSError as error:
+    fail(str(error))
+body = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+body = re.sub(r"//[^\n]*", "", body)
+instance_pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\)\s*;", re.S | re.M)
+pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+keywords = {"module", "input", "output", "wire", "assign", "endmodule", "inout", "reg", "supply0", "supply1"}
+
+cells = {}
+driver = {}
+outputs = {"X", "Y", "Q", "Q_N", "GCLK", "Z"}
+for match in instance_pattern.finditer(body):
+    master, name, connections = match.groups()
+    if master in keywords:
+        continue
+    name = name.lstrip("\\").strip()
+    pins = {pin: net.strip().lstrip("\\") for pin, net in pin_pattern.findall(connections)}
+    if not pins and connections.strip():
+        fail(f"unparsed connections of {name}")
+    cells[name] = (master, pins)
+    for pin, net in pins.items():
+        if pin in outputs and net:
+            driver[net] = name
+if not cells:
+    fail("no cell instances found")
+
+
+def is_flop(master):
+    return re.match(r"sg13g2_s?df", master) is not None
+
+
+def is_gate(master):
+    return re.match(r"sg13g2_s?lgcp", master) is not None
+
+
+def is_repeater(master):
+    return re.match(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)", master) is not None
+
+
+# Gates on each flip-flop's clock path
+def gates_of(name):
+    net = cells[name][1].get("CLK")
+    if not net:
+        fail(f"{name} has no clock connection")
+    gates = []
+    for _ in range(200):
+        source = driver.get(net)
+        if source is None:
+            fail(f"clock net {net} of {name} has no driver")
+        master, pins = cells[source]
+        if source.startswith("u_clock_ctrl."):
+            return gates
+        if is_gate(master):
+            gates.append(source)
+            net = pins.get("CLK")
+        elif is_repeater(master):
+            net = pins.get("A")
+        else:
+            fail(f"clock of {name} passes {master} {source}")
+        if not net:
+            fail(f"clock path of {name} ends at {source}")
+    fail(f"clock path of {name} does not end")
+
+
+counts = collections.defaultdict(collections.Counter)
+class_counts = collections.defaultdict(collections.Counter)
+unclassed = []
+misclassed = collections.Counter()
+flops = 0
+for name, (master, pins) in sorted(cells.items()):
+    if not is_flop(master):
+        continue
+    flops += 1
+    unit = name.split(".")[0] if "." in name else "top"
+    gates = gates_of(name)
+    unit_gates = [gate for gate in gates if ".u_unit_gate." in gate]
+    fine_gates = [gate for gate in gates if ".u_unit_gate." not in gate]
+    register = re.sub(r"\[\d+\]", "", name.split("$")[0])
+    matched = next((entry for entry in classes if fnmatch.fnmatchcase(register, entry[1])), None)
+    if fine_gates and unit_gates:
+        kind = "both"
+    elif unit_gates:
+        kind = "unit"
+    elif fine_gates:
+        kind = "fine"
+    else:
+        kind = "none"
+        if matched is None:
+            unclassed.append(name)
+        else:
+            class_counts[unit][matched[0]] += 1
+    if kind != "none" and matched is not None:
+        misclassed[matched[1]] += 1
+    counts[unit][kind] += 1
+if flops == 0:
+    fail("no flip-flops found")
+
+# Table
+rows = []
+for unit in sorted(counts):
+    row = counts[unit]
+    total = sum(row.values())
+    gated = total - row["none"]
+    rows.append((unit, total, row["fine"], row["unit"], row["both"], row["none"], 100.0 * gated / total))
+total = [sum(row[i] for row in rows) for i in range(1, 6)]
+header = ("Unit", "Flip-flops", "Fine", "Unit gate", "Both", "Ungated", "Gated (%)")
+lines = [f"{header[0]:<16} {header[1]:>10} {header[2]:>8} {header[3]:>9} {header[4]:>8} {header[5]:>8} {header[6]:>9}"]
+for row in rows:
+    lines.append(f"{row[0]:<16} {row[1]:>10} {row[2]:>8} {row[3]:>9} {row[4]:>8} {row[5]:>8} {row[6]:>9.1f}")
+lines.append(f"{'total':<16} {total[0]:>10} {total[1]:>8} {total[2]:>9} {total[3]:>8} {total[4]:>8} "
+             f"{100.0 * (total[0] - total[4]) / total[0]:>9.1f}")
+print("\n".join(lines))
+print()
+print("Ungated flip-flops by class")
+by_class = collections.Counter()
+for unit in sorted(class_counts):
+    for name, count in sorted(class_counts[unit].items()):
+        print(f"  {unit:<16} {name:<20} {count:>6}")
+        by_class[name] += count
+for name, count in sorted(by_class.items()):
+    print(f"  {'total':<16} {name:<20} {count:>6}")
+
+if arguments.table:
+    with open(arguments.table, "w") as out:
+        widths = [16, 10, 8, 9, 8, 8, 9]
+        rule = "  ".join("=" * width for width in widths)
+        out.write(rule + "\n" + "  ".join(f"{text:<{width}}" for text, width in zip(header, widths)).rstrip() + "\n" + rule + "\n")
+        for row in rows + [("total", *total, 100.0 * (total[0] - total[4]) / total[0])]:
+            cells_text = [str(row[0])] + [str(value) for value in row[1:6]] + [f"{row[6]:.1f}"]
+            out.write("  ".join(f"{text:<{width}}" for text, width in zip(cells_text, widths)).rstrip() + "\n")
+        out.write(rule + "\n")
+
+errors = []
+if unclassed:
+    errors.append(f"{len(unclassed)} ungated flip-flops of no class, first {unclassed[:5]}")
+for pattern, count in sorted(misclassed.items()):
+    errors.append(f"class pattern {pattern} matches {count} gated flip-flops")
+if errors:
+    for error in errors:
+        print(f"GATE COUNT FAIL: {error}")
+    sys.exit(1)
+print(f"GATE COUNT PASS: {flops} flip-flops, {flops - total[4]} behind a gate")

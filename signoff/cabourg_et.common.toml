@@ -15,11 +15,6 @@ power_mode = "full"
 workload = "$power_run"
 mode     = "$power_mode"
 
-# Over 10,000 cells a release leaves the kit's extra rules out; every run
-# does the same, so that the decks finish in the time of a run.
-[decks]
-extra_rules = false
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

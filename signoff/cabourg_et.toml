@@ -10,6 +10,12 @@ synth = "build/synth/cabourg_et.v"
 def   = "build/flow/results/ihp-sg13g2/cabourg_et/base/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/cabourg_et/base/6_final.gds"
 
+# Over 10,000 cells a release leaves the kit's extra rules out; every run
+# does the same, so that the decks finish in the time of a run. They run
+# once on the release layout through signoff/cabourg_et_drc.toml.
+[decks]
+extra_rules = false
+
 # ----------------------------------------------------------------------------
 # Footprint and power
 # ----------------------------------------------------------------------------

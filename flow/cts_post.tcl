@@ -115,18 +115,21 @@ proc pin_location { iterm } {
 # along the longer side of their box until at most eight remain in a group,
 # a buffer goes to the middle of each group, and the buffers are grouped the
 # same way until eight or fewer are left, which a strong buffer beside the
-# driver drives. Registers, gates and memories form groups of their own.
-proc halves { items } {
-  if { [llength $items] <= 8 } {
+# driver drives. Registers, gates and memories form leaf groups of their own.
+proc halves { items { span 1e9 } } {
+  if { [llength $items] <= 1 } {
     return [list $items]
   }
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $items] <= 8 && $wide + $high <= $span } {
+    return [list $items]
+  }
   set ordered [lsort -real -index [expr { $wide >= $high ? 1 : 2 }] $items]
   set middle [expr { [llength $ordered] / 2 }]
-  return [concat [halves [lrange $ordered 0 [expr { $middle - 1 }]]] [halves [lrange $ordered $middle end]]]
+  return [concat [halves [lrange $ordered 0 [expr { $middle - 1 }]] $span] [halves [lrange $ordered $middle end] $span]]
 }
 
 proc sink_kind { iterm } {
@@ -159,8 +162,10 @@ proc region_tree { name net } {
             lappend items [concat [list $iterm] [pin_location $iterm]]
           }
         }
+        # A leaf group is halved while its box is over 200 um, for the slew
+        # at its pins.
         if { [llength $items] } {
-          foreach group [halves $items] {
+          foreach group [halves $items 200] {
             lappend groups [list $kind $group]
           }
         }
@@ -191,6 +196,19 @@ proc region_tree { name net } {
   }
 }
 
+# A memory clock pin 0.1 ns before the earliest of its capture registers,
+# the read_data registers of its wrapper, which are padded first
+proc memory_goal { net target } {
+  set goal [expr { $target - 0.1 }]
+  foreach iterm [net_sinks $net] {
+    set wrapper [join [lrange [split [[$iterm getInst] getName] .] 0 end-1] .]
+    foreach pin [get_pins -quiet "$wrapper.read_data*/CLK"] {
+      set goal [expr { min($goal, [get_property $pin arrival_max_rise] - 0.1) }]
+    }
+  }
+  return $goal
+}
+
 # Leaves of each region tree up to its latest
 proc level_leaves { } {
   set pads 0
@@ -213,7 +231,10 @@ proc level_leaves { } {
     set target [tcl::mathfunc::max {*}[lmap item $late { expr { [lindex $item 1] eq "memory" ? -1e9 : [lindex $item 2] } }]]
     foreach item $late {
       lassign $item inst kind arrival
-      set goal [expr { $kind eq "memory" ? $target - 0.1 : $target }]
+      set goal $target
+      if { $kind eq "memory" } {
+        set goal [memory_goal [[$inst findITerm X] getNet] $target]
+      }
       if { $goal - $arrival > 0.1 } {
         lassign [$inst getLocation] x y
         pad_chain [list [get_pins [$inst getName]/A]] [expr { $goal - $arrival }] \
@@ -260,6 +281,8 @@ while { [llength $remaining] } {
     } elseif { [string match *.u_unit_gate.* [$driver getName]] } {
       set unit [lindex [split [$driver getName] .] 0]
       puts "Tree of $unit: [region_tree clkunit_$unit [$block findNet $name]] levels"
+    } elseif { [regexp {^u_clock_ctrl\.u_(smp|apb)_mux\.} [$driver getName] -> tree] } {
+      puts "Tree of $tree clock: [region_tree clk${tree}_tree [$block findNet $name]] levels"
     } elseif { [string match clktrunk_* [$driver getName]] } {
       puts "Tree of [$driver getName]: [region_tree clktap_[string range [$driver getName] 9 end] [$block findNet $name]] levels"
     } else {

@@ -413,16 +413,17 @@ foreach name { root branch spine_low spine_high hub_a hub_b } {
   assign_ndr -ndr clock_trunk -net [[lindex [dict get $::clock_trunk $name] 1] getName]
 }
 
-# The stock step builds the trees of the sample and APB clocks. cts_post.tcl
-# builds those of the core taps, the gate drivers and scan_clk, and leaves
-# the trunk as it stands.
-set other_nets {}
-foreach mux { u_smp_mux u_apb_mux } {
-  lappend other_nets [[[[$block findInst u_clock_ctrl.$mux.u_cell] findITerm X] getNet] getName]
-}
+# The stock step builds the tree of scan_clk. cts_post.tcl builds those of
+# the core taps, the gates and the sample and APB clocks, and leaves the
+# trunk as it stands. The stock step balanced the sample clock's gates by
+# chains of up to 40 buffers in front of the settled calibration copy.
 set ::clock_tree_args [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
-set ::env(CTS_ARGS) [list -clk_nets $other_nets {*}$::clock_tree_args]
+set ::env(CTS_ARGS) [list -clk_nets [list [[[$block findBTerm scan_clk] getNet] getName]] {*}$::clock_tree_args]
+foreach mux { u_smp_mux u_apb_mux } {
+  set net [[[$block findInst u_clock_ctrl.$mux.u_cell] findITerm X] getNet]
+  $net setSigType CLOCK
+  lappend build_nets [$net getName]
+}
 lappend build_nets {*}$gate_nets
-lappend build_nets [[[$block findBTerm scan_clk] getNet] getName]
 set ::clock_build_nets $build_nets
 puts "Core trunk: [dict size $::clock_trunk] trunk cells, [llength $build_nets] nets for the builder"

@@ -296,6 +296,9 @@ while { [llength $remaining] } {
   set remaining $waiting
   incr level
 }
+# scan_clk reaches every tree through the test muxes, so its own tree is
+# built once they all stand.
+clock_tree_synthesis -clk_nets [list $::scan_clock_net] {*}$::clock_tree_args
 source $flow/fences.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -413,12 +413,14 @@ foreach name { root branch spine_low spine_high hub_a hub_b } {
   assign_ndr -ndr clock_trunk -net [[lindex [dict get $::clock_trunk $name] 1] getName]
 }
 
-# The stock step builds the tree of scan_clk. cts_post.tcl builds those of
-# the core taps, the gates and the sample and APB clocks, and leaves the
-# trunk as it stands. The stock step balanced the sample clock's gates by
-# chains of up to 40 buffers in front of the settled calibration copy.
+# cts_post.tcl builds the trees of the core taps, the gates and the sample
+# and APB clocks, then that of scan_clk, and leaves the trunk as it stands.
+# The stock step balanced the sample clock's gates by chains of up to 40
+# buffers, and built before the trees below it a chain of 6 ns on scan_clk,
+# so it gets only the net of clk_lo, whose one sink needs no tree.
 set ::clock_tree_args [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
-set ::env(CTS_ARGS) [list -clk_nets [list [[[$block findBTerm scan_clk] getNet] getName]] {*}$::clock_tree_args]
+set ::env(CTS_ARGS) [list -clk_nets [list [[[$block findBTerm clk_lo] getNet] getName]] {*}$::clock_tree_args]
+set ::scan_clock_net [[[$block findBTerm scan_clk] getNet] getName]
 foreach mux { u_smp_mux u_apb_mux } {
   set net [[[$block findInst u_clock_ctrl.$mux.u_cell] findITerm X] getNet]
   $net setSigType CLOCK

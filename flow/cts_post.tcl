@@ -41,6 +41,24 @@ proc net_sinks { net } {
   return $sinks
 }
 
+proc register_pin { iterm } {
+  set inst [$iterm getInst]
+  return [expr { [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL" }]
+}
+
+# The clock output of a buffer, inverter, delay cell or clock gate
+proc output_net { inst } {
+  if { ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]] } {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc is_gate { inst } {
   return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
 }
@@ -436,6 +454,85 @@ foreach name $register_taps {
   puts [format "Balance: %-28s %5d sinks, latest %.3f ns, now %.3f to %.3f ns, %d delay cells" \
     $name [llength $sinks($name)] $before [earliest $sinks($name)] [latest $sinks($name)] $pads]
 }
+
+# Early branches
+# Within a tree, gates of different depths share a leaf, and the trees in
+# the channel fences have no leaf balance, so some branches still end well
+# before the latest register. Every gate whose registers all come more than
+# 0.45 ns before it gets delay cells in front of its clock pin, and then
+# every leaf whose registers do, in front of its driver, or in front of its
+# registers where it also drives gates, each up to 0.3 ns before the latest
+# register.
+set all_sinks {}
+foreach name $register_taps {
+  lappend all_sinks {*}$sinks($name)
+}
+set ::core_registers [dict create]
+foreach pin $all_sinks {
+  dict set ::core_registers [get_full_name $pin] 1
+}
+proc early_pass { kind block_latest } {
+  set block [ord::get_db_block]
+  set plans {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $kind eq "gate" } {
+      if { ![string match sg13g2_slgcp* $master] } {
+        continue
+      }
+      set input [$inst findITerm CLK]
+    } else {
+      if { ![regexp {^sg13g2_(buf|inv)} $master] || ![string match clk* [$inst getName]] } {
+        continue
+      }
+      set input [$inst findITerm A]
+    }
+    set output [output_net $inst]
+    if { $output eq "NULL" || [$input getNet] eq "NULL" } {
+      continue
+    }
+    set pins {}
+    set only_registers 1
+    foreach iterm [net_sinks $output] {
+      if { [register_pin $iterm] } {
+        lappend pins [sta_pin $iterm]
+      } else {
+        set only_registers 0
+      }
+    }
+    if { $kind eq "leaf" && ![llength $pins] } {
+      continue
+    }
+    if { $kind eq "gate" } {
+      set late [latest_behind $output]
+    } else {
+      set late [latest $pins]
+    }
+    if { $late < -1e8 } {
+      continue
+    }
+    if { $kind eq "leaf" && ![dict exists $::core_registers [get_full_name [lindex $pins 0]]] } {
+      continue
+    }
+    if { $block_latest - $late > 0.45 } {
+      # Registers that share a leaf with gates get delay cells of their own.
+      set loads [expr { $kind eq "leaf" && !$only_registers ? $pins : [list [sta_pin $input]] }]
+      lappend plans [list $inst $loads [expr { $block_latest - 0.3 - $late }]]
+    }
+  }
+  foreach plan $plans {
+    lassign $plan inst loads gap
+    lassign [$inst getLocation] x y
+    pad_chain $loads $gap [expr { $x / 1000.0 }] [expr { $y / 1000.0 - 4 }]
+  }
+  estimate_parasitics -placement
+  return [llength $plans]
+}
+set block_latest [latest $all_sinks]
+set early_gates [early_pass gate $block_latest]
+set early_leaves [early_pass leaf $block_latest]
+puts [format "Early branches: %d gates and %d leaves padded; registers now %.3f to %.3f ns" \
+  $early_gates $early_leaves [earliest $all_sinks] [latest $all_sinks]]
 
 # A memory clock pin leads its capture registers, the first sinks of its
 # station's gate tap, by 0.1 ns.

@@ -35,6 +35,7 @@ BUSY_SIGNALS = [
 ]
 FITTER_BUSY = ("u_fitter", "fit_busy")
 IMAGE_BUSY = ("u_image_proc", "state != PASS_IDLE")
+IMAGE_BUSY_GIVEN = None
 PACKET_VALID = ("u_gaze_tx", "gz_valid")
 
 DESCRIPTION = """\
@@ -694,7 +695,16 @@ def busy_table(design, activity, registers):
             rate, duty = pin_activity(activity, *found[0])
             where = ".".join(found[0])
         else:
-            rate, duty, where = state_busy(design, activity, source, found)
+            busy = state_busy(design, activity, source, found)
+            if busy is None:
+                # A gated netlist may decode the state without such a NOR.
+                # The duty measured on an earlier netlist of the same
+                # function and workload may then be given.
+                if IMAGE_BUSY_GIVEN is None:
+                    fail(f"no NOR of every bit of {source}; give --image-busy")
+                rate, duty, where = 0.0, IMAGE_BUSY_GIVEN, "given (--image-busy)"
+            else:
+                rate, duty, where = busy
         duties[(unit, label)] = (duty, rate)
         print(f"{unit:<16}{label:<22}{duty:>10.6f}{rate:>15.1f}  {where}")
     print()
@@ -708,7 +718,7 @@ def state_busy(design, activity, source, found):
         if re.match(r"sg13g2_nor\d_", cell) and {net for _, net in design.inputs[name]} == nets:
             rate, idle = pin_activity(activity, name, "Y")
             return rate, 1.0 - idle, f"1 - {name}.Y"
-    fail(f"no NOR of every bit of {source}")
+    return None
 
 
 # ----------------------------------------------------------------------------
@@ -891,7 +901,12 @@ def main():
     parser.add_argument("--frame-cycles", type=int, help="core cycles of a real frame, for the frame estimate")
     parser.add_argument("--busy-cycles", type=int, default=25000,
                         help="core cycles of image processing and fitting in a real frame (%(default)s)")
+    parser.add_argument("--image-busy", type=float,
+                        help="share of workload cycles outside the image processor's idle state, "
+                             "where the netlist has no NOR of the state to measure it")
     args = parser.parse_args()
+    global IMAGE_BUSY_GIVEN
+    IMAGE_BUSY_GIVEN = args.image_busy
     if bool(args.activity) != bool(args.registers):
         parser.error("--activity and --registers go together")
     if args.frame_cycles and not args.activity:

@@ -88,11 +88,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 # grows the other core trees from their taps, balances the branches and
 # repairs. The cells' fanout limit of 8 binds the leaves. Repair waits for
 # the constraints to be read again with the tree built. Setup and hold are
-# repaired with 0.1 and 0.15 ns in hand. Once extracted, a long clock branch
+# repaired with 0.45 and 0.15 ns in hand: behind two gate levels the
+# registers' clocks are 3.8 ns long, and sign-off's 5% derate on their
+# unshared parts took up to 0.33 ns that the flow's estimate did not see
+# (run r19). Once extracted, a long clock branch
 # came out up to 0.12 ns later at the fast corner than its global route
 # estimate, and weak gates on long wires up to 0.01 ns slower at the slow one.
 export CTS_CLUSTER_SIZE       = 8
-export SETUP_SLACK_MARGIN     = 0.1
+export SETUP_SLACK_MARGIN     = 0.45
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)cts_pre.tcl

@@ -598,6 +598,47 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+
+# Reset test muxes
+# Sign-off holds test_mode at 0, so the raw reset ends at the test input of
+# each reset synchronizer's mux and keeps the 4 ns bound there. The flow
+# leaves test_mode free, and repair once strung fourteen buffers on such an
+# input (4.014 ns at sign-off, run r19). The muxes are found from the
+# synchronizers' last stage, their test input is cut from the output as
+# test_mode 0 does, and the bound is set on it. The constraints written
+# after this step keep both for the later repairs.
+set test_inputs {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_clock_ctrl\..*reset\.stage2} [$inst getName]] } {
+    continue
+  }
+  set pending [list [[$inst findITerm Q] getNet]]
+  set seen {}
+  while { [llength $pending] } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if { [regexp {^sg13g2_(buf|inv)} $master] } {
+        lappend pending [[$sink findITerm [expr { [string match *inv* $master] ? "Y" : "X" }]] getNet]
+      } elseif { [string match sg13g2_mux2* $master] } {
+        set other [expr { [[$iterm getMTerm] getName] eq "A0" ? "A1" : "A0" }]
+        set_disable_timing -from $other -to X [get_cells [$sink getName]]
+        lappend test_inputs [get_pins "[$sink getName]/$other"]
+      }
+    }
+  }
+}
+if { [llength $test_inputs] < 10 } {
+  error "found [llength $test_inputs] reset test muxes, expected one per reset synchronizer"
+}
+set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n presetn}] -to $test_inputs
+puts "Reset test muxes: [llength $test_inputs] test inputs bounded at 4 ns"
 estimate_parasitics -placement
 
 repair_timing_helper

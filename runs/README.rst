@@ -51,4 +51,6 @@ for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
    r15  b6cd02f   2      release 1.1   +0.229 / 0          +0.060  .         0    2.189
    r16  4d84ee9   2      sign-off      +0.229 / 0          +0.060  .         0    2.189
    r17  f191ede   2      power         .                   .       .         .    .
+   r18  trial     2      clock tree    .                   .       .         .    .
+   r19  810fe95   2      sign-off      -0.014 / -0.014     .       .         0    .
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========

@@ -55,6 +55,7 @@ flatten
 
 [files]
 kit_cells.v
+gate_cell.v
 fitter_contract.sv
 debug_read.sv
 fitter_claim.sv
@@ -75,6 +76,7 @@ fitter_claim.sv
 ../rtl/sram_512x32.sv
 ../rtl/sram_256x32.sv
 ../rtl/clock_gate.sv
+gate_cell.v
 
 [file fitter.f]
 cabourg_pkg.sv
@@ -88,6 +90,7 @@ fit_divider.sv
 fit_cordic.sv
 fit_isqrt.sv
 clock_gate.sv
+gate_cell.v
 
 [file image.f]
 cabourg_pkg.sv
@@ -101,6 +104,7 @@ edge_list.sv
 sram_512x32.sv
 sram_256x32.sv
 clock_gate.sv
+gate_cell.v
 
 [file claim.f]
 cabourg_pkg.sv
@@ -114,6 +118,7 @@ edge_list.sv
 sram_512x32.sv
 sram_256x32.sv
 clock_gate.sv
+gate_cell.v
 
 [file wired.f]
 cabourg_pkg.sv
@@ -134,3 +139,4 @@ fit_divider.sv
 fit_cordic.sv
 fit_isqrt.sv
 clock_gate.sv
+gate_cell.v

@@ -1,5 +1,5 @@
 // ============================================================================
-// kit_cells.v   Black boxes of the kit's macros and gate cell
+// kit_cells.v   Black boxes of the kit's macros
 // ============================================================================
 
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
@@ -41,13 +41,5 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  [7:0]  A_BIST_ADDR,
   input  [31:0] A_BIST_DIN,
   input  [31:0] A_BIST_BM
-);
-endmodule
-
-module sg13g2_slgcp_1 (
-  input  CLK,
-  input  GATE,
-  input  SCE,
-  output GCLK
 );
 endmodule

@@ -137,7 +137,7 @@ module fit_cordic (
 
   // done must fall after one cycle, which needs it in the gate enable
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    done |=> !done);
+    !(done && $past(done)));
 
   assign x_out = x;
   assign z_out = z;

@@ -617,6 +617,6 @@ module fit_ellipse (
 
   // done must fall after one cycle, which needs it in the gate enable
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    done |=> !done);
+    !(done && $past(done)));
 
 endmodule

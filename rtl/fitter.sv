@@ -63,7 +63,7 @@ module fitter
   assign unit_enable = fit_start || unit_active || pkt_valid;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pkt_valid |-> unit_enable);
+    !pkt_valid || unit_enable);
 
   clock_gate u_unit_gate (
     .clk     (clk),

@@ -58,7 +58,7 @@ module gaze_tx (
   assign port_enable = port_active || fit_valid || nofit_valid;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (gz_valid || skid_valid) |-> port_enable);
+    !(gz_valid || skid_valid) || port_enable);
 
   clock_gate u_unit_gate (
     .clk     (clk),

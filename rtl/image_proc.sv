@@ -113,7 +113,7 @@ module image_proc
   assign unit_enable = unit_active | img_valid | fit_start | nofit_valid | img_release;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (fit_start || nofit_valid || img_release) |-> unit_enable);
+    !(fit_start || nofit_valid || img_release) || unit_enable);
 
   clock_gate u_unit_gate (
     .clk     (clk),

@@ -415,7 +415,8 @@ budgets. The cases are listed in the following table.
        their output, with no driver of their own, and a branch balance
        pads only whole early branches. The figures of the release layout
        stand in its record.
-     - clock report of the release 2.0 layout
+     - clock report of the release layout (run r20): insertion 3.89 ns
+       and skew 0.633 ns, both in signoff/pending
    * - G6
      - Padding the ungated leaves could delay the FIFO read register, the
        launch of the thinnest path of release 1.1 (+0.239 ns to image B's
@@ -424,7 +425,8 @@ budgets. The cases are listed in the following table.
      - The branch balance pads only branches whose every register is
        early, and the memory clock pins keep their lead on their capture
        registers; the path is listed in the timing record.
-     - sign-off slack, endpoint report of the release 2.0 layout
+     - sign-off slack of run r20: the path met; the setup misses lie in
+       the solver (signoff/pending)
    * - G7
      - The gaze port's registers sat at different gate depths, so its
        budget from the mean clock arrival could lose up to 0.25 ns.
@@ -432,7 +434,8 @@ budgets. The cases are listed in the following table.
      - gz_valid, gz_last and gz_data hang on the unit gate alone, at one
        depth, and clk_core is padded to their mean arrival, which the
        clock report holds within 0.3 ns.
-     - clock report; sign-off port budgets
+     - clock report of run r20 (clk_core 0.101 ns before the mean);
+       sign-off's port budgets in r20
    * - G8
      - The FIFO entries behind one gate on clk_smp either delay the input
        capture (hold of the sample inputs) or open a skew against it.
@@ -440,7 +443,8 @@ budgets. The cases are listed in the following table.
      - The input capture register stays ungated and unpadded, since the
        branch balance is a core-tree step, and the clk_smp skew is
        measured against its 0.5 ns limit.
-     - clock report (clk_smp); sign-off hold on the sample inputs
+     - clock report of run r20 (clk_smp skew 0.418 ns); sign-off hold on
+       the sample inputs in r20
    * - G9
      - Scan capture with gates closed is timed in no mode, because shift
        holds scan_en at 1, so the fall of scan_en at the gates' test
@@ -456,7 +460,7 @@ budgets. The cases are listed in the following table.
      - M
      - The targets are the requirements'. The run record of release 2.0
        sets its measured power against the plan's estimate.
-     - run record of release 2.0
+     - run r20: 15.98 mW in FULL
    * - G11
      - The gate count and the done-pulse assertions were not in the
        verification plan, and no testbench run aims at a gating case.

@@ -20,10 +20,14 @@ recorded in the run table of the repository (runs/).
 
 ``make handoff`` writes the views from the signed-off layout into
 build/handoff/, and ``make handoff-check`` times them and checks the
-abstract. From release 1.1 they are written from the ECO's layout (final
-DEF MD5 9207dc15c832cab32ba90505ccc9a9f3, runs r14 and r15), whose ports,
-pins, outline and placement are those of release 1.0; HANDOFF_RESULTS
-selects another layout. The views of release 1.0 were built by run r13
+abstract. The views of release 2.0 are written from its layout (final DEF
+MD5 3169b3ab96211d3df6e610a93c7708e0, run r20), which keeps the footprint of release 1.1:
+the same die, pins in the same places and order, and the 14 macros in
+place, so the block drops into the chip's floorplan of release 1.1
+unchanged. The netlist, SPEF and Liberty views are new, since the gated
+netlist and its clock trees are. Release 1.1's views came from its ECO
+layout (final DEF MD5 9207dc15c832cab32ba90505ccc9a9f3, run r15), and
+release 1.0's from run r13
 (final DEF MD5 0654733b7f634391ec17654527f8077e). They are listed in the
 following table.
 
@@ -292,21 +296,28 @@ of the kit's SRAM Liberty.
 
 .. table:: Power, typical corner
 
-   ======  ===========================================  ========  =======
-   Mode    Activity                                     Power     Run
-   ======  ===========================================  ========  =======
-   FULL    workload run, every frame at 40 MS/s         85.9 mW   r12    
-   LOW     low run, four frames at 10 MS/s on CLK_LO    27.2 mW   r12
-   ======  ===========================================  ========  =======
+   ======  ===========================================  ==========  =======  ===========
+   Mode    Activity                                     Power       Run      Release 1.1
+   ======  ===========================================  ==========  =======  ===========
+   FULL    workload run, every frame at 40 MS/s         15.98 mW    r20      85.9 mW
+   LOW     low run, four frames at 10 MS/s on CLK_LO    7.09 mW     r20      27.2 mW
+   ======  ===========================================  ==========  =======  ===========
 
-The static IR drop at the FULL power is 0.126% of the supply on VDD (1.51 mV) and
-0.114% on VSS (run r12),
+Release 2.0 gates the clocks of every unit, so the power follows the work:
+a real 240 Hz frame in FULL, with under 25,000 of its 533,333 core cycles
+spent in the image processor and the fitter, is estimated at 11.8 mW
+against 84.5 mW for release 1.1 (runs r17 and r20). The sample path, which
+works on every sample, draws most of what remains.
+
+The static IR drop at the FULL power is 0.11% of the supply on VDD and
+0.10% on VSS (run r20),
 measured from the block's supply pins on TopMetal2. The limit is 3% per net.
 The chip's grid adds its own drop before those pins, so the chip gives the
 block's 3% a place in its own budget.
 
 The supply pins are the block's straps and ring on TopMetal1 and
-TopMetal2, as the following table gives (from the final DEF of run r12).
+TopMetal2, as the following table gives (from the final DEF of run r12;
+the grid of release 2.0 is the same).
 The chip's grid connects to them by vias from its own straps on TopMetal2
 or above, or by abutting the ring. The block routes signals on Metal2 to
 Metal5, and Metal5 also carries straps over the macros, so the chip routes

@@ -130,17 +130,17 @@ following table.
 
 .. table:: ECO of release 1.1
 
-   ========================  ==============================================  =====
-   Figure                    Value                                           Run
-   ========================  ==============================================  =====
-   logic cells added         530 (2 flip-flops of the new synchronizer)      r15
-   logic cells removed       479 (swept, the old presetn buffer tree too)    r15
+   ========================  ===================================================  =====
+   Figure                    Value                                                Run
+   ========================  ===================================================  =====
+   logic cells added         530 (2 flip-flops of the new synchronizer)           r15
+   logic cells removed       479 (swept, the old presetn buffer tree too)         r15
    cells moved               0                                               r15
-   nets rerouted             1,653 (sign-off's count)                        r15
-   scan                      both new flip-flops in chain 15, places 275     r15
+   nets rerouted             1,653 (sign-off's count)                             r15
+   scan                      both new flip-flops in chain 15, places 275          r15
                              and 276 (1,003 flip-flops in that chain)
-   final DEF                 MD5 9207dc15c832cab32ba90505ccc9a9f3            r15
-   ========================  ==============================================  =====
+   final DEF                 MD5 9207dc15c832cab32ba90505ccc9a9f3                 r15
+   ========================  ===================================================  =====
 
 5.2 Figures and status
 ----------------------
@@ -185,3 +185,84 @@ faults, which release 1.1 closes. The following are added.
   cycles for a COMMIT that the reset cut, and a COMMIT needs clk_smp
   running.
 
+6 Release 2.0
+=============
+
+Release 2.0 gates the clocks of the block throughout, as requirement 6
+asks, on the footprint of release 1.1. Release 1.1 had 17 clock gates for
+16,035 flip-flops, because synthesis keeps every register by name and
+keeps the enable of a kept register as a multiplexer. Its workload held
+99.4% of all flip-flop cycles at the same value, while 80.8 of its 85.9 mW
+went to the clock tree and the flip-flops' clock pins (run r17). Release
+2.0 puts the gates into the RTL: a unit gate at the root of the image
+processor, the fitter and the gaze port's packet logic stops that unit's
+clock while it is idle, and fine gates stop every register group that
+holds in some cycle (*Cabourg-ET block specification*, section 6.3). The
+plan was reviewed before its RTL was committed; the cases and their fixes
+are listed in the design review, section 3.
+
+6.1 What changed
+----------------
+
+The RTL is that of release 1.1 with its ECO patches folded into rtl/ and
+the clock gates added, each open while the reset of its registers is
+asserted. Three registers are new, the enable registers of the unit
+gates, and the settled calibration copy keeps no gate. The netlist holds
+116 scan-enabled gates against 17, and 15,293 of its 16,038 flip-flops sit
+behind one (make gate-count). The testbench of release 1.1 passes
+unchanged. The netlist and layout are new, on the footprint of release 1.1,
+which sign-off's frozen check holds: the same die, rows and pins in the
+same order, and the 14 macros in place. The clock trees are built from the
+bottom up around the gates (run r18), and the flow bounds the reset test
+muxes and repairs setup with 0.45 ns in hand (run r19).
+
+Releases 1.0 and 1.1 stay buildable from their commits, 89d5502 and
+f191ede: ``make release-build RELEASE=1.0`` or ``1.1`` rebuilds one in a
+clean work tree and checks its final DEF against its recorded MD5, which
+passed once for each (1.0 in 571 s, 1.1 in 1,027 s). Their sign-off against
+today's locked limits and testbench fails the lock check alone, because
+the testbench was locked after them.
+
+6.2 Figures and status
+----------------------
+
+The figures of release 2.0 are given in the following table, beside those
+of release 1.1.
+
+.. table:: Figures of release 2.0
+
+   ==============================  ===============================  =======================  =====
+   Figure                          Release 2.0                      Release 1.1              Run
+   ==============================  ===============================  =======================  =====
+   power, workload in FULL         15.98 mW                         85.9 mW                  r20
+   power, low run in LOW           7.09 mW                          27.2 mW                  r20
+   power, 240 Hz frame (estimate)  11.8 mW                          84.5 mW                  r20
+   flip-flops behind a gate        15,293 of 16,038                 3,378 of 16,035          r20
+   setup slack, slow corner        -0.114 ns (full),                +0.229, +1.195 ns        r20
+                                   +1.416 ns (low)
+   hold slack, fast corner         +0.087 ns                        +0.060 ns                r20
+   CORE insertion, skew (FULL)     3.26 to 3.89 ns, 0.63 ns         2.20 to 2.45 ns, 0.25    r20
+   CLK_SMP insertion, skew         1.81 to 2.23 ns, 0.42 ns         1.17 to 1.27 ns, 0.10    r20
+   static IR drop                  0.11% (VDD), 0.10% (VSS)         0.126%, 0.114%           r20
+   logic cells, registers          104,582, 16,038                  115,344, 16,035          r20
+   coverage, lines and branches    98.4%, 96.1%                     98.4%, 97.7%             r20
+   mutants, all and control        96.7%, 90%                       96.7%, 90%               r20
+   ==============================  ===============================  =======================  =====
+
+Run r20, the whole sign-off of a clean-clone build of commit 8a037d0, passed
+27 checks and ended SIGNOFF FAIL on setup in full (-0.114 ns) and on the
+slew of six clock pins at the typical corner (166 ps against 150 ps), which
+signoff/pending lists with the clock tree's insertion and skew and the
+starting utilization. Release 2.0 is therefore not signed off. It took the
+record (runs/signoff.csv); a run with the release bars was not made.
+
+6.3 Known limitations
+---------------------
+
+The limitations of release 1.1 (section 5.3) stand. The core clock's
+insertion misses its 3.0 ns by about 0.85 ns, and the kept die gives a
+starting utilization of 60.2% against 62%; both stand in signoff/pending
+with their causes. Setup gave away 0.343 ns against release 1.1,
+because the long gated clocks lose more to the derate. No testbench run
+aims at a gating case, and scan capture with gates closed is not timed
+(design review, cases G9 and G11).

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 include  = "signoff/cabourg_et.limits.toml"
-patience = 3                    # 125,000 cells and 14 macros
 
 # The sign-off power is the workload's in full. The low run's activity in
 # mode low gives the LOW figure: -D power_run=test=low -D power_mode=low.

@@ -2,8 +2,9 @@
 # cabourg_et.toml   Sign-off configuration of cabourg_et
 # ----------------------------------------------------------------------------
 
-include = "signoff/cabourg_et.common.toml"
-design  = "design.json"
+include  = "signoff/cabourg_et.common.toml"
+design   = "design.json"
+patience = 3                    # 111,000 cells and 14 macros
 
 [files]
 synth = "build/synth/cabourg_et.v"

@@ -3,9 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Run as: signoff run signoff/cabourg_et_drc.toml --only drc --out DIR
-include = "signoff/cabourg_et.common.toml"
-name    = "cabourg_et"
-design  = "design.json"
+include  = "signoff/cabourg_et.common.toml"
+name     = "cabourg_et"
+design   = "design.json"
+
+# The extra rules run flat on one thread and took over two hours on this die
+patience = 8
 
 [files]
 synth = "build/synth/cabourg_et.v"

@@ -592,12 +592,15 @@ signed. With NO_FIT every ellipse field and inlier_count is 0.
 **Shared multiplier.** The solver and the ellipse stage share one 48 x 48
 multiplier, which takes a new product at most every fifth cycle and returns
 it nine cycles after taking it. The solver issues a product whenever the
-multiplier is ready and keeps several in flight. The ellipse stage raises
-its request for one cycle only, so the multiplier must be ready in every
-cycle in which the stage raises it. The stage issues one product for each
-multiplication of its program and none while a product is in flight,
-because it takes the first product that returns as the result of its
-current step.
+multiplier is ready and keeps several in flight. It reads the entry that a
+product is subtracted from in the cycle before the product returns. That
+read is exact only while products return at least two cycles apart, and
+two RTL assertions compare it with the entry in the cycle of use. The
+ellipse stage raises its request for one cycle only, so the multiplier must
+be ready in every cycle in which the stage raises it. The stage issues one
+product for each multiplication of its program and none while a product is
+in flight, because it takes the first product that returns as the result of
+its current step.
 
 3.5.1 Fitter widths
 ~~~~~~~~~~~~~~~~~~~
@@ -669,8 +672,9 @@ sample port) to the first beat of its packet with gz_ready high. An
 iteration of the fit takes max(2 N / FIT_LANES, N) cycles for the list and
 at most 2,000 for the solve, for N edge points, so a third lane adds no
 speed. The budget for N = 512 is given in the following table, beside the
-figures that the fitter's unit bench measured at the worst of 433 fits
-(list pass 1,037 and 528 cycles, solve 1,672, ellipse stage 815).
+figures that the fitter's unit bench measured at the worst of 433 fits on
+the release 2.0 RTL (list pass 1,037 and 528 cycles, solve 1,672, ellipse
+stage 815).
 
 .. table:: Result latency, N = 512
 
@@ -683,8 +687,18 @@ figures that the fitter's unit bench measured at the worst of 433 fits
    total                35,192                          31,096
    limit                40,000                          40,000
    margin               4,808 (12%)                     8,904 (22%)
-   measured fit         22,337                          18,265
+   fit, release 2.0     22,337                          18,265
+   fit, release 2.1     22,809                          18,737
    ===================  ==============================  ==============================
+
+Release 2.1 registers the solver's moment term before the build adds it and
+its pivot test before the pivot is judged. Each of the 27 build steps of
+both passes and each of the five pivot tests then takes one cycle more, so a
+complete solve takes 59 cycles more (1,731 for the unit bench's worst) and a
+fit at most 8 x 59 = 472 more. The last row adds these to the measured fit.
+Sign-off's bench check on the release 2.1 RTL gave a result latency of
+24,716 cycles, 472 more than the 24,244 of run r20, as the added cycles
+predict.
 
 The image pass reads 3,072 words, and the single-port line buffer takes one
 write and two reads for each of them, so the pass needs 3 x 3,072 = 9,216
@@ -1049,15 +1063,20 @@ input low, and scan insertion joins it to scan_en, so every gate is open in
 shift. Synthesis adds no gate of its own, because it keeps every register
 by name and keeps the enable of a kept register as a multiplexer.
 
-The gates form two levels. A unit gate stops the whole clock subtree of the
-image processor, the fitter or the gaze port's packet logic while that unit
-is idle. Fine gates stop single register groups, below a unit gate or on the
-free core, sample or APB clock. Release 1.1 gated 3,378 of its 16,035
-flip-flops (21.1%, counted on its routed netlist). Its workload held 99.4%
-of all flip-flop cycles at the same value, and of its 85.9 mW (sign-off run
-r16) 23.2 mW went to the clock tree and 57.6 mW to the flip-flops, nearly
-all at their clock pins, against 3.5 mW for the macros (breakdown of run
-r17).
+The gates form one level, so no flip-flop's clock passes two gates, and
+every gate takes the free core, sample or APB clock at its clock pin. Fine
+gates stop single register groups. In the image processor, the fitter and
+the gaze port's packet logic, a unit gate stops the registers that have no
+fine gate while the unit is idle, and its enable is also a term of every
+fine gate's enable in the unit (section 6.3.2). Release 2.0 placed the unit
+gates in front of their units' fine gates, and that second level took the
+core clock's insertion to 3.89 ns against 3.0 ns (run r20, section 6.3.5).
+
+Release 1.1 gated 3,378 of its 16,035 flip-flops (21.1%, counted on its
+routed netlist). Its workload held 99.4% of all flip-flop cycles at the same
+value, and of its 85.9 mW (sign-off run r16) 23.2 mW went to the clock tree
+and 57.6 mW to the flip-flops, nearly all at their clock pins, against
+3.5 mW for the macros (breakdown of run r17).
 
 6.3.1 Gate rule
 ~~~~~~~~~~~~~~~
@@ -1095,25 +1114,64 @@ time than a few gates do.
 ~~~~~~~~~~~~~~~~
 
 Each unit gate is driven by an enable register of its unit that runs on the
-free core clock. The register resets to 1, so the unit's clock runs during
-rst_n and in the cycle after it. Each enable also takes the unit's incoming
-start or valid signal directly, because the unit takes its input in the
-cycle in which that signal is high, and the unit's outgoing pulses, so that
-each of them falls after one cycle whatever the unit's state did. An RTL
-assertion in each unit checks that an outgoing pulse or a beat on the port
-has an open gate. The unit gates are given in the following table.
+free core clock. The register resets to 1, so the unit's gates are open
+during rst_n and in the cycle after it. Each enable also takes the unit's
+incoming start or valid signal directly, because the unit takes its input in
+the cycle in which that signal is high, and the unit's outgoing pulses, so
+that each of them falls after one cycle whatever the unit's state did. An
+RTL assertion in each unit checks that an outgoing pulse or a beat on the
+port has an open gate. The unit gates are given in the following table, with
+the flip-flops that each gate clocks itself, as counted on the routed
+netlist of release 2.0 (run r20).
 
 .. table:: Unit gates
 
-   ==========  ==========================================  ==============================================  ==============================================
-   Unit        Enable register (reset 1)                   Gate enable                                     Closes
-   ==========  ==========================================  ==============================================  ==============================================
-   image_proc  unit_active <= img_valid, or state not      unit_active, img_valid, fit_start,              two cycles after the state returns to idle,
+   ==========  ==========================================  ==============================================  ==============================================  ==========
+   Unit        Enable register (reset 1)                   Gate enable                                     Closes                                          Flip-flops
+   ==========  ==========================================  ==============================================  ==============================================  ==========
+   image_proc  unit_active <= img_valid, or state not      unit_active, img_valid, fit_start,              two cycles after the state returns to idle,     532
                idle, or fit_start, or fitter_claimed       nofit_valid or img_release                      once fitter_claimed has fallen
-   fitter      unit_active <= fit_start or fit_busy        fit_start, unit_active or pkt_valid             in the cycle after pkt_valid and fit_busy fall
-   gaze_tx     port_active <= fit_valid, nofit_valid, a    port_active, fit_valid or nofit_valid           one cycle after gz_valid and the skid valid
+   fitter      unit_active <= fit_start or fit_busy        fit_start, unit_active or pkt_valid             in the cycle after pkt_valid and fit_busy fall  96
+   gaze_tx     port_active <= fit_valid, nofit_valid, a    port_active, fit_valid or nofit_valid           one cycle after gz_valid and the skid valid     85
                place occupied, gz_valid or the skid valid                                                  fall with every place empty
-   ==========  ==========================================  ==============================================  ==============================================
+   ==========  ==========================================  ==============================================  ==============================================  ==========
+
+The gate enable of the table, with the reset term that every gate carries
+(section 6.3.1), is the unit term (unit_enable || !rst_n), which each unit
+computes once. The unit gate keeps this enable and clocks only the registers
+without a fine gate, on unit_clk. Every fine gate of the unit takes the free
+core clock, and its enable is its release 2.0 enable, unchanged and with any
+!rst_n term that it had, AND the unit term. The unit term is in the fine
+enables so that no flip-flop sits behind two gates while each fine gate
+still closes in every cycle in which the unit gate closed. Every register is
+then clocked in exactly the cycles of release 2.0, and the units behave as
+before cycle for cycle. The unit term enters 38 fine gates in the fitter, 13
+in the image processor and 3 in the gaze port, which clocked the 11,082
+flip-flops that sat behind both levels in release 2.0 (run r20).
+
+A submodule that received unit_clk as its clock in release 2.0 has the
+inputs of the following table instead, with the same names in every
+submodule.
+
+.. table:: Clock inputs of a submodule in a unit
+
+   ===========  ==================================================================
+   Input        Carries
+   ===========  ==================================================================
+   clk          the free core clock, for the submodule's fine gates
+   unit_clk     the unit gate's clock, only where the submodule has registers
+                without a fine gate
+   unit_enable  the unit term, as computed in the unit
+   ===========  ==================================================================
+
+The line buffer's memory wrapper (sram_256x32) runs on the free clock, like
+the wrappers of the image banks and the edge list, with its capture gate
+enabled by read_taken alone. Behind the unit gate its macro clock pin would
+come about 0.4 ns after its capture gate, against the rule of section 6.1
+that a memory clock pin leads its capture registers. The pass issues no
+line buffer access while the unit term is 0, which an RTL assertion in
+image_proc checks, so the macro sees the accesses of release 2.0, and an
+idle macro pin draws no energy (section 4.2).
 
 fit_valid in gaze_tx is the fitter's pkt_valid, and nofit_valid is the
 image processor's packet without a fit. fitter_claimed is set by fit_start
@@ -1122,22 +1180,23 @@ cycle in which it takes a packet to the cycle after the packet's last beat
 was accepted, so a packet waiting with gz_ready low keeps the port open.
 
 The edge list (its memory, queue, pointers and debug port) stays outside
-the image processor's unit gate, on fine gates of its own, because the
-fitter reads it through a whole fit and APB debug reads reach it while the
-image processor is idle. The line buffer, which only the pass reads, sits
-behind the unit gate with its memory clock pin. clk_core leaves the block
-from the free core clock beside gaze_tx, not from the port's unit gate.
+the image processor's unit gate, on fine gates of its own without the unit
+term, because the fitter reads it through a whole fit and APB debug reads
+reach it while the image processor is idle. clk_core leaves the block from
+the free core clock beside gaze_tx, not from the port's unit gate.
 
-The fitter's registers change only while it is busy, so its unit gate meets
-the rule of section 6.3.1 directly. The image processor closes two cycles
-after its state returns to idle, when its pass pipeline is empty. Its mean
-divider's stages load in every cycle and then hold the last values of the
-pass, which differ from what they would load next, but nothing reads them
-without a valid bit, and those bits are all 0. The divider is the only group
-that a gate stops while it would still change, and the gate only
-keeps data that no valid bit qualifies. The gaze port closes one cycle after its queue has
-emptied, when every register of its packet logic, gz_data and gz_last
-included, holds the value that it would load again.
+The fitter's registers change only while it is busy, so its unit term meets
+the rule of section 6.3.1 directly. The image processor's term falls two
+cycles after its state returns to idle, when its pass pipeline is empty. Its
+mean divider's stages load in every cycle and then hold the last values of
+the pass, which differ from what they would load next, but nothing reads
+them without a valid bit, and those bits are all 0. The divider is the only
+group that a gate stops while it would still change, and the gate only keeps
+data that no valid bit qualifies. The gaze port's term falls one cycle after
+its queue has emptied, when every register of its packet logic, gz_data and
+gz_last included, holds the value that it would load again. Since the unit
+term is in every fine enable of its unit, these arguments hold for the fine
+gates as they do for the unit gate.
 
 6.3.3 Fine gates
 ~~~~~~~~~~~~~~~~
@@ -1181,8 +1240,8 @@ routed netlist that is neither behind a gate nor in one of these classes.
                      the FIFO's Gray pointer synchronizers
    clock switch      the clock switch and its own synchronizers                  runs on clk_hi and clk_lo ahead of the core
                                                                                  mux, with latch gates of its own
-   gate enable       unit_active, port_active, the memory wrappers'              they open the gates, so they run on the free
-                     read_taken                                                  clock
+   gate enable       unit_active, port_active, the read_taken registers of the   they open the gates, so they run on the free
+                     memory wrappers outside the units                           clock
    every cycle       pipeline and shift registers that load in every cycle       any superset of their load is always open
                      (sample front end stages and input capture, FIFO read
                      register, settled calibration copy, lane stage bits,
@@ -1206,9 +1265,10 @@ A gate is placed at the centre of the registers that it clocks, a unit
 gate too. The gate has one size, so it drives at most four flip-flops
 directly, a buffer of four beside it for five to eight, and otherwise a tree
 that the tree builder grows from the gate, with its first buffer beside the
-gate. The three unit gates get taps of their own on the core trunk, which
-the branch balance delays like every other tap. A fine gate on the free
-clock is a sink of the tap of its region.
+gate. Each of the three units keeps a tap of its own on the core trunk,
+which the branch balance delays like every other tap. The tap drives the
+unit gate and a tree of the free clock to the unit's fine gates. A fine gate
+outside the units is a sink of the tap of its region.
 
 The builder balances the sinks of one net, and a gate is one sink, so the
 registers behind a gate would come later than those beside it by the gate
@@ -1220,31 +1280,169 @@ clock pin is delayed to 0.1 ns before its capture gate, so that it still
 leads its capture registers. The clk_smp and APB trees are built by the
 builder alone, so the sample input capture keeps its short branch.
 
-A gate level adds the gate's delay (about 0.2 ns at the slow corner,
-estimate) and its tree to the insertion of its registers. Below a unit gate
-a fine gate is a second level. The core insertion must stay within 3.0 ns
-and the skew within 0.6 ns, against 2.20 to 2.45 ns in release 1.1, so the
-two levels and their trees have about 0.5 ns between them (estimate). A gate
-and its latch switch in every cycle of the clock at their input, so a gate
-below a closed unit gate costs nothing, and a fine gate on the free clock
-costs its clock pin in every cycle.
+The clock stages of release 2.0 were measured on the routed layout of run
+r20 at the slow corner, with the flow's extracted parasitics, propagated
+clocks and the 5% late derate of the constraints, as the clock report reads
+them. The latest register behind both levels in each unit, and the latest
+register behind a fine gate on the free clock (a capture register of image
+A's bank 1), give the stage delays of the following table in FULL. In LOW
+the stage from clk_lo to the core clock root takes 0.782 ns, and every other
+stage is the same.
 
-A gate's latch samples its enable before the rising edge at the gate, which
-is a gate and a tree earlier than at its flip-flops. The enable of a fine
-gate therefore has 0.3 to 0.5 ns less time than a D input of the same
-registers (estimate), which is why enables are registers or a few gates.
-A unit gate's enable can lose up to about 1.1 ns, since its gate is early
-by both levels and its enable comes from a register of another unit, which
-still leaves about 6 ns in FULL. Sign-off times every enable as a setup and
-hold check at the gate's latch. On the thinnest paths of
-release 1.1 the enables are exact register bits or state decodes: the lane
-stages (+0.336 ns to e_term3 and unit3_hold) load on their stage bit, the
-solver's addend_reg (+0.337 ns) on one state, so both lose their hold
-multiplexer and one cell of the path. The unit gates' enables come from
-registers of the neighbouring unit (img_valid from the binner, fit_start
-from the image processor, the packet valids from the fitter and the image
-processor), so each unit gate and its enable register are placed where
-those signals arrive.
+.. table:: Clock stages of the latest registers, release 2.0 (ns, run r20, slow corner, FULL)
+
+   =================================  ==========  ======  =======  ==========
+   Stage                              image_proc  fitter  gaze_tx  Free clock
+   =================================  ==========  ======  =======  ==========
+   clk_hi to the core clock root      0.733       0.733   0.733    0.733
+   core clock root to the tap output  0.700       0.570   0.628    0.911
+   delay cells in front of the tap    0.000       0.362   0.674    1.664
+   unit gate                          0.214       0.216   0.207    .
+   unit tree to the fine gate         0.861       0.608   0.481    .
+   delay cells in the unit tree       0.258       0.247   0.335    .
+   fine gate                          0.329       0.333   0.328    0.176
+   leaf tree to the register          0.485       0.691   0.315    0.406
+   register                           3.580       3.760   3.701    3.890
+   =================================  ==========  ======  =======  ==========
+
+The core clock root is the output of the core test mux, behind the input
+test mux, the switch's gate and its OR. The tap stage holds the root and
+branch buffers of the trunk, the tap buffer and their wire. From the unit
+gate to a fine gate the image processor's unit tree has four buffer stages
+(a drive buffer, two levels and the gate's leaf), and those of the fitter
+and the gaze port have three. Every fine gate in the units drives the
+builder's tree through a 16-size inverter and takes 0.32 to 0.37 ns, while a
+gate that drives a buffer of eight, as the binner's capture gates do, takes
+0.17 to 0.27 ns. Delay cells make up 0.26 to
+1.66 ns of these paths. Without them, the deepest branch of release 2.0 ends
+at 3.448 ns in FULL and 3.497 ns in LOW, on the image processor's glint list
+behind its unit gate and u_centroid_gate.
+
+The one-level budget of that branch is given in the following table. With
+its unit gate taken off and the trees of release 2.0 kept, the branch would
+end at 3.234 ns in FULL and 3.283 ns in LOW (estimate from the r20
+stages). Then 954 sinks of the image processor would lie over 3.0 ns in
+FULL, and in LOW 1,122 of the image processor and 243 of the fitter's
+lane 0, whose deepest branch would end at 3.013 ns. The budget therefore
+also shortens two trees. The tree from a tap to its unit's fine gates
+carries only those gates (13 in the image processor, 38 in the fitter), so
+it is given three buffer stages, which took 0.608 to 0.646 ns in the
+fitter's unit tree. The leaf tree of a gate is given four stages, one fewer
+than those of u_centroid_gate and the fitter's lane stage gates, whose
+builder stages took 0.14 to 0.18 ns each. The same stage budgets hold on
+every branch of the units, since no other unit's trunk stage is longer than
+the image processor's 0.700 ns.
+
+.. table:: One-level insertion budget of the deepest branch (ns, slow corner)
+
+   =================================  =========  =====  =====  ===================================
+   Stage                              r20, FULL  FULL   LOW    Source
+   =================================  =========  =====  =====  ===================================
+   clock pin to the core clock root   0.733      0.733  0.782  r20
+   core clock root to the tap output  0.700      0.700  0.700  r20
+   unit gate                          0.214      .      .      taken off
+   tap to the fine gate               0.851      0.650  0.650  estimate, three buffer stages
+   fine gate                          0.326      0.330  0.330  r20
+   leaf tree to the register          0.624      0.500  0.500  estimate, four stages
+   delay cells                        0.000      0.000  0.000  none on the deepest branch
+   latest register                    3.448      2.913  2.962  limit 3.0
+   earliest register allowed          .          2.313  2.362  skew limit 0.6
+   =================================  =========  =====  =====  ===================================
+
+The budget leaves 0.087 ns in FULL and 0.038 ns in LOW. Every other branch
+gets delay cells up to within 0.6 ns of the deepest. Without delay cells the
+earliest core sink of release 2.0 ends at 1.551 ns in FULL (run r20), so the
+shallowest branches still need about 0.8 ns of them. The budget is a plan
+figure, and the clock report of the first one-level layout measures it.
+
+The stage figures use the flow's extracted parasitics, as the clock report
+does, and reproduce its 3.890 ns in FULL and 3.939 ns in LOW. Read with
+sign-off's slow-corner parasitics, the same layout puts its latest register
+at 4.059 ns and the end of its deepest branch without delay cells at
+3.898 ns in FULL, or 3.675 ns with one level, mostly because the wire of the
+trunk and of the unit trees is slower (run r20's layout). The budget does
+not cover that difference.
+
+A gate's latch samples its enable before the rising edge at the gate. With
+one level a fine gate of a unit sits on the free clock, one gate and at
+least part of a unit tree earlier than in release 2.0, so its enable has
+less time. The time left is worked out in the following table for an enable
+launched by a register at the full insertion of 3.0 ns and captured by a
+fine gate at the arrival of the earliest unit tap, the image processor's,
+which is the worst case.
+
+.. table:: Enable timing at a fine gate (ns, slow corner, FULL)
+
+   ==========================================  =======  =============================================
+   Item                                        Time     Source
+   ==========================================  =======  =============================================
+   clock period                                7.8125   constraints
+   setup uncertainty                           -0.2344  constraints
+   gate clock pin, early arrival at the tap    +1.297   r20
+   common path pessimism (trunk root)          +0.085   r20
+   latch setup of sg13g2_slgcp_1               -0.520   r20, least-slack unit gate path (fine: 0.373)
+   launching register, late insertion          -3.000   limit of section 6.1
+   clock to output of sg13g2_sdfrbpq_1         -0.305   r20
+   time left from the output to the gate       5.135    estimate
+   ==========================================  =======  =============================================
+
+In release 2.0 the enable path with the least slack at a fine gate took
+4.14 ns from its register's output to the gate, with +1.708 ns of slack
+behind the unit tree (the fitter's reset into a lane stage gate through
+twelve repair buffers, run r20). In LOW the
+same count leaves 27.9 ns. Hold at the latch gains what setup loses.
+
+The unit term is a function of unit_active (port_active in the gaze port),
+the unit's incoming start or valid signal and its outgoing pulses, all of
+them register outputs, and it fans out to every fine gate of its unit. From
+the output of those registers, through the OR of its terms, the fanout and
+the AND with each fine enable, it must reach every fine gate within 5.1 ns
+in FULL at the slow corner. The flow's repair may copy the unit term per
+region as the fanout calls for. A copy is the same function of the same
+registers, so it changes no cycle. Sign-off times every enable, copies
+included, as a setup and hold check at the gate's latch. On the thinnest
+paths of release 1.1 the enables are exact register bits or state decodes:
+the lane stages (+0.336 ns to e_term3 and unit3_hold) load on their stage
+bit, the solver's addend_reg (+0.337 ns) on one state, so both lose their
+hold multiplexer and one cell of the path. The unit terms take registers of
+the neighbouring unit (img_valid from the binner, fit_start from the image
+processor, the packet valids from the fitter and the image processor), so
+each unit's enable register and unit gate are placed where those signals
+arrive.
+
+A gate and its latch switch in every cycle of the clock at their clock pin.
+In release 2.0 a fine gate of a unit sat behind the unit gate and cost
+nothing while the unit was idle. With one level the 54 fine gates of the
+units and the tree cells that carry the free clock to them switch in every
+cycle, whatever the unit does. Their cost is estimated from the r20 power
+tables at the typical corner in the following table. A gate on the free
+clock whose enable is almost never high draws 1.898 uW at 128 MHz (14.8 fJ a
+cycle, the median of seven such gates in run r20), and each fine gate adds
+that in the cycles in which its unit gate was closed. A tree cell that feeds
+fine gates adds its r20 power scaled up from the unit's clock duty to every
+cycle. The duties are 0.312 for the fitter, 0.199 for the image processor
+and 0.0002 for the gaze port in the workload, and 0.456, 0.599 and 0.0006
+in the low run. The upper levels of the unit trees, which also feed
+registers, are counted whole, as if the fine gates had a copy of them.
+
+.. table:: Power added by one level (mW, estimate from run r20, typical corner)
+
+   ========================================  =====  ==============  =============
+   Part                                      Cells  Workload, FULL  Low run, LOW
+   ========================================  =====  ==============  =============
+   fine gates' clock pins and latches        54     0.075           0.014
+   tree cells that feed fine gates only      82     0.499           0.090
+   upper tree levels shared with registers   21     0.718           0.127
+   total                                     .      1.292           0.231
+   release 2.0 (run r20)                     .      15.979          7.095
+   release 2.1, estimate                     .      17.271          7.326
+   ========================================  =====  ==============  =============
+
+Both stay within the targets of section 6.4, by 0.33 mW in FULL and
+0.47 mW in LOW. Without the shared levels the added power is 0.57 mW in FULL
+and 0.10 mW in LOW. The 240 Hz frame, whose units are idle in over 95% of
+its cycles, gains 1.66 mW by the same method, for 13.4 mW against release
+2.0's 11.8 mW (estimate).
 
 6.3.6 Mode changes, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1257,53 +1455,68 @@ across a switch passes no runt. The enables are unchanged by the mode, so
 FULL and LOW gate the same cycles.
 
 rst_n alone sets the unit enable registers to 1 and resets the other
-registers asynchronously, whatever their gates do. The registers without
-reset behind a unit gate see clocks through the reset, as in release 1.1.
-presetn alone resets the transfer registers of apb_regs asynchronously, so
-the enables of its transfer and write gates may fall at any moment. A pulse
-cut by that reaches only registers whose multiplexer holds them, except the
-register being written, whose value specification section 2.4 already
-leaves open. The committed set's gate takes only registers with the
-power-up-only reset, so neither reset alone moves it.
+registers asynchronously, whatever their gates do. The fine gates of a unit
+see clk directly, and both factors of their enables are 1 while rst_n is
+low wherever the fine enable has a reset term, because each fine enable
+keeps the reset term of its registers (section 6.3.1) and the unit term
+holds !rst_n. rst_n therefore opens the unit gates and every fine gate whose
+registers have a reset. A fine gate whose registers have no reset keeps its
+release 2.0 enable without the term and stays closed through rst_n, as it
+did in release 2.0, since its registers hold data that a reset valid bit
+qualifies. presetn
+alone resets the transfer registers of apb_regs asynchronously, so the
+enables of its transfer and write gates may fall at any moment. A pulse cut
+by that reaches only registers whose multiplexer holds them, except the
+register being written, whose value specification section 2.4 already leaves
+open. The committed set's gate takes only registers with the power-up-only
+reset, so neither reset alone moves it.
 
-In shift every gate is open through its test input. In capture the gates
-follow their enables, which come from scan flip-flops loaded by the shift,
-so a closed gate holds its registers through the capture cycle as the
-patterns expect.
+In shift every gate is open through its test input, the unit gates and the
+fine gates alike, and no flip-flop's clock passes a second gate. In capture
+the gates follow their enables, which come from scan flip-flops loaded by
+the shift, so a closed gate holds its registers through the capture cycle as
+the patterns expect.
 
 Capture with gates closed is not timed in any mode, as the scan
 flip-flops' scan enable is not: scan_en is held at 1 in shift and at 0 in
 the functional modes, and it settles for a whole scan_clk period of 40 ns
 before a capture edge.
 
-A unit gate stays open until the last result of its unit has been taken.
-The fitter's gate stays open in the cycle of pkt_valid and the image
-processor's in the cycle of fit_start, nofit_valid and img_release, because
-those pulses are terms of the gate enables, so gaze_tx, the fitter and the
-binner see each pulse fall. The done pulses of the divider, CORDIC, square
-root and ellipse stage are in their gates' enables, and an assertion in
-each checks that a done pulse lasts one cycle.
+The unit term stays 1 until the last result of its unit has been taken. It
+is 1 in the cycle of the fitter's pkt_valid and of the image processor's
+fit_start, nofit_valid and img_release, because those pulses are its terms,
+so gaze_tx, the fitter and the binner see each pulse fall, and the unit
+gate and every fine gate of the unit are open in that cycle. The done
+pulses of the divider, CORDIC, square root and ellipse stage are in their
+gates' enables, and an assertion in each checks that a done pulse lasts one
+cycle.
 
 6.4 Power targets
 -----------------
 
-The power targets of release 2.0 are given in the following table, at the
-typical corner with the activity of the testbench runs. A 240 Hz frame in
-FULL lasts 533,333 core cycles with under 25,000 of processing, so its power
-is estimated from the measured figures by the method of the run record.
+The power targets of release 2.1 are given in the following table, at the
+typical corner with the activity of the testbench runs, beside the figures
+of release 2.0. They allow the one-level release about 10% above release
+2.0. A 240 Hz frame in FULL lasts 533,333 core cycles with under 25,000 of
+processing, so its power is estimated from the measured figures by the
+method of run r17. It is reported beside release 2.0's figure without a
+target, because it is an estimate and no sign-off run measures it. The
+one-level gates cost most in that frame, where the units are idle, and
+section 6.3.5 estimates the rise.
 
 .. table:: Power targets
 
-   ===============================  ===========  ===========================
-   Figure                           Target       Release 1.1
-   ===============================  ===========  ===========================
-   workload in FULL                 60 mW        85.9 mW (r16)
-   low run in LOW                   19 mW        27.2 mW (r17, on the r16 layout)
-   240 Hz frame in FULL             none         84.5 mW (r17, estimate)
-   ===============================  ===========  ===========================
+   ===============================  ===============  ===========================
+   Figure                           Target           Release 2.0
+   ===============================  ===============  ===========================
+   workload in FULL                 at most 17.6 mW  15.98 mW (r20)
+   low run in LOW                   at most 7.8 mW   7.09 mW (r20)
+   240 Hz frame in FULL             none             11.8 mW (r20, estimate)
+   ===============================  ===============  ===========================
 
-The workload's 60 mW is a goal of the sign-off configuration. The LOW
-figure comes from the sign-off power step on the low run (make power-low).
+The sign-off configuration keeps its goal of 60 mW for the workload. The
+LOW figure comes from the sign-off power step on the low run (make
+power-low). Section 6.3.5 estimates what the one-level gates add.
 
 7 Verification plan
 ===================

@@ -6,6 +6,8 @@ module edge_finder
   import cabourg_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          unit_clk,
+  input  logic                          unit_enable,
   input  logic                          rst_n,
   input  logic [11:0]                   threshold,
 
@@ -47,7 +49,7 @@ module edge_finder
                           !centre[WORD_BITS] && !below[WORD_BITS] &&
                           (centre_dark != below_dark);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       horizontal <= 1'b0;
       vertical   <= 1'b0;
@@ -64,7 +66,7 @@ module edge_finder
 
   clock_gate u_point_gate (
     .clk     (clk),
-    .enable  (point_enable),
+    .enable  (point_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (point_clk)
   );

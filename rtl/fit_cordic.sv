@@ -4,6 +4,7 @@
 
 module fit_cordic (
   input  logic               clk,
+  input  logic               unit_enable,
   input  logic               rst_n,
   input  logic               start,
   input  logic signed [33:0] x_in,
@@ -66,7 +67,7 @@ module fit_cordic (
 
   clock_gate u_run_gate (
     .clk     (clk),
-    .enable  (run_enable || !rst_n),
+    .enable  ((run_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (run_clk)
   );

@@ -7,6 +7,7 @@ module fit_divider #(
   parameter int DEN_W = 61
 ) (
   input  logic             clk,
+  input  logic             unit_enable,
   input  logic             rst_n,
   input  logic             start,
   input  logic [NUM_W-1:0] numerator,
@@ -41,7 +42,7 @@ module fit_divider #(
 
   clock_gate u_run_gate (
     .clk     (clk),
-    .enable  (run_enable || !rst_n),
+    .enable  ((run_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (run_clk)
   );

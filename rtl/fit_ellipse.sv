@@ -4,6 +4,8 @@
 
 module fit_ellipse (
   input  logic                clk,
+  input  logic                unit_clk,
+  input  logic                unit_enable,
   input  logic                rst_n,
   input  logic                start,
   input  logic [4:0][47:0]    theta,
@@ -165,7 +167,7 @@ module fit_ellipse (
   end
 
   // The program word is registered, so every step passes through DECODE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       kind         <= DO_END;
       pair         <= '0;
@@ -228,7 +230,7 @@ module fit_ellipse (
 
   clock_gate u_product_gate (
     .clk     (clk),
-    .enable  (product_enable),
+    .enable  (product_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (product_clk)
   );
@@ -302,7 +304,7 @@ module fit_ellipse (
 
   clock_gate u_acc_gate (
     .clk     (clk),
-    .enable  (acc_enable),
+    .enable  (acc_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (acc_clk)
   );
@@ -338,7 +340,7 @@ module fit_ellipse (
   assign lambda         = minor_next ? lambda_major : lambda_minor;
   assign saturated_next = (|acc[159:39]) || (acc[38:0] >= {lambda, 6'd0});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       saturated <= 1'b0;
     end else begin
@@ -374,14 +376,15 @@ module fit_ellipse (
   assign cordic_x_in  = 34'sh4000_0000 - $signed({c_value[32:0], 1'b0});
 
   fit_cordic u_cordic (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (cordic_start),
-    .x_in  (cordic_x_in),
-    .y_in  (b_value[33:0]),
-    .done  (cordic_done),
-    .x_out (cordic_x),
-    .z_out (cordic_z)
+    .clk         (clk),
+    .unit_enable (unit_enable),
+    .rst_n       (rst_n),
+    .start       (cordic_start),
+    .x_in        (cordic_x_in),
+    .y_in        (b_value[33:0]),
+    .done        (cordic_done),
+    .x_out       (cordic_x),
+    .z_out       (cordic_z)
   );
 
   logic        isqrt_start;
@@ -391,12 +394,13 @@ module fit_ellipse (
   assign isqrt_start = (state == SEMI_DIV_WAIT) && div_done;
 
   fit_isqrt u_isqrt (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (isqrt_start),
-    .value (div_quotient[35:12]),
-    .done  (isqrt_done),
-    .root  (isqrt_root)
+    .clk         (clk),
+    .unit_enable (unit_enable),
+    .rst_n       (rst_n),
+    .start       (isqrt_start),
+    .value       (div_quotient[35:12]),
+    .done        (isqrt_done),
+    .root        (isqrt_root)
   );
 
   // --------------------------------------------------------------------------
@@ -448,7 +452,7 @@ module fit_ellipse (
 
   clock_gate u_sequencer_gate (
     .clk     (clk),
-    .enable  (sequencer_enable || !rst_n),
+    .enable  ((sequencer_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (sequencer_clk)
   );

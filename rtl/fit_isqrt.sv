@@ -4,6 +4,7 @@
 
 module fit_isqrt (
   input  logic        clk,
+  input  logic        unit_enable,
   input  logic        rst_n,
   input  logic        start,
   input  logic [23:0] value,
@@ -35,7 +36,7 @@ module fit_isqrt (
 
   clock_gate u_run_gate (
     .clk     (clk),
-    .enable  (run_enable || !rst_n),
+    .enable  ((run_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (run_clk)
   );

@@ -4,6 +4,8 @@
 
 module fit_lane (
   input  logic                   clk,
+  input  logic                   unit_clk,
+  input  logic                   unit_enable,
   input  logic                   rst_n,
   input  logic                   clear,
   input  logic                   point_valid,
@@ -28,7 +30,7 @@ module fit_lane (
   logic [9:0] stage;
   logic       merge_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage   <= '0;
       merge_b <= 1'b0;
@@ -59,7 +61,7 @@ module fit_lane (
 
   clock_gate u_point_gate (
     .clk     (clk),
-    .enable  (point_valid),
+    .enable  (point_valid && unit_enable),
     .scan_en (1'b0),
     .gclk    (point_clk)
   );
@@ -73,7 +75,7 @@ module fit_lane (
 
   clock_gate u_stage0_gate (
     .clk     (clk),
-    .enable  (stage[0]),
+    .enable  (stage[0] && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage0_clk)
   );
@@ -99,7 +101,7 @@ module fit_lane (
 
   clock_gate u_stage1_gate (
     .clk     (clk),
-    .enable  (stage[1]),
+    .enable  (stage[1] && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage1_clk)
   );
@@ -153,7 +155,7 @@ module fit_lane (
 
   clock_gate u_stage2_gate (
     .clk     (clk),
-    .enable  (stage[2]),
+    .enable  (stage[2] && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage2_clk)
   );
@@ -184,7 +186,7 @@ module fit_lane (
 
   clock_gate u_stage3_gate (
     .clk     (clk),
-    .enable  (stage[3]),
+    .enable  (stage[3] && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage3_clk)
   );
@@ -258,7 +260,7 @@ module fit_lane (
 
   clock_gate u_stage4_gate (
     .clk     (clk),
-    .enable  (stage[4]),
+    .enable  (stage[4] && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage4_clk)
   );
@@ -295,7 +297,7 @@ module fit_lane (
 
   clock_gate u_stage5_gate (
     .clk     (clk),
-    .enable  (stage[5]),
+    .enable  (stage[5] && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage5_clk)
   );
@@ -326,7 +328,7 @@ module fit_lane (
 
   clock_gate u_stage6_gate (
     .clk     (clk),
-    .enable  (stage[6]),
+    .enable  (stage[6] && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage6_clk)
   );
@@ -378,7 +380,7 @@ module fit_lane (
 
   clock_gate u_stage7_gate (
     .clk     (clk),
-    .enable  (stage[7] || !rst_n),
+    .enable  ((stage[7] || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (stage7_clk)
   );
@@ -420,7 +422,7 @@ module fit_lane (
 
   clock_gate u_gate (
     .clk     (clk),
-    .enable  (gate_enable),
+    .enable  (gate_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (gated_clk)
   );

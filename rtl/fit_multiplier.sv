@@ -4,6 +4,8 @@
 
 module fit_multiplier (
   input  logic               clk,
+  input  logic               unit_clk,
+  input  logic               unit_enable,
   input  logic               rst_n,
   input  logic               in_valid,
   output logic               in_ready,
@@ -38,7 +40,7 @@ module fit_multiplier (
 
   assign in_ready = (step == 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step      <= '0;
       finish    <= 1'b0;
@@ -109,14 +111,14 @@ module fit_multiplier (
 
   clock_gate u_operand_gate (
     .clk     (clk),
-    .enable  (operand_enable),
+    .enable  (operand_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (operand_clk)
   );
 
   clock_gate u_digit_gate (
     .clk     (clk),
-    .enable  (digit_enable),
+    .enable  (digit_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (digit_clk)
   );
@@ -180,7 +182,7 @@ module fit_multiplier (
 
   clock_gate u_top_gate (
     .clk     (clk),
-    .enable  (top_enable),
+    .enable  (top_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (top_clk)
   );

@@ -4,6 +4,8 @@
 
 module fit_solver (
   input  logic                clk,
+  input  logic                unit_clk,
+  input  logic                unit_enable,
   input  logic                rst_n,
   input  logic                start,
   output logic [3:0]          moment_index,
@@ -31,11 +33,13 @@ module fit_solver (
 
   typedef enum logic [4:0] {
     IDLE,
+    BUILD_SELECT,
     BUILD_FETCH,
     BUILD_LOW,
     BUILD_MIDDLE,
     BUILD_HIGH,
     BUILD_END,
+    PIVOT_READ,
     PIVOT,
     ROW,
     NEGATE_LOW,
@@ -113,6 +117,38 @@ module fit_solver (
 
   assign moment_index = term_moment;
 
+  // --------------------------------------------------------------------------
+  // Term registers, loaded in BUILD_SELECT
+  // --------------------------------------------------------------------------
+
+  logic [48:0] moment_reg;
+  logic [5:0]  term_shift_reg;
+  logic        term_negate_reg;
+  logic        term_first_reg;
+  logic        term_last_reg;
+  logic        select_enable;
+  logic        select_clk;
+
+  assign select_enable = (state == BUILD_SELECT);
+
+  // Every fine gate of the solver takes the fitter's unit enable as a term
+  // and runs on the free clock. No flip-flop then sits behind two gates, and
+  // each gate is still closed in every cycle in which the unit gate was.
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (select_enable && unit_enable),
+    .scan_en (1'b0),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    moment_reg      <= moment;
+    term_shift_reg  <= term_shift;
+    term_negate_reg <= term_negate;
+    term_first_reg  <= term_first;
+    term_last_reg   <= term_last;
+  end
+
   // Entries 0 to 14 are G's upper triangle by rows, 15 to 19 are h
   logic [4:0] entry_index;
   logic [4:0] entry_mirror;
@@ -139,7 +175,7 @@ module fit_solver (
   end
 
   // --------------------------------------------------------------------------
-  // Build accumulator, the term registered and then added in three steps
+  // Build accumulator, the term shifted and then added in three steps
   // --------------------------------------------------------------------------
 
   logic [51:0] term_value;
@@ -155,11 +191,11 @@ module fit_solver (
   logic [3:0]  shift;
   logic signed [51:0] scaled;
 
-  assign term_value = 52'($signed(moment)) << term_shift;
-  assign addend     = term_negate ? ~term_value : term_value;
-  assign sum_low    = {1'b0, term_first ? 18'd0 : sum[17:0]} + {1'b0, addend_reg[17:0]} + {18'd0, term_negate};
-  assign sum_middle = {1'b0, term_first ? 17'd0 : sum[34:18]} + {1'b0, addend_reg[34:18]} + {17'd0, sum_carry};
-  assign sum_high   = {1'b0, term_first ? 17'd0 : sum[51:35]} + {1'b0, addend_reg[51:35]} + {17'd0, sum_carry};
+  assign term_value = 52'($signed(moment_reg)) << term_shift_reg;
+  assign addend     = term_negate_reg ? ~term_value : term_value;
+  assign sum_low    = {1'b0, term_first_reg ? 18'd0 : sum[17:0]} + {1'b0, addend_reg[17:0]} + {18'd0, term_negate_reg};
+  assign sum_middle = {1'b0, term_first_reg ? 17'd0 : sum[34:18]} + {1'b0, addend_reg[34:18]} + {17'd0, sum_carry};
+  assign sum_high   = {1'b0, term_first_reg ? 17'd0 : sum[51:35]} + {1'b0, addend_reg[51:35]} + {17'd0, sum_carry};
 
   logic addend_enable;
   logic addend_clk;
@@ -167,21 +203,20 @@ module fit_solver (
   logic sum_clk;
 
   // addend_reg loads in BUILD_FETCH alone and has no hold multiplexer,
-  // which keeps a cell off the thin path from term through the moment
-  // select and the shift.
+  // which keeps a cell off the path through the shift.
   assign addend_enable = (state == BUILD_FETCH);
   assign sum_enable    = (state == BUILD_LOW) || (state == BUILD_MIDDLE) || (state == BUILD_HIGH);
 
   clock_gate u_addend_gate (
     .clk     (clk),
-    .enable  (addend_enable),
+    .enable  (addend_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (addend_clk)
   );
 
   clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (sum_enable),
+    .enable  (sum_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (sum_clk)
   );
@@ -229,6 +264,8 @@ module fit_solver (
   logic [2:0]  returned;
   logic [2:0]  products;
   logic [4:0]  low_target;
+  logic [4:0]  target_index;
+  logic [47:0] target_row;
   logic [4:0]  high_target;
   logic        high_pending;
   logic [23:0] high_operand;
@@ -236,8 +273,6 @@ module fit_solver (
   logic [47:0] work;
   logic        work_negative;
   logic [24:0] low_difference;
-  logic [23:0] low_current;
-  logic [23:0] high_current;
   logic [23:0] high_difference;
 
   always_comb begin
@@ -250,11 +285,6 @@ module fit_solver (
     end
   end
 
-  assign low_current     = (low_target == TO_WORK) ? work[23:0] : matrix[low_target][23:0];
-  assign high_current    = (high_target == TO_WORK) ? work[47:24] : matrix[high_target][47:24];
-  assign low_difference  = {1'b0, low_current} - {1'b0, mul_product[53:30]};
-  assign high_difference = high_current - high_operand - {23'd0, high_borrow};
-
   logic [24:0] negate_low;
   logic        negate_carry;
 
@@ -264,12 +294,12 @@ module fit_solver (
   logic matrix_enable;
   logic matrix_clk;
 
-  assign matrix_enable = write_entry || (mul_done && low_target != TO_WORK)
+  assign matrix_enable = write_entry || (mul_done && target_index != TO_WORK)
                       || (high_pending && high_target != TO_WORK);
 
   clock_gate u_matrix_gate (
     .clk     (clk),
-    .enable  (matrix_enable),
+    .enable  (matrix_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (matrix_clk)
   );
@@ -279,13 +309,62 @@ module fit_solver (
       matrix[entry_index]  <= scaled[47:0];
       matrix[entry_mirror] <= scaled[47:0];
     end
-    if (mul_done && low_target != TO_WORK) begin
-      matrix[low_target][23:0] <= low_difference[23:0];
+    if (mul_done && target_index != TO_WORK) begin
+      matrix[target_index][23:0] <= low_difference[23:0];
     end
     if (high_pending && high_target != TO_WORK) begin
       matrix[high_target][47:24] <= high_difference;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Product target, read one cycle ahead
+  // --------------------------------------------------------------------------
+
+  logic target_enable;
+  logic target_clk;
+
+  // A product subtracts from its row as read in the cycle before mul_done,
+  // and its high half from the read in the mul_done cycle. Both reads are
+  // exact because products return at least five cycles apart and only in
+  // these states, where i, k and products hold, so low_target is unchanged
+  // and no write reaches the row in between. The assertions compare them
+  // with a direct read.
+  assign target_enable = (state == ISSUE) || (state == DRAIN) || (state == BACK) || (state == BACK_DRAIN);
+
+  clock_gate u_target_gate (
+    .clk     (clk),
+    .enable  ((target_enable || !rst_n) && unit_enable),
+    .scan_en (1'b0),
+    .gclk    (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_index <= TO_WORK;
+    end else begin
+      target_index <= low_target;
+    end
+  end
+
+  always_ff @(posedge target_clk) begin
+    target_row <= (low_target == TO_WORK) ? work : matrix[low_target];
+  end
+
+  assign low_difference  = {1'b0, target_row[23:0]} - {1'b0, mul_product[53:30]};
+  assign high_difference = target_row[47:24] - high_operand - {23'd0, high_borrow};
+
+  logic [23:0] low_current;
+  logic [23:0] high_current;
+
+  assign low_current  = (low_target == TO_WORK) ? work[23:0] : matrix[low_target][23:0];
+  assign high_current = (high_target == TO_WORK) ? work[47:24] : matrix[high_target][47:24];
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !mul_done || (target_index == low_target && target_row[23:0] == low_current));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !high_pending || target_row[47:24] == high_current);
 
   // --------------------------------------------------------------------------
   // Product returns
@@ -295,7 +374,7 @@ module fit_solver (
 
   clock_gate u_high_gate (
     .clk     (clk),
-    .enable  (mul_done || !rst_n),
+    .enable  ((mul_done || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (high_clk)
   );
@@ -306,7 +385,7 @@ module fit_solver (
       high_operand <= '0;
       high_borrow  <= 1'b0;
     end else begin
-      high_target  <= low_target;
+      high_target  <= target_index;
       high_operand <= mul_product[77:54];
       high_borrow  <= low_difference[24];
     end
@@ -326,7 +405,7 @@ module fit_solver (
 
   clock_gate u_work_gate (
     .clk     (clk),
-    .enable  (work_enable || !rst_n),
+    .enable  ((work_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (work_clk)
   );
@@ -335,7 +414,7 @@ module fit_solver (
     if (!rst_n) begin
       work <= '0;
     end else begin
-      if (mul_done && low_target == TO_WORK) begin
+      if (mul_done && target_index == TO_WORK) begin
         work[23:0] <= low_difference[23:0];
       end
       if (high_pending && high_target == TO_WORK) begin
@@ -369,7 +448,7 @@ module fit_solver (
 
   clock_gate u_program_gate (
     .clk     (clk),
-    .enable  (program_enable || !rst_n),
+    .enable  ((program_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (program_clk)
   );
@@ -436,7 +515,7 @@ module fit_solver (
 
   clock_gate u_theta_gate (
     .clk     (clk),
-    .enable  (theta_enable || !rst_n),
+    .enable  ((theta_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (theta_clk)
   );
@@ -454,17 +533,20 @@ module fit_solver (
   // --------------------------------------------------------------------------
 
   logic pivot_low;
+  logic pivot_low_reg;
 
+  // PIVOT_READ reads the same pivot as PIVOT, so PIVOT decides on the
+  // compare registered a cycle earlier.
   assign pivot_low = $signed(read_value) <= $signed(PIVOT_LIMIT);
 
   always_comb begin
     case (state)
-      PIVOT, DIVIDE: read_index = {k, 2'd0} + {1'd0, k, 1'd0};
-      ROW:           read_index = {i, 2'd0} + {2'd0, i} + {2'd0, k};
-      BACK_START:    read_index = 5'd25 + {2'd0, k};
-      BACK:          read_index = {k, 2'd0} + {1'd0, k, 1'd0} + {2'd0, issued} + 5'd1;
-      default:       read_index = (issued == products - 3'd1) ? 5'd25 + {2'd0, k}
-                                                              : {k, 2'd0} + {1'd0, k, 1'd0} + {2'd0, issued} + 5'd1;
+      PIVOT_READ, PIVOT, DIVIDE: read_index = {k, 2'd0} + {1'd0, k, 1'd0};
+      ROW:                       read_index = {i, 2'd0} + {2'd0, i} + {2'd0, k};
+      BACK_START:                read_index = 5'd25 + {2'd0, k};
+      BACK:                      read_index = {k, 2'd0} + {1'd0, k, 1'd0} + {2'd0, issued} + 5'd1;
+      default:                   read_index = (issued == products - 3'd1) ? 5'd25 + {2'd0, k}
+                                                                          : {k, 2'd0} + {1'd0, k, 1'd0} + {2'd0, issued} + 5'd1;
     endcase
   end
 
@@ -480,7 +562,7 @@ module fit_solver (
   assign div_count     = 7'd65;
   assign div_start     = (state == DIVIDE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       resume        <= AFTER_DIVIDE;
@@ -495,10 +577,12 @@ module fit_solver (
       negate_carry  <= 1'b0;
       done          <= 1'b0;
       no_fit        <= 1'b0;
+      pivot_low_reg <= 1'b0;
     end else begin
-      done         <= 1'b0;
-      write_entry  <= 1'b0;
-      high_pending <= mul_done;
+      done          <= 1'b0;
+      write_entry   <= 1'b0;
+      high_pending  <= mul_done;
+      pivot_low_reg <= pivot_low;
 
       if (mul_done) begin
         returned <= returned + 3'd1;
@@ -507,9 +591,13 @@ module fit_solver (
       case (state)
         IDLE: begin
           if (start) begin
-            state  <= BUILD_FETCH;
+            state  <= BUILD_SELECT;
             no_fit <= 1'b0;
           end
+        end
+
+        BUILD_SELECT: begin
+          state <= BUILD_FETCH;
         end
 
         BUILD_FETCH: begin
@@ -525,25 +613,29 @@ module fit_solver (
         end
 
         BUILD_HIGH: begin
-          write_entry <= term_last;
+          write_entry <= term_last_reg;
           if (term == 5'd26) begin
             state <= BUILD_END;
           end else begin
-            state <= BUILD_FETCH;
+            state <= BUILD_SELECT;
           end
         end
 
         BUILD_END: begin
           if (measure) begin
-            state <= BUILD_FETCH;
+            state <= BUILD_SELECT;
           end else begin
             k     <= '0;
-            state <= PIVOT;
+            state <= PIVOT_READ;
           end
         end
 
+        PIVOT_READ: begin
+          state <= PIVOT;
+        end
+
         PIVOT: begin
-          if (pivot_low) begin
+          if (pivot_low_reg) begin
             no_fit <= 1'b1;
             state  <= FINISH;
           end else if (k == 3'd4) begin
@@ -616,7 +708,7 @@ module fit_solver (
           if (returned == products && !high_pending) begin
             if (i == 3'd4) begin
               k     <= k + 3'd1;
-              state <= PIVOT;
+              state <= PIVOT_READ;
             end else begin
               i     <= i + 3'd1;
               state <= ROW;

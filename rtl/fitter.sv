@@ -46,6 +46,7 @@ module fitter
 
   logic unit_active;
   logic unit_enable;
+  logic unit_gate_enable;
   logic unit_clk;
 
   // The gate is open in reset and for one cycle after it, so that the
@@ -65,9 +66,15 @@ module fitter
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !pkt_valid || unit_enable);
 
+  // The fine gates of the fitter and its submodules take the free clock and
+  // have unit_gate_enable as a term of their enables. That keeps every
+  // flip-flop behind a single gate, and each fine gate still closes in every
+  // cycle in which the unit gate is closed.
+  assign unit_gate_enable = unit_enable || !rst_n;
+
   clock_gate u_unit_gate (
     .clk     (clk),
-    .enable  (unit_enable || !rst_n),
+    .enable  (unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (unit_clk)
   );
@@ -114,7 +121,9 @@ module fitter
     end
 
     fit_lane u_lane (
-      .clk         (unit_clk),
+      .clk         (clk),
+      .unit_clk    (unit_clk),
+      .unit_enable (unit_gate_enable),
       .rst_n       (rst_n),
       .clear       (pass_clear),
       .point_valid (lane_valid[l]),
@@ -205,26 +214,29 @@ module fitter
     !(ellipse_owns && ellipse_mul_valid) || mul_ready);
 
   fit_multiplier u_multiplier (
-    .clk       (unit_clk),
-    .rst_n     (rst_n),
-    .in_valid  (mul_valid),
-    .in_ready  (mul_ready),
-    .a         (mul_a),
-    .b         (mul_b),
-    .out_valid (mul_done),
-    .product   (mul_product)
+    .clk         (clk),
+    .unit_clk    (unit_clk),
+    .unit_enable (unit_gate_enable),
+    .rst_n       (rst_n),
+    .in_valid    (mul_valid),
+    .in_ready    (mul_ready),
+    .a           (mul_a),
+    .b           (mul_b),
+    .out_valid   (mul_done),
+    .product     (mul_product)
   );
 
   fit_divider u_divider (
-    .clk       (unit_clk),
-    .rst_n     (rst_n),
-    .start     (div_start),
-    .numerator (div_numerator),
-    .rem_init  (div_rem_init),
-    .divisor   (div_divisor),
-    .count     (div_count),
-    .done      (div_done),
-    .quotient  (div_quotient)
+    .clk         (clk),
+    .unit_enable (unit_gate_enable),
+    .rst_n       (rst_n),
+    .start       (div_start),
+    .numerator   (div_numerator),
+    .rem_init    (div_rem_init),
+    .divisor     (div_divisor),
+    .count       (div_count),
+    .done        (div_done),
+    .quotient    (div_quotient)
   );
 
   // --------------------------------------------------------------------------
@@ -239,7 +251,9 @@ module fitter
   assign moment_value = (moment_index <= 4'd14) ? lane_sums[0][moment_index] : 49'd0;
 
   fit_solver u_solver (
-    .clk           (unit_clk),
+    .clk           (clk),
+    .unit_clk      (unit_clk),
+    .unit_enable   (unit_gate_enable),
     .rst_n         (rst_n),
     .start         (solver_start),
     .moment_index  (moment_index),
@@ -263,7 +277,9 @@ module fitter
   );
 
   fit_ellipse u_ellipse (
-    .clk           (unit_clk),
+    .clk           (clk),
+    .unit_clk      (unit_clk),
+    .unit_enable   (unit_gate_enable),
     .rst_n         (rst_n),
     .start         (ellipse_start),
     .theta         (theta),
@@ -300,8 +316,8 @@ module fitter
   assign record_enable = fit_start || (state == CHECK);
 
   clock_gate u_record_gate (
-    .clk     (unit_clk),
-    .enable  (record_enable || !rst_n),
+    .clk     (clk),
+    .enable  ((record_enable || !rst_n) && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (record_clk)
   );
@@ -331,8 +347,8 @@ module fitter
   assign issue_enable = pass_clear || (state == PASS);
 
   clock_gate u_issue_gate (
-    .clk     (unit_clk),
-    .enable  (issue_enable || !rst_n),
+    .clk     (clk),
+    .enable  ((issue_enable || !rst_n) && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (issue_clk)
   );

@@ -45,6 +45,7 @@ module gaze_tx (
   logic       port_active;
   logic       skid_valid;
   logic       port_enable;
+  logic       port_gate_enable;
   logic       port_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,9 +61,14 @@ module gaze_tx (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(gz_valid || skid_valid) || port_enable);
 
+  // The fine gates below run on the free clock and take this enable as a
+  // term of their own, so that no flip-flop sits behind two gates and each
+  // fine gate still closes in every cycle that the unit gate does.
+  assign port_gate_enable = port_enable || !rst_n;
+
   clock_gate u_unit_gate (
     .clk     (clk),
-    .enable  (port_enable || !rst_n),
+    .enable  (port_gate_enable),
     .scan_en (1'b0),
     .gclk    (port_clk)
   );
@@ -118,8 +124,8 @@ module gaze_tx (
   assign places_enable = fit_valid || nofit_valid;
 
   clock_gate u_places_gate (
-    .clk     (port_clk),
-    .enable  (places_enable),
+    .clk     (clk),
+    .enable  (places_enable && port_gate_enable),
     .scan_en (1'b0),
     .gclk    (places_clk)
   );
@@ -207,8 +213,8 @@ module gaze_tx (
   assign output_load = !gz_valid || gz_ready;
 
   clock_gate u_skid_gate (
-    .clk     (port_clk),
-    .enable  (push),
+    .clk     (clk),
+    .enable  (push && port_gate_enable),
     .scan_en (1'b0),
     .gclk    (skid_clk)
   );
@@ -275,8 +281,8 @@ module gaze_tx (
   assign lost_enable = lost_last != 2'd0;
 
   clock_gate u_lost_gate (
-    .clk     (port_clk),
-    .enable  (lost_enable || !rst_n),
+    .clk     (clk),
+    .enable  ((lost_enable || !rst_n) && port_gate_enable),
     .scan_en (1'b0),
     .gclk    (lost_clk)
   );

@@ -6,6 +6,8 @@ module glint_finder
   import cabourg_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          unit_clk,
+  input  logic                          unit_enable,
   input  logic                          rst_n,
   input  logic                          start,
   input  logic [11:0]                   threshold,
@@ -73,7 +75,7 @@ module glint_finder
   logic [13:0] row_middle;
   logic [13:0] row_bottom;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       found <= 1'b0;
     end else begin
@@ -90,7 +92,7 @@ module glint_finder
 
   clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (sum_enable),
+    .enable  (sum_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (sum_clk)
   );
@@ -159,7 +161,7 @@ module glint_finder
 
   clock_gate u_kept_gate (
     .clk     (clk),
-    .enable  (kept_enable || !rst_n),
+    .enable  ((kept_enable || !rst_n) && unit_enable),
     .scan_en (1'b0),
     .gclk    (kept_clk)
   );
@@ -233,7 +235,7 @@ module glint_finder
   assign glint_x         = {1'b0, current.x, 1'b0} + 9'(quotient_x) - 9'd3;
   assign glint_y         = {1'b0, current.y, 2'b00} + 9'(quotient_y) - 9'd2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       centroid_busy  <= 1'b0;
       centroid_load  <= 1'b0;
@@ -275,7 +277,7 @@ module glint_finder
 
   clock_gate u_centroid_gate (
     .clk     (clk),
-    .enable  (centroid_enable),
+    .enable  (centroid_enable && unit_enable),
     .scan_en (1'b0),
     .gclk    (centroid_clk)
   );

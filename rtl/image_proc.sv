@@ -98,6 +98,7 @@ module image_proc
   // reset, settle as they do on the free clock while the reset lasts.
   logic unit_active;
   logic unit_enable;
+  logic unit_gate_enable;
   logic unit_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,9 +116,15 @@ module image_proc
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(fit_start || nofit_valid || img_release) || unit_enable);
 
+  // The fine gates, here and in the submodules, run on the free clock and
+  // take this enable as a term of their own. No flip-flop then sits behind
+  // two gates, and each fine gate still closes in every cycle that the unit
+  // gate does.
+  assign unit_gate_enable = unit_enable || !rst_n;
+
   clock_gate u_unit_gate (
     .clk     (clk),
-    .enable  (unit_enable || !rst_n),
+    .enable  (unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (unit_clk)
   );
@@ -179,8 +186,8 @@ module image_proc
   assign index_enable = take | ((state == PASS_SCAN) && (phase == 2'd0));
 
   clock_gate u_index_gate (
-    .clk     (unit_clk),
-    .enable  (index_enable || !rst_n),
+    .clk     (clk),
+    .enable  ((index_enable || !rst_n) && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (index_clk)
   );
@@ -208,8 +215,8 @@ module image_proc
   assign record_enable = take;
 
   clock_gate u_record_gate (
-    .clk     (unit_clk),
-    .enable  (record_enable),
+    .clk     (clk),
+    .enable  (record_enable && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (record_clk)
   );
@@ -258,8 +265,8 @@ module image_proc
   assign word_enable = pipe_valid[AT_DATA];
 
   clock_gate u_word_gate (
-    .clk     (unit_clk),
-    .enable  (word_enable),
+    .clk     (clk),
+    .enable  (word_enable && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (word_clk)
   );
@@ -269,7 +276,7 @@ module image_proc
   end
 
   mean_divider u_mean_divider (
-    .clk       (unit_clk),
+    .unit_clk  (unit_clk),
     .rst_n     (rst_n),
     .in_valid  (pipe_valid[AT_LOW_BIN] | pipe_valid[AT_HIGH_BIN]),
     .in_bin    (pipe_valid[AT_HIGH_BIN] ? image_word[63:32] : image_word[31:0]),
@@ -361,22 +368,22 @@ module image_proc
   assign mean_high_enable = pipe_valid[AT_MEAN_HIGH];
 
   clock_gate u_line_data_gate (
-    .clk     (unit_clk),
-    .enable  (line_data_enable),
+    .clk     (clk),
+    .enable  (line_data_enable && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (line_data_clk)
   );
 
   clock_gate u_mean_low_gate (
-    .clk     (unit_clk),
-    .enable  (mean_low_enable),
+    .clk     (clk),
+    .enable  (mean_low_enable && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (mean_low_clk)
   );
 
   clock_gate u_mean_high_gate (
-    .clk     (unit_clk),
-    .enable  (mean_high_enable),
+    .clk     (clk),
+    .enable  (mean_high_enable && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (mean_high_clk)
   );
@@ -394,18 +401,25 @@ module image_proc
     mean_high <= mean;
   end
 
+  // The line buffer runs on the free clock like the other memories, as its
+  // capture gate does: its clock pin then leads the capture registers. The
+  // pass issues no access while the unit gate is closed, which the assertion
+  // below checks, so the macro sees the same accesses as behind the gate.
   sram_256x32 u_line_buf (
-    .clk        (unit_clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .enable     (line_enable),
-    .write      (line_write),
-    .read       (line_read),
-    .address    (line_address),
-    .write_data (line_data),
-    .write_mask ('1),
-    .read_data  (line_rdata)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .enable      (line_enable),
+    .write       (line_write),
+    .read        (line_read),
+    .address     (line_address),
+    .write_data  (line_data),
+    .write_mask  ('1),
+    .read_data   (line_rdata)
   );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    unit_gate_enable || !line_enable);
 
   // --------------------------------------------------------------------------
   // Window
@@ -451,15 +465,15 @@ module image_proc
   assign column_enable = take | push;
 
   clock_gate u_window_gate (
-    .clk     (unit_clk),
-    .enable  (window_enable),
+    .clk     (clk),
+    .enable  (window_enable && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (window_clk)
   );
 
   clock_gate u_column_gate (
-    .clk     (unit_clk),
-    .enable  (column_enable || !rst_n),
+    .clk     (clk),
+    .enable  ((column_enable || !rst_n) && unit_gate_enable),
     .scan_en (1'b0),
     .gclk    (column_clk)
   );
@@ -526,7 +540,9 @@ module image_proc
   assign glint_finish = (state == PASS_DRAIN) && drained;
 
   glint_finder u_glint_finder (
-    .clk         (unit_clk),
+    .clk         (clk),
+    .unit_clk    (unit_clk),
+    .unit_enable (unit_gate_enable),
     .rst_n       (rst_n),
     .start       (take),
     .threshold   (record.cfg.glint_threshold),
@@ -543,17 +559,19 @@ module image_proc
   );
 
   edge_finder u_edge_finder (
-    .clk        (unit_clk),
-    .rst_n      (rst_n),
-    .threshold  (record.cfg.pupil_threshold),
-    .evaluate   (centre_valid),
-    .window     (window),
-    .centre_x   (centre_x),
-    .centre_y   (centre_y),
-    .horizontal (horizontal),
-    .vertical   (vertical),
-    .point_x    (point_x),
-    .point_y    (point_y)
+    .clk         (clk),
+    .unit_clk    (unit_clk),
+    .unit_enable (unit_gate_enable),
+    .rst_n       (rst_n),
+    .threshold   (record.cfg.pupil_threshold),
+    .evaluate    (centre_valid),
+    .window      (window),
+    .centre_x    (centre_x),
+    .centre_y    (centre_y),
+    .horizontal  (horizontal),
+    .vertical    (vertical),
+    .point_x     (point_x),
+    .point_y     (point_y)
   );
 
   // The list is busy from the start of a pass that writes it until the

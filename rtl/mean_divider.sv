@@ -5,7 +5,7 @@
 module mean_divider
   import cabourg_pkg::*;
 (
-  input  logic                 clk,
+  input  logic                 unit_clk,
   input  logic                 rst_n,
   input  logic                 in_valid,
   input  logic [31:0]          in_bin,
@@ -67,7 +67,7 @@ module mean_divider
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid[s] <= 1'b0;
       end else begin
@@ -75,7 +75,7 @@ module mean_divider
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       remainder[s] <= next_remainder;
       divisor[s]   <= stage_divisor[s];
       empty[s]     <= stage_empty[s];

@@ -6,12 +6,13 @@
 
 Each flip-flop's clock is traced back through buffers, inverters and delay
 cells to the clock roots in u_clock_ctrl. A flip-flop is behind a fine gate,
-a unit gate (an instance u_unit_gate in its unit), both, or none. Every
-ungated flip-flop must match a pattern of the class file, whose lines hold a
-class, a pattern of register names without bit indexes and the reason,
-separated by tabs. The
-script fails on an unparsed cell, a clock that it cannot trace, an ungated
-flip-flop of no class, and a class pattern that matches a gated one."""
+behind its unit's gate alone (an instance u_unit_gate) or ungated, and no
+clock may pass two gates. Every ungated flip-flop must match a pattern of the
+class file, whose lines hold a class, a pattern of register names without
+bit indexes and the reason, separated by tabs. The script fails on an
+unparsed cell, a clock that it cannot trace, a flip-flop behind two gates,
+an ungated flip-flop of no class, and a class pattern that matches a gated
+one."""
 
 import argparse
 import collections
@@ -117,6 +118,7 @@ def gates_of(name):
 
 counts = collections.defaultdict(collections.Counter)
 class_counts = collections.defaultdict(collections.Counter)
+stacked = collections.defaultdict(list)
 unclassed = []
 misclassed = collections.Counter()
 flops = 0
@@ -126,15 +128,14 @@ for name, (master, pins) in sorted(cells.items()):
     flops += 1
     unit = name.split(".")[0] if "." in name else "top"
     gates = gates_of(name)
-    unit_gates = [gate for gate in gates if ".u_unit_gate." in gate]
-    fine_gates = [gate for gate in gates if ".u_unit_gate." not in gate]
     register = re.sub(r"\[\d+\]", "", name.split("$")[0])
     matched = next((entry for entry in classes if fnmatch.fnmatchcase(register, entry[1])), None)
-    if fine_gates and unit_gates:
-        kind = "both"
-    elif unit_gates:
+    if len(gates) > 1:
+        kind = "stacked"
+        stacked[unit].append((name, gates))
+    elif gates and ".u_unit_gate." in gates[0]:
         kind = "unit"
-    elif fine_gates:
+    elif gates:
         kind = "fine"
     else:
         kind = "none"
@@ -149,20 +150,30 @@ if flops == 0:
     fail("no flip-flops found")
 
 # Table
+# Flip-flops behind two gates are counted in the total and the gated share
+# only, so the three columns add up to the total when the count passes.
 rows = []
 for unit in sorted(counts):
     row = counts[unit]
     total = sum(row.values())
-    gated = total - row["none"]
-    rows.append((unit, total, row["fine"], row["unit"], row["both"], row["none"], 100.0 * gated / total))
-total = [sum(row[i] for row in rows) for i in range(1, 6)]
-header = ("Unit", "Flip-flops", "Fine", "Unit gate", "Both", "Ungated", "Gated (%)")
-lines = [f"{header[0]:<16} {header[1]:>10} {header[2]:>8} {header[3]:>9} {header[4]:>8} {header[5]:>8} {header[6]:>9}"]
+    rows.append((unit, total, row["fine"], row["unit"], row["none"]))
+rows.append(("total", *(sum(row[i] for row in rows) for i in range(1, 5))))
+header = ("Unit", "Flip-flops", "Fine gate", "Unit gate only", "Ungated", "Gated (%)")
+widths = (16, 10, 9, 14, 8, 9)
+
+
+def row_text(row):
+    unit, total, fine, unit_only, ungated = row
+    return (unit, str(total), str(fine), str(unit_only), str(ungated), f"{100.0 * (total - ungated) / total:.1f}")
+
+
+print(f"{header[0]:<{widths[0]}} " + " ".join(f"{text:>{width}}" for text, width in zip(header[1:], widths[1:])))
 for row in rows:
-    lines.append(f"{row[0]:<16} {row[1]:>10} {row[2]:>8} {row[3]:>9} {row[4]:>8} {row[5]:>8} {row[6]:>9.1f}")
-lines.append(f"{'total':<16} {total[0]:>10} {total[1]:>8} {total[2]:>9} {total[3]:>8} {total[4]:>8} "
-             f"{100.0 * (total[0] - total[4]) / total[0]:>9.1f}")
-print("\n".join(lines))
+    text = row_text(row)
+    print(f"{text[0]:<{widths[0]}} " + " ".join(f"{value:>{width}}" for value, width in zip(text[1:], widths[1:])))
+stacked_total = sum(len(names) for names in stacked.values())
+stacked_units = ", ".join(f"{unit} {len(names)}" for unit, names in sorted(stacked.items()))
+print(f"Flip-flops behind two gates (must be 0): {stacked_total}" + (f" ({stacked_units})" if stacked else ""))
 print()
 print("Ungated flip-flops by class")
 by_class = collections.Counter()
@@ -175,15 +186,20 @@ for name, count in sorted(by_class.items()):
 
 if arguments.table:
     with open(arguments.table, "w") as out:
-        widths = [16, 10, 8, 9, 8, 8, 9]
         rule = "  ".join("=" * width for width in widths)
-        out.write(rule + "\n" + "  ".join(f"{text:<{width}}" for text, width in zip(header, widths)).rstrip() + "\n" + rule + "\n")
-        for row in rows + [("total", *total, 100.0 * (total[0] - total[4]) / total[0])]:
-            cells_text = [str(row[0])] + [str(value) for value in row[1:6]] + [f"{row[6]:.1f}"]
-            out.write("  ".join(f"{text:<{width}}" for text, width in zip(cells_text, widths)).rstrip() + "\n")
         out.write(rule + "\n")
+        out.write("  ".join(f"{text:<{width}}" for text, width in zip(header, widths)).rstrip() + "\n")
+        out.write(rule + "\n")
+        for row in rows:
+            out.write("  ".join(f"{text:<{width}}" for text, width in zip(row_text(row), widths)).rstrip() + "\n")
+        out.write(rule + "\n\n")
+        out.write(f"Flip-flops behind two gates (must be 0): {stacked_total}\n")
 
+# Verdict
 errors = []
+if stacked:
+    examples = [f"{names[0][0]} through {', '.join(names[0][1])}" for unit, names in sorted(stacked.items())]
+    errors.append(f"{stacked_total} flip-flops behind two gates ({stacked_units}), such as {'; '.join(examples)}")
 if unclassed:
     errors.append(f"{len(unclassed)} ungated flip-flops of no class, first {unclassed[:5]}")
 for pattern, count in sorted(misclassed.items()):
@@ -192,4 +208,4 @@ if errors:
     for error in errors:
         print(f"GATE COUNT FAIL: {error}")
     sys.exit(1)
-print(f"GATE COUNT PASS: {flops} flip-flops, {flops - total[4]} behind a gate")
+print(f"GATE COUNT PASS: {flops} flip-flops, {flops - rows[-1][4]} behind a gate, none behind two")

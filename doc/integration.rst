@@ -50,6 +50,14 @@ set of nominal extraction rules. As at sign-off, the slow SPEF carries 1.12
 times the nominal capacitance and the fast SPEF 0.88 times, through the
 capacitance unit in the header.
 
+The parasitics are extracted from the final DEF read on the technology LEF,
+so every via takes the LEF's resistance per cut (20 ohms on Via1 to Via4,
+4 ohms on TopVia1 and 2.2 ohms on TopVia2), as at sign-off. The layout
+flow's own parasitics are not handed off, because the flow writes its wire
+estimate of a tenth of those values into its database. On the release 2.0
+trees, with their via stacks at every gate and delay cell, that made the
+clock arrivals early enough to fail the hand-off check of run r20.
+
 Each SDC file stands alone. It is written back out of a timing session of
 the routed netlist with its three corners' parasitics, after the mode's
 constraint files have been read, so it names only the block's ports, clocks
@@ -57,8 +65,8 @@ and leaf pins, calls no procedure and sources no file. The port budgets
 count from the mean clock arrival of the routed trees, which the file
 carries as a reference pin on one register of each tree (in full and low a
 pclk register of the APB snapshot and a core register of the gaze port, in
-shift a scan_clk register of the fitter). The constraints apply to the
-block timed on its own.
+shift a scan_clk register of the sample front end). The constraints apply
+to the block timed on its own.
 
 The LEF gives the die, the 267 signal pins with their layers, and the
 supply pins VDD and VSS on TopMetal1 and TopMetal2. Every layer from Metal1

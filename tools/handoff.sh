@@ -6,7 +6,8 @@
 # Usage: tools/handoff.sh RESULTS OUT
 # RESULTS holds the final layout (6_final.*), OUT receives the views. The
 # layout is only read. The netlist is written by laypnr from the final
-# database with the antenna diodes kept. Each SDC is written by OpenSTA from
+# database with the antenna diodes kept, and the parasitics are extracted by
+# laypnr from the final DEF. Each SDC is written by OpenSTA from
 # the routed netlist and parasitics, each Liberty view by laypnr in a
 # session of its own with one corner loaded, at most THREADS sessions at a
 # time, and its inputs' setup and hold tables are then corrected for their
@@ -32,7 +33,7 @@ mkdir -p "$2" || exit 1
 OUT=$(cd "$2" && pwd)
 LOG=$OUT/log
 
-for view in odb def gds v spef; do
+for view in odb def gds v; do
     if [ ! -s "$RESULTS/6_final.$view" ]; then
         echo "$0: $RESULTS/6_final.$view missing or empty" >&2
         exit 1
@@ -61,6 +62,16 @@ sta_run() {
     echo "$name: exit $?" >"$LOG/$name.status"
 }
 
+# At most THREADS sessions run at a time
+running=0
+limit() {
+    if [ $running -ge "$THREADS" ]; then
+        wait
+        running=0
+    fi
+    running=$((running + 1))
+}
+
 # ----------------------------------------------------------------------------
 # Layout, netlist and parasitics
 # ----------------------------------------------------------------------------
@@ -73,9 +84,14 @@ cp "$RESULTS/6_final.gds" "$OUT/cabourg_et.gds"
 run netlist "$ROOT/flow/handoff_netlist.tcl" \
     HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_NETLIST="$OUT/cabourg_et.v"
 
+# The flow's 6_final.spef was extracted on the flow's own via resistances,
+# a tenth of the technology LEF's, so the parasitics are extracted afresh.
+run spef "$ROOT/flow/handoff_spef.tcl" \
+    HANDOFF_DEF="$RESULTS/6_final.def" HANDOFF_SPEF="$LOG/cabourg_et_nominal.spef"
+
 # Capacitance of each corner as sign-off scales it
 for corner in $CORNERS; do
-    sh "$ROOT/scripts/scale_spef.sh" $corner "$RESULTS/6_final.spef" "$OUT/cabourg_et_$corner.spef" || exit 1
+    sh "$ROOT/scripts/scale_spef.sh" $corner "$LOG/cabourg_et_nominal.spef" "$OUT/cabourg_et_$corner.spef" || exit 1
 done
 
 # ----------------------------------------------------------------------------
@@ -98,6 +114,7 @@ print(" ".join(sys.argv[3] + "/" + name for name in modes[sys.argv[2]]))
 # every arc.
 for mode in full low shift; do
     files=$(mode_files $mode) || exit 1
+    limit
     (
         HANDOFF_NETLIST="$OUT/cabourg_et.v" HANDOFF_SPEF_DIR="$OUT" HANDOFF_MODE=$mode \
         HANDOFF_FILES="$files" HANDOFF_SDC="$LOG/written_$mode.sdc" \
@@ -106,6 +123,7 @@ for mode in full low shift; do
     ) &
 done
 wait
+running=0
 for mode in full low shift; do
     written=$LOG/written_$mode.sdc
     [ -s "$written" ] || continue
@@ -121,23 +139,20 @@ done
 # Abstract and timing views
 # ----------------------------------------------------------------------------
 
+limit
 run abstract "$ROOT/flow/handoff_abstract.tcl" \
     HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_LEF="$LOG/cabourg_et_blocked.lef" &
-running=1
 for mode in $MODES; do
     for corner in $CORNERS; do
-        if [ $running -ge "$THREADS" ]; then
-            wait
-            running=0
-        fi
+        limit
         run "model_${mode}_$corner" "$ROOT/flow/handoff_model.tcl" \
             HANDOFF_DB="$RESULTS/6_final.odb" HANDOFF_SPEF="$OUT/cabourg_et_$corner.spef" \
             HANDOFF_SDC="$LOG/model_$mode.sdc" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
             HANDOFF_LIB="$LOG/cabourg_et_${mode}_${corner}_written.lib" &
-        running=$((running + 1))
     done
 done
 wait
+running=0
 
 # The abstract blocks every layer in use over the whole die, the supply
 # pins' layers too, so the pins are cut out of it for the chip's grid.
@@ -171,6 +186,7 @@ done
 "$PYTHON" "$ROOT/scripts/handoff_check.py" context --netlist "$OUT/cabourg_et.v" \
     --out "$LOG/context" >"$LOG/context.log" 2>&1 || echo "context: failed" >>"$LOG/liberty_view.log"
 for corner in $CORNERS; do
+    limit
     sta_run "port_nets_view_$corner" "$ROOT/flow/handoff_port_nets.tcl" HANDOFF_CORNER=$corner \
         HANDOFF_LIB="$LOG/cabourg_et_full_${corner}_derated.lib" HANDOFF_WRAPPER="$LOG/context/wrapper.v" \
         HANDOFF_CONTEXT="$LOG/context/context_full.sdc" HANDOFF_OUT="$LOG/port_nets_view_$corner.txt" &
@@ -182,10 +198,7 @@ for corner in $CORNERS; do
         --out "$LOG/port_nets_slews_$corner.txt" >>"$LOG/port_nets.log" 2>&1 ||
         echo "port nets $corner: failed" >>"$LOG/liberty_view.log"
     for session in driven ideal; do
-        if [ $running -ge "$THREADS" ]; then
-            wait
-            running=0
-        fi
+        limit
         if [ $session = driven ]; then
             sdc=$OUT/cabourg_et_full.sdc
             slews=
@@ -196,10 +209,10 @@ for corner in $CORNERS; do
         sta_run "port_nets_${session}_$corner" "$ROOT/flow/handoff_port_nets.tcl" HANDOFF_CORNER=$corner \
             HANDOFF_NETLIST="$OUT/cabourg_et.v" HANDOFF_SPEF="$OUT/cabourg_et_$corner.spef" \
             HANDOFF_SDC="$sdc" $slews HANDOFF_OUT="$LOG/port_nets_${session}_$corner.txt" &
-        running=$((running + 1))
     done
 done
 wait
+running=0
 for corner in $CORNERS; do
     "$PYTHON" "$ROOT/scripts/port_nets.py" excess --view "$LOG/port_nets_view_$corner.txt" \
         --ideal "$LOG/port_nets_ideal_$corner.txt" --driven "$LOG/port_nets_driven_$corner.txt" \

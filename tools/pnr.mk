@@ -44,7 +44,7 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
 
 PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-timing
+.PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-timing long-paths
 
 layout-floorplan: $(PNR_INPUTS)
 	$(PNR_MAKE) floorplan
@@ -70,3 +70,11 @@ PNR_STAGE ?= 3_place
 layout-timing: $(PNR_INPUTS)
 	$(PNR_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl STAGE=$(PNR_STAGE) \
 	  RUN_LOG_NAME_STEM=timing_$(PNR_STAGE)
+
+# Core endpoints whose data part exceeds LONG_PATHS_THRESHOLD ns at the slow
+# corner on the placed database, by register group
+LONG_PATHS_THRESHOLD ?= 7.0
+
+long-paths:
+	LONG_PATHS_DB=$(PNR_RESULTS)/3_place.odb LONG_PATHS_THRESHOLD=$(LONG_PATHS_THRESHOLD) LONG_PATHS_CLOCKS=core \
+	  $(PNR_EXE) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/long_paths.tcl

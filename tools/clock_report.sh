@@ -8,7 +8,8 @@
 # DESIGN is a saved .odb of laypnr or a DEF. Each mode (full, low) is read
 # at the slow, typical and fast corners in a session of its own. The exit
 # code is the worst of the sessions: 1 for a missed limit, 2 for a figure
-# that could not be measured.
+# that could not be measured. In FILE, {corner} stands for the corner's
+# name, so that each corner reads its own parasitics.
 
 PNR_EXE=${PNR_EXE:-/usr/local/bin/laypnr}
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -39,8 +40,13 @@ status=0
 for mode in full low; do
     for corner in slow typ fast; do
         log=$(mktemp)
+        corner_spef=$(printf '%s' "$SPEF" | sed "s/{corner}/$corner/g")
+        if [ -n "$corner_spef" ] && [ ! -s "$corner_spef" ]; then
+            echo "$0: $corner_spef not found" >&2
+            exit 2
+        fi
         CLOCK_REPORT_DESIGN=$DESIGN CLOCK_REPORT_MODE=$mode CLOCK_REPORT_CORNER=$corner \
-        CLOCK_REPORT_SPEF=$SPEF CLOCK_REPORT_PARASITICS=$PARASITICS CLOCK_REPORT_LIMITS=$LIMITS \
+        CLOCK_REPORT_SPEF=$corner_spef CLOCK_REPORT_PARASITICS=$PARASITICS CLOCK_REPORT_LIMITS=$LIMITS \
             "$PNR_EXE" -exit -no_splash "$ROOT/scripts/clock_report.tcl" >"$log" 2>&1
         code=$?
         # Only the report's own lines; a session that printed none failed.

@@ -78,3 +78,17 @@ LONG_PATHS_THRESHOLD ?= 7.0
 long-paths:
 	LONG_PATHS_DB=$(PNR_RESULTS)/3_place.odb LONG_PATHS_THRESHOLD=$(LONG_PATHS_THRESHOLD) LONG_PATHS_CLOCKS=core \
 	  $(PNR_EXE) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/long_paths.tcl
+
+# Parasitics of the final layout as sign-off reads them: extracted from the
+# final DEF on the technology LEF (the flow's database holds a tenth of its
+# via resistances) and scaled per corner
+PNR_PARASITICS ?= $(abspath $(BUILD))/parasitics
+
+$(PNR_PARASITICS)/nominal.spef: $(PNR_RESULTS)/6_final.def
+	mkdir -p $(PNR_PARASITICS)
+	env HANDOFF_DEF=$< HANDOFF_SPEF=$@.part $(PNR_EXE) -exit -no_splash -threads 1 flow/handoff_spef.tcl \
+	    > $(PNR_PARASITICS)/extract.log 2>&1 || { tail -5 $(PNR_PARASITICS)/extract.log; exit 1; }
+	mv $@.part $@
+
+$(PNR_PARASITICS)/slow.spef $(PNR_PARASITICS)/typ.spef $(PNR_PARASITICS)/fast.spef: $(PNR_PARASITICS)/nominal.spef
+	sh scripts/scale_spef.sh $(basename $(notdir $@)) $< $@

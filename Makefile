@@ -82,8 +82,8 @@ floorplan-check: $(PLACED_DEF)
 layout-checks: $(FINAL_DEF)
 	signoff run $(CONFIG) --only routing,slack -j $(THREADS) --out $(BUILD)/signoff/layout
 
-clock-report: $(FINAL_DEF)
-	sh tools/clock_report.sh $(FINAL_DEF) --spef $(PNR_RESULTS)/6_final.spef
+clock-report: $(FINAL_DEF) $(PNR_PARASITICS)/slow.spef $(PNR_PARASITICS)/typ.spef $(PNR_PARASITICS)/fast.spef
+	sh tools/clock_report.sh $(FINAL_DEF) --spef '$(PNR_PARASITICS)/{corner}.spef'
 
 # Shift through every chain of the routed netlist in test mode
 scan-shift: $(FINAL_DEF)
@@ -91,11 +91,11 @@ scan-shift: $(FINAL_DEF)
 	    --work $(BUILD)/scan_shift --threads $(THREADS)
 
 # LOW power from the low run's activity in mode low, against its target of
-# 19 mW (specification 6.4)
+# 7.8 mW (specification 6.4)
 power-low: $(FINAL_DEF)
 	signoff run $(CONFIG) --only power -j $(THREADS) -D power_run=test=low -D power_mode=low \
 	    --out $(BUILD)/signoff/power_low
-	$(PYTHON) scripts/figure_check.py $(BUILD)/signoff/power_low/report.json power_mw 19 --check power
+	$(PYTHON) scripts/figure_check.py $(BUILD)/signoff/power_low/report.json power_mw 7.8 --check power
 
 # Flip-flops behind clock gates by unit, and the ungated ones by the classes
 # of specification 6.3.4
@@ -119,12 +119,14 @@ ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-fina
     layout-checks equiv-layout scan-shift gate-count
 
 # The sign-off tool makes neither the reset check, the scan shift, the gate
-# count nor the LOW power figure, so these follow it. SIGNOFF_FLAGS=--release
+# count, the LOW power figure nor the clock report, so these follow it, with the workload's
+# FULL power against its target of specification 6.4. SIGNOFF_FLAGS=--release
 # applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: layout-final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) xcheck scan-shift gate-count power-low
+	$(PYTHON) scripts/figure_check.py $(BUILD)/signoff/cabourg_et/report.json power_mw 17.6 --check power
+	$(MAKE) xcheck scan-shift gate-count power-low clock-report
 
 # ----------------------------------------------------------------------------
 # Earlier releases

@@ -7,7 +7,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 read_sdc $::env(RESULTS_DIR)/$::env(STAGE).sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Full mode: the scan controls are held off, as sign-off holds them.
 set_case_analysis 0 [get_ports test_mode]

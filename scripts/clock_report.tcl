@@ -118,7 +118,8 @@ if { [catch {
   } else {
     read_db $design
   }
-  source $platform/setRC.tcl
+  set ::env(PLATFORM_DIR) $platform
+  source $root/flow/parasitics.tcl
 
   set ::clock_tree_built 1
   source $root/constraints/clocks.sdc

@@ -29,13 +29,9 @@ export CORNERS = slow fast
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is computed by floorplan.tcl from these values and the
-# macros' LEF sizes.
+# The outline is computed by floorplan.tcl from these values, the macros'
+# LEF sizes and the area of the netlist.
 export FLOORPLAN_UTILIZATION = 62
-
-# Release 2.0 keeps the die of release 1.1 (2,820.0 x 2,237.76 um), whose
-# core height its release 1.0 netlist set at 62%.
-export FLOORPLAN_CORE_HEIGHT = 2177.28
 export MACRO_HALO            = 10
 export CHANNEL_WIDTH         = 120
 export CORRIDOR_WIDTH        = 376
@@ -84,17 +80,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 # ----------------------------------------------------------------------------
 
 # cts_pre.tcl places the core trunk and the trees inside the channels and
-# hands the stock step the trees of the sample and APB clocks. cts_post.tcl
-# grows the other core trees from their taps, balances the branches and
-# repairs. The cells' fanout limit of 8 binds the leaves. Repair waits for
-# the constraints to be read again with the tree built. Setup and hold are
-# repaired with 0.45 and 0.15 ns in hand: behind two gate levels the
-# registers' clocks are 3.8 ns long, and sign-off's 5% derate on their
-# unshared parts took up to 0.33 ns that the flow's estimate did not see
-# (run r19). Once extracted, a long clock branch
+# hands the stock step only the net of clk_lo. cts_post.tcl grows the other
+# trees, balances the branches and repairs. The cells' fanout limit of 8
+# binds the leaves, and each leaf's clock pins lie in a box whose width and
+# height add up to at most CLOCK_LEAF_SPAN um, so that its wire stays short.
+# Repair waits for the constraints to be read again with the tree built.
+# Setup and hold are repaired with 0.45 and 0.15 ns in hand: behind the two
+# gate levels of release 2.0 the registers' clocks were 3.8 ns long, and
+# sign-off's 5% derate on their unshared parts took up to 0.33 ns that the
+# flow's estimate did not see (run r19). Once extracted, a long clock branch
 # came out up to 0.12 ns later at the fast corner than its global route
 # estimate, and weak gates on long wires up to 0.01 ns slower at the slow one.
 export CTS_CLUSTER_SIZE       = 8
+export CLOCK_LEAF_SPAN        = 200
 export SETUP_SLACK_MARGIN     = 0.45
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -10,19 +10,19 @@ source $flow/geometry.tcl
 # Tap trees
 # ----------------------------------------------------------------------------
 
-# The trees below the taps and the unit gates are built here, the trees
-# behind the fine gates by the builder and the others by region_tree below.
-# It runs here rather than in the stock step, so that its cells in the
-# channels join the fences before any legalization can push them out.
+# The trees below the taps, the unit gates, the fine gates and the sample
+# and APB clocks are built here by region_tree below, rather than in the
+# stock step, so that their cells in the channels join the fences before any
+# legalization can push them out. The builder made five levels under a fine
+# gate of 441 registers (0.69 ns from the gate, run r20), where halving
+# makes three.
 #
-# The builder balances the sinks of one net, and a clock gate is one sink,
-# so the registers behind a gate would come later than those beside it by
-# the gate and its tree. The nets are therefore built from the bottom up: a
-# net waits until every gate among its sinks has its tree. region_tree puts
-# registers, gates and memory clock pins in leaves of their own, and once
-# every tree stands, each leaf gets delay cells in front of it up to the
-# latest leaf of its net; a memory leaf goes to 0.1 ns before it, so that
-# the memory clock still leads its capture registers.
+# The nets are built from the bottom up, each once every gate among its
+# sinks has its tree. region_tree puts registers, gates and memory clock
+# pins in leaves of their own, and once every tree stands, each leaf gets
+# delay cells in front of it up to the latest leaf of its net. A memory
+# leaf goes to 0.1 ns before it, so that the memory clock still leads its
+# capture registers.
 set ::pad_delays {
   sg13g2_dlygate4sd3_1 0.66
   sg13g2_dlygate4sd2_1 0.32
@@ -67,36 +67,64 @@ proc sta_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Latest register arrival behind a net, through buffers, inverters, delay
-# cells and gates
-proc latest_behind { net } {
-  set late -1e9
+# Clock pins behind a net, through buffers, inverters, delay cells and
+# clock gates. -skip takes macros (memory clock pins), ports and trunk,
+# which ends the walk at trunk cells, so that a tap stops at the next tap.
+proc clock_sinks { net args } {
+  set skip [dict get [dict merge { -skip {} } $args] -skip]
+  set pins {}
   set pending [list $net]
   while { [llength $pending] } {
     set current [lindex $pending end]
     set pending [lrange $pending 0 end-1]
+    if { "ports" ni $skip } {
+      foreach bterm [$current getBTerms] {
+        lappend pins [get_ports [$bterm getName]]
+      }
+    }
     foreach iterm [net_sinks $current] {
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [$master isBlock] } {
+      if { "trunk" in $skip && [string match clktrunk_* [$inst getName]] } {
         continue
       }
-      if { [$master isSequential] && ![is_gate $inst] } {
-        set late [expr { max($late, [get_property [sta_pin $iterm] arrival_max_rise]) }]
-      } elseif { [regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [$master getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend pending [$output getNet]
-          }
+      if { [[$inst getMaster] isBlock] } {
+        if { "macros" ni $skip } {
+          lappend pins [sta_pin $iterm]
+        }
+      } elseif { [register_pin $iterm] } {
+        lappend pins [sta_pin $iterm]
+      } else {
+        set output [output_net $inst]
+        if { $output ne "NULL" } {
+          lappend pending $output
         }
       }
     }
   }
+  return $pins
+}
+
+# Latest and earliest arrival of the given pins. The latest of no pins is
+# -1e9, which the callers skip.
+proc latest { pins } {
+  set late -1e9
+  foreach pin $pins {
+    set late [expr { max($late, [get_property $pin arrival_max_rise]) }]
+  }
   return $late
 }
 
-# A chain of delay cells for a gap in front of the given pins, the last of
-# them strong enough for the pins
+proc earliest { pins } {
+  set early {}
+  foreach pin $pins {
+    lappend early [get_property $pin arrival_max_rise]
+  }
+  return [tcl::mathfunc::min {*}$early]
+}
+
+# A chain of delay cells for a gap in front of the given pins. In front of
+# several registers it ends in a buffer, since a buf_2 there once drove
+# registers 430 um away with 167 ps of slew at the typical corner (run r20).
 proc pad_chain { pins gap x y } {
   set block [ord::get_db_block]
   set location [list $x $y]
@@ -108,8 +136,8 @@ proc pad_chain { pins gap x y } {
       set gap [expr { $gap - $delay }]
     }
   }
-  if { [llength $pins] > 2 && [llength $cells] } {
-    set cells [lreplace $cells end end sg13g2_buf_2]
+  if { [llength $pins] > 1 && [llength $cells] } {
+    set cells [lreplace $cells end end [expr { [llength $pins] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4" }]]
   }
   foreach cell [lreverse $cells] {
     set pad [insert_buffer -load_pins $load -buffer_cell $cell -location $location \
@@ -127,29 +155,6 @@ proc pin_location { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2000.0 }] [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]]
 }
 
-# A unit gate's sinks spread over its whole unit, where the builder made
-# up to nine levels between the gate and its fine gates. The trees of the
-# unit gates and the taps are built here instead: the sinks are halved
-# along the longer side of their box until at most eight remain in a group,
-# a buffer goes to the middle of each group, and the buffers are grouped the
-# same way until eight or fewer are left, which a strong buffer beside the
-# driver drives. Registers, gates and memories form leaf groups of their own.
-proc halves { items { span 1e9 } } {
-  if { [llength $items] <= 1 } {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $items] <= 8 && $wide + $high <= $span } {
-    return [list $items]
-  }
-  set ordered [lsort -real -index [expr { $wide >= $high ? 1 : 2 }] $items]
-  set middle [expr { [llength $ordered] / 2 }]
-  return [concat [halves [lrange $ordered 0 [expr { $middle - 1 }]] $span] [halves [lrange $ordered $middle end] $span]]
-}
-
 proc sink_kind { iterm } {
   set inst [$iterm getInst]
   if { [is_gate $inst] } {
@@ -161,12 +166,23 @@ proc sink_kind { iterm } {
 }
 
 set ::region_leaves {}
+# The trees of the taps and the unit gates are built here rather than by
+# the builder, which made up to nine levels under a unit gate whose sinks
+# spread over its whole unit. The sinks are halved along the longer side of
+# their box until at most eight remain in a group within the leaf span, a
+# buffer goes to the middle of each group, and the buffers are grouped the
+# same way until eight or fewer are left. A tap drives those itself, and a
+# unit gate through a strong buffer beside it. Registers, gates and memories
+# form leaf groups of their own.
 proc region_tree { name net } {
   set driver [[driver_of $net] getInst]
   set level 0
   while { 1 } {
     set sinks [net_sinks $net]
     if { [llength $sinks] <= 8 && $level > 0 } {
+      if { [string match clktrunk_* [$driver getName]] } {
+        return $level
+      }
       lassign [$driver getLocation] x y
       move_sinks $sinks [clock_cell ${name}_drive sg13g2_buf_16 [expr { $x / 1000.0 + 4 }] [expr { $y / 1000.0 }] $net]
       return [expr { $level + 1 }]
@@ -180,10 +196,8 @@ proc region_tree { name net } {
             lappend items [concat [list $iterm] [pin_location $iterm]]
           }
         }
-        # A leaf group is halved while its box is over 200 um, for the slew
-        # at its pins.
         if { [llength $items] } {
-          foreach group [halves $items 200] {
+          foreach group [halves $items $::env(CLOCK_LEAF_SPAN)] {
             lappend groups [list $kind $group]
           }
         }
@@ -242,7 +256,7 @@ proc level_leaves { } {
           set arrival [expr { max($arrival, [get_property [sta_pin $iterm] arrival_max_rise]) }]
         }
       } else {
-        set arrival [latest_behind $output]
+        set arrival [latest [clock_sinks $output -skip { macros ports }]]
       }
       lappend late [list $inst $kind $arrival]
     }
@@ -267,6 +281,7 @@ proc level_leaves { } {
 # Nets by level: a net is built once the nets of the gates among its sinks
 # are
 set remaining $::clock_build_nets
+set ::gate_trees 0
 set level 0
 while { [llength $remaining] } {
   set ready {}
@@ -303,6 +318,8 @@ while { [llength $remaining] } {
       puts "Tree of $tree clock: [region_tree clk${tree}_tree [$block findNet $name]] levels"
     } elseif { [string match clktrunk_* [$driver getName]] } {
       puts "Tree of [$driver getName]: [region_tree clktap_[string range [$driver getName] 9 end] [$block findNet $name]] levels"
+    } elseif { [is_gate $driver] } {
+      region_tree clkgate_tree_[incr ::gate_trees] [$block findNet $name]
     } else {
       lappend built $name
     }
@@ -327,54 +344,8 @@ estimate_parasitics -placement
 # Branch balance
 # ----------------------------------------------------------------------------
 
-# Sinks behind a tap, through buffers, inverters and clock gates (whose
-# latch makes them sequential), up to the next tap
-proc tap_sinks { name } {
-  set pins {}
-  set pending [list [lindex [dict get $::clock_trunk $name] 1]]
-  while { [llength $pending] } {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach bterm [$net getBTerms] {
-      lappend pins [get_ports [$bterm getName]]
-    }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [string match clktrunk_* [$inst getName]] } {
-        continue
-      }
-      if { [$master isBlock] || ([$master isSequential] && [$inst findITerm GCLK] eq "NULL") } {
-        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc latest { pins } {
-  set late {}
-  foreach pin $pins {
-    lappend late [get_property $pin arrival_max_rise]
-  }
-  return [tcl::mathfunc::max {*}$late]
-}
-
-proc earliest { pins } {
-  set early {}
-  foreach pin $pins {
-    lappend early [get_property $pin arrival_max_rise]
-  }
-  return [tcl::mathfunc::min {*}$early]
+proc tap_net { name } {
+  return [lindex [dict get $::clock_trunk $name] 1]
 }
 
 # Delay cells go in front of a tap until its latest sink is within 20 ps of
@@ -445,7 +416,7 @@ dict for { name cell } $::clock_trunk {
 # Register taps meet the latest of them.
 set target 0
 foreach name $register_taps {
-  set sinks($name) [tap_sinks $name]
+  set sinks($name) [clock_sinks [tap_net $name] -skip trunk]
   set target [expr { max($target, [latest $sinks($name)]) }]
 }
 foreach name $register_taps {
@@ -458,11 +429,16 @@ foreach name $register_taps {
 # Early branches
 # Within a tree, gates of different depths share a leaf, and the trees in
 # the channel fences have no leaf balance, so some branches still end well
-# before the latest register. Every gate whose registers all come more than
-# 0.45 ns before it gets delay cells in front of its clock pin, and then
-# every leaf whose registers do, in front of its driver, or in front of its
-# registers where it also drives gates, each up to 0.3 ns before the latest
-# register.
+# before the latest register. Every core gate whose registers all come more
+# than 0.45 ns before it gets delay cells in front of its clock pin, and
+# then every core leaf whose registers do, in front of its driver, or in
+# front of its registers where it also drives gates, each up to 0.3 ns
+# before the latest register.
+#
+# The gates of the sample and APB clocks are left alone. The flow leaves
+# test_mode free, so their registers show the arrival of scan_clk, which
+# reaches them through their test muxes over a second later than their own
+# clocks, and those gates were padded as if they were core gates.
 set all_sinks {}
 foreach name $register_taps {
   lappend all_sinks {*}$sinks($name)
@@ -492,38 +468,39 @@ proc early_pass { kind block_latest } {
       continue
     }
     set pins {}
-    set only_registers 1
+    set registers {}
     foreach iterm [net_sinks $output] {
       if { [register_pin $iterm] } {
         lappend pins [sta_pin $iterm]
-      } else {
-        set only_registers 0
+        lappend registers $iterm
       }
     }
+    set only_registers [expr { [llength $registers] == [llength [net_sinks $output]] }]
     if { $kind eq "leaf" && ![llength $pins] } {
       continue
     }
     if { $kind eq "gate" } {
-      set late [latest_behind $output]
-    } else {
-      set late [latest $pins]
+      set pins [clock_sinks $output -skip { macros ports }]
     }
-    if { $late < -1e8 } {
+    set late [latest $pins]
+    if { $late < -1e8 || ![dict exists $::core_registers [get_full_name [lindex $pins 0]]] } {
       continue
     }
-    if { $kind eq "leaf" && ![dict exists $::core_registers [get_full_name [lindex $pins 0]]] } {
-      continue
-    }
-    if { $block_latest - $late > 0.45 } {
-      # Registers that share a leaf with gates get delay cells of their own.
-      set loads [expr { $kind eq "leaf" && !$only_registers ? $pins : [list [sta_pin $input]] }]
-      lappend plans [list $inst $loads [expr { $block_latest - 0.3 - $late }]]
+    if { $block_latest - $late > 0.3 } {
+      # Registers that share a leaf with gates get delay cells of their own,
+      # at their middle.
+      set gap [expr { $block_latest - 0.15 - $late }]
+      if { $kind eq "leaf" && !$only_registers } {
+        lappend plans [list $pins $gap {*}[centre $registers]]
+      } else {
+        lassign [$inst getLocation] x y
+        lappend plans [list [list [sta_pin $input]] $gap [expr { $x / 1000.0 }] [expr { $y / 1000.0 - 4 }]]
+      }
     }
   }
   foreach plan $plans {
-    lassign $plan inst loads gap
-    lassign [$inst getLocation] x y
-    pad_chain $loads $gap [expr { $x / 1000.0 }] [expr { $y / 1000.0 - 4 }]
+    lassign $plan loads gap x y
+    pad_chain $loads $gap $x $y
   }
   estimate_parasitics -placement
   return [llength $plans]
@@ -538,8 +515,8 @@ puts [format "Early branches: %d gates and %d leaves padded; registers now %.3f 
 # station's gate tap, by 0.1 ns.
 foreach name $memory_taps {
   set station [string range $name 7 end]
-  set captures [tap_sinks gate_$station]
-  set pins [tap_sinks $name]
+  set captures [clock_sinks [tap_net gate_$station] -skip trunk]
+  set pins [clock_sinks [tap_net $name] -skip trunk]
   set goal [expr { [earliest $captures] - 0.1 }]
   set pads [pad_tap $name $pins $goal]
   puts [format "Balance: %-28s %5d pins   %.3f ns against capture %.3f ns, %d delay cells" \

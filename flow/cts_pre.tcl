@@ -117,11 +117,29 @@ proc move_sinks { iterms net } {
   }
 }
 
+# Sinks halved along the longer side of their box until at most eight
+# remain in a group, with width and height adding up to at most the span
+proc halves { items { span 1e9 } } {
+  if { [llength $items] <= 1 } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $items] <= 8 && $wide + $high <= $span } {
+    return [list $items]
+  }
+  set ordered [lsort -real -index [expr { $wide >= $high ? 1 : 2 }] $items]
+  set middle [expr { [llength $ordered] / 2 }]
+  return [concat [halves [lrange $ordered 0 [expr { $middle - 1 }]] $span] [halves [lrange $ordered $middle end] $span]]
+}
+
 # Trees inside a channel fence are built here, because the builder keeps
 # its cells out of fences and left them up to a millimetre away. The sinks
-# are cut into runs of at most eight by position along the channel, each
-# run gets a buffer at its middle, and the buffers are grouped the same way
-# until eight or fewer remain on the driving net.
+# are halved into leaves within the leaf span, each leaf gets a buffer at
+# its middle, and the buffers are cut into runs of at most eight by position
+# along the channel until eight or fewer remain on the driving net.
 proc channel_tree { name net } {
   set level 0
   while { 1 } {
@@ -134,16 +152,26 @@ proc channel_tree { name net } {
     if { [llength $sinks] <= 8 } {
       return
     }
-    set ordered [lmap pair [lsort -real -index 0 [lmap iterm $sinks {
-      list [lindex [centre [list $iterm]] 0] $iterm
-    }]] { lindex $pair 1 }]
-    set runs [expr { ([llength $ordered] + 7) / 8 }]
-    set size [expr { ([llength $ordered] + $runs - 1) / $runs }]
+    if { $level == 0 } {
+      set items [lmap iterm $sinks { concat [list $iterm] [centre [list $iterm]] }]
+      set runs [lmap group [halves $items $::env(CLOCK_LEAF_SPAN)] { lmap item $group { lindex $item 0 } }]
+    } else {
+      set ordered [lmap pair [lsort -real -index 0 [lmap iterm $sinks {
+        list [lindex [centre [list $iterm]] 0] $iterm
+      }]] { lindex $pair 1 }]
+      set count [expr { ([llength $ordered] + 7) / 8 }]
+      set size [expr { ([llength $ordered] + $count - 1) / $count }]
+      set runs {}
+      for { set run 0 } { $run < $count } { incr run } {
+        lappend runs [lrange $ordered [expr { $run * $size }] [expr { ($run + 1) * $size - 1 }]]
+      }
+    }
     set master [expr { $level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16" }]
-    for { set run 0 } { $run < $runs } { incr run } {
-      set members [lrange $ordered [expr { $run * $size }] [expr { ($run + 1) * $size - 1 }]]
+    set run 0
+    foreach members $runs {
       lassign [centre $members] x y
       move_sinks $members [clock_cell ${name}_${level}_$run $master $x $y $net]
+      incr run
     }
     incr level
   }
@@ -156,6 +184,7 @@ proc channel_tree { name net } {
 # others straight from the gate, whose first buffer it puts beside it: a
 # driver of our own there was one more stage on every gated branch.
 set gate_nets {}
+set deep_gates [dict create]
 set gate_count 0
 set driven_count 0
 foreach inst [$block getInsts] {
@@ -190,6 +219,7 @@ foreach inst [$block getInsts] {
     channel_tree clkgate_leaf_$gate_count $driven
   } else {
     lappend gate_nets [$net getName]
+    dict set deep_gates [$inst getName] 1
   }
 }
 puts "Clock gates: $gate_count gates moved to their registers, $driven_count with a driver"
@@ -200,12 +230,19 @@ puts "Clock gates: $gate_count gates moved to their registers, $driven_count wit
 
 # Placed buffers carry the core clock from the core mux up the corridor to
 # a hub in each channel and on to a station at each bank column. Every sink
-# of the old root net moves to a tap. The builder grows the trees of the
+# of the old root net moves to a tap. cts_post.tcl grows the trees of the
 # south band and corridor taps, and the trees of the channel taps are built
 # here. The unit gates, the memory clock pins with their capture gates, and
 # clk_core get taps of their own, so that cts_post.tcl can delay each branch
-# to meet the others. The fine gates outside the units are sinks of the taps
-# of their region.
+# to meet the others. The unit gates keep only their own registers.
+#
+# Every other clock gate is a sink of the tap of its region. A gate with a
+# tree of its own ends the deepest branches of the core (the gate and its
+# tree took about 1 ns in run r20), so those gates get taps of their own:
+# one in the corridor, and in the south band one west and one east of the
+# core mux, each at the middle of its gates and straight on the root
+# buffer. A single south band tap beside the root drove its buffers over up
+# to 1.7 mm of wire. The register taps are then delayed to meet them.
 proc trunk_cell { name master x y input } {
   set output [clock_cell clktrunk_$name $master $x $y $input]
   dict set ::clock_trunk $name [list [lindex $::clock_cells end] $output]
@@ -248,6 +285,11 @@ foreach column { 0 1 2 } {
 }
 set column_split [expr { ([lindex [dict get $banks a1] 2] + [lindex [dict get $banks a2] 0]) / 2 }]
 
+# Core mux
+lassign [[$block findInst u_clock_ctrl.u_core_mux.u_cell] getLocation] root_x root_y
+set root_x [um $root_x]
+set root_y [um $root_y]
+
 # Sinks of the old root net, by the tap that will take them
 set groups [dict create]
 foreach iterm [$root getITerms] {
@@ -274,26 +316,31 @@ foreach iterm [$root getITerms] {
   } elseif { $name eq "u_gaze_tx.u_clk_core.u_cell" } {
     dict lappend groups clk_core $iterm
   } else {
+    # The corridor runs past the channels, outside their fences.
     set region south
-    foreach image { a b } {
-      lassign [dict get $channel_y $image] bottom top
-      if { $y >= $bottom - 10 && $y <= $top + 10 } {
-        set column [expr { $x < $corridor_x ? 0 : ($x < $column_split ? 1 : 2) }]
-        set region channel_$image$column
+    if { $y > $south_top && $x >= $corridor_left && $x <= $corridor_right } {
+      set region corridor
+    } else {
+      foreach image { a b } {
+        lassign [dict get $channel_y $image] bottom top
+        if { $y >= $bottom - 10 && $y <= $top + 10 } {
+          set column [expr { $x < $corridor_x ? 0 : ($x < $column_split ? 1 : 2) }]
+          set region channel_$image$column
+        }
       }
     }
-    if { $region eq "south" && $y > $south_top && $x >= $corridor_left && $x <= $corridor_right } {
-      set region corridor
+    if { $region eq "south" && [dict exists $deep_gates $name] } {
+      set region gates_[expr { $x < $root_x ? "west" : "east" }]
+    } elseif { $region eq "corridor" && [dict exists $deep_gates $name] } {
+      set region gates_corridor
     }
     dict lappend groups $region $iterm
   }
 }
 
-# The root buffer beside the core mux drives only the spine and the branch
-# buffer of the south band taps.
-lassign [[$block findInst u_clock_ctrl.u_core_mux.u_cell] getLocation] root_x root_y
-set root_x [um $root_x]
-set root_y [um $root_y]
+# The root buffer beside the core mux drives only the spine, the two taps
+# of the south band's gates and the branch buffer of the other south band
+# taps.
 set base [trunk_cell root sg13g2_buf_16 [expr { $root_x + 6 }] $root_y $root]
 set branch [trunk_cell branch sg13g2_buf_16 [expr { $root_x + 12 }] $root_y $base]
 set spine_low [trunk_cell spine_low sg13g2_buf_16 $corridor_x [expr { $south_top / 2 }] $base]
@@ -312,18 +359,20 @@ dict for { group iterms } $groups {
     continue
   }
   switch -glob $group {
-    south     { set parent $branch ; set x [expr { $root_x + 18 }] ; set y $root_y }
-    corridor  { set parent $spine_high ; set x $corridor_x }
-    channel_* { set image [string index $group end-1]
-                set parent $hub($image)
-                set x [expr { [dict get $bank_x [string index $group end]] + 24 }]
-                set y [lindex [dict get $channel_y $image] 2] }
+    south          { set parent $branch ; set x [expr { $root_x + 18 }] ; set y $root_y }
+    gates_west - gates_east { set parent $base }
+    corridor       { set parent $spine_high ; set x $corridor_x }
+    gates_corridor { set parent $spine_high ; set x [expr { $corridor_x + 12 }] }
+    channel_*      { set image [string index $group end-1]
+                     set parent $hub($image)
+                     set x [expr { [dict get $bank_x [string index $group end]] + 24 }]
+                     set y [lindex [dict get $channel_y $image] 2] }
     memory_edge_list - memory_line_buf { continue }
-    default   { set parent $branch }
+    default        { set parent $branch }
   }
   set net [trunk_cell $group sg13g2_buf_16 $x $y $parent]
   move_sinks $iterms $net
-  if { [regexp {^(south|corridor)$} $group] } {
+  if { [regexp {^(south|corridor|gates_\w+)$} $group] } {
     lappend build_nets [$net getName]
   } elseif { [string match channel_* $group] } {
     channel_tree clkchannel_$group $net

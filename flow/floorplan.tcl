@@ -35,14 +35,9 @@ set bank_width [lindex [master_size [dict get $macros bank_a0]] 0]
 set core_width [snap_up [expr { 3 * ($bank_width + $::env(MACRO_HALO)) \
   + $::env(CORRIDOR_WIDTH) }] 0 $site_width]
 
-# The height gives the starting utilization, in whole rows, unless a core
-# height is given to keep the footprint of an earlier layout.
-if { [info exists ::env(FLOORPLAN_CORE_HEIGHT)] && $::env(FLOORPLAN_CORE_HEIGHT) ne "" } {
-  set core_height [snap_down [expr { $::env(FLOORPLAN_CORE_HEIGHT) + 0.001 }] 0 $row_height]
-} else {
-  set core_area [expr { ($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION) }]
-  set core_height [snap_down [expr { $core_area / $core_width }] 0 $row_height]
-}
+# The height gives the starting utilization, in whole rows.
+set core_area [expr { ($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION) }]
+set core_height [snap_down [expr { $core_area / $core_width }] 0 $row_height]
 
 set south_band [expr { $core_height - [stack_height] }]
 if { $south_band < $::env(SOUTH_BAND_MIN) } {

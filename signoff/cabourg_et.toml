@@ -27,8 +27,8 @@ extra_rules = false
 # macros, so placement holds every macro in place and nothing else.
 [frozen]
 start  = "signoff/footprint_1.1.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 2.0 is a new netlist and layout on the footprint of release 1.1: the same die, rows, pins in the same order and the 14 macros in place"
+keep   = ["ports", "pin_order"]
+reason = "release 2.1 takes a new die sized at 62% from its own netlist, so its outline, pin positions and macro places move; the ports and their order along each side stay those of release 1.1, so the chip's connections keep their sequence"
 
 # Workload power in FULL at the typical corner (specification 9.1)
 [[goal]]

@@ -94,3 +94,16 @@ scheme = "synchroniser"
 from   = ["u_binner.frozen"]
 to     = ["u_apb_regs.u_frozen_sync.stage1"]
 reason = "STATUS.FROZEN, a register raised while an image is held for debug, into pclk"
+
+# ----------------------------------------------------------------------------
+# Testbench runs of the clock gating
+# ----------------------------------------------------------------------------
+
+# Sign-off simulates these runs in its coverage and mutants checks only.
+# make gating-bench runs them on the RTL and both netlists, as the gating
+# testbench's README describes.
+[[extra_bench]]
+top      = "cabourg_gating_tb"
+files    = ["tb/cabourg_tb_pkg.sv", "tb/clock_pulse_monitor.sv", "tb/gating/cabourg_gating_tb.sv"]
+plusargs = ["+test=last_beat_stall", "+test=fitter_exits", "+test=image_exits", "+test=debug_idle",
+            "+test=reset_core_idle", "+test=reset_apb_idle", "+test=mode_gate"]

@@ -1,0 +1,210 @@
+#!/bin/sh
+# ============================================================================
+# gating_faults.sh   Gating runs against planted RTL faults, in Poppy
+# ============================================================================
+#
+#   sh tools/gating_faults.sh WORK [SOURCES]
+#
+# Each fault is planted in a copy of the RTL of its own, and the gating run
+# aimed at it must fail there. Survivor 13 of the release 2.0 mutants check
+# is planted too, and the runs of SURVIVOR_RUNS must drive the same ports
+# with it as without it. SOURCES holds design.json and rtl/ (the repository
+# by default). THREADS runs go side by side.
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${1:?usage: gating_faults.sh WORK [SOURCES]}
+sources=$(cd "${2:-$root}" && pwd) || exit 1
+threads=${THREADS:-3}
+
+rm -rf "$work" && mkdir -p "$work" || exit 1
+work=$(cd "$work" && pwd)
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# One folder per fault with its own rtl/, and faults.txt with the fault and
+# the run that must fail on it
+python3 - "$sources" "$work" <<'EOF' || exit 1
+import os, re, shutil, sys
+
+sources, work = sys.argv[1:3]
+faults = []
+
+def plant(name, run, module, old, new):
+    folder = os.path.join(work, name)
+    shutil.copytree(os.path.join(sources, "rtl"), os.path.join(folder, "rtl"))
+    path = os.path.join(folder, "rtl", module)
+    text = open(path).read()
+    if text.count(old) != 1:
+        sys.exit(f"{name}: the text to change is not found once in {module}")
+    open(path, "w").write(text.replace(old, new))
+    faults.append(f"{name} {run}\n")
+
+# Port gate closes on the last beat: the packet being sent is left out of
+# port_active (review case G2)
+plant("port_place", "last_beat_stall", "gaze_tx.sv",
+      "port_active <= fit_valid || nofit_valid || (occupied != 2'd0) || gz_valid || skid_valid;",
+      "port_active <= fit_valid || nofit_valid || (stored != 2'd0);")
+
+# Too few inliers in a later iteration ends the fit without NO_FIT
+plant("later_inliers", "fitter_exits", "fitter.sv",
+      "          end else begin\n            no_fit <= 1'b1;\n            state  <= OUTPUT;",
+      "          end else begin\n            no_fit <= (iteration == '0);\n            state  <= OUTPUT;")
+
+# A dropped frame goes to the fitter
+plant("dropped_fit", "image_exits", "image_proc.sv",
+      "assign no_fit = record.flags[FLAG_DROPPED] | edge_overflow | fitter_was_busy;",
+      "assign no_fit = edge_overflow | fitter_was_busy;")
+
+# The edge list port gate does not open on a debug read
+plant("debug_wake", "debug_idle", "edge_list.sv",
+      "assign port_gate_enable = start | dbg_read | queued | debug_pending | port_enable;",
+      "assign port_gate_enable = start | queued | debug_pending | port_enable;")
+
+# A frame start opens a frame before CORE_READY
+plant("early_token", "reset_core_idle", "smp_frontend.sv",
+      "assign token_now  = p3_valid && p3_start && ready_seen;",
+      "assign token_now  = p3_valid && p3_start;")
+
+# IRQ_STATUS is kept through presetn alone
+plant("irq_kept", "reset_apb_idle", "apb_regs.sv",
+      "  always_ff @(posedge irq_status_clk or negedge apb_rst_n) begin\n"
+      "    if (!apb_rst_n) begin\n      irq_status <= '0;",
+      "  always_ff @(posedge irq_status_clk or negedge apb_power_rst_n) begin\n"
+      "    if (!apb_power_rst_n) begin\n      irq_status <= '0;")
+
+# The image processor's unit gate without its latch, so that an enable
+# that rises in a high phase cuts a pulse
+gate = re.search(r"  clock_gate u_unit_gate \(\n    \.clk     \(clk\),\n    \.enable  \((.*)\),\n"
+                 r"    \.scan_en \(1'b0\),\n    \.gclk    \(unit_clk\)\n  \);",
+                 open(os.path.join(sources, "rtl", "image_proc.sv")).read())
+if not gate:
+    sys.exit("unlatched_gate: the unit gate of image_proc.sv is not found")
+plant("unlatched_gate", "mode_gate", "image_proc.sv", gate.group(0),
+      f"  assign unit_clk = clk & ({gate.group(1)});")
+
+# The clk_hi gate opens without waiting for the clk_lo gate to close
+plant("switch_overlap", "mode_gate", "clock_switch.sv",
+      "    .d     (applied_high & ~lo_copy),",
+      "    .d     (applied_high),")
+
+open(os.path.join(work, "faults.txt"), "w").write("".join(faults))
+EOF
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# Assertions are dropped, so that the run's own checks must find the fault
+export work root sources
+xargs -P "$threads" -L 1 sh -c '
+    fault=$1; run=$2
+    folder="$work/$fault"
+    {
+        sh "$root/tools/sim_files.sh" "$sources/design.json" "$folder"
+        for name in tb/cabourg_tb_pkg.sv tb/clock_pulse_monitor.sv tb/gating/cabourg_gating_tb.sv; do
+            echo "$root/$name"
+        done
+    } > "$folder/files.f"
+    (cd "$root" && poppy sim -f "$folder/files.f" --top cabourg_gating_tb --seed 1 --threads 1 \
+        --build-threads 1 --no-assert +test="$run" +period_ns=7.8125) > "$folder/$run.log" 2>&1
+    status=$?
+    first=$(grep -m1 "^BENCH FAIL" "$folder/$run.log" | cut -c1-150)
+    if [ "$(tail -1 "$folder/$run.log")" != "BENCH PASS" ] && [ -n "$first" ]; then
+        verdict=caught
+    else
+        verdict=MISSED
+    fi
+    printf "%-15s %-16s %-7s exit %d  %s\n" "$fault" "$run" "$verdict" "$status" "$first"
+' sh < "$work/faults.txt" | tee "$work/results.txt"
+
+# ----------------------------------------------------------------------------
+# Survivor 13 of the release 2.0 mutants check
+# ----------------------------------------------------------------------------
+
+# port_read of image B high in every cycle without a clear, which is
+# 'sample' stuck at 1 in the logic of port_read alone. Every run must drive
+# the same ports as without it (the same port digest) with the assertions
+# dropped, and with them the enable rule of sram_512x64 must fail, which
+# shows that the change acts at the macro pins.
+python3 - "$sources" "$work" <<'EOF2' || exit 1
+import os, shutil, sys
+sources, work = sys.argv[1:3]
+for name in ("baseline", "port_read_b"):
+    shutil.copytree(os.path.join(sources, "rtl"), os.path.join(work, name, "rtl"))
+folder = os.path.join(work, "port_read_b", "rtl")
+changes = [
+    ("binner_image.sv", "module binner_image\n  import cabourg_pkg::*;\n(",
+     "module binner_image\n  import cabourg_pkg::*;\n#(parameter bit PLANT_PORT_READ = 1'b0)\n("),
+    ("binner_image.sv",
+     "        port_read   <= 1'b1;\n      end\n    end\n  end\n",
+     "        port_read   <= 1'b1;\n      end\n      if (PLANT_PORT_READ && !clear) begin\n"
+     "        port_read <= 1'b1;\n      end\n    end\n  end\n"),
+    ("binner.sv", "  binner_image u_image_b (", "  binner_image #(.PLANT_PORT_READ(1'b1)) u_image_b ("),
+]
+for module, old, new in changes:
+    path = os.path.join(folder, module)
+    text = open(path).read()
+    if text.count(old) != 1:
+        sys.exit(f"port_read_b: the text to change is not found once in {module}")
+    open(path, "w").write(text.replace(old, new))
+EOF2
+
+for name in baseline port_read_b; do
+    {
+        sh "$root/tools/sim_files.sh" "$sources/design.json" "$work/$name"
+        for file in tb/cabourg_tb_pkg.sv tb/clock_pulse_monitor.sv tb/gating/cabourg_gating_tb.sv; do
+            echo "$root/$file"
+        done
+    } > "$work/$name/files.f"
+done
+
+survivor_runs=${SURVIVOR_RUNS:-debug_idle image_exits last_beat_stall}
+for run in $survivor_runs; do
+    for variant in baseline:dropped port_read_b:dropped port_read_b:kept; do
+        echo "$run ${variant%%:*} ${variant#*:}"
+    done
+done | xargs -P "$threads" -L 1 sh -c '
+    run=$1; name=$2; asserts=$3
+    if [ "$asserts" = dropped ]; then
+        log="$work/$name/$run.no_assert.log"; flag=--no-assert
+    else
+        log="$work/$name/$run.log"; flag=
+    fi
+    (cd "$root" && poppy sim -f "$work/$name/files.f" --top cabourg_gating_tb --seed 1 --threads 1 \
+        --build-threads 1 $flag +test="$run" +period_ns=7.8125) > "$log" 2>&1
+' sh
+
+survivor=0
+for run in $survivor_runs; do
+    base="$work/baseline/$run.no_assert.log"
+    plain="$work/port_read_b/$run.no_assert.log"
+    checked="$work/port_read_b/$run.log"
+    same=no
+    if [ "$(tail -1 "$base")" = "BENCH PASS" ] && [ "$(tail -1 "$plain")" = "BENCH PASS" ] &&
+       [ -n "$(grep '^port digest' "$base")" ] &&
+       [ "$(grep '^port digest' "$base")" = "$(grep '^port digest' "$plain")" ]; then
+        same=yes
+    fi
+    asserted=$(grep -c '/sram_512x64.sv:[0-9]*: \[ProcAssertFail\]' "$checked" 2>/dev/null)
+    asserted=${asserted:-0}
+    printf "port_read_b     %-16s ports unchanged %-3s  sram_512x64 assertion failed %d times\n" \
+        "$run" "$same" "$asserted"
+    if [ "$same" != yes ] || [ "$asserted" -eq 0 ]; then
+        survivor=1
+    fi
+done
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+total=$(wc -l < "$work/faults.txt")
+caught=$(grep -c " caught " "$work/results.txt")
+if [ "$caught" -eq "$total" ] && [ "$total" -gt 0 ] && [ "$survivor" -eq 0 ]; then
+    echo "GATING FAULTS PASS, $caught of $total caught, port_read_b changes no port"
+else
+    echo "GATING FAULTS FAIL, $caught of $total caught, port_read_b $([ $survivor -eq 0 ] && echo 'changes no port' || echo 'not as expected'), logs in $work"
+    exit 1
+fi

@@ -15,7 +15,7 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
-        layout-checks clock-report scan-shift endpoints power-low gate-count ci signoff handoff handoff-check \
+        layout-checks clock-report scan-shift endpoints power-low gate-count gating-bench gating-faults ci signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -97,6 +97,16 @@ power-low: $(FINAL_DEF)
 	    --out $(BUILD)/signoff/power_low
 	$(PYTHON) scripts/figure_check.py $(BUILD)/signoff/power_low/report.json power_mw 7.8 --check power
 
+# Gating testbench runs on the RTL and both netlists, and against planted
+# faults (tb/gating/README.rst)
+gating-bench: $(FINAL_DEF)
+	THREADS=$(THREADS) sh tools/gating_bench.sh $(BUILD)/gating/rtl
+	THREADS=$(THREADS) sh tools/gating_bench.sh $(BUILD)/gating/synth $(SYNTH_DIR)/cabourg_et.v
+	THREADS=$(THREADS) sh tools/gating_bench.sh $(BUILD)/gating/final $(PNR_RESULTS)/6_final.v
+
+gating-faults:
+	THREADS=$(THREADS) sh tools/gating_faults.sh $(BUILD)/gating/faults
+
 # Flip-flops behind clock gates by unit, and the ungated ones by the classes
 # of specification 6.3.4
 gate-count: $(FINAL_DEF)
@@ -119,14 +129,15 @@ ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-fina
     layout-checks equiv-layout scan-shift gate-count
 
 # The sign-off tool makes neither the reset check, the scan shift, the gate
-# count, the LOW power figure nor the clock report, so these follow it, with the workload's
+# count, the LOW power figure, the clock report nor the gating runs on the
+# netlists, so these follow it, with the workload's
 # FULL power against its target of specification 6.4. SIGNOFF_FLAGS=--release
 # applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: layout-final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(PYTHON) scripts/figure_check.py $(BUILD)/signoff/cabourg_et/report.json power_mw 17.6 --check power
-	$(MAKE) xcheck scan-shift gate-count power-low clock-report
+	$(MAKE) xcheck scan-shift gate-count power-low clock-report gating-bench
 
 # ----------------------------------------------------------------------------
 # Earlier releases

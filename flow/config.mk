@@ -25,6 +25,10 @@ export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gd
 
 export CORNERS = slow fast
 
+# Vias at the technology LEF's resistance and the corners' capacitance
+# factors, as sign-off extracts
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)parasitics.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -496,3 +496,117 @@ placed, how the divider may close, fit_valid against pkt_valid, whether the
 line buffer sits behind the image processor's gate, gates of registers that
 load from a port, the edge that ends a pass, and the meaning of the gaze
 queue. Specification 6.3 now answers each of them.
+
+4 Release 2.1: one gate level
+=============================
+
+Release 2.1 allows one clock-gate level (specification 6.3), because release
+2.0 put 11,082 flip-flops behind a unit gate and a fine gate and its core
+clock insertion came to 3.89 ns against the 3.0 ns limit (run r20). The plan
+of specification 6.3.2 and 6.3.5 was reviewed before its RTL was committed,
+by a reviewer who had no part in it and got only the requirements, the
+specification and the plan. The reviewer recomputed the plan's budgets and
+worked the deepest branch at the slow corner, an enable at a fine gate with
+its tree, each unit going idle while its last result leaves, a FULL/LOW
+switch and each reset alone while a gate is closed, and scan shift with
+every gate open. The plan's sums were reproduced. The findings are listed
+in the following table.
+
+.. list-table:: Review cases of release 2.1
+   :header-rows: 1
+   :widths: 5 38 4 35 18
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The insertion budget took the deepest unpadded branch (2.91 ns) as
+       the latest register, but in release 2.0 every latest register sat
+       on a padded branch that ended 0.13 to 0.44 ns after the deepest
+       unpadded one, which would give about 3.36 ns.
+     - S
+     - The layout flow pads each leaf and gate only up to a margin before
+       the latest register of the core, in steps of one delay cell, and
+       the clock report gives the latest register of every group.
+     - clock report of the release layout (run r21)
+   * - H2
+     - The leaf tree's four stages were budgeted at 0.50 ns, below the
+       plan's own 0.14 to 0.18 ns a stage, which gives up to 3.13 ns.
+     - S
+     - The fine gates' trees are built by halving their sinks into
+       leaves, and the budget is measured on the layout, not assumed.
+     - clock report of the release layout (run r21)
+   * - H3
+     - The budget used the flow's parasitics, while sign-off extracts with
+       the technology LEF's via resistances and 1.12 times the
+       capacitance at the slow corner: the same branch reads about 0.2 ns
+       later.
+     - S
+     - The clock report reads parasitics extracted from the final DEF on
+       the technology LEF and scaled per corner as sign-off scales them,
+       and the flow's estimates take the LEF's via resistances and the
+       corner factors (flow/parasitics.tcl).
+     - make clock-report; runs r21 and r22
+   * - H4
+     - The enable budget took the image processor's tap as the earliest
+       gate clock, but the fitter's tap comes 0.12 ns earlier once its
+       delay cells go, and the common path to a neighbouring unit's
+       register is 0.07 ns, leaving 5.0 ns, not 5.1 ns.
+     - M
+     - None in the RTL. Sign-off times every gate enable at its latch with
+       the real clock arrivals.
+     - sign-off slack (runs r21 and r22)
+   * - H5
+     - The line buffer's clock pin stayed behind the unit gate while its
+       capture gate moved to the free clock, so the macro's clock came
+       about 0.4 ns after its capture gate.
+     - M
+     - The line buffer runs on the free clock like the other memories,
+       and an RTL assertion checks that it sees no access while its unit
+       term is 0.
+     - assertion in image_proc in every simulator run; clock report's
+       memory clock check
+   * - H6
+     - Nothing checked the one-level rule, and no run compares the gated
+       registers' cycles with release 2.0.
+     - M
+     - make gate-count fails on a flip-flop behind two gates (11,082 on the
+       release 2.0 netlist, none on 2.1). The twelve testbench runs of the
+       image processor and gaze port change gave logs identical to release
+       2.0's; no register-by-register comparison was made.
+     - make gate-count; testbench runs
+   * - H7
+     - In scan capture the clock-domain crossings are synchronous paths
+       that no mode times for hold.
+     - M
+     - None in this release. It predates 2.1 (case G9) and stays listed
+       among the weaknesses.
+     - not covered
+   * - H8
+     - The 240 Hz frame, where the units are idle, gains about 14% by the
+       plan's own estimate and has no target.
+     - M
+     - Specification 6.4 gives the reason for no target (an estimate that
+       no sign-off run measures) and the run record reports it.
+     - run record r22
+   * - H9
+     - The FULL target of 17.6 mW is 10.1% above 15.98 mW.
+     - L
+     - Specification 6.4 says "about 10%".
+     - none needed
+   * - H10
+     - Specification 6.3.6 said that rst_n opens every gate of the units,
+       but a fine gate over registers without a reset has no reset term.
+     - L
+     - Specification 6.3.6 names the gates that rst_n opens.
+     - none needed
+
+The reviewer found that the units' outgoing pulses, a FULL/LOW switch, each
+reset alone and scan shift hold under the plan, since the unit term keeps
+each pulse's cycle open and the enables do not depend on the mode.
+
+Case G11 of release 2.0 is now covered by the gating testbench
+(tb/gating), whose seven runs pass on the RTL and both netlists and each
+catch a planted fault.

@@ -1607,26 +1607,35 @@ The project's own scripts cover the rest, as follows:
   reset;
 * a clock report with the insertion and skew of the core tree in full and
   low and of the clk_smp tree, and the arrival of clk_core at its pin against
-  the gaze registers' mean arrival in each mode (R8);
+  the gaze registers' mean arrival in each mode (R8), on parasitics
+  extracted from the final layout with the technology LEF's via resistances
+  and scaled per corner as sign-off scales them;
 * a check of the placed design and the flow's settings against the
   floorplan and scan targets: utilization, aspect ratio, halos and
   keep-outs, pin sides, macro orientations, chains and lockup latches, and
   routing layers (R14);
 * the cell count of synthesis against the planned 105,000 (R10);
 * a gate count of the routed netlist, which traces every flip-flop's clock
-  back to the clock roots, counts the flip-flops behind fine gates, unit
-  gates or both by unit, and fails on an ungated flip-flop outside the
-  classes of section 6.3.4;
-* the power of the low run in LOW from the sign-off power step
-  (section 6.4).
+  back to the clock roots, counts the flip-flops behind fine gates and unit
+  gates by unit, and fails on a flip-flop behind two gates or an ungated
+  flip-flop outside the classes of section 6.3.4;
+* the power of the workload in FULL and of the low run in LOW from the
+  sign-off power step, against the targets of section 6.4;
+* the gating testbench's seven runs on the RTL and on both netlists;
+* the core endpoints of the placed design whose data part exceeds 7.0 ns at
+  the slow corner.
 
 RTL assertions check the rules of the clock gating in every testbench run:
 a done pulse of the divider, CORDIC, square root and ellipse stage lasts
 one cycle, and an outgoing pulse of a unit (fit_start, nofit_valid,
 img_release, pkt_valid) or a beat on the gaze port has an open unit gate.
-No testbench run aims at a gating case, because the testbench of release
-1.1 is kept as it stands for this release. The cases that a run of its own
-would cover are listed in the design review (case G11).
+The locked testbench has no run aimed at a gating case, so a second
+testbench beside it (tb/gating) covers the cases of design review G11: the
+last beat of a packet held by gz_ready, every NO_FIT exit, debug reads while
+the units are idle, rst_n alone and presetn alone while the gates are closed
+with an access in the first cycle after each, and FULL/LOW switches around
+frame and fit starts. Sign-off simulates it in its coverage and mutants
+checks, and the project's script runs it on the RTL and both netlists.
 
 Placed and routed timing in full and low checks the hold of the sample
 inputs (R12) and the memory margins of section 4.1.

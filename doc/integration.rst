@@ -7,12 +7,12 @@ Cabourg-ET integration notes
 ==============================
 
 Cabourg-ET is delivered as one hard macro, cabourg_et, in IHP SG13G2. The
-die is 2,820 x 2,237.76 um, with 267 signal pins on its west, east and south
-edges and the supply pins VDD and VSS on TopMetal1 and TopMetal2. Its
-function, ports and registers are given in the block specification
-(*Cabourg-ET block specification*) and the interface (*Cabourg-ET
-interface*). These notes give what the chip must provide and what it
-receives. Every figure names the run that produced it; the runs are
+die of release 2.1 is 2,820.00 x 2,173.50 um (run r21), with 267 signal pins
+on its west, east and south edges and the supply pins VDD and VSS on
+TopMetal1 and TopMetal2. Its function, ports and registers are given in the
+block specification (*Cabourg-ET block specification*) and the interface
+(*Cabourg-ET interface*). These notes give what the chip must provide and
+what it receives. Every figure names the run that produced it; the runs are
 recorded in the run table of the repository (runs/).
 
 1 Hand-off views
@@ -20,13 +20,17 @@ recorded in the run table of the repository (runs/).
 
 ``make handoff`` writes the views from the signed-off layout into
 build/handoff/, and ``make handoff-check`` times them and checks the
-abstract. The views of release 2.0 are written from its layout (final DEF
-MD5 3169b3ab96211d3df6e610a93c7708e0, run r20), which keeps the footprint of release 1.1:
-the same die, pins in the same places and order, and the 14 macros in
-place, so the block drops into the chip's floorplan of release 1.1
-unchanged. The netlist, SPEF and Liberty views are new, since the gated
-netlist and its clock trees are. Release 1.1's views came from its ECO
-layout (final DEF MD5 9207dc15c832cab32ba90505ccc9a9f3, run r15), and
+abstract. The views of release 2.1 are written from its layout (final DEF
+MD5 e8035d99d89b3f9f1a2418dd5f28b258, run r21). Its die is sized again from
+its own netlist, so the outline, the pin positions and the supply grid are
+new. The ports and their order along each side are those of release 1.1,
+and the 14 macros keep their arrangement and orientation. The chip's
+floorplan must therefore take the new LEF, with the pin positions of
+section 1.1 and the supply pins of section 8. Release 2.0's views came from
+its layout (final DEF MD5 3169b3ab96211d3df6e610a93c7708e0, run r20), which
+kept the footprint of release 1.1 (the same die, pins in the same places
+and order, and the 14 macros in place). Release 1.1's views came from its
+ECO layout (final DEF MD5 9207dc15c832cab32ba90505ccc9a9f3, run r15), and
 release 1.0's from run r13
 (final DEF MD5 0654733b7f634391ec17654527f8077e). They are listed in the
 following table.
@@ -87,9 +91,9 @@ the ports that they bound (scan_in and scan_out in full and low) a view can
 be tighter than the block's own timing.
 
 The netlist is written from the final layout database. It holds every
-instance of the flow's final netlist and, in addition, the nine antenna
-diodes (sg13g2_antennanp) that the router placed on APB and sample inputs,
-because the SPEF names them. Fillers and decoupling cells are left out.
+instance of the flow's final netlist and, in addition, the antenna diodes
+(sg13g2_antennanp, 16 in run r21) that the router placed, mostly on APB,
+sample and scan inputs, because the SPEF names them. Fillers and decoupling cells are left out.
 
 Each input pin of a Liberty view carries the whole capacitance of its net
 inside the block, and its setup and hold tables carry the delay of that
@@ -114,6 +118,58 @@ view to lie within 0.05 ns of flat timing of the same port, reads each SDC
 afresh, and checks that every supply pin of the LEF is free of obstruction
 on its own layer. The figures of the release 1.0 views are given in the
 record of run r13, and those of release 1.1 in the record of run r15.
+
+1.1 Outline and pins
+--------------------
+
+The die of release 2.1 is 2,820.00 x 2,173.50 um, with its origin at the
+south-west corner. It is 64.26 um lower than the die of releases 1.1 and 2.0
+and keeps their width. The 267 signal pins lie on the west, east and south
+edges, and the north edge has none. Each pin is a shape 0.20 um wide and
+0.72 um deep with one side on the die edge, and its position is given at the
+centre of the shape. The order of the pins along each side is that of
+release 1.1, as a comparison pin by pin with the release 1.1 layout (run
+r15) shows. Bus bits rise along each side, from bit 0 at the south or west
+end. The sides are given in the following table, from the final DEF of run
+r21.
+
+.. table:: Signal pins by side (run r21)
+
+   =====  ======  ====  =============================  =============================  =======  =========
+   Side   Layer   Pins  First pin (x, y in um)         Last pin (x, y in um)          Pitch    Span
+   =====  ======  ====  =============================  =============================  =======  =========
+   west   Metal3  77    smp_data[0] (0.36, 301.98)     smp_valid (0.36, 621.18)       4.20 um  319.20 um
+   east   Metal3  68    gz_data[0] (2,819.64, 320.88)  gz_valid (2,819.64, 602.28)    4.20 um  281.40 um
+   south  Metal2  122   scan_in[0] (1,314.24, 0.36)    scan_out[15] (1,895.04, 0.36)  4.80 um  580.80 um
+   =====  ======  ====  =============================  =============================  =======  =========
+
+The pitch is constant along each side. The south pins keep the positions of
+releases 1.1 and 2.0. Every west and east pin lies 32.34 um further south
+than in release 2.0. The groups of pins take the spans given in the
+following table (run r21), along y on the west and east edges and along x on
+the south edge.
+
+.. table:: Pin groups along each side (run r21)
+
+   =====  ===================================================  ====  ===================
+   Side   Group                                                Pins  Span (um)
+   =====  ===================================================  ====  ===================
+   west   smp_data[0] to smp_data[37]                          38    301.98 to 457.38
+   west   clk_smp                                              1     461.58
+   west   smp_data[38] to smp_data[71], smp_frame_start,       38    465.78 to 621.18
+          smp_ir_gate, smp_ir_phase, smp_valid
+   east   gz_data[0] to gz_data[32]                            33    320.88 to 455.28
+   east   clk_core                                             1     459.48
+   east   gz_data[33] to gz_data[63], gz_last, gz_ready,       34    463.68 to 602.28
+          gz_valid
+   south  scan_in[0] to scan_in[15]                            16    1,314.24 to 1,386.24
+   south  scan_en, test_mode                                   2     1,391.04 to 1,395.84
+   south  rst_n                                                1     1,400.64
+   south  clk_lo, clk_hi, scan_clk, pclk                       4     1,405.44 to 1,419.84
+   south  presetn                                              1     1,424.64
+   south  apb_irq to apb_pwrite (the 82 APB pins)              82    1,429.44 to 1,818.24
+   south  scan_out[0] to scan_out[15]                          16    1,823.04 to 1,895.04
+   =====  ===================================================  ====  ===================
 
 2 Clocks
 ========
@@ -296,13 +352,13 @@ scan shift of run r12.
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the
 slow corner). The SRAM supplies VDD! and VDDARRAY! are joined to VDD inside
-the block, and VSS! to VSS. The power at the typical corner, from the
-activity of the routed netlist in the testbench runs named below, is given
-in the following table. Glitch power is left out, because the activity
-comes from a simulation without cell delays, and the macros' power is that
-of the kit's SRAM Liberty.
+the block, and VSS! to VSS. The power of release 2.0 (run r20) at the
+typical corner, from the activity of its routed netlist in the testbench
+runs named below, is given in the following table. Glitch power is left out,
+because the activity comes from a simulation without cell delays, and the
+macros' power is that of the kit's SRAM Liberty.
 
-.. table:: Power, typical corner
+.. table:: Power of release 2.0 (run r20), typical corner
 
    ======  ===========================================  ==========  =======  ===========
    Mode    Activity                                     Power       Run      Release 1.1
@@ -317,35 +373,39 @@ spent in the image processor and the fitter, is estimated at 11.8 mW
 against 84.5 mW for release 1.1 (runs r17 and r20). The sample path, which
 works on every sample, draws most of what remains.
 
-The static IR drop at the FULL power is 0.11% of the supply on VDD and
-0.10% on VSS (run r20),
-measured from the block's supply pins on TopMetal2. The limit is 3% per net.
-The chip's grid adds its own drop before those pins, so the chip gives the
-block's 3% a place in its own budget.
+The static IR drop of release 2.0 (run r20) at the FULL power is 0.11% of
+the supply on VDD and 0.10% on VSS, measured from the block's supply pins on
+TopMetal2. The limit is 3% per net. The chip's grid adds its own drop before
+those pins, so the chip gives the block's 3% a place in its own budget.
 
 The supply pins are the block's straps and ring on TopMetal1 and
-TopMetal2, as the following table gives (from the final DEF of run r12;
-the grid of release 2.0 is the same).
+TopMetal2, as the following table gives from the final DEF of run r21.
 The chip's grid connects to them by vias from its own straps on TopMetal2
 or above, or by abutting the ring. The block routes signals on Metal2 to
 Metal5, and Metal5 also carries straps over the macros, so the chip routes
 no signal over the block below TopMetal1.
 
-.. table:: Supply pins
+.. table:: Supply pins (run r21)
 
-   ==========  ===========  =====================  ================================  ============================
-   Layer       Direction    Ring (5 um wide)       Straps (2.2 um wide)              Pitch
-   ==========  ===========  =====================  ================================  ============================
-   TopMetal1   north-south  VDD at x 16.24 and     VDD x 81.64 to 2,727.64 (39),     75.6 um per net, VDD and VSS
-                            2,803.76; VSS at x     VSS x 43.84 to 2,765.44 (38)      alternate every 37.8 um
-                            23.24 and 2,796.76
-   TopMetal2   east-west    VDD at y 16.24 and     VDD y 81.64 to 2,198.44 (29),     75.6 um per net
-                            2,221.52; VSS at y     VSS y 43.84 to 2,160.64 (29)
-                            23.24 and 2,214.52
-   ==========  ===========  =====================  ================================  ============================
+   ==========  ===========  ====  ======================  =======================  =====  ================
+   Layer       Direction    Net   Ring (5 um wide)        Straps (2.2 um wide)     Count  Pitch
+   ==========  ===========  ====  ======================  =======================  =====  ================
+   TopMetal1   north-south  VDD   x 16.24 and 2,803.76    x 81.64 to 2,727.64      38     75.6 um per net
+   TopMetal1   north-south  VSS   x 23.24 and 2,796.76    x 43.84 to 2,765.44      39     75.6 um per net
+   TopMetal2   east-west    VDD   y 16.24 and 2,157.26    y 81.64 to 2,122.84      28     75.6 um per net
+   TopMetal2   east-west    VSS   y 23.24 and 2,150.26    y 43.84 to 2,085.04      28     75.6 um per net
+   ==========  ===========  ====  ======================  =======================  =====  ================
 
-The abstract's supply pins are 143 shapes: VDD 41 on TopMetal1 and 31 on
-TopMetal2, VSS 40 on TopMetal1 and 31 on TopMetal2.
+VDD and VSS straps alternate every 37.8 um on both layers. Every TopMetal2
+strap spans the ring from west to east, and 36 VDD and 37 VSS straps on
+TopMetal1 span it from south to north. The other TopMetal1 straps are short
+pieces at the macros, two of VDD (at x 1,638.68 and 1,998.92) and two of VSS
+(both at x 1,998.92). The ring on TopMetal1 spans y 13.74 to 2,159.76 for
+VDD and y 20.74 to 2,152.76 for VSS.
+
+The abstract takes its supply pins from those of the final DEF of run r21,
+which are 141 shapes: VDD 40 on TopMetal1 and 30 on TopMetal2, VSS 41 on
+TopMetal1 and 30 on TopMetal2.
 
 9 Estimates
 ===========

@@ -168,7 +168,8 @@ The workload's power in FULL is 17.085 mW against the target of 17.6 mW
 figure (make power-low), the 240 Hz estimate and the power breakdown were
 not made for lack of time. Coverage is 98.4% of lines and 96.1% of branches
 by the locked bench alone. Mutants: 93.3% (28 of 30) by the locked bench
-alone with survivors 6 (a clock gate's clock inverted) and 14 (binner_image
+alone (control 95%, and 100% with the gating runs) with survivors 6 (a
+clock gate's clock inverted) and 14 (binner_image
 sample branch taken in every cycle, shown by the gating testbench's fault
 script to change nothing at the ports); the draw moved with the RTL. make
 handoff passed (HANDOFF PASS); make handoff-check was not run. The gate count

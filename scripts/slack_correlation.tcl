@@ -7,7 +7,10 @@
 # report reads it) or SLACK_MODE=full (the mode's files from constraints/,
 # read as sign-off reads them). A DEF is read with the kit's LEF files.
 # SLACK_ESTIMATE=global_routing (or placement) replaces the SPEF by the
-# flow's estimate on a saved stage.
+# flow's estimate on a saved stage, set up as the flow's repair sees it: the
+# corners of CORNERS with the libraries of each <CORNER>_LIB_FILES, and
+# LAYER_PARASITICS_FILE sourced with PLATFORM_DIR. The slacks are then those
+# of corner slow. make slack-correlation takes all four from the flow.
 # slack_correlation.py compares the output with sign-off's own slacks.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -37,6 +40,9 @@ set mode        [setting SLACK_MODE -]
 set constraints [setting SLACK_CONSTRAINTS $root/constraints]
 set flow_home   [setting FLOW_HOME /opt/orfs/flow]
 set pdk_root    [setting PDK_ROOT /opt/pdk]
+set platform    [setting PLATFORM_DIR $flow_home/platforms/ihp-sg13g2]
+
+file delete -force $output
 
 if { ($sdc eq "-") == ($mode eq "-") } {
   fail "set exactly one of SLACK_SDC and SLACK_MODE"
@@ -47,7 +53,23 @@ if { ($spef eq "-") == ($estimate eq "-") } {
 if { $estimate ni { - global_routing placement } } {
   fail "SLACK_ESTIMATE is global_routing or placement, not $estimate"
 }
-foreach file [list $design $spef] {
+
+# Corners and wire values of the flow's estimate
+set corners {}
+set corner_libraries {}
+set layer_parasitics -
+if { $estimate ne "-" } {
+  set corners [setting CORNERS]
+  if { "slow" ni $corners } {
+    fail "the slacks are taken at corner slow, which CORNERS ($corners) lacks"
+  }
+  foreach corner $corners {
+    dict set corner_libraries $corner [setting [string toupper $corner]_LIB_FILES]
+  }
+  set layer_parasitics [setting LAYER_PARASITICS_FILE]
+}
+
+foreach file [list $design $spef $layer_parasitics {*}[concat {*}[dict values $corner_libraries]]] {
   if { $file ne "-" && ![file readable $file] } {
     fail "cannot read $file"
   }
@@ -57,7 +79,6 @@ foreach file [list $design $spef] {
 # Libraries and layout
 # ----------------------------------------------------------------------------
 
-set platform $flow_home/platforms/ihp-sg13g2
 set sram_dir $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -66,9 +87,18 @@ set srams {
 }
 
 if { [catch {
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach sram $srams {
-    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  if { $estimate eq "-" } {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach sram $srams {
+      read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+    }
+  } else {
+    define_corners {*}$corners
+    dict for { corner libraries } $corner_libraries {
+      foreach library $libraries {
+        read_liberty -corner $corner $library
+      }
+    }
   }
 
   if { [file extension $design] eq ".def" } {
@@ -129,8 +159,15 @@ proc mode_setup { mode constraints spef estimate } {
   parasitics $spef $estimate
 }
 
+# flow/parasitics.tcl sets the platform's values and then each corner's
+# own, so it must come after define_corners.
 if { [catch {
-  source $platform/setRC.tcl
+  if { $estimate eq "-" } {
+    source $platform/setRC.tcl
+  } else {
+    set ::env(PLATFORM_DIR) $platform
+    uplevel #0 [list source $layer_parasitics]
+  }
   if { $sdc ne "-" } {
     flow_setup $sdc $spef $estimate
   } else {
@@ -149,13 +186,17 @@ proc ns { seconds } {
   format %.6f [expr { $seconds * 1e9 }]
 }
 
+set corner_option [expr { $estimate eq "-" ? {} : {-corner slow} }]
+
 if { [catch {
   set path_ends [find_timing_paths -path_delay max -group_path_count 100000000 \
-                   -endpoint_path_count 1]
+                   -endpoint_path_count 1 {*}$corner_option]
   if { [llength $path_ends] == 0 } {
     error "no timed endpoint"
   }
-  set channel [open $output w]
+  # Written under a temporary name, so that a run that stops part way
+  # leaves no table that reads as whole.
+  set channel [open $output.part w]
   puts $channel [join {
     endpoint role slack arrival required capture_latency skew margin
     startpoint capture_clock
@@ -163,8 +204,10 @@ if { [catch {
 
   # The startpoint_clock property crashes one of the timers on a path from
   # an unclocked port, so only the capture clock is written.
+  set worst 1e9
   foreach path_end $path_ends {
     set capture_clock [$path_end target_clk]
+    set worst [expr { min($worst, [get_property $path_end slack]) }]
     puts $channel [join [list \
       [get_full_name [$path_end pin]] \
       [$path_end check_role] \
@@ -178,10 +221,11 @@ if { [catch {
       [expr { $capture_clock in { NULL "" } ? "-" : [get_name $capture_clock] }]] \t]
   }
   close $channel
+  file rename -force $output.part $output
 } message] } {
   fail $message
 }
 
-puts "SLACKS [llength $path_ends] path ends written to $output"
+puts "SLACKS [llength $path_ends] path ends written to $output, worst [format %.4f $worst] ns"
 report_worst_slack -max -digits 4
 exit 0

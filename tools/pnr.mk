@@ -44,7 +44,8 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
 
 PNR_INPUTS = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-timing long-paths
+.PHONY: layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-timing long-paths \
+        slack-correlation
 
 layout-floorplan: $(PNR_INPUTS)
 	$(PNR_MAKE) floorplan
@@ -78,6 +79,32 @@ LONG_PATHS_THRESHOLD ?= 7.0
 long-paths:
 	LONG_PATHS_DB=$(PNR_RESULTS)/3_place.odb LONG_PATHS_THRESHOLD=$(LONG_PATHS_THRESHOLD) LONG_PATHS_CLOCKS=core \
 	  $(PNR_EXE) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/long_paths.tcl
+
+# Setup slack of every endpoint of a saved stage at the slow corner, for
+# scripts/slack_correlation.py. With SLACK_ESTIMATE (placement or
+# global_routing) the stage is timed on the flow's own estimate, so the
+# corners, their libraries and the wire values are taken from the flow's
+# make variables rather than restated here.
+SLACK_STAGE    ?= 6_final
+SLACK_ESTIMATE ?=
+SLACK_SDC      ?=
+SLACK_MODE     ?= $(if $(SLACK_SDC),,full)
+SLACK_OUT      ?= $(abspath $(BUILD))/slack_correlation/$(SLACK_STAGE).tsv
+
+pnr_setting = $(shell $(PNR_MAKE) -s --no-print-directory print-$(1) | sed -n 's/^$(1): //p')
+pnr_corners = $(call pnr_setting,CORNERS)
+upper       = $(shell echo $(1) | tr a-z A-Z)
+
+slack-correlation:
+	mkdir -p $(dir $(SLACK_OUT))
+	env SLACK_DB=$(PNR_RESULTS)/$(SLACK_STAGE).odb SLACK_OUT=$(SLACK_OUT) \
+	    SLACK_SPEF=$(if $(SLACK_ESTIMATE),,$(PNR_RESULTS)/$(SLACK_STAGE).spef) SLACK_ESTIMATE=$(SLACK_ESTIMATE) \
+	    SLACK_SDC=$(SLACK_SDC) SLACK_MODE=$(SLACK_MODE) \
+	    CORNERS='$(pnr_corners)' \
+	    $(foreach corner,$(pnr_corners),$(call upper,$(corner))_LIB_FILES='$(call pnr_setting,$(call upper,$(corner))_LIB_FILES)') \
+	    LAYER_PARASITICS_FILE='$(call pnr_setting,LAYER_PARASITICS_FILE)' \
+	    PLATFORM_DIR='$(call pnr_setting,PLATFORM_DIR)' \
+	  $(PNR_EXE) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/slack_correlation.tcl
 
 # Parasitics of the final layout as sign-off reads them: extracted from the
 # final DEF on the technology LEF (the flow's database holds a tenth of its

@@ -15,7 +15,7 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
-        layout-checks clock-report scan-shift endpoints power-low gate-count gating-bench gating-faults ci signoff handoff handoff-check \
+        layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count gating-bench gating-faults ci signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -89,6 +89,17 @@ clock-report: $(FINAL_DEF) $(PNR_PARASITICS)/slow.spef $(PNR_PARASITICS)/typ.spe
 scan-shift: $(FINAL_DEF)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PNR_RESULTS)/6_final.v \
 	    --work $(BUILD)/scan_shift --threads $(THREADS)
+
+# Hold of every path in scan capture at the fast corner, the crossings
+# between the functional domains called out, and setup at the slow corner
+# for information (design review, section 4, case H7).
+# CAPTURE_HOLD_TARGET may raise the hold target of 0.050 ns.
+CAPTURE_HOLD_OUT    ?= $(BUILD)/capture_hold
+CAPTURE_HOLD_TARGET ?=
+
+capture-hold: $(FINAL_DEF) $(PNR_PARASITICS)/slow.spef $(PNR_PARASITICS)/fast.spef
+	CAPTURE_HOLD_TARGET=$(CAPTURE_HOLD_TARGET) sh scripts/capture_hold.sh $(PNR_RESULTS)/6_final.v \
+	    '$(PNR_PARASITICS)/{corner}.spef' $(CAPTURE_HOLD_OUT)
 
 # LOW power from the low run's activity in mode low, against its target of
 # 7.8 mW (specification 6.4)

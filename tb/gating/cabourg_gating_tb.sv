@@ -215,13 +215,22 @@ module cabourg_gating_tb;
   end
 
   // ==========================================================================
-  // Port digest
+  // Port digests
   // ==========================================================================
 
   // Hash of every output where the bench reads it, to compare two runs
   logic [63:0] port_digest = 64'hcbf2_9ce4_8422_2325;
 
-  function automatic void digest(input logic [127:0] value);
+  // The same outputs, each only where the interface defines it. Every clock
+  // has its own hash, so that edges of two clocks in one time step cannot
+  // reorder it.
+  logic [63:0] core_defined = 64'hcbf2_9ce4_8422_2325;
+  logic [63:0] apb_defined  = 64'hcbf2_9ce4_8422_2325;
+  logic [63:0] smp_defined  = 64'hcbf2_9ce4_8422_2325;
+  logic [34:0] apb_outputs  = '0;
+  bit          apb_held     = 1'b0;
+
+  function automatic logic [63:0] fold(input logic [63:0] hash, input logic [127:0] value);
     logic [127:0] known;
     logic [127:0] unknown;
     known   = value;
@@ -233,21 +242,53 @@ module cabourg_gating_tb;
       end
     end
     for (int i = 0; i < 16; i++)
-      port_digest = (port_digest ^ 64'(known[i*8 +: 8] ^ {unknown[i*8 +: 8], 1'b0})) *
-                    64'h0000_0100_0000_01b3;
+      hash = (hash ^ 64'(known[i*8 +: 8] ^ {unknown[i*8 +: 8], 1'b0})) * 64'h0000_0100_0000_01b3;
+    return hash;
   endfunction
 
-  always @(negedge clk_core)
-    if (reset_seen)
-      digest({62'h0, gz_valid, gz_last, gz_data});
+  function automatic logic [63:0] defined_digest();
+    logic [63:0] hash;
+    hash = fold(64'hcbf2_9ce4_8422_2325, {core_defined, apb_defined});
+    return fold(hash, {64'h0, smp_defined});
+  endfunction
 
+  // Both digests are taken in the same three processes. A process added for
+  // the second would shift the random seeds of every process declared after
+  // it, and with them the stimulus and the port digest.
+
+  // gz_last and gz_data count with gz_valid only
+  always @(negedge clk_core)
+    if (reset_seen) begin
+      port_digest  = fold(port_digest, {62'h0, gz_valid, gz_last, gz_data});
+      core_defined = fold(core_defined, gz_valid !== 1'b0 ? {62'h0, gz_valid, gz_last, gz_data}
+                                                          : 128'h0);
+    end
+
+  // The outputs read at one falling edge of pclk are judged at the next, by
+  // the phase that the bus held at the rising edge between. pready counts in
+  // the access phase, pslverr in its last cycle and prdata in the last cycle
+  // of a read.
   always @(negedge pclk)
-    if (reset_seen)
-      digest({93'h0, apb_pready, apb_pslverr, apb_irq, apb_prdata});
+    if (reset_seen) begin
+      bit access;
+      bit ending;
+      port_digest = fold(port_digest, {93'h0, apb_pready, apb_pslverr, apb_irq, apb_prdata});
+      if (apb_held) begin
+        access      = apb_psel && apb_penable;
+        ending      = access && apb_outputs[34] !== 1'b0;
+        apb_defined = fold(apb_defined, {93'h0, access ? apb_outputs[34] : 1'b0,
+                                         ending ? apb_outputs[33] : 1'b0, apb_outputs[32],
+                                         ending && !apb_pwrite ? apb_outputs[31:0] : 32'h0});
+      end
+      apb_outputs = {apb_pready, apb_pslverr, apb_irq, apb_prdata};
+      apb_held    = 1'b1;
+    end
 
   always @(negedge clk_smp)
-    if (reset_seen)
-      digest({127'h0, smp_ir_gate});
+    if (reset_seen) begin
+      port_digest = fold(port_digest, {127'h0, smp_ir_gate});
+      smp_defined = fold(smp_defined, {127'h0, smp_ir_gate});
+    end
 
   // ==========================================================================
   // APB master
@@ -1902,6 +1943,7 @@ module cabourg_gating_tb;
     if (u_core_pulse.phases == 0)
       fail("no clk_core phase measured");
     $display("port digest %016h", port_digest);
+    $display("defined digest %016h", defined_digest());
     if (failures == 0)
       $display("BENCH PASS");
     else

@@ -8,8 +8,10 @@
 # Each fault is planted in a copy of the RTL of its own, and the gating run
 # aimed at it must fail there. Survivor 13 of the release 2.0 mutants check
 # is planted too, and the runs of SURVIVOR_RUNS must drive the same ports
-# with it as without it. SOURCES holds design.json and rtl/ (the repository
-# by default). THREADS runs go side by side.
+# with it as without it. Survivor 6 of the release 2.1 mutants check must
+# pass the runs of PLACES_RUNS with the same defined digest as without it.
+# SOURCES holds design.json and rtl/ (the repository by default). THREADS
+# runs go side by side.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:?usage: gating_faults.sh WORK [SOURCES]}
@@ -197,14 +199,93 @@ for run in $survivor_runs; do
 done
 
 # ----------------------------------------------------------------------------
+# Survivor 6 of the release 2.1 mutants check
+# ----------------------------------------------------------------------------
+
+# The places gate of gaze_tx clocked by the inverted core clock, which the
+# mutant puts on pin CLK of u_gaze_tx.u_places_gate.u_cell. clock_gate
+# wires clk straight to that pin, so the inversion is planted at the
+# instance. Every run must pass with the RTL assertions and give the same
+# defined digest as the baseline, and the port digest must differ in at
+# least one run, which shows that the change takes effect.
+python3 - "$sources" "$work" <<'EOF3' || exit 1
+import os, shutil, sys
+sources, work = sys.argv[1:3]
+folder = os.path.join(work, "places_clock", "rtl")
+shutil.copytree(os.path.join(sources, "rtl"), folder)
+if open(os.path.join(folder, "clock_gate.sv")).read().count(".CLK  (clk),") != 1:
+    sys.exit("places_clock: clock_gate.sv does not take clk straight to pin CLK")
+path = os.path.join(folder, "gaze_tx.sv")
+old = "  clock_gate u_places_gate (\n    .clk     (clk),"
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit("places_clock: the text to change is not found once in gaze_tx.sv")
+open(path, "w").write(text.replace(old, old.replace("(clk)", "(~clk)")))
+EOF3
+
+{
+    sh "$root/tools/sim_files.sh" "$sources/design.json" "$work/places_clock"
+    for file in tb/cabourg_tb_pkg.sv tb/clock_pulse_monitor.sv tb/gating/cabourg_gating_tb.sv; do
+        echo "$root/$file"
+    done
+} > "$work/places_clock/files.f"
+
+places_runs=${PLACES_RUNS:-last_beat_stall fitter_exits image_exits debug_idle reset_core_idle reset_apb_idle mode_gate}
+for run in $places_runs; do
+    echo "$run baseline"
+    echo "$run places_clock"
+done | xargs -P "$threads" -L 1 sh -c '
+    run=$1; name=$2
+    (cd "$root" && poppy sim -f "$work/$name/files.f" --top cabourg_gating_tb --seed 1 --threads 1 \
+        --build-threads 1 +test="$run" +period_ns=7.8125) > "$work/$name/$run.log" 2>&1
+    echo $? > "$work/$name/$run.status"
+' sh
+
+# passed LOG: exit 0 and BENCH PASS as the last line
+passed() {
+    [ "$(cat "${1%.log}.status" 2>/dev/null)" = 0 ] && [ "$(tail -1 "$1")" = "BENCH PASS" ]
+}
+
+places=0
+port_changed=0
+for run in $places_runs; do
+    base="$work/baseline/$run.log"
+    planted="$work/places_clock/$run.log"
+    pass=no; defined=no; port=no
+    if passed "$base" && passed "$planted"; then
+        pass=yes
+    fi
+    base_defined=$(grep '^defined digest' "$base")
+    if [ -n "$base_defined" ] && [ "$base_defined" = "$(grep '^defined digest' "$planted")" ]; then
+        defined=yes
+    fi
+    base_port=$(grep '^port digest' "$base")
+    planted_port=$(grep '^port digest' "$planted")
+    if [ -n "$base_port" ] && [ -n "$planted_port" ] && [ "$base_port" != "$planted_port" ]; then
+        port=yes
+        port_changed=1
+    fi
+    printf "places_clock    %-16s pass %-3s  defined digest same %-3s  port digest differs %-3s\n" \
+        "$run" "$pass" "$defined" "$port"
+    if [ "$pass" != yes ] || [ "$defined" != yes ]; then
+        places=1
+    fi
+done
+if [ -z "$places_runs" ] || [ "$port_changed" -eq 0 ]; then
+    places=1
+fi
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
 total=$(wc -l < "$work/faults.txt")
 caught=$(grep -c " caught " "$work/results.txt")
-if [ "$caught" -eq "$total" ] && [ "$total" -gt 0 ] && [ "$survivor" -eq 0 ]; then
-    echo "GATING FAULTS PASS, $caught of $total caught, port_read_b changes no port"
+survivor_text=$([ $survivor -eq 0 ] && echo 'changes no port' || echo 'not as expected')
+places_text=$([ $places -eq 0 ] && echo 'changes only undefined outputs' || echo 'not as expected')
+if [ "$caught" -eq "$total" ] && [ "$total" -gt 0 ] && [ "$survivor" -eq 0 ] && [ "$places" -eq 0 ]; then
+    echo "GATING FAULTS PASS, $caught of $total caught, port_read_b $survivor_text, places_clock $places_text"
 else
-    echo "GATING FAULTS FAIL, $caught of $total caught, port_read_b $([ $survivor -eq 0 ] && echo 'changes no port' || echo 'not as expected'), logs in $work"
+    echo "GATING FAULTS FAIL, $caught of $total caught, port_read_b $survivor_text, places_clock $places_text, logs in $work"
     exit 1
 fi

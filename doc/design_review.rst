@@ -581,9 +581,13 @@ in the following table.
      - In scan capture the clock-domain crossings are synchronous paths
        that no mode times for hold.
      - M
-     - None in this release. It predates 2.1 (case G9) and stays listed
-       among the weaknesses.
-     - not covered
+     - make capture-hold times scan capture on the routed layout, with
+       each register in the domain of its test multiplexer, and fails
+       below 0.050 ns of hold. Shift already times the same data inputs,
+       since the library's hold check does not depend on scan_en. The
+       worst crossing of release 2.1 holds +0.076 ns (+0.056 ns on
+       sign-off's parasitics). Capture with a reset pulse is not timed.
+     - make capture-hold, run r22
    * - H8
      - The 240 Hz frame, where the units are idle, gains about 14% by the
        plan's own estimate and has no target.

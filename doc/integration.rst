@@ -117,7 +117,9 @@ figures of the same layout. It also requires each port arc of each Liberty
 view to lie within 0.05 ns of flat timing of the same port, reads each SDC
 afresh, and checks that every supply pin of the LEF is free of obstruction
 on its own layer. The figures of the release 1.0 views are given in the
-record of run r13, and those of release 1.1 in the record of run r15.
+record of run r13, those of release 1.1 in the record of run r15, and those
+of release 2.1 in the record of run r22, where the views agree with
+sign-off within 0.034 ns.
 
 1.1 Outline and pins
 --------------------
@@ -352,29 +354,32 @@ scan shift of run r12.
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the
 slow corner). The SRAM supplies VDD! and VDDARRAY! are joined to VDD inside
-the block, and VSS! to VSS. The power of release 2.0 (run r20) at the
-typical corner, from the activity of its routed netlist in the testbench
-runs named below, is given in the following table. Glitch power is left out,
-because the activity comes from a simulation without cell delays, and the
-macros' power is that of the kit's SRAM Liberty.
+the block, and VSS! to VSS. The power of release 2.1 at the typical
+corner, from the activity of its routed netlist in the testbench runs named
+below, is given in the following table. Glitch power is left out, because
+the activity comes from a simulation without cell delays, and the macros'
+power is that of the kit's SRAM Liberty.
 
-.. table:: Power of release 2.0 (run r20), typical corner
+.. table:: Power of release 2.1, typical corner
 
    ======  ===========================================  ==========  =======  ===========
-   Mode    Activity                                     Power       Run      Release 1.1
+   Mode    Activity                                     Power       Run      Release 2.0
    ======  ===========================================  ==========  =======  ===========
-   FULL    workload run, every frame at 40 MS/s         15.98 mW    r20      85.9 mW
-   LOW     low run, four frames at 10 MS/s on CLK_LO    7.09 mW     r20      27.2 mW
+   FULL    workload run, every frame at 40 MS/s         17.09 mW    r22      15.98 mW
+   LOW     low run, four frames at 10 MS/s on CLK_LO    7.26 mW     r22      7.09 mW
    ======  ===========================================  ==========  =======  ===========
 
-Release 2.0 gates the clocks of every unit, so the power follows the work:
-a real 240 Hz frame in FULL, with under 25,000 of its 533,333 core cycles
-spent in the image processor and the fitter, is estimated at 11.8 mW
-against 84.5 mW for release 1.1 (runs r17 and r20). The sample path, which
-works on every sample, draws most of what remains.
+The clocks of every unit are gated, so the power follows the work: a real
+240 Hz frame in FULL, with under 25,000 of its 533,333 core cycles spent in
+the image processor and the fitter, is estimated at 13.25 mW (run r22),
+against 11.8 mW for release 2.0 and 84.5 mW for release 1.1. The unit trees
+of release 2.1 run while their units are idle, for which the plan
+estimated about 14% more than release 2.0 (*Cabourg-ET design review*,
+case H8). The sample path, which works on every sample, draws most of
+what remains.
 
-The static IR drop of release 2.0 (run r20) at the FULL power is 0.11% of
-the supply on VDD and 0.10% on VSS, measured from the block's supply pins on
+The static IR drop of release 2.1 (run r22) at the FULL power is 0.13% of
+the supply on VDD and 0.11% on VSS, measured from the block's supply pins on
 TopMetal2. The limit is 3% per net. The chip's grid adds its own drop before
 those pins, so the chip gives the block's 3% a place in its own budget.
 

@@ -273,8 +273,9 @@ aims at a gating case, and scan capture with gates closed is not timed
 Release 2.1 closes the targets that release 2.0 missed, on one layout. Its
 clock gating has one level: every fine gate of the image processor, the
 fitter and the gaze port takes the free core clock and its unit's gate
-enable as a term of its own enable, so each register is clocked in the
-cycles of release 2.0 and none sits behind two gates. The plan
+enable as a term of its own enable, so none sits behind two gates and
+each register is meant to be clocked in the cycles of release 2.0 (no
+register-by-register comparison was made). The plan
 (*Cabourg-ET block specification*, sections 6.3.2 and 6.3.5) was reviewed
 before its RTL was committed, and the findings are listed in the design
 review, section 4.
@@ -304,22 +305,31 @@ review, section 4.
 7.2 Figures and status
 ----------------------
 
-The figures of release 2.1 are given in the following table, beside those
-of release 2.0.
-
-The table of targets and results in the README gives the figures of run
-r21 beside those of release 2.0 (r20).
+The table of targets and results in the README gives the figures of
+release 2.1 beside those of release 2.0 (run r20), each with the run that
+measured it.
 
 Run r21, the whole sign-off of a clean-clone build of commit 242a9ce,
 passed 29 checks with an empty pending list (SIGNOFF PASS) and took the
-record (runs/signoff.csv). A run with the release bars was not made.
+record (runs/signoff.csv). Run r22 built the release again in a clean clone
+with an empty build folder, to the same final DEF, and applied the release
+bars: SIGNOFF PASS, 30 checks passed, the record included. The checks that
+follow the sign-off in make signoff passed on the same build (FULL power
+17.09 mW, LOW power 7.26 mW, reset check, scan shift through 16 chains,
+gate count, clock report, and the gating runs on the RTL and both
+netlists). make handoff and make handoff-check passed on the release
+layout, the views agreeing with sign-off within 0.034 ns. A real 240 Hz
+frame is estimated at 13.25 mW, against 11.8 mW for release 2.0, because
+the unit trees now run while their units are idle.
 
 7.3 Known limitations
 ---------------------
 
 The limitations of release 2.0 (section 6.3) stand except those that this
 release closes. Hold in shift is +0.056 ns against release 1.1's +0.060 ns
-on one endpoint, the core insertion in LOW is 0.011 ns inside its limit,
-and the kit's DRC with its extra rules did not finish on the release layout.
-make handoff-check, make power-low and the gating runs on the release
-netlists were not run on this layout.
+on one endpoint, a pclk to core crossing in test mode. The core insertion
+in LOW is 0.011 ns inside its limit on the project's extraction and 0.039
+ns inside on sign-off's. The flow's setup margin of 0.45 ns is not the
+0.54 ns that the correlation at global routing implies. The kit's DRC with its extra rules had
+not finished on the release layout when the release was recorded (run r22,
+section 7).

@@ -55,4 +55,6 @@ for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
    r19  810fe95   2      sign-off      -0.014 / -0.014     .       .         0    .
    r20  8a037d0   2      sign-off      -0.114 / -0.243     +0.087  .         0    2.209
    r21  242a9ce   2      sign-off      +0.402 / 0          +0.056  .         0    2.241
+   r22  242a9ce   2      release 2.1   +0.402 / 0          +0.056  .         0    2.241
+   r22  trial     2      margin trial  +0.234 / 0          +0.078  .         .    2.264
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========

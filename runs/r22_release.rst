@@ -213,10 +213,10 @@ ns. Timed on sign-off's own parasitics the final layout matches sign-off
 within 0.001 ns on all 20.
 
 A layout with the margin at 0.54 ns was built as a trial in another
-folder. The flow's figures are given beside the release's in the
-following table.
+folder. Its figures are given beside the release's in the following
+table, the flow's first and sign-off's last.
 
-.. table:: Trial with a setup margin of 0.54 ns (flow's figures)
+.. table:: Trial with a setup margin of 0.54 ns
 
    ===========================  =======  =====================
    Figure                       Release  Trial, margin 0.54 ns
@@ -235,9 +235,10 @@ following table.
 The trial's sign-off figures come from ``signoff run --only slack`` on its
 own build. The larger margin did not raise setup: the repair after global
 routing reached +0.161 ns against its 0.54 ns, and sign-off's setup fell
-by 0.168 ns in FULL and 0.329 ns in LOW, because the placement and the
-tree that the margin met differ, and the paths that the estimate reads
-optimistic were not among those repaired. Its hold rose to +0.078 ns, the
+by 0.168 ns in FULL and 0.329 ns in LOW. The trial's worst FULL endpoint
+is another solver path (theta to a lane's unit1_hold), so the margin moved
+the worst path rather than raising it; why the repair stopped at +0.161 ns
+was not traced. Its hold rose to +0.078 ns, the
 shift endpoint of section 4 included. The trial keeps release 1.1's
 margins in every mode, and its clock report is given in section 5.1. The
 release keeps 0.45 ns, since adopting the trial needs a new layout with a

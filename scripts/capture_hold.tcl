@@ -33,9 +33,8 @@ if { ![file readable $spef] || [file size $spef] == 0 } {
   stop "no parasitics in $spef"
 }
 
-# The requirements' hold target of 50 ps applies to the slack, on top of
-# the clocks' hold uncertainty. A target given on the command line may only
-# raise it.
+# The hold target of 50 ps applies to the slack, on top of the clocks' hold
+# uncertainty. A target given on the command line may only raise it.
 set target 0.050
 if { [info exists ::env(CAPTURE_HOLD_TARGET)] && $::env(CAPTURE_HOLD_TARGET) ne "" } {
   set given $::env(CAPTURE_HOLD_TARGET)

@@ -175,8 +175,12 @@ because the cell library's hold check on a scan flop's data input does not
 depend on scan_en, so shift already times these paths. This endpoint is
 the hold miss of release 2.1 against release 1.1's +0.060 ns. The core
 snapshot request crosses from pclk to core, which only scan_clk makes a
-timed path. Why the flow's hold repair, with its margin of 0.15 ns, left
-this endpoint at +0.056 ns was not traced.
+timed path. Its launch register hangs on the APB tree and its capture
+register on the core tree, whose clock arrives 0.136 ns later at the fast
+corner, and the data path is one wire from Q to D. The flow's own final
+timing (its SDC and parasitics) reads +0.077 ns there, below its hold
+repair margin of 0.15 ns. Whether the repair ran out there or ran before
+the routed trees set that skew was not traced.
 
 5 Repair margin against sign-off
 ================================

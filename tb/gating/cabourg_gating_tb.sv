@@ -200,10 +200,22 @@ module cabourg_gating_tb;
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
+  // apb_irq held low from irq_low_from while irq_low_on is set
+  bit      irq_low_on   = 1'b0;
+  realtime irq_low_from = 0.0;
+  string   irq_low_what = "";
+
+  // The interrupt check shares this process, because a process of its own
+  // would shift the random seeds of the later ones
   always @(negedge pclk) begin
     if (x_check_on) begin
       assert (!$isunknown({apb_pready, apb_irq}))
       else fail($sformatf("unknown apb_pready or apb_irq at %0t", $realtime));
+    end
+    if (irq_low_on && $realtime >= irq_low_from && apb_irq !== 1'b0) begin
+      fail($sformatf("apb_irq %b at %0t after %s, with no enabled bit of IRQ_STATUS left to raise it",
+                     apb_irq, $realtime, irq_low_what));
+      irq_low_on = 1'b0;
     end
   end
 
@@ -389,6 +401,16 @@ module cabourg_gating_tb;
     if (error !== 1'b1 || waits > limit || (!write && data !== 32'h0))
       fail($sformatf("%s: %s of %03h gives pslverr %b, data %08h after %0d wait states, expected pslverr with data 0 after at most %0d",
                      what, write ? "write" : "read", address, error, data, waits, limit));
+  endtask
+
+  // W1C write that clears every enabled bit of IRQ_STATUS. apb_irq must then
+  // be low from the second rising edge of pclk after the write on, until
+  // the caller ends the check before anything can raise an enabled bit again.
+  task automatic clear_irq(input logic [31:0] bits, input string what);
+    apb_write(REG_IRQ_STATUS, bits);
+    irq_low_what = what;
+    irq_low_from = $realtime + 35.0;
+    irq_low_on   = 1'b1;
   endtask
 
   task automatic wait_status(input int bit_index, input bit value, input real timeout_ns,
@@ -1872,12 +1894,13 @@ module cabourg_gating_tb;
       play_next(i % 2 == 0 ? BLANK : ONE_BIN, 300);
       wait_sent();
       wait_packets(300, "before a switch");
+      irq_low_on = 1'b0;
       switch_at_frame_start(i % 2 == 0 ? ONE_BIN : BLANK, offsets[i], i % 2 == 0);
       apb_read(REG_IRQ_STATUS, data);
       if (!data[IRQ_SWITCH_DONE] || apb_irq !== 1'b1)
         fail($sformatf("SWITCH_DONE not raised by switch %0d (IRQ_STATUS %08h, apb_irq %b)", i,
                        data, apb_irq));
-      apb_write(REG_IRQ_STATUS, 32'h4);
+      clear_irq(32'h4, $sformatf("SWITCH_DONE of switch %0d was cleared", i));
       wait_sent();
     end
 
@@ -1886,8 +1909,9 @@ module cabourg_gating_tb;
       play_next(ONE_BIN, 300);
       wait_sent();
       wait_packets(300, "before a switch");
+      irq_low_on = 1'b0;
       switch_at_fit_start(i == 1 ? SMALL : EYE_0, delay, jitter[i], i % 2 == 0);
-      apb_write(REG_IRQ_STATUS, 32'h4);
+      clear_irq(32'h4, $sformatf("SWITCH_DONE of switch %0d was cleared", $size(offsets) + i));
       wait_sent();
     end
     wait_packets(300, "after the switches");

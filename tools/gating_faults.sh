@@ -91,6 +91,13 @@ plant("switch_overlap", "mode_gate", "clock_switch.sv",
       "    .d     (applied_high & ~lo_copy),",
       "    .d     (applied_high),")
 
+# The interrupt status gate on the inverted pclk, so that IRQ_STATUS loads
+# at the falling edge. clock_gate takes clk straight to pin CLK, so the
+# inversion is planted at the instance.
+plant("irq_clock", "mode_gate", "apb_regs.sv",
+      "  clock_gate u_irq_status_gate (\n    .clk     (pclk),",
+      "  clock_gate u_irq_status_gate (\n    .clk     (~pclk),")
+
 open(os.path.join(work, "faults.txt"), "w").write("".join(faults))
 EOF
 

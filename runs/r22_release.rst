@@ -106,6 +106,19 @@ change at the ports is gz_data while gz_valid is low, which the interface
 leaves undefined (*Cabourg-ET gating testbench*, section 7.3). It stays a
 survivor. Survivor 14 changes nothing at the ports (run r21).
 
+After this run the gating testbench gained a defined digest, which hashes
+each output only where the interface defines it, and a check that
+apb_irq falls after each clear in mode_gate. make gating-faults on commit
+9a21536 plants nine faults, survivor 13 of release 2.0's draw (the same
+change as survivor 14 here) and survivor 6, and passed:
+
+::
+
+   GATING FAULTS PASS, 9 of 9 caught, port_read_b changes no port, places_clock changes only undefined outputs
+
+Sign-off's coverage check, which simulates the gating runs in Verilator,
+passed with the changed testbench.
+
 2 Clock trees on sign-off's parasitics
 ======================================
 

@@ -311,10 +311,21 @@ stopped after 90 minutes, when the free memory fell below 0.1 GB during
 the second, so that the sign-off could finish; one of its six parts had
 finished with no marker. It was started again alone after the
 sign-off, with patience 8. Its six parts run as separate KLayout
-processes, four at a time. At the time of this record one part had
-finished with no marker (2,137 s) and the others were still running.
+processes, four at a time. When this record was written, four parts had
+finished with no marker, in 2,137 s, 3,432 s, 2,978 s and 1,644 s, and
+the other two (parts 0 and 4) had been running for 2 hours 17 minutes
+without a result. The check's own verdict is therefore not known.
 
-8 Not run or open
+8 Continuous integration
+========================
+
+.ci/run was run on a clean clone of commit 9a21536, with CI=true and an
+empty HOME, beside the DRC run above. It ended with
+``ci: make ci ended with status 0 after 3800 s``, having rebuilt the
+layout to the same final DEF (MD5 e8035d99d89b3f9f1a2418dd5f28b258).
+The later commits of this release change only documents.
+
+9 Not run or open
 =================
 
 * The setup margin was not set from the correlation: the release layout
@@ -324,3 +335,8 @@ finished with no marker (2,137 s) and the others were still running.
 * Mutant 6 survives, and cannot be caught at the ports (section 1).
 * No register-by-register comparison with release 2.0 was made (design
   review, case H6).
+* The kit's DRC with its extra rules gave no verdict on the release layout
+  (section 7).
+* Mutants and coverage were not run again through a whole sign-off after
+  the gating testbench changed; the coverage check and CI's mutants check
+  passed with it.

@@ -18,11 +18,11 @@ The build took about 25 minutes beside other work, and its final DEF (MD5
 3169b3ab96211d3df6e610a93c7708e0) is the one that CI built from the same
 commit with eight threads. The pending list of the later commit, which
 names the misses below, was in the clone's signoff/pending during the run.
-The report lines were these:
+The report lines were these (the lock check, not applicable in this
+checkout, is left out):
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 54 s
    PASS  structure    7 of 7 items passed, 123 s

@@ -19,12 +19,12 @@ an earlier build of the same files in another folder with four threads. The
 first sign-off was killed by the machine's memory limit after its antenna
 check, while two runs of the kit's DRC with its extra rules shared the
 machine, so the sign-off was started again alone with six threads (the
-second command). Its report lines were these:
+second command). Its report lines were these (the lock
+check, not applicable in this checkout, is left out):
 
 ::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 34 s
    PASS  structure    7 of 7 items passed, 113 s

@@ -22,11 +22,11 @@ its electrical check (one 12 GB process), while the kit's DRC with its
 extra rules and two other timing runs shared the machine. The second
 command ran the sign-off again on the same build. Make repeated only the
 GDS merge, whose output differs from the first only in the time stamps of
-its structures. The sign-off's report lines were these:
+its structures. The sign-off's report lines were these (the lock check,
+not applicable in this checkout, is left out):
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 62 s

@@ -21,6 +21,17 @@ threads=${THREADS:-3}
 rm -rf "$work" && mkdir -p "$work" || exit 1
 work=$(cd "$work" && pwd)
 
+# file_list FOLDER: the simulator's file list of FOLDER/rtl with the gating
+# testbench, written to FOLDER/files.f
+file_list() {
+    {
+        sh "$root/tools/sim_files.sh" "$sources/design.json" "$1"
+        for file in tb/cabourg_tb_pkg.sv tb/clock_pulse_monitor.sv tb/gating/cabourg_gating_tb.sv; do
+            echo "$root/$file"
+        done
+    } > "$1/files.f"
+}
+
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
@@ -106,16 +117,14 @@ EOF
 # ----------------------------------------------------------------------------
 
 # Assertions are dropped, so that the run's own checks must find the fault
+while read -r fault run; do
+    file_list "$work/$fault"
+done < "$work/faults.txt"
+
 export work root sources
 xargs -P "$threads" -L 1 sh -c '
     fault=$1; run=$2
     folder="$work/$fault"
-    {
-        sh "$root/tools/sim_files.sh" "$sources/design.json" "$folder"
-        for name in tb/cabourg_tb_pkg.sv tb/clock_pulse_monitor.sv tb/gating/cabourg_gating_tb.sv; do
-            echo "$root/$name"
-        done
-    } > "$folder/files.f"
     (cd "$root" && poppy sim -f "$folder/files.f" --top cabourg_gating_tb --seed 1 --threads 1 \
         --build-threads 1 --no-assert +test="$run" +period_ns=7.8125) > "$folder/$run.log" 2>&1
     status=$?
@@ -161,12 +170,7 @@ for module, old, new in changes:
 EOF2
 
 for name in baseline port_read_b; do
-    {
-        sh "$root/tools/sim_files.sh" "$sources/design.json" "$work/$name"
-        for file in tb/cabourg_tb_pkg.sv tb/clock_pulse_monitor.sv tb/gating/cabourg_gating_tb.sv; do
-            echo "$root/$file"
-        done
-    } > "$work/$name/files.f"
+    file_list "$work/$name"
 done
 
 survivor_runs=${SURVIVOR_RUNS:-debug_idle image_exits last_beat_stall}
@@ -230,12 +234,7 @@ if text.count(old) != 1:
 open(path, "w").write(text.replace(old, old.replace("(clk)", "(~clk)")))
 EOF3
 
-{
-    sh "$root/tools/sim_files.sh" "$sources/design.json" "$work/places_clock"
-    for file in tb/cabourg_tb_pkg.sv tb/clock_pulse_monitor.sv tb/gating/cabourg_gating_tb.sv; do
-        echo "$root/$file"
-    done
-} > "$work/places_clock/files.f"
+file_list "$work/places_clock"
 
 places_runs=${PLACES_RUNS:-last_beat_stall fitter_exits image_exits debug_idle reset_core_idle reset_apb_idle mode_gate}
 for run in $places_runs; do

@@ -225,21 +225,55 @@ the edge list as y in bits 31:16 and x in bits 15:0; the read waits
 (apb_pready low) while the image processor writes the list or the fitter
 reads it. DEBUG_DATA reads always wait for the core domain.
 
+From release 2.2 a debug read that presetn cuts still completes in the core
+domain, and its data are discarded. The next debug read of the same space
+waits for it (section 3.3) and returns its own data. Up to release 2.1 such
+a read could return the data of the cut one without error, so software
+discarded a debug read started within 1 us of presetn. Release 2.2 no
+longer needs that.
+
 3.3 Wait states and errors
 --------------------------
 
 Reads of SAMPLES, FRAMES and DEBUG_DATA, and writes of COMMIT, wait for the
 sample or core domain. While STATUS.CORE_READY is 0 they end at once with
-apb_pslverr high, read data 0 and no effect. CORE_READY reaches the APB
-side through a synchronizer, so the APB side sees it low at most two pclk
-cycles after rst_n falls. Such an access that begins before then ends with
+apb_pslverr high, read data 0 and no effect. CORE_READY reaches the APB side
+through a synchronizer, so the APB side sees it low at most two pclk cycles
+after rst_n falls. Such an access that begins before then ends with
 apb_pslverr high, read data 0 and no effect too, after at most three wait
-states. Every other access ends without error and without wait state,
-except after presetn. A write of the staged registers (0x020 to 0x040) or
-of COMMIT that begins while a COMMIT cut by presetn is still in its
-handshake waits until it has ended, up to 21 pclk cycles while clk_smp
-runs, and then proceeds as usual. A write whose access cycle meets the
-falling edge of presetn may leave the register it addresses with any value.
+states. A read whose answer is first seen in the pclk cycle in which rst_n
+falls can instead end without error, a DEBUG_DATA read with read data 0 or
+part of its data, and a SAMPLES or FRAMES read with 0. Every other access
+ends without error and without wait state, except after presetn. A write of
+the staged registers (0x020 to 0x040) or of COMMIT that begins while a
+COMMIT cut by presetn is still in its handshake waits until it has ended, up
+to 21 pclk cycles while clk_smp runs, and then proceeds as usual. A write
+whose access cycle meets the falling edge of presetn may leave the register
+it addresses with any value.
+
+From release 2.2 a read of DEBUG_DATA, SAMPLES or FRAMES that presetn cuts
+goes on in the far domain to its end. A later read of the same kind (for
+DEBUG_DATA, of the same space) that begins before then waits for it, and
+then proceeds as usual. The wait adds at most the pclk cycles of the
+following table to the read's own, with at most one clock switch during
+it. A SAMPLES read needs clk_smp running, and an edge-list read also waits
+while the list is busy, as any edge-list read does.
+
+.. table:: Added wait after presetn (pclk cycles)
+
+   =====================  ======  ======  ======================
+   Read                   FULL    LOW     With one clock switch
+   =====================  ======  ======  ======================
+   DEBUG_DATA, bins       14      29      34
+   DEBUG_DATA, edge list  14      30      35
+   FRAMES                 12      21      26
+   SAMPLES                18      18      18
+   =====================  ======  ======  ======================
+
+A counter snapshot that presetn cuts loads 0x104 to 0x10C or 0x114 to
+0x128 whole when it ends, within the same time after the reset's release.
+Software that reads these registers after presetn therefore first reads
+SAMPLES or FRAMES, which takes a new snapshot.
 
 4 Requests that meet
 ====================
@@ -270,4 +304,6 @@ one address or resource.
    presetn and a COMMIT in progress                        the COMMIT goes on and takes the staged set; writes of the staged set and COMMIT wait until it has ended
    rst_n and a COMMIT in progress                          cancelled with apb_pslverr unless its acknowledge was seen first; a COMMIT that presetn cut is cancelled too
    presetn and an APB write in its access cycle            the register written may take any value
+   presetn and a debug read in its handshake               the read completes in the core domain and its data are discarded; the next debug read of the same space waits for it (release 2.2)
+   presetn and a counter snapshot in its handshake         the snapshot lands whole; the next read of SAMPLES or FRAMES waits for it (release 2.2)
    ====================================================  ====================================================================

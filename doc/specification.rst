@@ -150,9 +150,9 @@ The two reset inputs are listed in the following table.
    ===================  ================================================================================
    Reset                Effect
    ===================  ================================================================================
-   power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO, the calibration sets and the COMMIT handshake
+   power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO, the calibration sets, the COMMIT handshake and, from release 2.2, the request handshakes of the debug and counter reads
    rst_n alone          front end, FIFO, core domain, counters and MODE; MODE returns to LOW, which is applied through the normal switch
-   presetn alone        APB transfer logic, interrupt state and DEBUG registers; the calibration sets, a COMMIT in progress, MODE, the clock and the traffic go on
+   presetn alone        APB transfer logic, interrupt state and DEBUG registers; the calibration sets, a COMMIT in progress, from release 2.2 a debug or counter read in its handshake, MODE, the clock and the traffic go on
    ===================  ================================================================================
 
 The effect on each domain is given in the following table.
@@ -174,10 +174,14 @@ The effect on each domain is given in the following table.
    calibration                                         at its next frame start
    COMMIT handshake        reset                       kept; the sample side's acknowledge falls       kept; a COMMIT in progress goes on to its end
                                                        with rst_n and answers again after it
+   debug and counter       reset                       kept; a request in flight is cancelled once     kept (release 2.2); a request in progress goes
+   requests                                            CORE_READY is seen low                          on to its end, and its data are not returned
    IRQ, DEBUG registers    reset values                kept                                            reset values
    APB transfers           APB in reset                apb_pslverr on core-domain accesses until       APB in reset; after release writes of the
                                                        CORE_READY; a COMMIT in its handshake is        staged set and COMMIT wait until the COMMIT
-                                                       cancelled                                       handshake is idle
+                                                       cancelled                                       handshake is idle, and a debug or counter
+                                                                                                       read waits for a request of its own kind
+                                                                                                       that the reset cut (section 2.4.1)
    ======================  ==========================  ==============================================  =============================================
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -238,6 +242,168 @@ access cycle meets the falling edge of presetn may leave the register it
 addresses (MODE or a staged register) with any value, because its enable
 falls at a moment unrelated to pclk. Software writes the staged set again
 after presetn before it commits.
+
+2.4.1 Debug and counter requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads of DEBUG_DATA, SAMPLES and FRAMES reach the core or sample domain
+through a request handshake of their own. Four instances in apb_regs hold
+one each: the debug bridges of the bins (u_bin_bridge) and of the edge list
+(u_edge_bridge), and the snapshots of the sample counters (u_smp_snapshot)
+and of the core counters (u_core_snapshot). On the APB side each has a
+request, a pending flag for a read that waits for the previous handshake,
+a done pulse, and a two-stage synchronizer of the far side's acknowledge.
+The far side answers a request once and lowers its acknowledge only after
+it has seen the request fall. A new request is raised only when the request
+and the synchronized acknowledge are both low, so one request is in flight
+at a time.
+
+Up to release 2.1 presetn reset the request and the acknowledge
+synchronizer, which gave two faults (*Cabourg-ET design review*, cases B1
+and B6). A debug read cut while the core clock stopped left its request
+with the core side, and the next debug read took the late acknowledge of
+the cut one and returned the wrong bin without error. presetn falling at
+the pclk edge where a snapshot arrives dropped the snapshot register's load
+enable (request AND acknowledge seen) between edges, so the register could
+load part of the new value.
+
+From release 2.2 the request and the acknowledge synchronizer of the four
+instances are reset only at power-up, like the COMMIT handshake. presetn
+alone then never separates a request from its acknowledge and never changes
+the load enable of the read data or snapshot register between two pclk
+edges. A request in progress when presetn falls goes on to its end. The far
+side answers it, and the register loads the answer whole (the bridge's read
+data, or the snapshot behind 0x104 to 0x10C or 0x114 to 0x128). The pending
+flag, the done pulse and the bridges' read data stay on presetn, because
+the access that they serve ends with the reset. The read data are not
+visible except through done, and the snapshot register keeps its reset by
+rst_n.
+
+Each instance gets a live flag, reset by presetn, which is set at the pclk
+edge where a request is raised and then stays set until the next presetn.
+Only a live request gives done to the transfer logic. A request that
+presetn cut is never live, because the flag is held clear while presetn is
+low, and after release it is set only together with a new request, which
+cannot rise before the cut one has ended. The answer of a cut request
+therefore loads its register but is never returned for a later access. The
+snapshot's load must not depend on the live flag, since presetn clears the
+flag between edges.
+
+No request is raised while presetn is asserted. The transfer logic decodes
+the start of a read from apb_psel in the setup cycle, and presetn does not
+hold apb_psel, so the start is taken only with the APB reset released. A
+read whose setup cycle falls inside presetn is taken in its access phase
+after release, with one wait state, as any other access is, and raises one
+request.
+
+A read that begins while a request of its own instance that presetn cut is
+still outstanding sets the pending flag and waits until that request has
+ended, then raises its own. The wait adds at most one whole handshake,
+whose steps are given in the following table for a far-side clock period T
+and the pclk period P. A crossing is counted as three periods of the
+receiving clock, two stages and one missed capture.
+
+.. table:: Handshake of one request, worst case
+
+   ========================================  ==========  ===========  ==========
+   Step                                      Bin read    Edge read    Snapshot
+   ========================================  ==========  ===========  ==========
+   request seen by the far side              3 T         3 T          3 T
+   read issued and answered                  6 T         7 T          1 T
+   acknowledge seen on pclk                  3 P         3 P          3 P
+   request falls                             1 P         1 P          1 P
+   request seen low by the far side          3 T         3 T          3 T
+   acknowledge falls                         1 T         1 T          1 T
+   acknowledge seen low on pclk              3 P         3 P          3 P
+   next request raised                       1 P         1 P          1 P
+   total                                     13 T + 8 P  14 T + 8 P   8 T + 8 P
+   ========================================  ==========  ===========  ==========
+
+A bin read takes one cycle to issue, three debug stages of the binner, its
+done register and the bridge's acknowledge. An edge-list read takes one
+cycle more for the list's pending register while the list is idle, and it
+also waits while the list is busy, as any edge-list read does. With T =
+7.8125 ns in FULL, 31.25 ns in LOW and 25 ns for clk_smp, and 97.7 ns
+added for one clock switch (section 2.3), the totals give the limits of the
+interface (*Cabourg-ET interface*, section 3.3). A read that has to wait
+ends with apb_pslverr within three wait states if CORE_READY falls, as
+before.
+
+The change is made on the APB side of each instance. Its next-state logic
+is given below, with cancel for CORE_READY seen low and seen for the
+synchronized acknowledge. The cells named on the right are one mapping onto
+the cells of a spare island (section 5.4), and synthesis may choose others::
+
+   taken     = start AND apb_rst_n                                 and2
+   asked     = pending OR taken                                    or2
+   request'  = NOT cancel AND NOT seen AND (request OR asked)      existing logic, taken for start
+   pending'  = NOT cancel AND asked AND (request OR seen)          o21ai, nor2
+   live'     = live OR (asked AND NOT (request OR seen))           nor2, a21oi, inv
+   done'     = request AND seen AND NOT cancel AND live            nand2, inv
+
+The pending flag now also records a start that meets a request in flight,
+which only a cut request can be. The change per instance and for the four
+instances is given in the following table.
+
+.. table:: Change of release 2.2 in apb_regs
+
+   ==========================================  ================================================  ============
+   Item                                        Each of the four instances                        In all
+   ==========================================  ================================================  ============
+   flip-flops moved to the power-up reset      request, u_ack_sync.stage1, u_ack_sync.stage2     12
+   flip-flops kept on presetn                  pending, done; rdata[31:0] in the two bridges     .
+   new flip-flop                               live, sg13g2_sdfrbpq_1 on the free pclk, reset    4
+                                               by presetn
+   gates added                                 and2, or2, o21ai, a21oi, nand2, 2 nor2, 2 inv     36
+   gates removed                               the former pending logic                          .
+   ==========================================  ================================================  ============
+
+The far sides (u_request_sync, the answering registers and the captured
+counters) keep their resets and logic. The 12 moved reset pins join the
+power-up reset tree, which already serves the COMMIT handshake beside
+them. The new flip-flops are narrow registers without a gate (section
+6.3.4) and take their places on the scan chains.
+
+The hazards of the change were worked through by reasoning, with the
+outcomes given in the following table.
+
+.. table:: Hazards of the request change
+
+   ============================================  =======================================================================
+   Case                                          Outcome
+   ============================================  =======================================================================
+   presetn falls at the edge where a request     the pending flag or start that raises it falls between edges, so the
+   is raised                                     request may rise or not, and may resolve late. It feeds only itself,
+                                                 the far side's synchronizer and flags held in reset, so exactly one
+                                                 flip-flop sees the reset's edge, as at the COMMIT start (design review,
+                                                 case B3). A request that rises is a cut one, and live stays clear
+   presetn falls as an acknowledge arrives       the register loads whole or not at all, and done is held clear
+   presetn is released as a cut request's        the register loads whole, and its reset release is timed as recovery
+   answer arrives
+   CORE_READY falls while a read waits behind    the cancel clears request and pending at a pclk edge, as before, and
+   a cut request                                 the read ends with apb_pslverr within three wait states. live is
+                                                 kept, which is safe, because no request is left in flight
+   rst_n while a cut request is in flight        the far side is reset, and the cancel clears the request within four
+                                                 pclk cycles (80 ns) while rst_n is still low (at least 100 ns), so
+                                                 the far side never sees a stale request after its reset
+   a second presetn while a read waits           the waiting read ends with the reset and its pending flag is cleared.
+                                                 The cut request goes on
+   index of a cut debug read                     the far side takes DEBUG_ADDR when it sees the request, so a cut read
+                                                 may use the reset value or a value written after presetn, with any
+                                                 mix of bits. It reads one word of the held image or the edge list,
+                                                 and an index of 6,144 or more enables no bank
+   test_mode                                     the reset synchronizers are bypassed, so the moved pins follow rst_n
+                                                 OR presetn at the pins, like the COMMIT handshake's, and stay
+                                                 controllable. The live flags are scan flip-flops on the chains
+   ============================================  =======================================================================
+
+A hazard that predates release 2.2 is left unchanged. rst_n resets the far
+side's answer between edges, and CORE_READY seen low can reach the
+transfer logic one pclk cycle after done. A debug read whose acknowledge is
+first seen in the pclk cycle in which rst_n falls can therefore end without
+error with read data 0, or with part of its data if rst_n falls in a setup
+window. A counter read there ends with 0, since the snapshot register is
+held in reset.
 
 3 Data path
 ===========
@@ -966,6 +1132,140 @@ with colons is the corridor.
    +----------- south: scan inputs, clocks, reset, APB, scan outputs -----------+
      west: sample bus                                            east: gaze port
 
+5.4 Spare cells
+---------------
+
+From release 2.2 the block carries spare cells, so that a later fix of a
+few tens of cells, such as that of section 2.4.1, can be made in metal
+only. They stand in islands of 21 cells, whose contents are given in the
+following table with the areas of the kit's LEF.
+
+.. table:: Spare island
+
+   ================  =====  ===========  ==============================================================
+   Cell              Count  Area (um2)   Use
+   ================  =====  ===========  ==============================================================
+   sg13g2_sdfrbpq_1  2      127.008      the new flip-flop of one instance of the fix, and one more
+   sg13g2_and2_1     1      9.072        the fix (start taken)
+   sg13g2_or2_1      1      9.072        the fix (start or pending)
+   sg13g2_o21ai_1    1      9.072        the fix (pending)
+   sg13g2_a21oi_1    1      9.072        the fix (live)
+   sg13g2_nor2_1     2      14.515       the fix (pending, live)
+   sg13g2_inv_1      2      10.886       the fix (live, done)
+   sg13g2_nand2_1    2      14.515       the fix (done), and one more
+   sg13g2_mux2_1     1      18.144       a hold or select multiplexer
+   sg13g2_xor2_1     1      14.515       a compare or toggle
+   sg13g2_buf_4      1      14.515       the drive of a long net
+   sg13g2_tielo      5      36.288       ties for the 36 inputs of the island, at most 8 each
+   sg13g2_tiehi      1      7.258        a constant 1 for a fix, without load
+   total             21     293.933
+   ================  =====  ===========  ==============================================================
+
+One island holds the change of one instance of the fix (a flip-flop and
+nine gates), with a flip-flop, a NAND, a multiplexer, an XOR and a buffer
+to spare. The tie cells keep the kit's fanout limit of 8.
+
+5.4.1 Placement
+~~~~~~~~~~~~~~~
+
+The islands stand at the centres of a grid of about 300 um over the core,
+9 columns by 7 rows on the core of release 2.1 (306.6 x 301.9 um). A grid
+point on a macro, its halo or a channel fence moves to the nearest free
+point outside them within half a pitch, and is dropped if there is none.
+Each channel instead holds islands on its centre line, one per about 300 um
+of its length, three in the part west of the corridor and five in the part
+east of it. These islands join the group of their fence, because the fences
+are exclusive. The flow takes the macros, halos
+and fences from the database (blockages and regions), not from fixed
+coordinates. On the floorplan of release 2.1 this gives 42 islands in the
+south band and the corridor and 8 in each channel, 58 in all (estimate of
+the plan, from the final layout of run r21).
+
+The cells of an island stand next to each other. They are legalized once
+and then fixed and marked dont_touch, so that no later stage moves, sizes
+or removes them. Each is named spare_<island>_<cell>_<n>, with the island's
+number, the kit cell without its prefix and drive, and a count from 0 (for
+example spare_12_nor2_1), and the checks find them by the pattern spare_*.
+
+Every input of a spare cell is tied to one of its island's tielo cells, and
+every output is left open. The spare flip-flops have CLK, D, SCD and SCE
+tied low and RESET_B tied low, so they are held in reset with a constant
+output and no clock. They are therefore left off the 16 scan chains, because
+a flip-flop without a clock cannot shift and its constant output needs no
+test. The scan coverage and the gate count leave out spare_* cells, and the
+starting utilization counts them.
+
+Every register of the design must lie within 320 um of an island, measured
+as the Manhattan distance from the register's centre to the island's
+centre. On the final layout of release 2.1 (run r21) the grid gives at
+most 302 um (u_fitter.record[5]) and 248 um or less for 95% of the 16,150
+registers. The four instances of section 2.4.1 reach four distinct
+islands within 325 um (estimates of the plan).
+
+5.4.2 Use in a fix
+~~~~~~~~~~~~~~~~~~
+
+A fix that uses a spare flip-flop makes the following connections in
+metal, after lifting the ties of the pins it uses:
+
+* CLK to the nearest leaf of its domain's clock tree, or to the output of
+  the clock gate of its register group, on a net that stays within 8 sinks
+  and the clock-pin slew of 150 ps;
+* RESET_B to the nearest buffer of its domain's reset;
+* SCE to the scan enable, and SCD to the Q of a neighbouring flip-flop of
+  the nearest chain, with its own Q taking that flip-flop's place at the
+  scan input of its old successor.
+
+Every flip-flop in use then stays scanned, and that chain grows by one.
+Where several chains pass within reach, the fix takes the shortest, and its
+record gives the chain lengths. A spare gate takes its inputs from the nets
+of the fix and drives its load, with the buffer for a net longer than
+about 300 um.
+
+5.4.3 Count, area and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count follows from the distance rule, which every later fix needs,
+rather than from this fix alone. The fix of section 2.4.1 takes four
+islands (4 of the 116 spare flip-flops and 36 of the 696 spare gates), and
+each island keeps a flip-flop, a NAND, a multiplexer, an XOR and a buffer
+beyond one instance of it. The
+figures are given in the following table. The leakage is read from the
+kit's typical Liberty (1.20 V, 25 C) in the tied state, inputs low and the
+flip-flops in reset. For the flip-flop and the tie cells the Liberty gives
+no such state, and their cell value is used.
+
+.. table:: Spare cells (estimate of the plan)
+
+   ============================  ==============  ===============================
+   Figure                        One island      58 islands
+   ============================  ==============  ===============================
+   cells                         21              1,218
+   area                          293.9 um2       17,048 um2
+   leakage, typical corner       3.39 nW         197 nW
+   ============================  ==============  ===============================
+
+The leakage of the 58 islands is 0.003% of the 7.26 mW of the low run
+(run r22).
+
+Release 2.2 keeps the outline and pins of release 2.1, so the chip keeps
+its LEF. The netlist of release 2.1 starts at 62.13% of the core (3.620 mm2
+of 5.827 mm2, run r21). The spare cells add 0.29 of a point and the fix
+about 0.01, for a starting utilization of 62.43% (estimate of the plan).
+The floorplan check holds the 62% of section 8 to within 0.5 of a point,
+which leaves about 4,100 um2. A netlist that exceeds it takes a core taller
+by whole rows, and with it a new LEF.
+
+A change of the size of release 1.1's ECO cannot be made with spare cells.
+That ECO added 530 logic cells (403 copied logic cells, 2 registers and 158
+cells from repair, mostly buffers of the new reset tree) and moved 241
+reset pins, most of it among the APB registers south of the stack (run
+r14). The 1,366 APB registers span about 870 x 390 um, which holds 6
+islands with 90 usable cells, 12 of them flip-flops and 6 buffers. A change
+of that size concentrated in one region exceeds the local spares several
+times over, and its 158 buffers alone exceed the 58 of the whole die. Such
+a change needs an ECO with placement, as run r14 made, or a new layout.
+
 6 Clock tree and power
 ======================
 
@@ -1249,6 +1549,8 @@ routed netlist that is neither behind a gate nor in one of these classes.
    narrow            groups under four bits                                      a gate costs about what it saves
    late state        state registers whose next state ends a wide compare        the exact enable is too late for a gate
                      (fitter and solver state machines)
+   spare             spare flip-flops of section 5.4 (spare_*), from release     clock and reset tied low until a fix uses one
+                     2.2
    ================  ==========================================================  ===============================================
 
 The FIFO's read register and read valid stay on the free clock, because no
@@ -1640,6 +1942,18 @@ checks, and the project's script runs it on the RTL and both netlists.
 Placed and routed timing in full and low checks the hold of the sample
 inputs (R12) and the memory margins of section 4.1.
 
+The change of release 2.2 (section 2.4.1) needs RTL assertions that a
+bridge or snapshot gives done only for a live request, that no request
+rises while the APB reset is asserted, and that a new request rises only
+with the request and the synchronized acknowledge low. It also needs a run
+that cuts a debug read of each space and a counter snapshot with presetn
+in each phase of the handshake, with the core clock stopped by a switch
+among them, and checks that the next read of the same kind returns its own
+data within the limits of the interface (section 3.3). The partial load of
+case B6 happens between clock edges, which a zero-delay simulation cannot
+show, so its fix rests on the reset nets of the load enable, which the
+netlist shows.
+
 8 Sign-off
 ==========
 
@@ -1704,7 +2018,10 @@ chains, the memories' capture registers included, except the two
 falling-edge flip-flops of the clock switch (hi_copy and lo_copy). They stay
 off the chains because scan_en changes on the falling edge of scan_clk on
 which they capture. In test mode scan_clk still clocks them, and the core
-clock's test mux bypasses the switch that they control.
+clock's test mux bypasses the switch that they control. From release 2.2
+the spare flip-flops of section 5.4 stay off the chains too, since they
+have no clock until a fix uses one, and a fix stitches every spare that it
+uses into a chain.
 
 8.1 RTL freeze
 --------------

@@ -624,6 +624,7 @@ module cabourg_gating_tb;
   bit           epoch_received    [EPOCH_LIMIT];
   logic [255:0] epoch_packet      [EPOCH_LIMIT];
   bit           epoch_excused     [EPOCH_LIMIT];
+  bit           epoch_lost_must   [EPOCH_LIMIT];
   bit           epoch_drop_must   [EPOCH_LIMIT];
   bit           epoch_drop_ok     [EPOCH_LIMIT];
   bit           epoch_switch_ok   [EPOCH_LIMIT];
@@ -639,6 +640,8 @@ module cabourg_gating_tb;
   longint       epoch_saturated = 0;
   longint       epoch_discarded = 0;
   int           epoch_dropped   = 0;
+  int           epoch_lost      = 0;
+  int           lost_unreported = 0;
   int           epoch_number    = 0;
 
   // The front end bins only after CORE_READY and a frame start, which the
@@ -667,11 +670,14 @@ module cabourg_gating_tb;
     epoch_saturated = 0;
     epoch_discarded = 0;
     epoch_dropped   = 0;
+    epoch_lost      = 0;
+    lost_unreported = 0;
     epoch_binning   = 1'b0;
     bench_ambient   = '0;
     for (int r = 0; r < EPOCH_LIMIT; r++) begin
       epoch_received[r]    = 1'b0;
       epoch_excused[r]     = 1'b0;
+      epoch_lost_must[r]   = 1'b0;
       epoch_drop_must[r]   = 1'b0;
       epoch_drop_ok[r]     = 1'b0;
       epoch_switch_ok[r]   = 1'b0;
@@ -948,8 +954,6 @@ module cabourg_gating_tb;
     expected = epoch_expected[r];
     flags    = field_flags(packet[63:0]);
 
-    if (field_lost(packet[63:0]) != 0)
-      return "lost is not 0 with no packet lost";
     if (epoch_switch_must[r] && !flags[FLAG_SWITCH])
       return "frame in progress at a clock switch without SWITCH";
     if (flags[FLAG_DROPPED]) begin
@@ -996,19 +1000,35 @@ module cabourg_gating_tb;
     return "";
   endfunction
 
+  // The lost fields must add up to the packets lost, and a packet may only
+  // carry losses that are not yet reported. The rest of the packet is
+  // judged with its lost field cleared.
   function automatic void packet_received(input logic [255:0] packet);
-    int    r;
-    string problem;
+    int           r;
+    logic [255:0] judged;
+    int           lost;
+    string        problem;
     packets_received++;
     r = field_frame(packet[63:0]);
     if (r >= epoch_frames - 1 || epoch_end_edge[r] < 0) begin
       fail($sformatf("packet for frame %0d, which has not ended: %s", r, describe_packet(packet)));
       return;
     end
+    if (epoch_lost_must[r]) begin
+      fail($sformatf("packet for frame %0d, which ended with three packets held: %s", r,
+                     describe_packet(packet)));
+      return;
+    end
     if (epoch_received[r]) begin
       fail($sformatf("second packet for frame %0d: %s", r, describe_packet(packet)));
       return;
     end
+    lost = field_lost(packet[63:0]);
+    if (lost > lost_unreported)
+      fail($sformatf("packet of frame %0d carries lost %0d with %0d lost packets not yet reported",
+                     r, lost, lost_unreported));
+    else
+      lost_unreported -= lost;
     epoch_received[r]    = 1'b1;
     epoch_packet[r]      = packet;
     epoch_packet_edge[r] = beat_zero_edge;
@@ -1016,7 +1036,9 @@ module cabourg_gating_tb;
       epoch_dropped++;
     $display("packet at %0t, %0d core cycles after its frame end: %s", $realtime,
              beat_zero_edge - epoch_end_edge[r], describe_packet(packet));
-    problem = packet_problem(packet, r);
+    judged        = packet;
+    judged[43:40] = 4'h0;
+    problem = packet_problem(judged, r);
     if (problem != "")
       fail($sformatf("packet of frame %0d (case frame %0d) at %0t: %s\n    received %s\n    expected %s",
                      r, epoch_case[r], $realtime, problem, describe_packet(packet),
@@ -1092,8 +1114,11 @@ module cabourg_gating_tb;
     if (counter_frames != epoch_frames)
       fail($sformatf("FRAMES is %0d, the bench sent %0d frame starts", counter_frames,
                      epoch_frames));
-    if (counter_lost != 0)
-      fail($sformatf("LOST is %0d with no packet lost", counter_lost));
+    if (counter_lost != epoch_lost)
+      fail($sformatf("LOST is %0d, %0d packets were lost", counter_lost, epoch_lost));
+    if (lost_unreported != 0)
+      fail($sformatf("lost fields leave %0d of %0d lost packets unreported", lost_unreported,
+                     epoch_lost));
     if (counter_dropped != epoch_dropped)
       fail($sformatf("DROPPED is %0d, %0d packets carried DROPPED", counter_dropped,
                      epoch_dropped));
@@ -1242,6 +1267,9 @@ module cabourg_gating_tb;
   // The last beat waits with every other unit idle, so that only the
   // waiting packet holds the port's gate open
   task automatic test_last_beat_stall();
+    int          long_stall [$];
+    int          ended;
+    logic [31:0] data;
     watchdog_ns = 20.0e6;
     start_full();
 
@@ -1271,8 +1299,10 @@ module cabourg_gating_tb;
     else
       $display("the queued packet's first beat left %0d core cycles after the waiting one's",
                epoch_packet_edge[2] - epoch_packet_edge[1]);
+    if (longest_wait < 40000)
+      fail("no beat waited the planned 45,000 core cycles");
 
-    // Short stalls, then random ready
+    // Short stalls at each beat
     stalls.push_back('{packet: 3, beat: 0, cycles: 700});
     stalls.push_back('{packet: 3, beat: 1, cycles: 1});
     stalls.push_back('{packet: 3, beat: 2, cycles: 3});
@@ -1282,13 +1312,49 @@ module cabourg_gating_tb;
     queue_frame(ONE_BIN);
     wait_sent();
     wait (packets_seen >= 4);
+
+    // Last beat held over five frame ends. The next packet's beat 0 waits in
+    // the skid register, one more packet fills the third place, and the
+    // last two are lost. LOST is read 45,000 core cycles after each frame
+    // end, beyond the result latency limit of 40,000.
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_LOST, "before the long stall");
+    stalls.push_back('{packet: 4, beat: 3, cycles: 1 << 30});  // released below
+    long_stall = '{SMALL, SMALL, BLANK, SMALL, ONE_BIN};
+    foreach (long_stall[i]) begin
+      ended = frame_in_progress();
+      if (i >= 3) begin
+        epoch_lost_must[ended] = 1'b1;
+        epoch_excused[ended]   = 1'b1;
+        epoch_lost++;
+        lost_unreported++;
+      end
+      queue_frame(long_stall[i]);
+      wait_sent();
+      core_cycles(45000);
+      if (stall_left == 0 || packets_seen != 4)
+        fail($sformatf("the last beat of frame 4 no longer waits after the end of frame %0d", ended));
+      apb_read(REG_FRAMES, data);
+      if (data != epoch_frames)
+        fail($sformatf("FRAMES is %0d in the long stall, the bench sent %0d frame starts", data,
+                       epoch_frames));
+      apb_expect(REG_LOST, epoch_lost, 32'hffff_ffff,
+                 $sformatf("LOST after the end of frame %0d in the long stall", ended));
+    end
+    apb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_LOST, 32'h1 << IRQ_LOST, "after the long stall");
+    stall_left = 0;
+    wait_packets(2000, "after the long stall");
+    if (lost_unreported != 0)
+      fail($sformatf("the packets after the long stall report %0d of %0d lost packets",
+                     epoch_lost - lost_unreported, epoch_lost));
+    $display("long stall: %0d packets lost, lost fields of frames 5 and 6: %0d and %0d",
+             epoch_lost, field_lost(epoch_packet[5][63:0]), field_lost(epoch_packet[6][63:0]));
+
+    // Random ready
     ready_percent = 40;
     queue_start(BLANK);
     finish_run(1'b1);
     $display("gz_ready held low for %0d core cycles in all, longest wait of one beat %0d",
              stalled_cycles, longest_wait);
-    if (longest_wait < 40000)
-      fail("no beat waited the planned 45,000 core cycles");
   endtask
 
   // ==========================================================================

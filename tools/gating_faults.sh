@@ -10,8 +10,10 @@
 # is planted too, and the runs of SURVIVOR_RUNS must drive the same ports
 # with it as without it. Survivor 6 of the release 2.1 mutants check must
 # pass the runs of PLACES_RUNS with the same defined digest as without it.
-# SOURCES holds design.json and rtl/ (the repository by default). THREADS
-# runs go side by side.
+# The lost count's and the skid register's gates on the inverted clock must
+# pass the same runs with the same defined digest, the skid gate with the
+# same port digest too. SOURCES holds design.json and rtl/ (the repository
+# by default). THREADS runs go side by side.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:?usage: gating_faults.sh WORK [SOURCES]}
@@ -108,6 +110,11 @@ plant("switch_overlap", "mode_gate", "clock_switch.sv",
 plant("irq_clock", "mode_gate", "apb_regs.sv",
       "  clock_gate u_irq_status_gate (\n    .clk     (pclk),",
       "  clock_gate u_irq_status_gate (\n    .clk     (~pclk),")
+
+# The lost count's gate opens only in reset, so LOST never counts
+plant("lost_closed", "last_beat_stall", "gaze_tx.sv",
+      "    .enable  ((lost_enable || !rst_n) && port_gate_enable),",
+      "    .enable  (!rst_n && port_gate_enable),")
 
 open(os.path.join(work, "faults.txt"), "w").write("".join(faults))
 EOF
@@ -282,6 +289,139 @@ if [ -z "$places_runs" ] || [ "$port_changed" -eq 0 ]; then
 fi
 
 # ----------------------------------------------------------------------------
+# Lost count and skid gates on the inverted clock
+# ----------------------------------------------------------------------------
+
+# The gates of gaze_tx's lost count (lost_clock) and skid register
+# (skid_clock) clocked by the inverted core clock, planted at the instance
+# as for survivor 6. Each copy carries a probe that counts its gate's
+# rising edges with rst_n high, and those that come while clk is low, and
+# prints both at the end of the run. The probed RTL (probe_base) must count
+# loads of both groups in last_beat_stall and none while clk is low. Every
+# run must pass on each planted copy with the RTL assertions and give the
+# unchanged RTL's defined digest, skid_clock its port digest too, and each
+# planted copy must count loads while clk is low in at least one run.
+python3 - "$sources" "$work" <<'EOF4' || exit 1
+import os, shutil, sys
+sources, work = sys.argv[1:3]
+inverted = {"lost_clock": ["lost"], "skid_clock": ["skid"], "probe_base": []}
+for name, groups in inverted.items():
+    folder = os.path.join(work, name, "rtl")
+    shutil.copytree(os.path.join(sources, "rtl"), folder)
+    path = os.path.join(folder, "gaze_tx.sv")
+    text = open(path).read()
+    probes = []
+    for group in ("lost", "skid"):
+        old = f"  clock_gate u_{group}_gate (\n    .clk     (clk),"
+        if text.count(old) != 1:
+            sys.exit(f"{name}: the {group} gate is not found once in gaze_tx.sv")
+        if group in groups:
+            text = text.replace(old, old.replace("(clk)", "(~clk)"))
+        if group in groups or not groups:
+            probes.append(
+                f"  int probe_{group}_loads   = 0;\n"
+                f"  int probe_{group}_falling = 0;\n"
+                f"  always @(posedge {group}_clk)\n"
+                f"    if (rst_n === 1'b1) begin\n"
+                f"      probe_{group}_loads++;\n"
+                f"      if (clk === 1'b0)\n"
+                f"        probe_{group}_falling++;\n"
+                f"    end\n"
+                f"  final\n"
+                f"    $display(\"probe {group}_clk: %0d loads, %0d while clk is low\",\n"
+                f"             probe_{group}_loads, probe_{group}_falling);\n")
+    if text.count("\nendmodule") != 1:
+        sys.exit(f"{name}: gaze_tx.sv does not hold one module")
+    text = text.replace("\nendmodule", "\n" + "\n".join(probes) + "\nendmodule")
+    open(path, "w").write(text)
+EOF4
+
+for name in lost_clock skid_clock probe_base; do
+    file_list "$work/$name"
+done
+
+inverted_runs=${INVERTED_RUNS:-$places_runs}
+{
+    for run in $inverted_runs; do
+        echo "$run lost_clock"
+        echo "$run skid_clock"
+    done
+    echo "last_beat_stall probe_base"
+} | xargs -P "$threads" -L 1 sh -c '
+    run=$1; name=$2
+    (cd "$root" && poppy sim -f "$work/$name/files.f" --top cabourg_gating_tb --seed 1 --threads 1 \
+        --build-threads 1 +test="$run" +period_ns=7.8125) > "$work/$name/$run.log" 2>&1
+    echo $? > "$work/$name/$run.status"
+' sh
+
+# probed_passed LOG: exit 0 and BENCH PASS as the last line before the
+# probe lines
+probed_passed() {
+    [ "$(cat "${1%.log}.status" 2>/dev/null)" = 0 ] &&
+        [ "$(grep -v '^probe ' "$1" | tail -1)" = "BENCH PASS" ]
+}
+
+# probe_count LOG GROUP FIELD: loads (1) or loads while clk is low (2), or
+# nothing when the probe line is missing
+probe_count() {
+    sed -n "s/^probe $2_clk: \([0-9]*\) loads, \([0-9]*\) while clk is low\$/\\$3/p" "$1"
+}
+
+base_log="$work/probe_base/last_beat_stall.log"
+probe_text="not as expected"
+probe_base=1
+if probed_passed "$base_log" && [ "$(probe_count "$base_log" lost 1)" -gt 0 ] 2>/dev/null &&
+   [ "$(probe_count "$base_log" skid 1)" -gt 0 ] 2>/dev/null &&
+   [ "$(probe_count "$base_log" lost 2)" = 0 ] && [ "$(probe_count "$base_log" skid 2)" = 0 ]; then
+    probe_text="counts no load while clk is low"
+    probe_base=0
+fi
+printf "probe_base      %-16s lost loads %s, %s while clk is low, skid loads %s, %s while clk is low\n" \
+    last_beat_stall "$(probe_count "$base_log" lost 1)" "$(probe_count "$base_log" lost 2)" \
+    "$(probe_count "$base_log" skid 1)" "$(probe_count "$base_log" skid 2)"
+
+for name in lost_clock skid_clock; do
+    group=${name%_clock}
+    failed=0
+    falling_total=0
+    for run in $inverted_runs; do
+        base="$work/baseline/$run.log"
+        planted="$work/$name/$run.log"
+        pass=no; defined=no; port=no
+        if passed "$base" && probed_passed "$planted"; then
+            pass=yes
+        fi
+        base_defined=$(grep '^defined digest' "$base")
+        if [ -n "$base_defined" ] && [ "$base_defined" = "$(grep '^defined digest' "$planted")" ]; then
+            defined=yes
+        fi
+        base_port=$(grep '^port digest' "$base")
+        if [ -n "$base_port" ] && [ "$base_port" = "$(grep '^port digest' "$planted")" ]; then
+            port=yes
+        fi
+        loads=$(probe_count "$planted" "$group" 1)
+        falling=$(probe_count "$planted" "$group" 2)
+        if [ -z "$loads" ] || [ -z "$falling" ]; then
+            failed=1
+        else
+            falling_total=$((falling_total + falling))
+        fi
+        printf "%-15s %-16s pass %-3s  defined digest same %-3s  port digest same %-3s  loads %s, %s while clk is low\n" \
+            "$name" "$run" "$pass" "$defined" "$port" "${loads:-none}" "${falling:-none}"
+        if [ "$pass" != yes ] || [ "$defined" != yes ]; then
+            failed=1
+        fi
+        if [ "$name" = skid_clock ] && [ "$port" != yes ]; then
+            failed=1
+        fi
+    done
+    if [ -z "$inverted_runs" ] || [ "$falling_total" -eq 0 ]; then
+        failed=1
+    fi
+    eval "${group}_inverted=$failed"
+done
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
@@ -289,9 +429,14 @@ total=$(wc -l < "$work/faults.txt")
 caught=$(grep -c " caught " "$work/results.txt")
 survivor_text=$([ $survivor -eq 0 ] && echo 'changes no port' || echo 'not as expected')
 places_text=$([ $places -eq 0 ] && echo 'changes only undefined outputs' || echo 'not as expected')
-if [ "$caught" -eq "$total" ] && [ "$total" -gt 0 ] && [ "$survivor" -eq 0 ] && [ "$places" -eq 0 ]; then
-    echo "GATING FAULTS PASS, $caught of $total caught, port_read_b $survivor_text, places_clock $places_text"
+lost_text=$([ "$lost_inverted" -eq 0 ] && echo 'changes no defined output' || echo 'not as expected')
+skid_text=$([ "$skid_inverted" -eq 0 ] && echo 'changes no port' || echo 'not as expected')
+summary="$caught of $total caught, port_read_b $survivor_text, places_clock $places_text,"
+summary="$summary lost_clock $lost_text, skid_clock $skid_text, probe $probe_text"
+if [ "$caught" -eq "$total" ] && [ "$total" -gt 0 ] && [ "$survivor" -eq 0 ] && [ "$places" -eq 0 ] &&
+   [ "$lost_inverted" -eq 0 ] && [ "$skid_inverted" -eq 0 ] && [ "$probe_base" -eq 0 ]; then
+    echo "GATING FAULTS PASS, $summary"
 else
-    echo "GATING FAULTS FAIL, $caught of $total caught, port_read_b $survivor_text, places_clock $places_text, logs in $work"
+    echo "GATING FAULTS FAIL, $summary, logs in $work"
     exit 1
 fi

@@ -15,7 +15,7 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
-        layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count gating-bench gating-faults ci signoff handoff handoff-check \
+        layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count gating-bench gating-faults reset-bench reset-faults ci signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -117,6 +117,28 @@ gating-bench: $(FINAL_DEF)
 
 gating-faults:
 	THREADS=$(THREADS) sh tools/gating_faults.sh $(BUILD)/gating/faults
+
+# Reset testbench runs on the RTL and, where they exist, on both netlists
+# (tb/reset/README.rst). RESET_SRC names a copy that holds design.json and
+# rtl/. Every step runs, and the target fails if a run failed, as debug_cut
+# and snapshot_cut do on the current RTL. reset-faults passes only if those
+# two fail on their own checks and the other reset runs pass.
+RESET_SRC     ?= .
+RESET_THREADS ?= 3
+
+reset-bench:
+	status=0; \
+	RESET_SRC=$(RESET_SRC) THREADS=$(RESET_THREADS) sh tools/reset_bench.sh $(BUILD)/reset/rtl || status=1; \
+	if [ -s $(SYNTH_DIR)/cabourg_et.v ]; then \
+	    THREADS=$(RESET_THREADS) sh tools/reset_bench.sh $(BUILD)/reset/synth $(SYNTH_DIR)/cabourg_et.v || status=1; \
+	fi; \
+	if [ -s $(PNR_RESULTS)/6_final.v ]; then \
+	    THREADS=$(RESET_THREADS) sh tools/reset_bench.sh $(BUILD)/reset/final $(PNR_RESULTS)/6_final.v || status=1; \
+	fi; \
+	exit $$status
+
+reset-faults:
+	RESET_SRC=$(RESET_SRC) THREADS=$(RESET_THREADS) FAULTS=1 sh tools/reset_bench.sh $(BUILD)/reset/faults
 
 # Flip-flops behind clock gates by unit, and the ungated ones by the classes
 # of specification 6.3.4

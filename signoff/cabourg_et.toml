@@ -21,14 +21,13 @@ extra_rules = false
 # Footprint and power
 # ----------------------------------------------------------------------------
 
-# The layout replaces that of release 1.1 in the chip, so its die, rows,
-# pins and macros stay where they were. The start is the footprint of the
-# release 1.1 layout (scripts/footprint_def.py), whose only cells are the
-# macros, so placement holds every macro in place and nothing else.
+# Release 2.2 takes the place of release 2.1 in the chip, so its die, pins
+# and their order stay those of 2.1. The start is the footprint of the 2.1
+# layout (scripts/footprint_def.py): die, rows, macros and pins.
 [frozen]
-start  = "signoff/footprint_1.1.def"
-keep   = ["ports", "pin_order"]
-reason = "release 2.1 takes a new die sized at 62% from its own netlist, so its outline, pin positions and macro places move; the ports and their order along each side stay those of release 1.1, so the chip's connections keep their sequence"
+start  = "signoff/footprint_2.1.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.2 adds spare-cell islands to the release 2.1 design and places it anew; the chip keeps the 2.1 LEF, so the ports, pin shapes, their order and the outline stay those of 2.1"
 
 # Workload power in FULL at the typical corner (specification 9.1)
 [[goal]]

@@ -220,7 +220,9 @@ Clearing FREEZE releases the held image to the image processor.
 
 A read of DEBUG_DATA with SPACE = 0 returns the bin INDEX = y x 96 + x of
 the held image, as count in bits 31:22 and sum in bits 21:0. With no image
-held it returns 0. With SPACE = 1 it returns edge point INDEX (0 to 511) of
+held it returns 0. The binner checks the hold in the core cycle in which it
+issues the read, so a read that meets the release of the image returns 0
+and reads no bank. With SPACE = 1 it returns edge point INDEX (0 to 511) of
 the edge list as y in bits 31:16 and x in bits 15:0; the read waits
 (apb_pready low) while the image processor writes the list or the fitter
 reads it. DEBUG_DATA reads always wait for the core domain.
@@ -231,6 +233,15 @@ waits for it (section 3.3) and returns its own data. Up to release 2.1 such
 a read could return the data of the cut one without error, so software
 discarded a debug read started within 1 us of presetn. Release 2.2 no
 longer needs that.
+
+presetn resets DEBUG_ADDR, and the core domain takes the index of a debug
+read only once it sees the request. A cut read can therefore use the reset
+index or one written after presetn, and can take it while a write of
+DEBUG_ADDR changes it. Such a read only reads, and its data are discarded.
+Whether an index taken during its change can disturb a held bank is not
+shown. Software that needs the held image intact after presetn therefore
+reads DEBUG_DATA once with DEBUG_ADDR at its reset value before it writes
+DEBUG_ADDR, since that read waits until a cut bin read has ended.
 
 3.3 Wait states and errors
 --------------------------
@@ -244,7 +255,10 @@ apb_pslverr high, read data 0 and no effect too, after at most three wait
 states. A read whose answer is first seen in the pclk cycle in which rst_n
 falls can instead end without error, a DEBUG_DATA read with read data 0 or
 part of its data, and a SAMPLES or FRAMES read with 0. Every other access
-ends without error and without wait state, except after presetn. A write of
+ends without error and without wait state, except after presetn. An access
+of any address whose setup cycle falls inside presetn is taken in its access
+phase after release, and ends with one wait state more than the same access
+set up after release. A write of
 the staged registers (0x020 to 0x040) or of COMMIT that begins while a
 COMMIT cut by presetn is still in its handshake waits until it has ended, up
 to 21 pclk cycles while clk_smp runs, and then proceeds as usual. A write
@@ -254,26 +268,45 @@ it addresses with any value.
 From release 2.2 a read of DEBUG_DATA, SAMPLES or FRAMES that presetn cuts
 goes on in the far domain to its end. A later read of the same kind (for
 DEBUG_DATA, of the same space) that begins before then waits for it, and
-then proceeds as usual. The wait adds at most the pclk cycles of the
-following table to the read's own, with at most one clock switch during
-it. A SAMPLES read needs clk_smp running, and an edge-list read also waits
-while the list is busy, as any edge-list read does.
+then proceeds as usual.
 
-.. table:: Added wait after presetn (pclk cycles)
+The waits of these reads are bounded as given in the following table, in
+pclk cycles of apb_pready low. A read waits at most one handshake of its
+kind, which also covers the end of a read of the same kind just before it.
+A read that waits behind a cut request waits at most two. During a read
+the core clock can switch at most twice, once for a switch in progress and
+once for a MODE write made before it, because the bus is held by the read
+and a request made during a switch waits until the switch has ended. Each
+switch adds at most 5 cycles to the LOW figure.
 
-   =====================  ======  ======  ======================
-   Read                   FULL    LOW     With one clock switch
-   =====================  ======  ======  ======================
-   DEBUG_DATA, bins       14      29      34
-   DEBUG_DATA, edge list  14      30      35
-   FRAMES                 12      21      26
-   SAMPLES                18      18      18
-   =====================  ======  ======  ======================
+.. table:: Wait of a read (pclk cycles)
+
+   =====================  ==========  ==========  ==========  ==========  ===========
+   Read                   FULL        LOW         FULL, cut   LOW, cut    Per switch
+   =====================  ==========  ==========  ==========  ==========  ===========
+   DEBUG_DATA, bins       14          29          27          57          5
+   DEBUG_DATA, edge list  14          30          27          60          5
+   FRAMES                 12          21          23          41          5
+   SAMPLES                18          18          36          36          0
+   =====================  ==========  ==========  ==========  ==========  ===========
+
+The bounds hold under the following conditions:
+
+* CORE_READY stays high. Otherwise the read ends with apb_pslverr within
+  three wait states of its fall being seen, as above.
+* clk_smp runs, for SAMPLES. A SAMPLES read or a COMMIT that waits on a
+  stopped clk_smp waits without limit, and only rst_n ends it, once
+  CORE_READY is seen low. From release 2.2 presetn also no longer clears
+  a cut SAMPLES request, so a bus watchdog's presetn ends the transfer but
+  leaves the request waiting for clk_smp.
+* For the edge list, the time in which the list is busy is left out. It
+  follows the frames, not the reset, and any edge-list read waits for it.
 
 A counter snapshot that presetn cuts loads 0x104 to 0x10C or 0x114 to
-0x128 whole when it ends, within the same time after the reset's release.
-Software that reads these registers after presetn therefore first reads
-SAMPLES or FRAMES, which takes a new snapshot.
+0x128 whole when it ends, within one handshake after the reset's release
+while its domain's clock runs. Software that reads these registers after
+presetn therefore first reads SAMPLES or FRAMES, which takes a new
+snapshot.
 
 4 Requests that meet
 ====================
@@ -305,5 +338,6 @@ one address or resource.
    rst_n and a COMMIT in progress                          cancelled with apb_pslverr unless its acknowledge was seen first; a COMMIT that presetn cut is cancelled too
    presetn and an APB write in its access cycle            the register written may take any value
    presetn and a debug read in its handshake               the read completes in the core domain and its data are discarded; the next debug read of the same space waits for it (release 2.2)
+   FREEZE cleared and a debug read of bins                 the read is issued only if an image is held in that core cycle, and otherwise returns 0 without reading a bank
    presetn and a counter snapshot in its handshake         the snapshot lands whole; the next read of SAMPLES or FRAMES waits for it (release 2.2)
    ====================================================  ====================================================================

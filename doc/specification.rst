@@ -289,11 +289,35 @@ therefore loads its register but is never returned for a later access. The
 snapshot's load must not depend on the live flag, since presetn clears the
 flag between edges.
 
-No request is raised while presetn is asserted. The transfer logic decodes
-the start of a read from apb_psel in the setup cycle, and presetn does not
-hold apb_psel, so the start is taken only with the APB reset released. A
-read whose setup cycle falls inside presetn is taken in its access phase
-after release, with one wait state, as any other access is, and raises one
+The clocks and gate enables of the four instances are given in the
+following table. The request, the acknowledge synchronizer and the live
+flag run on the free pclk, so that no gate that presetn closes can stop a
+cut request from falling. The snapshot gate's enable keeps only the rst_n
+term beside request AND acknowledge seen, so that presetn cannot cut its
+clock pulse while the register's D input carries the new value.
+
+.. table:: Clocks and gate enables of the request handshakes
+
+   ==================================  ==========================  ===============================================
+   Registers                           Clock                       Gate enable
+   ==================================  ==========================  ===============================================
+   request, u_ack_sync, live           free pclk                   .
+   pending, done                       free pclk                   .
+   snapshot (u_snapshot_gate)          gated pclk                  request AND ack_seen, OR NOT copy_rst_n (rst_n)
+   bridge read data (u_rdata_gate)     gated pclk                  request AND ack_seen, OR NOT apb_rst_n (presetn)
+   ==================================  ==========================  ===============================================
+
+The read data gate keeps its presetn term, because the read data are held
+in reset while it is open for that term, and it clocks nothing else.
+
+No request rises at a pclk edge before which apb_rst_n was already low. The
+transfer logic decodes the start of a read from apb_psel in the setup
+cycle, and presetn does not hold apb_psel, so the start is gated by
+apb_rst_n (taken below). A request can still rise at the edge where presetn
+falls, which the hazards below cover. An access of any address whose setup
+cycle falls inside presetn is taken in its access phase after release and
+ends with one wait state more than the same access set up after release
+(*Cabourg-ET interface*, section 3.3). A read of this kind raises one
 request.
 
 A read that begins while a request of its own instance that presetn cut is
@@ -329,10 +353,14 @@ interface (*Cabourg-ET interface*, section 3.3). A read that has to wait
 ends with apb_pslverr within three wait states if CORE_READY falls, as
 before.
 
-The change is made on the APB side of each instance. Its next-state logic
-is given below, with cancel for CORE_READY seen low and seen for the
-synchronized acknowledge. The cells named on the right are one mapping onto
-the cells of a spare island (section 5.4), and synthesis may choose others::
+The change is made on the APB side of each instance. The base of release
+2.2 is the RTL of release 2.1, synthesized and laid out anew with the spare
+cells of section 5.4, and the change is then made on that layout in metal
+only, on the spares of one island per instance. Its RTL is kept as a patch
+apart from the base RTL, as the patches of release 1.1 were (section 8.1).
+The next-state logic is given below, with cancel for CORE_READY seen low
+and seen for the synchronized acknowledge. The cells named on the right are
+the island's cells that the change uses::
 
    taken     = start AND apb_rst_n                                 and2
    asked     = pending OR taken                                    or2
@@ -352,17 +380,20 @@ instances is given in the following table.
    ==========================================  ================================================  ============
    flip-flops moved to the power-up reset      request, u_ack_sync.stage1, u_ack_sync.stage2     12
    flip-flops kept on presetn                  pending, done; rdata[31:0] in the two bridges     .
-   new flip-flop                               live, sg13g2_sdfrbpq_1 on the free pclk, reset    4
-                                               by presetn
-   gates added                                 and2, or2, o21ai, a21oi, nand2, 2 nor2, 2 inv     36
-   gates removed                               the former pending logic                          .
+   new flip-flop                               live, a spare sg13g2_sdfrbpq_1 of the island,     4
+                                               moved to the free pclk, reset by presetn
+   gates added                                 and2, or2, o21ai, a21oi, nand2, 2 nor2, 2 inv,    36
+                                               spares of the same island
+   gates removed                               the former pending logic, disconnected and left   .
+                                               in place
    ==========================================  ================================================  ============
 
 The far sides (u_request_sync, the answering registers and the captured
 counters) keep their resets and logic. The 12 moved reset pins join the
 power-up reset tree, which already serves the COMMIT handshake beside
-them. The new flip-flops are narrow registers without a gate (section
-6.3.4) and take their places on the scan chains.
+them. The live flags are narrow registers without a gate (section 6.3.4).
+Each is connected by the rules of section 5.4.2 and stays on the pclk chain
+into which the base stitched it.
 
 The hazards of the change were worked through by reasoning, with the
 outcomes given in the following table.
@@ -388,22 +419,52 @@ outcomes given in the following table.
                                                  the far side never sees a stale request after its reset
    a second presetn while a read waits           the waiting read ends with the reset and its pending flag is cleared.
                                                  The cut request goes on
-   index of a cut debug read                     the far side takes DEBUG_ADDR when it sees the request, so a cut read
-                                                 may use the reset value or a value written after presetn, with any
-                                                 mix of bits. It reads one word of the held image or the edge list,
-                                                 and an index of 6,144 or more enables no bank
+   index of a cut debug read                     presetn resets DEBUG_ADDR, and the far side takes it when it sees the
+                                                 request, so a cut read may use the reset value or a value written after
+                                                 presetn, with any mix of bits, and may capture it while it changes. The
+                                                 read only reads, and its data are discarded. Open: a metastable capture
+                                                 is not shown harmless (below)
+   FREEZE cleared by presetn while a cut bin     the binner issues a debug read only if an image is held in the core
+   read is in flight                             cycle of the issue, and otherwise answers 0 in the next cycle and
+                                                 enables no bank (below). A released image passes the done state before
+                                                 it is offered, so a read issued in its last held cycle reaches the bank
+                                                 before the image processor owns it
    test_mode                                     the reset synchronizers are bypassed, so the moved pins follow rst_n
                                                  OR presetn at the pins, like the COMMIT handshake's, and stay
                                                  controllable. The live flags are scan flip-flops on the chains
    ============================================  =======================================================================
 
-A hazard that predates release 2.2 is left unchanged. rst_n resets the far
-side's answer between edges, and CORE_READY seen low can reach the
-transfer logic one pclk cycle after done. A debug read whose acknowledge is
-first seen in the pclk cycle in which rst_n falls can therefore end without
-error with read data 0, or with part of its data if rst_n falls in a setup
-window. A counter read there ends with 0, since the snapshot register is
-held in reset.
+The binner's debug port tests the hold in the same core cycle in which it
+issues. The read goes to image A if image A is held in that cycle, to image
+B if only image B is held, and to neither otherwise. With no image held
+the port gives its done pulse with data 0 in the next cycle, and neither
+image's bank port sees the read. An image whose hold ends moves to the done
+state and is offered to the image processor one cycle later at the
+earliest, so the bank read of a read issued in the last held cycle takes
+the bank pins in the cycle after the issue, while the binner's port still
+holds them. Its word is captured one cycle before the first read that the
+image processor can issue reaches the same capture register. A debug read
+therefore never meets the image pass or its clearing on a bank, whenever
+FREEZE falls.
+
+Two hazards that predate release 2.2 are left open. First, the index of a
+cut debug read can be captured while DEBUG_ADDR changes, because presetn
+resets DEBUG_ADDR and writes of DEBUG_ADDR do not wait. The captured index
+passes the bridge's index register and the binner's port registers before
+it reaches a bank's address and enable pins, so a metastable capture has a
+core cycle to resolve, but that it never reaches the pins of a held image's
+bank unresolved is not shown. A debug read writes no bank.
+
+Second, rst_n resets the far side's answer between edges, and CORE_READY
+seen low can reach the transfer logic one pclk cycle after done. A debug
+read whose acknowledge is first seen in the pclk cycle in which rst_n falls
+can therefore end without error with read data 0, or with part of its data
+if rst_n falls in a setup window. A counter read there ends with 0, since
+the snapshot register is held in reset. The fix keeps the far side's answer
+register free of the rst_n reset, so that it holds the word read until the
+acknowledge is seen low. That frees 64 reset pins in the two bridges, which
+need about 8 tie-high cells beside the bridges beyond the islands' own, so
+it waits for a new base.
 
 3 Data path
 ===========
@@ -1096,10 +1157,48 @@ grid.
 5.3 South band and pins
 -----------------------
 
-The south band holds the front end and the FIFO at the west pins, the image
-processor under the corridor and the small macros, the fitter lanes and
-solver to the east of it, the gaze port at the east pins, and the clock
-control and APB registers beside their pins at the middle of the south edge.
+Only the two channels are fenced. Each channel's region is exclusive and
+holds its image's capture registers and datapath, and a cell that repair
+adds later joins a channel only when all its loads, or for logic all its
+inputs, lie in that channel. Every other cell belongs to no group, so
+global placement alone places the units of the south band and the
+corridor. It pulls each cell towards the cells and pins that it connects
+and spreads the cells by density, so the units land by their connections
+rather than by their pins. The placement on the final layout of release
+2.1 is given in the following table, as the span from the 5th to the 95th
+percentile of each unit's named cells, with the origin at the die's south
+west corner (run r22).
+
+.. table:: Unit placement, release 2.1 (run r22)
+
+   ==============  ==============  ==============  ========================================================
+   Unit            x (um)          y (um)          Reason
+   ==============  ==============  ==============  ========================================================
+   smp_frontend    40 to 830       620 to 1,630    input capture at the west pins; the rest spreads along
+                                                   the foot of bank B3 towards the corridor
+   smp_fifo        830 to 1,060    1,710 to 2,010  north end of the corridor, between the two channels that
+                                                   its read side feeds
+   image_proc      870 to 2,420    780 to 2,000    the corridor from channel A down to the band, beside the
+                                                   read data of both channels and the line buffer; a part
+                                                   east of the edge list
+   binner          780 to 1,130    720 to 1,550    the foot of the corridor and up it towards the channels,
+                                                   beside the APB registers that read its counters and
+                                                   debug port
+   apb_regs        430 to 1,090    760 to 1,090    west of the middle above the fitter, between the front
+                                                   end that takes the calibration and the binner's counters
+                                                   and debug port
+   gaze_tx         1,300 to 1,710  590 to 910      the middle of the band under the line buffer and the edge
+                                                   list; its packet places load from the fitter and the
+                                                   image processor, and only its port registers reach pins
+   fitter          200 to 2,680    130 to 820      the south of the die from west to east, and up under
+                                                   bank B5 east of the edge list; the largest unit, which
+                                                   connects mostly to itself, takes the free area
+   clock_ctrl      960 to 1,420    30 to 980       the clock switch and the core clock's test mux beside the
+                                                   clock pins at the middle of the south edge; the reset
+                                                   synchronizers together at the foot of the corridor
+                                                   (x about 970 um), the sample clock's test mux at its pin
+   ==============  ==============  ==============  ========================================================
+
 The pins are given in the following table.
 
 .. table:: Pins
@@ -1112,32 +1211,52 @@ The pins are given in the following table.
    south  122    clock, reset and test pins at the middle, scan inputs to the west, APB and scan outputs to the east
    =====  =====  ====================================================================
 
-The plan view is sketched below, with north at the top. The column marked
-with colons is the corridor.
+The gaze port's registers lie 1.2 to 1.8 mm from its pins and the APB
+registers 1.2 to 1.9 mm from theirs, as Manhattan distances from the 5th
+to the 95th percentile (run r22). Their port paths still meet their
+budgets, with the worst slack of each group in FULL given in the following
+table. The gaze port holds the thinnest margins, so a layout that moves
+its registers farther from its pins must be timed against them.
+
+.. table:: Worst port slack, release 2.1 (ns, run r22, FULL)
+
+   ==============================  ===========================  ====================  ====================
+   Ports                           Budget                       Setup, slow corner    Hold, fast corner
+   ==============================  ===========================  ====================  ====================
+   gz_data, gz_last, gz_valid      65% of the core period       +0.774 (gz_data)      +0.298 (gz_data)
+   gz_ready                        65% of the core period       +0.752                +0.113
+   APB inputs                      9.0 ns                       +4.670 (apb_paddr)    +0.211 (apb_psel)
+   APB outputs                     9.0 ns                       +8.432 (apb_pready)   +0.280 (apb_irq)
+   sample inputs                   1.0 ns min, 11.0 ns max      +10.644 (smp_valid)   not in the extract
+   smp_ir_gate                     11.0 ns                      +10.522               not in the extract
+   ==============================  ===========================  ====================  ====================
+
+The plan view of release 2.1 is sketched below, with north at the top. The
+column marked with colons is the corridor.
 
 ::
 
    +----------------------------------------------------------------------------+
-   | A0  R0, pins down   :          : A1  R0, pins down  | A2  R0, pins down    |
+   | A0  R0, pins down   :   FIFO   : A1  R0, pins down  | A2  R0, pins down    |
    |======= channel A: capture registers, per-bank updates (image A) ===========|
-   | A3  MX, pins up     :          : A4  MX, pins up    | A5  MX, pins up      |
-   | B0  R0, pins down   :          : B1  R0, pins down  | B2  R0, pins down    |
+   | A3  MX, pins up     :  image   : A4  MX, pins up    | A5  MX, pins up      |
+   | B0  R0, pins down   :processor : B1  R0, pins down  | B2  R0, pins down    |
    |======= channel B: capture registers, per-bank updates (image B) ===========|
    | B3  MX, pins up     :          : B4  MX, pins up    | B5  MX, pins up      |
-   |                     :          : line_buf  edge_list (R0, pins down)       |
-   |                                                                            |
-   | front end      image processor         fitter lanes, solver                |
-   | FIFO                                                          gaze_tx      |
-   |                         clock_ctrl   apb_regs                              |
+   |front APB registers :          : line_buf  edge_list    image processor     |
+   |end                   binner       gaze_tx                  fitter          |
+   |                                   gaze_tx                                  |
+   |                  fitter lanes and solver, west to east                     |
+   |                                   clock_ctrl                               |
    +----------- south: scan inputs, clocks, reset, APB, scan outputs -----------+
      west: sample bus                                            east: gaze port
 
 5.4 Spare cells
 ---------------
 
-From release 2.2 the block carries spare cells, so that a later fix of a
-few tens of cells, such as that of section 2.4.1, can be made in metal
-only. They stand in islands of 21 cells, whose contents are given in the
+From release 2.2 the block carries spare cells, so that a fix of a few
+tens of cells, such as that of section 2.4.1, can be made in metal only.
+They stand in islands of 22 cells, whose contents are given in the
 following table with the areas of the kit's LEF.
 
 .. table:: Spare island
@@ -1146,6 +1265,7 @@ following table with the areas of the kit's LEF.
    Cell              Count  Area (um2)   Use
    ================  =====  ===========  ==============================================================
    sg13g2_sdfrbpq_1  2      127.008      the new flip-flop of one instance of the fix, and one more
+   sg13g2_slgcp_1    1      30.845       shift-only clock gate of the two flip-flops
    sg13g2_and2_1     1      9.072        the fix (start taken)
    sg13g2_or2_1      1      9.072        the fix (start or pending)
    sg13g2_o21ai_1    1      9.072        the fix (pending)
@@ -1155,10 +1275,10 @@ following table with the areas of the kit's LEF.
    sg13g2_nand2_1    2      14.515       the fix (done), and one more
    sg13g2_mux2_1     1      18.144       a hold or select multiplexer
    sg13g2_xor2_1     1      14.515       a compare or toggle
-   sg13g2_buf_4      1      14.515       the drive of a long net
-   sg13g2_tielo      5      36.288       ties for the 36 inputs of the island, at most 8 each
-   sg13g2_tiehi      1      7.258        a constant 1 for a fix, without load
-   total             21     293.933
+   sg13g2_buf_4      1      14.515       the drive of a net longer than the limit of section 5.4.1
+   sg13g2_tielo      5      36.288       ties for the 29 inputs held low, at most 8 each
+   sg13g2_tiehi      1      7.258        the flip-flops' RESET_B, and a constant 1 for a fix
+   total             22     324.778
    ================  =====  ===========  ==============================================================
 
 One island holds the change of one instance of the fix (a flip-flop and
@@ -1185,76 +1305,129 @@ The cells of an island stand next to each other. They are legalized once
 and then fixed and marked dont_touch, so that no later stage moves, sizes
 or removes them. Each is named spare_<island>_<cell>_<n>, with the island's
 number, the kit cell without its prefix and drive, and a count from 0 (for
-example spare_12_nor2_1), and the checks find them by the pattern spare_*.
+example spare_12_nor2_1).
 
-Every input of a spare cell is tied to one of its island's tielo cells, and
-every output is left open. The spare flip-flops have CLK, D, SCD and SCE
-tied low and RESET_B tied low, so they are held in reset with a constant
-output and no clock. They are therefore left off the 16 scan chains, because
-a flip-flop without a clock cannot shift and its constant output needs no
-test. The scan coverage and the gate count leave out spare_* cells, and the
-starting utilization counts them.
+Every input of a spare logic cell is tied to one of its island's tielo
+cells, and every output is left open. The island's clock gate has GATE
+tied low, SCE on scan_en and CLK on the free clock of the units around the
+island (the core clock in the channels and among the core units, pclk
+among the APB registers, clk_smp among the front end). Its GCLK clocks the
+island's two flip-flops, whose D is tied low, RESET_B tied high, and SCE on
+scan_en. The scan stitch puts them on the 16 chains like every other
+flip-flop. They therefore shift in scan and hold a constant value in
+function, since the gate is closed outside shift. The scripts treat a
+spare_* flip-flop as spare only while its clock comes from its island's
+gate and its D is tied. Otherwise the normal rules apply to it, the gate
+classes of section 6.3.4 and the chain membership included.
 
 Every register of the design must lie within 320 um of an island, measured
 as the Manhattan distance from the register's centre to the island's
 centre. On the final layout of release 2.1 (run r21) the grid gives at
 most 302 um (u_fitter.record[5]) and 248 um or less for 95% of the 16,150
-registers. The four instances of section 2.4.1 reach four distinct
-islands within 325 um (estimates of the plan).
+registers (estimates of the plan). The rule gives one island per register,
+not one per instance of a fix. The four instances of section 2.4.1 reach
+four distinct islands within 325 um on that layout. The floorplan check of
+the 2.2 base (section 7.3) lists the islands that they reach, and the fix's record gives the
+routed length of each of its nets.
+
+The rule follows from the weakest _1 output in an island driving a net of
+the fix at the slow corner, whose transition must stay within the kit's
+Liberty limit. The derivation is given in the following table, from the
+slow Liberty (1.08 V, 125 C) and the flow's signal wire values.
+
+.. table:: Distance rule
+
+   ==========================================================  ================
+   Step                                                        Value
+   ==========================================================  ================
+   Liberty max_transition (default of the slow library)        2.507 ns
+   weakest island output at the slow corner                    sg13g2_o21ai_1
+   its load at that transition, input slew up to 1.26 ns       0.167 pF
+   two sink pins (largest island input 5.3 fF)                 0.010 pF
+   signal wire capacitance, 0.173 fF/um x 1.12                 0.194 fF/um
+   longest net, with the far-end slew of 2.07 ohm/um           800 um
+   net out to two registers on opposite sides of the island    2 x distance
+   distance at which such a net reaches 800 um                 400 um
+   rule, leaving 20% of the length for routing detours         320 um
+   ==========================================================  ================
+
+Every other logic cell of the island reaches the limit at a larger load,
+the nor2, a21oi and xor2 near 0.195 pF, and the and2, or2, inv, mux2 and
+the flip-flop's Q only beyond their max_capacitance of 0.3 pF. At 800 um
+the wire adds 0.145 ns of Elmore delay, which raises the far-end transition
+(20% to 80%) to 2.49 ns. A net of the fix that would route longer than
+800 um takes the island's buffer.
 
 5.4.2 Use in a fix
 ~~~~~~~~~~~~~~~~~~
 
-A fix that uses a spare flip-flop makes the following connections in
-metal, after lifting the ties of the pins it uses:
+A fix that uses a spare cell lifts the ties of the pins it uses and makes
+its connections in metal. Its record names each net, by the following
+rules:
 
-* CLK to the nearest leaf of its domain's clock tree, or to the output of
-  the clock gate of its register group, on a net that stays within 8 sinks
-  and the clock-pin slew of 150 ps;
-* RESET_B to the nearest buffer of its domain's reset;
-* SCE to the scan enable, and SCD to the Q of a neighbouring flip-flop of
-  the nearest chain, with its own Q taking that flip-flop's place at the
-  scan input of its old successor.
+* RESET_B of a spare flip-flop goes to the reset of the register group that
+  it joins, at the nearest buffer of that reset's tree. For the live flags
+  of section 2.4.1 that is apb_rst_n, which presetn drives, and not the
+  power-up reset of the request beside them.
+* CLK moves from the island's gate to a leaf of the free clock for the
+  ungated classes of section 6.3.4 (the free pclk for the live flags), or
+  to the gate of a register group whose enable already covers the new
+  register's load (section 6.3.1). No gated leaf serves an ungated class.
+* A clock gate drives at most four flip-flops directly (section 6.1), so a
+  fix adds a load to a gate's own net only below four, and every clock pin
+  keeps the slew of 150 ps.
+* SCE stays on scan_en. The flip-flop stays on its chain when its new
+  clock is the clock tree of its chain neighbours, and is otherwise
+  restitched beside a flip-flop of that tree, because the island holds no
+  lockup latch. The live flags sit on a pclk chain next to an APB
+  flip-flop.
+* A spare gate takes its inputs from the nets of the fix and drives its
+  load, through the island's buffer for a net longer than 800 um.
 
-Every flip-flop in use then stays scanned, and that chain grows by one.
-Where several chains pass within reach, the fix takes the shortest, and its
-record gives the chain lengths. A spare gate takes its inputs from the nets
-of the fix and drives its load, with the buffer for a net longer than
-about 300 um.
+The fix then keeps every flip-flop scanned and every gate within the rule
+of section 6.3.1. Sign-off's shift hold and the gate count on the ECO
+database check the clock and chain connections.
 
-5.4.3 Count, area and leakage
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+5.4.3 Count, area and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The count follows from the distance rule, which every later fix needs,
 rather than from this fix alone. The fix of section 2.4.1 takes four
-islands (4 of the 116 spare flip-flops and 36 of the 696 spare gates), and
-each island keeps a flip-flop, a NAND, a multiplexer, an XOR and a buffer
-beyond one instance of it. The
+islands (4 of the 116 spare flip-flops and 36 of the 754 spare logic
+cells, the gates and ties aside), and each island keeps a flip-flop, a
+NAND, a multiplexer, an XOR and a buffer beyond one instance of it. The
 figures are given in the following table. The leakage is read from the
-kit's typical Liberty (1.20 V, 25 C) in the tied state, inputs low and the
-flip-flops in reset. For the flip-flop and the tie cells the Liberty gives
-no such state, and their cell value is used.
+kit's typical Liberty (1.20 V, 25 C) in the tied state, inputs low. For the
+flip-flops, the clock gate and the tie cells the Liberty gives no such
+state, and their cell value is used.
 
 .. table:: Spare cells (estimate of the plan)
 
    ============================  ==============  ===============================
    Figure                        One island      58 islands
    ============================  ==============  ===============================
-   cells                         21              1,218
-   area                          293.9 um2       17,048 um2
-   leakage, typical corner       3.39 nW         197 nW
+   cells                         22              1,276
+   area                          324.8 um2       18,837 um2
+   leakage, typical corner       3.81 nW         221 nW
+   clock gate, FULL              1.9 uW          0.110 mW
    ============================  ==============  ===============================
 
-The leakage of the 58 islands is 0.003% of the 7.26 mW of the low run
-(run r22).
+A closed gate on the free clock draws about 1.898 uW at 128 MHz (section
+6.3.5), so the 58 gates add at most 0.110 mW in FULL and about a quarter
+of that in LOW, less for the islands on pclk and clk_smp. The branches of
+the clock trees that reach them are not estimated. The workload drew
+17.09 mW against 17.6 mW (run r21) and the low run 7.26 mW against 7.8 mW
+(run r22). The leakage of the islands is 0.003% of the low run.
 
 Release 2.2 keeps the outline and pins of release 2.1, so the chip keeps
-its LEF. The netlist of release 2.1 starts at 62.13% of the core (3.620 mm2
-of 5.827 mm2, run r21). The spare cells add 0.29 of a point and the fix
-about 0.01, for a starting utilization of 62.43% (estimate of the plan).
-The floorplan check holds the 62% of section 8 to within 0.5 of a point,
-which leaves about 4,100 um2. A netlist that exceeds it takes a core taller
-by whole rows, and with it a new LEF.
+its LEF if the base fits the same core. The base's RTL is that of release
+2.1, so its synthesized netlist and cell area are release 2.1's, 62.13% of
+the core (3.620 mm2 of 5.827 mm2, run r21). The spare cells add 0.32 of a
+point, for a starting utilization of 62.45% (estimate of the plan). The fix
+is made on the spares and adds no cell. The floorplan check measures the
+utilization on the placed base and holds the 62% of section 8 to within
+0.5 of a point, which leaves about 2,800 um2. A base that exceeds it takes
+a core taller by whole rows, and with it a new LEF.
 
 A change of the size of release 1.1's ECO cannot be made with spare cells.
 That ECO added 530 logic cells (403 copied logic cells, 2 registers and 158
@@ -1549,9 +1722,13 @@ routed netlist that is neither behind a gate nor in one of these classes.
    narrow            groups under four bits                                      a gate costs about what it saves
    late state        state registers whose next state ends a wide compare        the exact enable is too late for a gate
                      (fitter and solver state machines)
-   spare             spare flip-flops of section 5.4 (spare_*), from release     clock and reset tied low until a fix uses one
-                     2.2
    ================  ==========================================================  ===============================================
+
+From release 2.2 the gate count also accepts the spare flip-flops of
+section 5.4 behind their island's shift-only gate, which is closed in
+function, while the rule of section 5.4.1 holds for them. A spare in use
+falls under the classes above or behind the gate of its group, and the
+live flags of section 2.4.1 are narrow registers.
 
 The FIFO's read register and read valid stay on the free clock, because no
 enable may read the FIFO output on the path to image B's bank enables, the
@@ -1942,17 +2119,57 @@ checks, and the project's script runs it on the RTL and both netlists.
 Placed and routed timing in full and low checks the hold of the sample
 inputs (R12) and the memory margins of section 4.1.
 
-The change of release 2.2 (section 2.4.1) needs RTL assertions that a
-bridge or snapshot gives done only for a live request, that no request
-rises while the APB reset is asserted, and that a new request rises only
-with the request and the synchronized acknowledge low. It also needs a run
-that cuts a debug read of each space and a counter snapshot with presetn
-in each phase of the handshake, with the core clock stopped by a switch
-among them, and checks that the next read of the same kind returns its own
-data within the limits of the interface (section 3.3). The partial load of
-case B6 happens between clock edges, which a zero-delay simulation cannot
-show, so its fix rests on the reset nets of the load enable, which the
-netlist shows.
+The change of release 2.2 (section 2.4.1) is checked by RTL assertions in
+each of the four instances, which are disabled while their reset is
+asserted:
+
+* done rises only when live was set at the edge before;
+* request rises only at an edge before which apb_rst_n was high and the
+  synchronized acknowledge low, which a request raised at the edge where
+  presetn falls still meets. The assertion must be seen to fail once on a
+  copy with taken = start.
+
+The reset testbench (tb/reset) carries the runs of the change, on the RTL
+and on the synthesized, final and ECO netlists. They cut a debug read of
+each space and a counter snapshot with presetn in each phase of the
+handshake, with the core clock stopped by a switch among them, and check
+that the next read of the same kind returns its own data within the
+limits of the interface (section 3.3) and that the counter registers match
+the model once the cut snapshot lands. They also cover rst_n while a cut
+request is in flight, CORE_READY falling while a read waits behind a cut
+request, a second presetn while a read waits, an access in the first pclk
+cycle after release, apb_psel held high through presetn, an edge-list
+read on a busy list, a bin read cut with an image held and FREEZE set,
+followed by the next two packets against the model, and clk_smp stopped
+with a cut SAMPLES snapshot outstanding and restarted before the next
+SAMPLES read. A case that the testbench cannot carry is listed as not run,
+with its reason, in its own document (*Cabourg-ET reset testbench*).
+
+The partial load of case B6 happens between clock edges, which a
+zero-delay simulation cannot show. A script on the synthesized, final and
+ECO netlists (scripts/load_enable_resets.py) therefore traces the D-side
+enable cone and the clock-gate enable cone of every snapshot and bridge
+read data register, and fails if a flip-flop in either cone is reset by
+apb_rst_n. It must fail on the netlists of release 2.1.
+
+The spare cells of section 5.4 are checked on the placed base:
+
+* the floorplan check counts the islands and their cells by name, their
+  fixed and dont_touch status, at most 8 loads per tie cell, and every
+  register within 320 um of an island, and must be seen to fail on a
+  database with one island removed;
+* the gate count and the chain check treat a spare flip-flop as spare only
+  by the rule of section 5.4.1, and must be seen to fail on a database in
+  which one spare's CLK is moved to a leaf without being restitched;
+* the base goes through CI and sign-off's early run before its flow is
+  fixed, and the record gives what each check (timing, equivalence,
+  crossings and antennas) reports for the spare cells. A sign-off item that
+  the spares need is allowed with its written reason, and nothing else is
+  weakened.
+
+The fix is made on the base by the rules of section 5.4.2, and the ECO
+database is signed off like any layout, with shift hold and the gate count
+among its checks.
 
 8 Sign-off
 ==========
@@ -2019,9 +2236,9 @@ falling-edge flip-flops of the clock switch (hi_copy and lo_copy). They stay
 off the chains because scan_en changes on the falling edge of scan_clk on
 which they capture. In test mode scan_clk still clocks them, and the core
 clock's test mux bypasses the switch that they control. From release 2.2
-the spare flip-flops of section 5.4 stay off the chains too, since they
-have no clock until a fix uses one, and a fix stitches every spare that it
-uses into a chain.
+the 116 spare flip-flops of section 5.4 are on the chains too, clocked
+through their islands' shift-only gates, and a fix keeps every spare that
+it uses on a chain of its new clock tree.
 
 8.1 RTL freeze
 --------------

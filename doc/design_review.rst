@@ -301,7 +301,7 @@ cases are listed in the following table.
      - S
      - None in 1.1: the fault is older than the change, which leaves the
        debug bridges as they were. Software discards a debug read started
-       within 1 us of presetn (integration notes, section 3); a fix keeps
+       within 1 us of presetn (release notes, section 5.3); a fix keeps
        the request through presetn, as the COMMIT handshake does.
      - not covered; listed in the README
    * - B2
@@ -614,3 +614,237 @@ each pulse's cycle open and the enables do not depend on the mode.
 Case G11 of release 2.0 is now covered by the gating testbench
 (tb/gating), whose seven runs pass on the RTL and both netlists and each
 catch a planted fault.
+
+5 Release 2.2: presetn requests and spare cells
+===============================================
+
+Release 2.2 keeps the request and the acknowledge synchronizer of the
+debug bridges and counter snapshots through presetn, which closes cases B1
+and B6 of release 1.1 (specification 2.4.1). It also adds spare-cell
+islands, on which that change is made in metal only on a base that keeps
+the RTL of release 2.1 (specification 5.4). The plan was reviewed before
+its RTL patch and layout scripts were written, by a reviewer who had no
+part in it and got only the requirements, the specification and the
+interface. The reviewer stepped the next-state equations through presetn
+and rst_n at each phase of a handshake, rechecked the plan's figures, and
+worked the spare cells through the scan, gating and timing rules. The
+cases are listed in the following table, with B1 and B6 first.
+
+.. list-table:: Review cases of release 2.2
+   :header-rows: 1
+   :widths: 5 38 4 35 18
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - A debug read that presetn cut during a core clock stop left its
+       request with the core side, and the next debug read took its late
+       acknowledge and returned another bin without error.
+     - S
+     - The request and the acknowledge synchronizer are reset only at
+       power-up, and only a request raised since the last presetn (live)
+       gives done (specification 2.4.1).
+     - planned: debug_cut of the reset testbench (make reset-bench) on the
+       RTL and the netlists, which fails on release 2.1; make
+       reset-faults; the RTL assertions on done and request; a
+       presetn-cut debug read on the ECO netlist
+   * - B6
+     - presetn falling at the pclk edge where a counter snapshot arrives
+       could drop the snapshot's load enable between edges and load part
+       of it.
+     - M
+     - The same change: the load enable (request AND acknowledge seen) and
+       the snapshot gate's enable hold no presetn term.
+     - planned: snapshot_cut of the reset testbench, which fails on
+       release 2.1; the load-enable netlist check of case C6 on the
+       synthesized, final and ECO netlists
+   * - C1
+     - A bin read whose acknowledge is first seen in the pclk cycle in
+       which rst_n falls ends without error with data 0 or a mix of bits,
+       because the far side's answer is reset between edges and
+       CORE_READY low reaches the transfer logic one cycle after done.
+       This predates release 2.2.
+     - S
+     - None in 2.2; open. The fix keeps the far side's answer free of
+       rst_n, which frees 64 reset pins and needs about 8 tie-high cells
+       beside the bridges, beyond the islands' own, or a new base. The
+       interface states the case (interface 3.3, specification 2.4.1).
+     - not covered
+   * - C2
+     - The spare flip-flops had their clock tied low and stayed off the
+       chains, against full scan and every flip-flop in shift.
+     - S
+     - Each island has a shift-only gate (sg13g2_slgcp_1, GATE low, SCE on
+       scan_en) on the free clock of its region, which clocks its two
+       flip-flops, and these are stitched into the chains (specification
+       5.4.1, 8). The gates add at most 0.11 mW in FULL.
+     - planned: the scan shift simulation through every chain, and the
+       chain check, on the 2.2 base
+   * - C3
+     - The gate count and scan coverage left out cells by the name
+       spare_*, so a spare put to use and wrongly clocked or never
+       stitched passed both.
+     - M
+     - A spare_* flip-flop counts as spare only while its clock comes from
+       its island's gate and its D is tied; otherwise the normal rules
+       apply (specification 5.4.1).
+     - planned: the gate count and chain check on a database with one
+       spare's CLK moved to a leaf and not restitched, which must fail
+   * - C4
+     - The hookup rules were ambiguous: which of two pclk resets, a
+       possibly gated nearest leaf, 8 sinks against 4 on a gate, and
+       stitching across clock trees without a lockup latch. The live flag
+       on the power-up reset would bring B1 back.
+     - M
+     - The fix record names each net. Reset is that of the group joined
+       (apb_rst_n for live), clock a free leaf for ungated classes,
+       stitching within one clock tree, gate nets within 4 direct sinks
+       (specification 5.4.2).
+     - planned: a presetn-cut debug read on the ECO netlist; sign-off shift
+       hold and the gate count on the ECO database
+   * - C5
+     - The plan did not state the clocks of request, u_ack_sync, live,
+       the snapshots and the read data, nor their gate enables. A presetn
+       term in the snapshot gate's enable could tear a snapshot through
+       its clock, and a gate closed by presetn could keep a cut request
+       high.
+     - M
+     - Request, u_ack_sync and live are on the free pclk. The snapshot
+       gate's enable is request AND seen with only the rst_n term; the
+       read data gate keeps its presetn term and clocks only the read data
+       (specification 2.4.1).
+     - planned: the load-enable netlist check of case C6
+   * - C6
+     - The B6 fix rested on reset nets of the load enable, which no check
+       showed.
+     - M
+     - A script traces the D-side and clock-gate enable cones of every
+       snapshot and bridge read data register and fails if a flip-flop in
+       either is reset by apb_rst_n (specification 7.3).
+     - planned: scripts/load_enable_resets.py in CI, seen to fail on the
+       netlists of release 2.1 and to pass on the ECO netlist
+   * - C7
+     - presetn resets DEBUG_ADDR, so a cut bin read can capture its index
+       while software writes it, with a metastable index and bank enable
+       at a held image's macro pins. This predates release 2.2.
+     - M
+     - None in 2.2; open. The read only reads and its data are discarded,
+       and the index passes two register stages before the pins, but its
+       harmlessness is not shown. The interface gives the case and a
+       software order that avoids it (specification 2.4.1, interface
+       3.2).
+     - not covered
+   * - C8
+     - FREEZE is reset by presetn, so a held image could be released while
+       a cut bin read is still in the core, and a debug read could meet
+       the image pass on a bank.
+     - M
+     - None needed. The RTL issues a bin read only to an image held in
+       the core cycle of the issue and otherwise answers 0 without
+       enabling a bank. A released image passes the done state before it
+       is offered, so the read's bank access ends while the binner's port
+       holds the pins (specification 2.4.1, interface 4).
+     - by reading the RTL; planned: a bin read cut with an image held and
+       FREEZE set, and the next two packets against the model
+   * - C9
+     - The wait bounds gave only the added wait, allowed one clock switch
+       where software can cause two, and left out their conditions.
+     - M
+     - Interface 3.3 gives the total per kind and mode, 5 cycles per
+       switch with at most two, and the conditions (clk_smp running,
+       CORE_READY high, edge-list busy time left out).
+     - planned: the longest apb_pready-low time per kind and mode in the
+       reset testbench against the table
+   * - C10
+     - A SAMPLES read or COMMIT waits without limit while clk_smp is
+       stopped, and from 2.2 presetn no longer clears a cut SAMPLES
+       request. This predates release 2.2.
+     - S
+     - None in 2.2; open. Interface 3.3 states that such waits are
+       unbounded and that only rst_n ends them.
+     - planned: clk_smp stopped with a cut SAMPLES snapshot outstanding,
+       restarted before the next SAMPLES read
+   * - C11
+     - The assertion that no request rises while the APB reset is asserted
+       contradicted the hazard of a request raised at the edge where
+       presetn falls.
+     - M
+     - The assertion is defined on the sampled reset: a rising request
+       needs apb_rst_n high and the acknowledge low at the edge before
+       (specification 7.3).
+     - planned: the RTL assertions in the reset testbench, seen to fail
+       once on a copy with taken = start
+   * - C12
+     - The 2.2 run left out eight cases and named no testbench.
+     - M
+     - The reset testbench carries the runs, and specification 7.3 lists
+       the cases. A case it cannot carry is listed as not run.
+     - planned: the reset testbench on the RTL and the netlists
+   * - C13
+     - An access set up inside presetn takes one wait state after release,
+       which the interface did not give.
+     - M
+     - Interface 3.3 gives the case for every address.
+     - planned: reset testbench, apb_psel raised inside presetn
+   * - C14
+     - The 320 um distance rule was not derived, guaranteed one island per
+       register rather than per instance, and the rule of a buffer on
+       every net over 300 um asked for ten buffers where an island has
+       one.
+     - M
+     - The rule is derived from sg13g2_o21ai_1 at the slow corner against
+       the Liberty max_transition (800 um of net, 320 um with room for
+       detours), and the buffer serves only nets over 800 um. The base's
+       floorplan check lists the instances' islands, and the fix's record
+       gives the routed lengths (specification 5.4.1).
+     - planned: the floorplan check on the 2.2 base; the ECO record;
+       sign-off slew on the ECO database
+   * - C15
+     - The plan put the fix both in the synthesized netlist and on four
+       islands of spares.
+     - M
+     - The base is the RTL of release 2.1, and the fix is made by the
+       metal ECO on its spares; the utilization counts the spares only
+       (specification 2.4.1, 5.4.3).
+     - none needed
+   * - C16
+     - The island's logic cells were counted as 696, not 58 x 13 = 754.
+     - L
+     - 754 (specification 5.4.3).
+     - none needed
+   * - C17
+     - Equivalence, timing, crossings and antennas would each see the
+       spare cells, and the plan did not say how.
+     - M
+     - The base goes through CI and sign-off's early run, the record
+       gives what each check reports for the spares, and an item that the
+       spares need is allowed with its reason, nothing else weakened
+       (specification 7.3).
+     - planned: CI and the early sign-off run on the 2.2 base
+   * - C18
+     - The island count and distances were estimates from release 2.1,
+       and no check covered the spares.
+     - M
+     - The floorplan check counts islands and cells, fixed and dont_touch
+       status, tie loads and the distance rule (specification 7.3).
+     - planned: the floorplan check in CI, seen to fail with one island
+       removed
+   * - C19
+     - The 0.07 point left under the utilization bar could be lost to a
+       resynthesis of the changed RTL, and then the LEF would change.
+     - M
+     - None needed: the base keeps the RTL of release 2.1, so its netlist
+       and area are release 2.1's, and the floorplan check measures the
+       utilization on the base (specification 5.4.3).
+     - planned: the floorplan check on the 2.2 base
+
+The reviewer also stepped the change through presetn falling at the edge
+where a request is raised, as an acknowledge arrives and as a cut
+request's answer arrives, a second presetn, back-to-back reads, the
+CORE_READY cancel, rst_n alone and with presetn, and test mode, and found
+that none returns another request's data or leaves a request without its
+end. The plan's figures of the handshake, island and starting utilization
+were reproduced.

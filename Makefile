@@ -145,6 +145,15 @@ reset-faults:
 gate-count: $(FINAL_DEF)
 	$(PYTHON) scripts/gate_count.py $(PNR_RESULTS)/6_final.v scripts/ungated.tsv --table $(BUILD)/gate_count.rst
 
+# The load of the counter snapshots and the debug read data must not depend
+# on presetn between pclk edges (specification 2.4.1). NETLIST may name the
+# synthesized netlist or that of a patched copy.
+NETLIST ?= $(PNR_RESULTS)/6_final.v
+
+.PHONY: load-enable-check
+load-enable-check: $(NETLIST)
+	$(PYTHON) scripts/load_enable_resets.py $(NETLIST) --kit $(KIT)
+
 # Ten worst setup and hold endpoints of each mode, from the sign-off run's
 # parasitics where it left them
 ENDPOINT_SPEFS ?=

@@ -12,9 +12,12 @@
 # random set the sequential cells by -initreg). RUNS="name ..." picks runs.
 # THREADS runs go side by side.
 #
-# With FAULTS=1 the RTL must fail debug_cut and snapshot_cut, each on its
-# own check alone, and pass the five other reset runs. freeze_switch, a
-# listed miss of the current RTL, is run and reported beside them.
+# With FAULTS=1 the RTL of release 2.1 must fail debug_cut (B1),
+# snapshot_cut (B6) and request_cuts, whose cut snapshots do not land
+# before the fix of both, each on its own check alone, and pass the seven
+# other reset runs. freeze_switch, a listed miss of the current RTL, is run
+# and reported beside them. A failed RTL assertion is listed among the
+# checks as [assertion FILE:LINE].
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:?usage: reset_bench.sh WORK [NETLIST]}
@@ -22,7 +25,8 @@ netlist=$2
 threads=${THREADS:-3}
 source_root=$(cd "${RESET_SRC:-$root}" && pwd) || exit 1
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-all_runs="debug_cut snapshot_cut status_switching status_frozen commit_wait commit_cut_rst smp_stop freeze_switch"
+all_runs="debug_cut snapshot_cut status_switching status_frozen commit_wait commit_cut_rst smp_stop freeze_switch
+          psel_through_reset request_cuts request_resets"
 runs=${RUNS:-$all_runs}
 
 mkdir -p "$work" || exit 1
@@ -88,7 +92,9 @@ xargs -P "$threads" -L 1 sh -c '
         verdict=FAIL
     fi
     tags=$(grep -o "^BENCH FAIL \[[a-z_]*\]" "$log" | sort -u | sed "s/BENCH FAIL //" | tr "\n" " ")
-    printf "%-17s %-7s %-5s %5d s  exit %d  %s\n" "$run" "$start" "$verdict" "$seconds" "$status" "$tags"
+    asserts=$(grep -o "[a-z_]*\.sv:[0-9]*: \[ProcAssertFail\]" "$log" | sort -u | sed "s/: \[ProcAssertFail\]//" | tr "\n" " " | sed "s/ $//")
+    [ -n "$asserts" ] && tags="$tags[assertion $asserts] "
+    printf "%-19s %-7s %-5s %5d s  exit %d  %s\n" "$run" "$start" "$verdict" "$seconds" "$status" "$tags"
 ' sh < "$work/jobs.txt" | tee "$work/results.txt"
 
 total=$(wc -l < "$work/jobs.txt")
@@ -98,11 +104,13 @@ if [ "${FAULTS:-0}" = 1 ]; then
     # Each fault run fails on its own check alone; every other run passes
     missed=0
     checked=0
+    expected=$(( $(echo $all_runs | wc -w) - 1 ))
     for run in $runs; do
         line=$(grep "^$run " "$work/results.txt")
         case $run in
             debug_cut)     tag="[debug_data]" ;;
             snapshot_cut)  tag="[snapshot_enable]" ;;
+            request_cuts)  tag="[snapshot_land]" ;;
             freeze_switch) echo "reset_faults: listed miss $run: $(echo "$line" | awk '{print $3}')"; continue ;;
             *)             tag="" ;;
         esac
@@ -117,10 +125,10 @@ if [ "${FAULTS:-0}" = 1 ]; then
             fi
         fi
     done
-    if [ $missed -eq 0 ] && [ "$checked" -eq 7 ]; then
-        echo "RESET FAULTS PASS, debug_cut and snapshot_cut fail on their own checks, 5 other runs pass"
+    if [ $missed -eq 0 ] && [ "$checked" -eq "$expected" ]; then
+        echo "RESET FAULTS PASS, debug_cut, snapshot_cut and request_cuts fail on their own checks, $(( expected - 3 )) other runs pass"
     else
-        echo "RESET FAULTS FAIL, $checked of 7 runs judged, logs in $work"
+        echo "RESET FAULTS FAIL, $checked of $expected runs judged, logs in $work"
         exit 1
     fi
 elif [ "$passed" -eq "$total" ] && [ "$total" -gt 0 ]; then

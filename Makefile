@@ -120,9 +120,9 @@ gating-faults:
 
 # Reset testbench runs on the RTL and, where they exist, on both netlists
 # (tb/reset/README.rst). RESET_SRC names a copy that holds design.json and
-# rtl/. Every step runs, and the target fails if a run failed, as debug_cut
-# and snapshot_cut do on the current RTL. reset-faults passes only if those
-# two fail on their own checks and the other reset runs pass.
+# rtl/. Every step runs, and the target fails if a run failed, as debug_cut,
+# snapshot_cut and request_cuts do on the current RTL. reset-faults passes
+# only if those three fail on their own checks and the other reset runs pass.
 RESET_SRC     ?= .
 RESET_THREADS ?= 3
 

@@ -287,10 +287,15 @@ module cabourg_reset_tb;
   // APB master
   // ==========================================================================
 
-  int      apb_wait_limit  = 4000;
-  realtime apb_setup_time  = 0.0;
-  realtime ready_low_time  = -1.0e9;
-  bit      staged_may_wait = 1'b0;
+  int          apb_wait_limit  = 4000;
+  realtime     apb_setup_time  = 0.0;
+  realtime     ready_low_time  = -1.0e9;
+  bit          staged_may_wait = 1'b0;
+  logic [31:0] debug_address   = '0;
+
+  // presetn resets DEBUG_ADDR
+  always @(negedge presetn)
+    debug_address = '0;
 
   // Latest moment at which the APB side may still see CORE_READY high
   always @(negedge rst_n) begin
@@ -313,6 +318,8 @@ module cabourg_reset_tb;
                               output int waits);
     if (!immediate)
       @(negedge pclk);
+    if (write && address == REG_DEBUG_ADDR)
+      debug_address = write_data;
     apb_setup_time = $realtime;
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
@@ -597,6 +604,8 @@ module cabourg_reset_tb;
   // Frames and counts
   // ==========================================================================
 
+  // Bits 71:0 smp_data, 72 smp_ir_phase, 73 smp_frame_start, 74 marks the
+  // frame start of a frame with edge points
   typedef logic [75:0] entry_t;
 
   int          epoch_frames    = 0;
@@ -609,6 +618,7 @@ module cabourg_reset_tb;
   bit          frame_excused   [FRAME_LIMIT];
   bit          frame_switch_ok [FRAME_LIMIT];
   bit          frame_drop_ok   [FRAME_LIMIT];
+  bit          frame_edges     [FRAME_LIMIT];
   int          frame_used      [FRAME_LIMIT];
   logic [255:0] frame_packet   [FRAME_LIMIT];
 
@@ -632,6 +642,7 @@ module cabourg_reset_tb;
       frame_excused[r]   = 1'b0;
       frame_switch_ok[r] = 1'b0;
       frame_drop_ok[r]   = 1'b0;
+      frame_edges[r]     = 1'b0;
       frame_used[r]      = -1;
       for (int s = 0; s < SET_COUNT; s++)
         frame_hits[r][s] = 0;
@@ -674,6 +685,7 @@ module cabourg_reset_tb;
       frame_start_edge[r] = smp_edges;
       frame_switch_ok[r]  = next_switch_ok;
       frame_drop_ok[r]    = drop_window;
+      frame_edges[r]      = entry[74];
       binning = 1'b1;
       $display("frame %0d starts at %0t", r, $realtime);
     end
@@ -784,6 +796,21 @@ module cabourg_reset_tb;
       send_queue.push_back(debug_frame[i]);
   endfunction
 
+  // Edge frame: three samples in bin 0 at level 1,000 and one in bin 1 at
+  // level 100, below PUPIL_THRESHOLD, which give the single edge point
+  // (16, 8) between them
+  localparam logic [31:0] EDGE_POINT_0 = {16'd8, 16'd16};
+
+  function automatic void queue_edge_frame();
+    entry_t start;
+    start     = make_sample(1'b1, 0, 0, 0);
+    start[74] = 1'b1;
+    send_queue.push_back(start);
+    for (int k = 0; k < 3; k++)
+      send_queue.push_back(make_sample(1'b0, 0, 0, 1000));
+    send_queue.push_back(make_sample(1'b0, 1, 0, 100));
+  endfunction
+
   task automatic wait_sent();
     wait (send_queue.size() == 0);
     while (source_idle > 0)
@@ -865,6 +892,17 @@ module cabourg_reset_tb;
     end
     if (flags[FLAG_SWITCH])
       return "SWITCH without DROPPED";
+
+    // The fit of a frame with edge points is not modelled, so only its
+    // hit_total is compared
+    if (frame_edges[r]) begin
+      for (int s = 0; s < SET_COUNT; s++)
+        if (allowed[s] && field_hit_total(packet[63:0]) == frame_hits[r][s]) begin
+          frame_used[r] = s;
+          return "";
+        end
+      return "hit_total of a frame with edge points matches no allowed set";
+    end
     mask = '1;
     mask[48 + FLAG_FITTER_BUSY] = 1'b0;
     for (int s = 0; s < SET_COUNT; s++)
@@ -1985,6 +2023,859 @@ module cabourg_reset_tb;
   endtask
 
   // ==========================================================================
+  // Reads of the sample and core domains
+  // ==========================================================================
+
+  localparam int KIND_BINS    = 0;
+  localparam int KIND_EDGES   = 1;
+  localparam int KIND_FRAMES  = 2;
+  localparam int KIND_SAMPLES = 3;
+  localparam int KIND_COUNT   = 4;
+
+  localparam logic [31:0] EDGE_SPACE = 32'h2000;
+
+  // Total wait of a read in pclk cycles, by kind, mode (FULL, LOW) and
+  // whether a cut read of its kind may be ahead of it
+  localparam int WAIT_BOUND [KIND_COUNT][2][2] = '{
+    '{'{14, 27}, '{29, 57}},
+    '{'{14, 27}, '{30, 60}},
+    '{'{12, 23}, '{21, 41}},
+    '{'{18, 36}, '{18, 36}}};
+
+  // Longest wait seen, -1 where no read was recorded
+  int          wait_longest [KIND_COUNT][2][2];
+  logic [31:0] bin_word_0;
+  logic [31:0] edge_reference;
+
+  initial
+    foreach (wait_longest[k, m, c])
+      wait_longest[k][m][c] = -1;
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_BINS:   return "DEBUG_DATA bins";
+      KIND_EDGES:  return "DEBUG_DATA edge list";
+      KIND_FRAMES: return "FRAMES";
+      default:     return "SAMPLES";
+    endcase
+  endfunction
+
+  function automatic logic [11:0] kind_address(input int kind);
+    case (kind)
+      KIND_BINS, KIND_EDGES: return REG_DEBUG_DATA;
+      KIND_FRAMES:           return REG_FRAMES;
+      default:               return REG_SAMPLES;
+    endcase
+  endfunction
+
+  // DEBUG_ADDR for the kind: bin 0 or edge point 0
+  task automatic select_kind(input int kind);
+    if (kind == KIND_EDGES && debug_address != EDGE_SPACE)
+      apb_write(REG_DEBUG_ADDR, EDGE_SPACE);
+    if (kind == KIND_BINS && debug_address != 0)
+      apb_write(REG_DEBUG_ADDR, 32'h0);
+  endtask
+
+  // Read of a kind. An edge-list read after presetn needs DEBUG_ADDR
+  // written first, which is done right ahead of it.
+  task automatic kind_read(input int kind, input bit immediate, output logic [31:0] data,
+                           output bit error, output int waits);
+    logic [31:0] unused;
+    bit          address_error;
+    int          address_waits;
+    if (kind == KIND_EDGES && debug_address != EDGE_SPACE) begin
+      apb_transfer(1'b1, REG_DEBUG_ADDR, EDGE_SPACE, immediate, unused, address_error, address_waits);
+      if (address_error !== 1'b0 || address_waits > PORT_RESET_WAITS)
+        fail($sformatf("[apb] DEBUG_ADDR write ahead of an edge-list read: pslverr %b after %0d wait states",
+                       address_error, address_waits));
+      immediate = 1'b1;
+    end
+    apb_transfer(1'b0, kind_address(kind), 32'h0, immediate, data, error, waits);
+  endtask
+
+  function automatic void record_wait(input int kind, input bit behind_cut, input int waits,
+                                      input string what);
+    int bound;
+    bound = WAIT_BOUND[kind][mode_low][behind_cut];
+    if (waits > wait_longest[kind][mode_low][behind_cut])
+      wait_longest[kind][mode_low][behind_cut] = waits;
+    if (waits > bound)
+      fail($sformatf("[wait_bound] %s: %s read in %s waits %0d cycles, limit %0d%s", what,
+                     kind_name(kind), mode_low ? "LOW" : "FULL", waits, bound,
+                     behind_cut ? " behind a cut read" : ""));
+  endfunction
+
+  function automatic void report_waits(input string what);
+    $display("%s: longest wait in pclk cycles, seen against limit (- for none)", what);
+    $display("  %s%s%s%s%s", pad("read", 22), pad("FULL", 10), pad("LOW", 10), pad("FULL, cut", 10),
+             "LOW, cut");
+    for (int k = 0; k < KIND_COUNT; k++)
+      $display("  %s%s%s%s%s", pad(kind_name(k), 22), pad(wait_cell(k, 0, 0), 10),
+               pad(wait_cell(k, 1, 0), 10), pad(wait_cell(k, 0, 1), 10), wait_cell(k, 1, 1));
+  endfunction
+
+  function automatic string pad(input string text, input int width);
+    while (text.len() < width)
+      text = {text, " "};
+    return text;
+  endfunction
+
+  function automatic string wait_cell(input int kind, input int low, input int cut);
+    if (wait_longest[kind][low][cut] < 0)
+      return $sformatf("-/%0d", WAIT_BOUND[kind][low][cut]);
+    return $sformatf("%0d/%0d", wait_longest[kind][low][cut], WAIT_BOUND[kind][low][cut]);
+  endfunction
+
+  // Data of a read of the kind after presetn. A bin read may return 0,
+  // because presetn clears FREEZE and the image can be released before the
+  // read is issued. With traffic stopped, counters keep the reference.
+  function automatic void check_kind_data(input int kind, input logic [31:0] data,
+                                          input logic [31:0] reference, input string what);
+    case (kind)
+      KIND_BINS:
+        if (data !== 32'h0 && data !== bin_word_0)
+          fail($sformatf("[debug_data] %s: bin 0 reads %08h, the held image gives %08h (or 0 once released)",
+                         what, data, bin_word_0));
+      KIND_EDGES:
+        if (data !== edge_reference)
+          fail($sformatf("[debug_data] %s: edge point 0 reads %08h, %08h before", what, data,
+                         edge_reference));
+      default:
+        if (data !== reference)
+          fail($sformatf("[counter] %s: %s reads %0d, %0d before with traffic stopped", what,
+                         kind_name(kind), data, reference));
+    endcase
+  endfunction
+
+  // First held image of a run
+  task automatic first_hold();
+    bin_word_0 = debug_word(0);
+    queue_debug();
+    wait_frame_start(1);
+    apb_write(REG_DEBUG_CTRL, 32'h1);
+    queue_debug();
+    wait_status(STATUS_FROZEN, 1'b1, 2.0e6, "first hold");
+  endtask
+
+  // The list is busy while the image processor passes an image and while
+  // the fitter reads it, so it is idle once every ended frame has its
+  // packet. No image may be held.
+  task automatic list_idle();
+    wait_packets("edge list idle");
+    #(1000.0);
+  endtask
+
+  // Edge frame ended by a debug frame, which stays open, and its pass over
+  task automatic load_edge_list();
+    bit error;
+    int waits;
+    queue_edge_frame();
+    queue_debug();
+    wait_frame_start(epoch_frames + 2);
+    list_idle();
+    kind_read(KIND_EDGES, 1'b0, edge_reference, error, waits);
+    $display("edge point 0 reads %08h", edge_reference);
+    if (error !== 1'b0 || edge_reference !== EDGE_POINT_0)
+      fail($sformatf("[debug_data] edge point 0 reads %08h with pslverr %b, the edge frame gives %08h",
+                     edge_reference, error, EDGE_POINT_0));
+  endtask
+
+  task automatic switch_to(input bit low);
+    if (mode_low != low) begin
+      set_mode(low);
+      wait_switch(low, low ? "switch to LOW" : "switch to FULL");
+    end
+  endtask
+
+  // ==========================================================================
+  // apb_psel held through presetn
+  // ==========================================================================
+
+  localparam int RELEASE_CYCLES = 7;
+
+  // The access on the bus as the slave sees it at rising edges of pclk with
+  // presetn high
+  bit          bus_open  = 1'b0;
+  bit          bus_done  = 1'b0;
+  int          bus_waits = 0;
+  logic [31:0] bus_data;
+  bit          bus_error;
+  realtime     bus_end;
+
+  always @(posedge pclk)
+    if (bus_open && !bus_done && presetn === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1) begin
+      if (apb_pready === 1'b1) begin
+        bus_done  = 1'b1;
+        bus_data  = apb_prdata;
+        bus_error = apb_pslverr;
+        bus_end   = $realtime;
+      end else begin
+        bus_waits++;
+      end
+    end
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    string       name;
+  } access_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    real         end_after;
+  } outcome_t;
+
+  // presetn falls 1 ns after an aligned falling edge of pclk and rises 2 ns
+  // after the falling edge RELEASE_CYCLES later. With setup_before > 0 the
+  // access is set up that many cycles before the release, in presetn, and
+  // apb_psel and then apb_penable are held through the release. With
+  // setup_before 0 it is set up in the first cycle after release. Waits
+  // are the rising edges after release with the access phase open and
+  // apb_pready low.
+  task automatic psel_access(input access_t access, input int setup_before, output outcome_t outcome);
+    realtime release_time;
+    int      cycles;
+    align_phase();
+    #(1.0);
+    presetn   = 1'b0;
+    bus_open  = 1'b1;
+    bus_done  = 1'b0;
+    bus_waits = 0;
+    repeat (RELEASE_CYCLES - setup_before) @(negedge pclk);
+    if (setup_before > 0) begin
+      apb_psel    <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= access.write;
+      apb_paddr   <= access.address;
+      apb_pwdata  <= access.write ? access.data : 32'h0;
+      @(negedge pclk);
+      apb_penable <= 1'b1;
+      repeat (setup_before - 1) @(negedge pclk);
+    end
+    #(2.0);
+    presetn = 1'b1;
+    release_time = $realtime;
+    if (access.write && access.address == REG_DEBUG_ADDR)
+      debug_address = access.data;
+    if (setup_before == 0) begin
+      apb_psel    <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= access.write;
+      apb_paddr   <= access.address;
+      apb_pwdata  <= access.write ? access.data : 32'h0;
+      @(negedge pclk);
+      apb_penable <= 1'b1;
+    end
+    cycles = 0;
+    while (!bus_done && cycles <= apb_wait_limit) begin
+      @(negedge pclk);
+      cycles++;
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    bus_open = 1'b0;
+    if (!bus_done)
+      fail($sformatf("[psel_hold] %s: not ended %0d cycles after presetn", access.name, apb_wait_limit));
+    outcome.data      = bus_data;
+    outcome.error     = bus_error;
+    outcome.waits     = bus_waits;
+    outcome.end_after = bus_end - release_time;
+  endtask
+
+  int psel_pairs = 0;
+
+  // The access set up in the first cycle after release, then the same one
+  // held through presetn from setup_before cycles ahead. The held one ends
+  // at the same edge, with one wait state more, the same data and no error.
+  task automatic psel_pair(input access_t access, input int setup_before);
+    outcome_t plain;
+    outcome_t held;
+    string    what;
+    what = $sformatf("%s in %s, set up %0d cycles before release", access.name,
+                     mode_low ? "LOW" : "FULL", setup_before);
+    if (access.address == REG_DEBUG_DATA) begin
+      open_drop_window();
+      hold_next(what);
+    end
+    psel_access(access, 0, plain);
+    #(1000.0);
+    if (access.address == REG_DEBUG_DATA)
+      hold_next(what);
+    psel_access(access, setup_before, held);
+    #(1000.0);
+    drop_window = 1'b0;
+    psel_pairs++;
+    $display("%s: set up after release %0d wait states, ends %0.1f ns after release, %08h; held %0d wait states, %0.1f ns, %08h",
+             what, plain.waits, plain.end_after, plain.data, held.waits, held.end_after, held.data);
+    if (plain.error !== 1'b0 || held.error !== 1'b0)
+      fail($sformatf("[psel_hold] %s: pslverr %b set up after release, %b held", what, plain.error,
+                     held.error));
+    if (held.waits != plain.waits + 1 || held.end_after != plain.end_after)
+      fail($sformatf("[psel_hold] %s: held %0d wait states ending %0.1f ns after release, set up after release %0d ending %0.1f ns",
+                     what, held.waits, held.end_after, plain.waits, plain.end_after));
+    if (!access.write && held.data !== plain.data)
+      fail($sformatf("[psel_hold] %s: held read gives %08h, set up after release %08h", what, held.data,
+                     plain.data));
+    if (access.address == REG_DEBUG_DATA && held.data !== 32'h0 && held.data !== bin_word_0)
+      fail($sformatf("[debug_data] %s: bin 0 reads %08h, the held image gives %08h (or 0 once released)",
+                     what, held.data, bin_word_0));
+    if (access.address == REG_ID && held.data !== 32'hCAB0_0100)
+      fail($sformatf("[psel_hold] %s: ID reads %08h", what, held.data));
+    if (access.write)
+      apb_expect(access.address, access.data, 32'hffff_ffff, {what, ", read back"});
+  endtask
+
+  task automatic test_psel_through_reset();
+    access_t accesses [$];
+    access_t access;
+    watchdog_ns = 20.0e6;
+    start_full();
+    first_hold();
+    apb_write(REG_DEBUG_CTRL, 32'h0);
+
+    accesses.push_back('{1'b0, REG_DEBUG_DATA, 32'h0, "DEBUG_DATA read"});
+    accesses.push_back('{1'b0, REG_SAMPLES, 32'h0, "SAMPLES read"});
+    accesses.push_back('{1'b0, REG_FRAMES, 32'h0, "FRAMES read"});
+    accesses.push_back('{1'b0, REG_ID, 32'h0, "ID read"});
+    accesses.push_back('{1'b0, REG_STATUS, 32'h0, "STATUS read"});
+    accesses.push_back('{1'b0, REG_MODE, 32'h0, "MODE read"});
+    accesses.push_back('{1'b0, REG_DEBUG_ADDR, 32'h0, "DEBUG_ADDR read"});
+    accesses.push_back('{1'b0, REG_COMMIT, 32'h0, "COMMIT read"});
+    accesses.push_back('{1'b0, REG_HITS, 32'h0, "HITS read"});
+    accesses.push_back('{1'b0, 12'h200, 32'h0, "unmapped read"});
+    accesses.push_back('{1'b1, REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE write"});
+    accesses.push_back('{1'b1, REG_DEBUG_ADDR, 32'h7, "DEBUG_ADDR write"});
+
+    for (int low = 0; low < 2; low++) begin
+      switch_to(low);
+      foreach (accesses[i]) begin
+        access = accesses[i];
+        if (access.write && low)
+          access.data = access.data ^ 32'hf;
+        psel_pair(access, 1);
+        psel_pair(access, 3);
+      end
+    end
+    $display("psel_through_reset: %0d accesses held through presetn", psel_pairs);
+    switch_to(1'b0);
+    wait_status(STATUS_FROZEN, 1'b0, 2.0e6, "last release");
+    finish_run("psel_through_reset");
+  endtask
+
+  // ==========================================================================
+  // Reads cut by presetn, and the read after
+  // ==========================================================================
+
+  int cut_reads     = 0;
+  int cut_in_flight = 0;
+
+  // A read of the kind at the aligned phase, cut by presetn fall_after ns
+  // after its setup, and the same kind read in the first cycle after release
+  task automatic cut_read(input int kind, input real fall_after, input logic [31:0] reference,
+                          input bit record, output int waits);
+    realtime     setup;
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    bit          in_flight;
+    int          cut_waits;
+    string       what;
+    what = $sformatf("%s in %s cut %0.1f ns after its setup", kind_name(kind), mode_low ? "LOW" : "FULL",
+                     fall_after);
+    if (kind == KIND_BINS)
+      hold_next(what);
+    select_kind(kind);
+    align_phase();
+    setup = $realtime;
+    cut_access(1'b0, kind_address(kind), 32'h0, setup + fall_after, completed, in_flight, cut_waits);
+    release_presetn(100.0, 2.0);
+    kind_read(kind, 1'b1, data, error, waits);
+    cut_reads++;
+    if (in_flight)
+      cut_in_flight++;
+    $display("%s: %s, next read %0d wait states, %08h", what, in_flight ? "in flight" : "not in flight",
+             waits, data);
+    if (record)
+      record_wait(kind, 1'b1, waits, what);
+    if (error !== 1'b0)
+      fail($sformatf("[cut_read] %s: the read after presetn ends with pslverr", what));
+    else
+      check_kind_data(kind, data, reference, {what, ", next read"});
+  endtask
+
+  // Reads at the aligned phase, back to back, then cuts in every cycle of
+  // the handshake and two after
+  task automatic cut_sweep(input int kind);
+    logic [31:0] data;
+    logic [31:0] reference;
+    bit          error;
+    int          waits;
+    int          longest;
+    string       what;
+    what = $sformatf("%s in %s", kind_name(kind), mode_low ? "LOW" : "FULL");
+    if (kind == KIND_BINS) begin
+      open_drop_window();
+      queue_debug();
+      wait_frame_start(epoch_frames + 1);
+      hold_next(what);
+    end
+    if (kind == KIND_EDGES)
+      list_idle();
+    select_kind(kind);
+    align_phase();
+    longest = 0;
+    for (int n = 0; n < 4; n++) begin
+      apb_transfer(1'b0, kind_address(kind), 32'h0, 1'b1, data, error, waits);
+      record_wait(kind, 1'b0, waits, what);
+      if (waits > longest)
+        longest = waits;
+      if (error !== 1'b0)
+        fail($sformatf("[cut_read] %s: read with pslverr", what));
+      if (n == 0)
+        reference = data;
+      if (kind == KIND_BINS && data !== bin_word_0)
+        fail($sformatf("[debug_data] %s: held bin 0 reads %08h, the frame gives %08h", what, data,
+                       bin_word_0));
+      if (kind != KIND_BINS && data !== reference)
+        fail($sformatf("[cut_read] %s: back-to-back reads give %08h, then %08h", what, reference,
+                       data));
+    end
+    $display("%s: %0d wait states at the aligned phase", what, longest);
+    if (kind == KIND_BINS)
+      apb_write(REG_DEBUG_CTRL, 32'h0);
+    for (int j = 0; j <= longest + 2; j++)
+      cut_read(kind, 10.0 + 20.0 * j, reference, 1'b1, waits);
+    drop_window = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Cut counter snapshot lands
+  // ==========================================================================
+
+  function automatic void counter_group(input int kind, output logic [11:0] group [$]);
+    group.delete();
+    if (kind == KIND_SAMPLES)
+      group = '{REG_OUTSIDE, REG_AMBIENT, REG_DISCARDED};
+    else
+      group = '{REG_DROPPED, REG_LOST, REG_HITS, REG_SATURATED, REG_LAST_HIT_TOTAL,
+                REG_FIFO_HIGH_WATER};
+  endfunction
+
+  task automatic read_group(input logic [11:0] group [$], output logic [31:0] values [$]);
+    logic [31:0] data;
+    values.delete();
+    foreach (group[i]) begin
+      apb_read(group[i], data);
+      values.push_back(data);
+    end
+  endtask
+
+  function automatic string describe_group(input logic [31:0] values [$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  // The registers behind the cut snapshot, read without a new snapshot once
+  // it has landed, must equal a new snapshot taken with traffic stopped,
+  // and differ from the one that stood before
+  task automatic compare_landed(input int kind, input logic [11:0] group [$],
+                                input logic [31:0] standing [$], input logic [31:0] landed [$],
+                                input string what);
+    logic [31:0] data;
+    logic [31:0] final_values [$];
+    bit          changed;
+    apb_read(kind_address(kind), data);
+    read_group(group, final_values);
+    $display("%s: standing%s, landed%s, new snapshot%s", what, describe_group(standing),
+             describe_group(landed), describe_group(final_values));
+    changed = 1'b0;
+    foreach (group[i]) begin
+      if (landed[i] !== final_values[i])
+        fail($sformatf("[snapshot_land] %s: register %03h reads %0d after the cut snapshot landed, %0d in a new snapshot with traffic stopped",
+                       what, group[i], landed[i], final_values[i]));
+      if (standing[i] !== final_values[i])
+        changed = 1'b1;
+    end
+    if (!changed)
+      fail($sformatf("[bench] %s: no counter behind %s changed after the standing snapshot", what,
+                     kind_name(kind)));
+  endtask
+
+  // Standing snapshot with traffic running, traffic stopped, then the next
+  // snapshot cut in flight by presetn
+  task automatic land_trial(input int kind);
+    logic [11:0] group [$];
+    logic [31:0] standing [$];
+    logic [31:0] landed [$];
+    logic [31:0] data;
+    realtime     setup;
+    bit          completed;
+    bit          in_flight;
+    int          waits;
+    string       what;
+    what = $sformatf("%s snapshot cut in %s", kind_name(kind), mode_low ? "LOW" : "FULL");
+    counter_group(kind, group);
+    traffic_on = 1'b1;
+    wait_frame_start(epoch_frames + 1);
+    apb_read(kind_address(kind), data);
+    read_group(group, standing);
+    wait_frame_start(epoch_frames + 1);
+    stop_traffic();
+    wait_sent();
+    #(5000.0);
+
+    align_phase();
+    setup = $realtime;
+    cut_access(1'b0, kind_address(kind), 32'h0, setup + 30.0, completed, in_flight, waits);
+    release_presetn(100.0, 2.0);
+    if (!in_flight)
+      fail($sformatf("[bench] %s: the read was not in flight at presetn", what));
+    #(20.0 * WAIT_BOUND[kind][mode_low][0]);
+    read_group(group, landed);
+    compare_landed(kind, group, standing, landed, what);
+  endtask
+
+  // clk_smp stopped with a cut SAMPLES snapshot outstanding. FRAMES answers
+  // meanwhile, the registers behind SAMPLES keep the standing snapshot, and
+  // once clk_smp runs again the cut one lands and SAMPLES reads as usual.
+  task automatic smp_stop_trial();
+    logic [11:0] group [$];
+    logic [31:0] standing [$];
+    logic [31:0] stopped [$];
+    logic [31:0] landed [$];
+    logic [31:0] data;
+    realtime     setup;
+    bit          error;
+    bit          completed;
+    bit          in_flight;
+    int          waits;
+    string       what;
+    what = "SAMPLES snapshot cut with clk_smp stopped";
+    counter_group(KIND_SAMPLES, group);
+    traffic_on = 1'b1;
+    wait_frame_start(epoch_frames + 1);
+    apb_read(REG_SAMPLES, data);
+    read_group(group, standing);
+    wait_frame_start(epoch_frames + 1);
+    stop_traffic();
+    wait_sent();
+    #(5000.0);
+
+    @(negedge clk_smp);
+    smp_running = 1'b0;
+    @(negedge pclk);
+    setup = $realtime;
+    cut_access(1'b0, REG_SAMPLES, 32'h0, setup + 30.0, completed, in_flight, waits);
+    release_presetn(100.0, 2.0);
+    if (!in_flight)
+      fail($sformatf("[bench] %s: the read was not in flight at presetn", what));
+    kind_read(KIND_FRAMES, 1'b1, data, error, waits);
+    record_wait(KIND_FRAMES, 1'b0, waits, {what, ", FRAMES"});
+    if (error !== 1'b0)
+      fail($sformatf("[cut_read] %s: FRAMES read ends with pslverr", what));
+    read_group(group, stopped);
+    foreach (group[i])
+      if (stopped[i] !== standing[i])
+        fail($sformatf("[snapshot_land] %s: register %03h reads %0d with clk_smp stopped, %0d before",
+                       what, group[i], stopped[i], standing[i]));
+    #(2000.0);
+    start_smp(what);
+    #(20.0 * WAIT_BOUND[KIND_SAMPLES][mode_low][0]);
+    read_group(group, landed);
+    kind_read(KIND_SAMPLES, 1'b0, data, error, waits);
+    record_wait(KIND_SAMPLES, 1'b0, waits, {what, ", SAMPLES after the restart"});
+    if (error !== 1'b0)
+      fail($sformatf("[cut_read] %s: SAMPLES read after the restart ends with pslverr", what));
+    compare_landed(KIND_SAMPLES, group, standing, landed, what);
+  endtask
+
+  // ==========================================================================
+  // Edge-list read on a busy list after a cut one
+  // ==========================================================================
+
+  int edge_busy_trials = 0;
+  int edge_busy_met    = 0;
+
+  // Traffic runs. Edge-list reads cut by presetn every 3 us through two
+  // frames, each followed by an edge-list read, which waits while the image
+  // processor or the fitter holds the list. Waits beyond the limit of a
+  // read behind a cut one show a busy list.
+  task automatic edge_busy_sweep();
+    realtime     frame_time;
+    realtime     setup;
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    bit          in_flight;
+    int          waits;
+    string       what;
+    list_idle();
+    traffic_on = 1'b1;
+    repeat (2) begin
+      wait_frame_start(epoch_frames + 1);
+      frame_time = $realtime;
+      while ($realtime < frame_time + (mode_low ? 380.0e3 : 95.0e3)) begin
+        what = $sformatf("edge-list read cut %0.1f us after a frame start in %s",
+                         ($realtime - frame_time) / 1000.0, mode_low ? "LOW" : "FULL");
+        select_kind(KIND_EDGES);
+        @(negedge pclk);
+        setup = $realtime;
+        cut_access(1'b0, REG_DEBUG_DATA, 32'h0, setup + 30.0, completed, in_flight, waits);
+        release_presetn(100.0, 2.0);
+        kind_read(KIND_EDGES, 1'b1, data, error, waits);
+        edge_busy_trials++;
+        if (waits > WAIT_BOUND[KIND_EDGES][mode_low][1]) begin
+          edge_busy_met++;
+          $display("%s: next read %0d wait states", what, waits);
+        end
+        if (error !== 1'b0)
+          fail($sformatf("[cut_read] %s: the read after presetn ends with pslverr", what));
+        else
+          check_kind_data(KIND_EDGES, data, 32'h0, what);
+        #(3000.0);
+      end
+    end
+    stop_traffic();
+  endtask
+
+  task automatic test_request_cuts();
+    watchdog_ns = 40.0e6;
+    apb_wait_limit = 20000;
+    start_full();
+    first_hold();
+    apb_write(REG_DEBUG_CTRL, 32'h0);
+    wait_status(STATUS_FROZEN, 1'b0, 2.0e6, "release of the first hold");
+    load_edge_list();
+
+    // Traffic: busy list, snapshots that land, clk_smp stopped
+    edge_busy_sweep();
+    land_trial(KIND_SAMPLES);
+    land_trial(KIND_FRAMES);
+    smp_stop_trial();
+    switch_to(1'b1);
+    land_trial(KIND_FRAMES);
+    switch_to(1'b0);
+
+    // Traffic stopped: every kind cut in every cycle of its handshake
+    for (int low = 0; low < 2; low++) begin
+      switch_to(low);
+      for (int kind = 0; kind < KIND_COUNT; kind++)
+        cut_sweep(kind);
+    end
+    switch_to(1'b0);
+    $display("request_cuts: %0d reads cut, %0d in flight at presetn; %0d edge-list reads after a cut one, %0d on a busy list",
+             cut_reads, cut_in_flight, edge_busy_trials, edge_busy_met);
+    report_waits("request_cuts");
+    if (cut_in_flight == 0)
+      fail("[bench] no presetn met a read in flight");
+    if (edge_busy_met == 0)
+      fail("[bench] no edge-list read after a cut one met a busy list");
+    wait_status(STATUS_FROZEN, 1'b0, 2.0e6, "last release");
+    traffic_on = 1'b1;
+    wait_frame_start(epoch_frames + 2);
+    stop_traffic();
+    finish_run("request_cuts");
+  endtask
+
+  // ==========================================================================
+  // rst_n and a second presetn against a cut read
+  // ==========================================================================
+
+  // A SAMPLES read waits on a stopped clk_smp, the other kinds are run in
+  // LOW, so that the cut request is still in flight when rst_n falls
+  task automatic cut_for_reset(input int kind, input string what);
+    realtime setup;
+    bit      completed;
+    bit      in_flight;
+    int      waits;
+    if (kind == KIND_SAMPLES) begin
+      @(negedge clk_smp);
+      smp_running = 1'b0;
+    end
+    select_kind(kind);
+    @(negedge pclk);
+    setup = $realtime;
+    cut_access(1'b0, kind_address(kind), 32'h0, setup + 30.0, completed, in_flight, waits);
+    release_presetn(100.0, 2.0);
+    if (!in_flight)
+      fail($sformatf("[bench] %s: the read was not in flight at presetn", what));
+  endtask
+
+  // rst_n released, clk_smp running, the mode back, and a read of the
+  // kind, which must not wait on the cancelled request
+  task automatic read_after_reset(input int kind, input bit low, input string what);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    #(150.0);
+    if (!smp_running)
+      start_smp(what);
+    #(100.0);
+    block_reset_rise(what);
+    switch_to(low);
+    kind_read(kind, 1'b0, data, error, waits);
+    record_wait(kind, 1'b0, waits, {what, ", read after rst_n"});
+    $display("%s: read after rst_n %0d wait states, %08h", what, waits, data);
+    if (error !== 1'b0)
+      fail($sformatf("[reset_read] %s: the read after rst_n ends with pslverr", what));
+    if (kind != KIND_EDGES && data !== 32'h0)
+      fail($sformatf("[reset_read] %s: %s reads %08h after rst_n with no image held and no traffic",
+                     what, kind_name(kind), data));
+  endtask
+
+  // rst_n while the cut request is in flight, and a read while CORE_READY
+  // is low
+  task automatic reset_in_flight(input int kind);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          low;
+    string       what;
+    low  = mode_low;
+    what = $sformatf("rst_n while a cut %s read is in flight (%s)", kind_name(kind), low ? "LOW" : "FULL");
+    cut_for_reset(kind, what);
+    block_reset_fall(what);
+    #(100.0);
+    kind_read(kind, 1'b0, data, error, waits);
+    $display("%s: read with CORE_READY low gives %08h, pslverr %b, %0d wait states", what, data, error,
+             waits);
+    if (error !== 1'b1 || data !== 32'h0 || waits != 0)
+      fail($sformatf("[reset_read] %s: read with CORE_READY low gives %08h with pslverr %b after %0d wait states, expected 0 with pslverr at once",
+                     what, data, error, waits));
+    read_after_reset(kind, low, what);
+  endtask
+
+  // A read in the first cycle after presetn waits behind the cut one, and
+  // rst_n falls while it waits. It must end with pslverr and data 0 at one
+  // of the first six rising edges of pclk after rst_n falls: two for
+  // CORE_READY to be seen low, three wait states and the last edge.
+  task automatic ready_falls_behind_cut(input int kind);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          low;
+    realtime     fall_time;
+    realtime     end_time;
+    int          edges;
+    process      trigger;
+    string       what;
+    low  = mode_low;
+    what = $sformatf("CORE_READY falls while a %s read waits behind a cut one (%s)", kind_name(kind),
+                     low ? "LOW" : "FULL");
+    fall_time = 1.0e15;
+    cut_for_reset(kind, what);
+    fork
+      begin
+        trigger = process::self();
+        wait (apb_penable === 1'b1 && apb_paddr === kind_address(kind));
+        #(30.0);
+        block_reset_fall(what);
+        fall_time = $realtime;
+      end
+    join_none
+    kind_read(kind, 1'b1, data, error, waits);
+    end_time = $realtime - 10.0;
+    if (trigger.status() != process::FINISHED)
+      trigger.kill();
+    edges = int'((end_time - fall_time) / 20.0 + 0.999);
+    $display("%s: ends %0.1f ns after rst_n fell, %0d wait states, %08h, pslverr %b", what,
+             end_time - fall_time, waits, data, error);
+    if (end_time < fall_time)
+      fail($sformatf("[bench] %s: the read ended before rst_n fell", what));
+    else if (error !== 1'b1 || data !== 32'h0 || edges > 6)
+      fail($sformatf("[reset_read] %s: read gives %08h with pslverr %b at rising edge %0d after rst_n fell, expected 0 with pslverr by edge 6",
+                     what, data, error, edges));
+    wait (rst_n === 1'b0);
+    read_after_reset(kind, low, what);
+  endtask
+
+  // The read behind a cut one is cut by a second presetn, and the kind is
+  // read again in the first cycle after it
+  task automatic second_presetn(input int kind);
+    logic [31:0] data;
+    logic [31:0] reference;
+    logic [31:0] unused;
+    realtime     setup;
+    bit          error;
+    bit          completed;
+    bit          in_flight;
+    int          waits;
+    string       what;
+    what = $sformatf("second presetn while a %s read waits behind a cut one (%s)", kind_name(kind),
+                     mode_low ? "LOW" : "FULL");
+    if (kind == KIND_BINS) begin
+      open_drop_window();
+      hold_next(what);
+    end
+    if (kind == KIND_EDGES)
+      list_idle();
+    if (kind == KIND_FRAMES || kind == KIND_SAMPLES)
+      apb_read(kind_address(kind), reference);
+    select_kind(kind);
+    align_phase();
+    setup = $realtime;
+    cut_access(1'b0, kind_address(kind), 32'h0, setup + 30.0, completed, in_flight, waits);
+    release_presetn(100.0, 2.0);
+    if (kind == KIND_EDGES)
+      apb_transfer(1'b1, REG_DEBUG_ADDR, EDGE_SPACE, 1'b1, unused, error, waits);
+    setup = $realtime;
+    cut_access(1'b0, kind_address(kind), 32'h0, setup + 50.0, completed, in_flight, waits);
+    if (!in_flight)
+      fail($sformatf("[bench] %s: the second read was not waiting at presetn", what));
+    release_presetn(100.0, 2.0);
+    kind_read(kind, 1'b1, data, error, waits);
+    record_wait(kind, 1'b1, waits, what);
+    $display("%s: next read %0d wait states, %08h", what, waits, data);
+    if (error !== 1'b0)
+      fail($sformatf("[cut_read] %s: the read after the second presetn ends with pslverr", what));
+    else
+      check_kind_data(kind, data, reference, what);
+    drop_window = 1'b0;
+  endtask
+
+  task automatic test_request_resets();
+    int order [3];
+    watchdog_ns = 30.0e6;
+    apb_wait_limit = 20000;
+    start_full();
+    first_hold();
+    apb_write(REG_DEBUG_CTRL, 32'h0);
+    wait_status(STATUS_FROZEN, 1'b0, 2.0e6, "release of the first hold");
+    load_edge_list();
+
+    // Second presetn, every kind in each mode
+    for (int low = 0; low < 2; low++) begin
+      switch_to(low);
+      for (int kind = 0; kind < KIND_COUNT; kind++)
+        second_presetn(kind);
+    end
+
+    // rst_n: SAMPLES on a stopped clk_smp in FULL, the others in LOW
+    switch_to(1'b0);
+    reset_in_flight(KIND_SAMPLES);
+    ready_falls_behind_cut(KIND_SAMPLES);
+    order = '{KIND_BINS, KIND_EDGES, KIND_FRAMES};
+    foreach (order[i]) begin
+      switch_to(1'b1);
+      reset_in_flight(order[i]);
+      switch_to(1'b1);
+      ready_falls_behind_cut(order[i]);
+    end
+    switch_to(1'b0);
+    report_waits("request_resets");
+    traffic_on = 1'b1;
+    wait_frame_start(2);
+    stop_traffic();
+    finish_run("request_resets");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2005,6 +2896,9 @@ module cabourg_reset_tb;
       "commit_cut_rst":   test_commit_cut_rst();
       "smp_stop":         test_smp_stop();
       "freeze_switch":    test_freeze_switch();
+      "psel_through_reset": test_psel_through_reset();
+      "request_cuts":     test_request_cuts();
+      "request_resets":   test_request_resets();
       default:            fail($sformatf("[bench] unknown run %s", test_name));
     endcase
     $display("run %s: %0d packets, shortest clk_core phases %0d ps high, %0d ps low", test_name,

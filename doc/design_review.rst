@@ -841,6 +841,47 @@ cases are listed in the following table, with B1 and B6 first.
        utilization on the base (specification 5.4.3).
      - planned: the floorplan check on the 2.2 base
 
+The reset testbench that shows B1 and B6 (tb/reset) also found two faults
+of the front end's side register that predate release 2.2. They were
+traced after the plan's review and are listed in the following table.
+
+.. list-table:: Faults found by the reset testbench
+   :header-rows: 1
+   :widths: 5 38 4 35 18
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A frame token that met a full FIFO while the side register held a
+       sample was merged into the frame in progress, so that frame start
+       got no packet and FRAMES missed it (a 120 us FREEZE hold in FULL
+       that ran into a switch to LOW, then traffic at 40 MS/s).
+     - S
+     - None in 2.2. The fix lets the token replace the sample, counts the
+       sample as discarded one cycle late through a new flip-flop, and
+       flags the frame DROPPED: 1 flip-flop and 12 gates, which fit two
+       clk_smp islands. It was found after the plan's review, so it has
+       had no review of its own, and whether the nets it needs exist
+       alone in the 2.1 netlist was not checked. Listed open.
+     - freeze_switch of the reset testbench fails on releases 2.1 and 2.2
+       (listed miss); a scratch copy of the RTL with the fix passes it and
+       the locked runs rate_overflow and workload
+   * - F2
+     - At 40 MS/s with every sample accepted, a sample that met a frame
+       token stayed in the side register until the next frame start,
+       whose start sample was then discarded and its frame flagged
+       DROPPED, though none of the discard reasons of section 3.1 of the
+       specification applied.
+     - M
+     - The specification now states the rule (section 3.2.1): a frame
+       needs one sample that is not written before the next frame start.
+       Keeping the sample would need a second FIFO write in one cycle.
+     - the reset testbench's +ir_on_start option shows it; its traffic
+       frames start with an IR-off sample
+
 The reviewer also stepped the change through presetn falling at the edge
 where a request is raised, as an acknowledge arrives and as a cut
 request's answer arrives, a second presetn, back-to-back reads, the

@@ -606,6 +606,22 @@ reason (the rate of one mode sent in the other, or an image held by FREEZE).
 It is a seventeenth place for a token only, so that the next frame still
 gets its packet.
 
+The same register also holds one sample when a frame token and an accepted
+sample need the FIFO's single write port in the same clk_smp cycle. The
+sample leaves it in the first cycle without a write. At 40 MS/s with every
+sample accepted there is no such cycle, so the sample can stay there until
+the next frame start, whose own start sample is then discarded and whose
+frame is flagged DROPPED with FIFO_HIGH_WATER unchanged. A source that
+sends at least one sample that is not written (ambient, outside the window
+or discarded) between two frame starts never meets this. The scanner does,
+because it sends IR-off samples after every line reversal.
+
+In release 2.1 a token that meets a full FIFO while the side register holds
+such a sample is merged into the frame in progress, so that frame start
+gets no packet and FRAMES does not count it. This breaks the rule above and
+is a fault of releases up to 2.2 (design review, case F1). Its fix lets the
+token replace the sample, which is counted as discarded.
+
 3.3 Binner
 ----------
 

@@ -193,7 +193,7 @@ RELEASE     ?= 1.1
 release_1.0 := 89d5502 layout-final base 0654733b7f634391ec17654527f8077e
 release_1.1 := f191ede eco eco 9207dc15c832cab32ba90505ccc9a9f3
 release_2.0 := 8a037d0 layout-final base 3169b3ab96211d3df6e610a93c7708e0
-release_2.1 := 242a9ce layout-final base e8035d99d89b3f9f1a2418dd5f28b258
+release_2.1 := 242a9ce synth,layout-final base e8035d99d89b3f9f1a2418dd5f28b258
 
 release-build:
 	@test -n "$(release_$(RELEASE))" || { echo "unknown release '$(RELEASE)'"; exit 1; }

@@ -7,7 +7,8 @@
 #
 # The release's own files are taken from its commit into WORK, its make
 # TARGET builds the layout there with an empty build folder, and the final
-# DEF of layout variant VARIANT must have the recorded MD5.
+# DEF of layout variant VARIANT must have the recorded MD5. TARGET may list
+# several make targets, separated by commas, made in that order.
 
 set -u
 if [ $# -ne 7 ]; then
@@ -30,7 +31,9 @@ git archive "$commit" | tar -x -C "$work" || { echo "RELEASE $name FAIL: git arc
 
 # Build
 start=$(date +%s)
-make -C "$work" "$target" THREADS="$threads" PNR_THREADS="$threads" > "$work/build.log" 2>&1
+# The caller's make variables must not reach the release, and its build
+# folder is its own.
+MAKEFLAGS= MFLAGS= make -C "$work" $(echo "$target" | tr ',' ' ') BUILD=build THREADS="$threads" PNR_THREADS="$threads" > "$work/build.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 if [ $status -ne 0 ]; then

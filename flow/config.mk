@@ -52,7 +52,7 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
-export POST_TAPCELL_TCL    = $(FLOW_DIR)capture.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)tapcell_post.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)tracks.tcl
 export PDN_TCL             = $(FLOW_DIR)pdn.tcl
 

@@ -108,10 +108,13 @@ proc clock_root { inst } {
 # Scan flip-flops
 # ----------------------------------------------------------------------------
 
+# Spare flip-flops stay off the chains. Their inputs are tied low until an
+# ECO takes one into use and stitches it there.
 set flops {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SCD]
-  if { $scan_in == "NULL" || [[$inst getMaster] getName] == $::env(SCAN_LOCKUP_CELL) } {
+  if { $scan_in == "NULL" || [[$inst getMaster] getName] == $::env(SCAN_LOCKUP_CELL)
+       || [string match spare_* [$inst getName]] } {
     continue
   }
   if { [$scan_in getNet] != "NULL" } {

@@ -15,7 +15,8 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
-        layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count gating-bench gating-faults ci signoff handoff handoff-check \
+        layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count spare-count gating-bench gating-faults ci \
+        signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -123,6 +124,13 @@ gating-faults:
 gate-count: $(FINAL_DEF)
 	$(PYTHON) scripts/gate_count.py $(PNR_RESULTS)/6_final.v scripts/ungated.tsv --table $(BUILD)/gate_count.rst
 
+# Spare cells by type, island and region, each island's mix and ties, and
+# the distance from every register to the nearest spare flip-flop
+SPARE_DEF ?= $(FINAL_DEF)
+
+spare-count: $(SPARE_DEF)
+	$(PYTHON) scripts/spare_count.py --def $(SPARE_DEF) --islands
+
 # Ten worst setup and hold endpoints of each mode, from the sign-off run's
 # parasitics where it left them
 ENDPOINT_SPEFS ?=
@@ -137,7 +145,7 @@ picture: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 
 ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-final early floorplan-check \
-    layout-checks equiv-layout scan-shift gate-count
+    layout-checks equiv-layout scan-shift gate-count spare-count
 
 # The sign-off tool makes neither the reset check, the scan shift, the gate
 # count, the LOW power figure, the clock report nor the gating runs on the

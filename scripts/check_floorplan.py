@@ -40,6 +40,8 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 LOCKUP = re.compile(r"^sg13g2_dllrq")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 FIRST_STAGE = re.compile(r"(^|[./])stage1(\$|\[|$)")
+SPARE = re.compile(r"^spare_")
+TIE_LOW = ("sg13g2_tielo", "L_LO")
 
 
 PENDING_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
@@ -350,11 +352,16 @@ def main():
     if unknown:
         report.check("netlist cells", False, f"no LEF size for {unknown[:5]}")
         return report.failures
-    start_area = sum(count * sizes[m][0] * sizes[m][1] for m, count in masters.items() if m in sizes)
-    start_pct = 100.0 * start_area / area(core)
+    # The spare cells are placed before the design's own, so they count in
+    # the start.
+    netlist_area = sum(count * sizes[m][0] * sizes[m][1] for m, count in masters.items() if m in sizes)
+    spares = {n: c for n, c in components.items() if SPARE.match(n)}
+    spare_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in spares.values())
+    start_pct = 100.0 * (netlist_area + spare_area) / area(core)
     report.check("start utilization", abs(start_pct - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                 f"{start_pct:.2f}% of {core_width:.2f} x {core_height:.2f} um core "
-                 f"(target {UTILIZATION_PCT}% +- {UTILIZATION_TOLERANCE_PCT})")
+                 f"{start_pct:.2f}% of {core_width:.2f} x {core_height:.2f} um core, netlist "
+                 f"{100.0 * netlist_area / area(core):.2f}% and {len(spares)} spare cells "
+                 f"{100.0 * spare_area / area(core):.2f}% (target {UTILIZATION_PCT}% +- {UTILIZATION_TOLERANCE_PCT})")
     placed_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values())
     print(f"INFO  placed utilization  {100.0 * placed_area / area(core):.2f}% "
           f"({len(components)} instances, {placed_area / 1e6:.3f} mm2)")
@@ -412,7 +419,17 @@ def main():
                  f"settings {low} to {high}, signal wires above Metal5: {stray}")
 
     # Scan chains
-    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c[0])}
+    # Spare flip-flops whose scan pins are tied low stay off the chains.
+    tie_low = {net for net, terminals in design["nets"].items()
+               if any(components.get(inst, ("",))[0] == TIE_LOW[0] and pin == TIE_LOW[1] for inst, pin in terminals)}
+    pins_of = defaultdict(dict)
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            pins_of[inst][pin] = net
+    idle_spares = {n for n in spares if SCAN_FLOP.match(components[n][0])
+                   and pins_of[n].get("SCD") in tie_low and pins_of[n].get("SCE") in tie_low}
+    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c[0])} - idle_spares
+    print(f"INFO  spare flip-flops     {len(idle_spares)} with scan pins tied low, off the chains")
     if args.unstitched:
         print("SKIP  scan chains         not stitched at this stage (--unstitched)")
     else:

@@ -12,7 +12,7 @@ class file, whose lines hold a class, a pattern of register names without
 bit indexes and the reason, separated by tabs. The script fails on an
 unparsed cell, a clock that it cannot trace, a flip-flop behind two gates,
 an ungated flip-flop of no class, and a class pattern that matches a gated
-one."""
+one. Spare flip-flops (spare_*) whose clock is tied low are counted apart."""
 
 import argparse
 import collections
@@ -62,6 +62,7 @@ keywords = {"module", "input", "output", "wire", "assign", "endmodule", "inout",
 
 cells = {}
 driver = {}
+tie_low = set()
 outputs = {"X", "Y", "Q", "Q_N", "GCLK", "Z"}
 for match in instance_pattern.finditer(body):
     master, name, connections = match.groups()
@@ -75,6 +76,8 @@ for match in instance_pattern.finditer(body):
     for pin, net in pins.items():
         if pin in outputs and net:
             driver[net] = name
+    if master == "sg13g2_tielo" and pins.get("L_LO"):
+        tie_low.add(pins["L_LO"])
 if not cells:
     fail("no cell instances found")
 
@@ -116,14 +119,24 @@ def gates_of(name):
     fail(f"clock path of {name} does not end")
 
 
+# Spare flip-flops whose clock is tied low take no clock until an ECO uses
+# them, so they are listed apart. A spare in use is counted like the rest.
+def is_idle_spare(name, pins):
+    return name.startswith("spare_") and pins.get("CLK") in tie_low
+
+
 counts = collections.defaultdict(collections.Counter)
 class_counts = collections.defaultdict(collections.Counter)
 stacked = collections.defaultdict(list)
 unclassed = []
 misclassed = collections.Counter()
 flops = 0
+spares = []
 for name, (master, pins) in sorted(cells.items()):
     if not is_flop(master):
+        continue
+    if is_idle_spare(name, pins):
+        spares.append(name)
         continue
     flops += 1
     unit = name.split(".")[0] if "." in name else "top"
@@ -174,6 +187,7 @@ for row in rows:
 stacked_total = sum(len(names) for names in stacked.values())
 stacked_units = ", ".join(f"{unit} {len(names)}" for unit, names in sorted(stacked.items()))
 print(f"Flip-flops behind two gates (must be 0): {stacked_total}" + (f" ({stacked_units})" if stacked else ""))
+print(f"Spare flip-flops, clock tied low and not counted: {len(spares)}")
 print()
 print("Ungated flip-flops by class")
 by_class = collections.Counter()
@@ -194,6 +208,7 @@ if arguments.table:
             out.write("  ".join(f"{text:<{width}}" for text, width in zip(row_text(row), widths)).rstrip() + "\n")
         out.write(rule + "\n\n")
         out.write(f"Flip-flops behind two gates (must be 0): {stacked_total}\n")
+        out.write(f"Spare flip-flops, clock tied low and not counted: {len(spares)}\n")
 
 # Verdict
 errors = []
@@ -208,4 +223,5 @@ if errors:
     for error in errors:
         print(f"GATE COUNT FAIL: {error}")
     sys.exit(1)
-print(f"GATE COUNT PASS: {flops} flip-flops, {flops - rows[-1][4]} behind a gate, none behind two")
+print(f"GATE COUNT PASS: {flops} flip-flops, {flops - rows[-1][4]} behind a gate, none behind two, "
+      f"{len(spares)} idle spares apart")

@@ -150,9 +150,9 @@ The two reset inputs are listed in the following table.
    ===================  ================================================================================
    Reset                Effect
    ===================  ================================================================================
-   power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO, the calibration sets and the COMMIT handshake
+   power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO, the calibration sets, the COMMIT handshake and, from release 2.2, the request handshakes of the debug and counter reads
    rst_n alone          front end, FIFO, core domain, counters and MODE; MODE returns to LOW, which is applied through the normal switch
-   presetn alone        APB transfer logic, interrupt state and DEBUG registers; the calibration sets, a COMMIT in progress, MODE, the clock and the traffic go on
+   presetn alone        APB transfer logic, interrupt state and DEBUG registers; the calibration sets, a COMMIT in progress, from release 2.2 a debug or counter read in its handshake, MODE, the clock and the traffic go on
    ===================  ================================================================================
 
 The effect on each domain is given in the following table.
@@ -174,10 +174,14 @@ The effect on each domain is given in the following table.
    calibration                                         at its next frame start
    COMMIT handshake        reset                       kept; the sample side's acknowledge falls       kept; a COMMIT in progress goes on to its end
                                                        with rst_n and answers again after it
+   debug and counter       reset                       kept; a request in flight is cancelled once     kept (release 2.2); a request in progress goes
+   requests                                            CORE_READY is seen low                          on to its end, and its data are not returned
    IRQ, DEBUG registers    reset values                kept                                            reset values
    APB transfers           APB in reset                apb_pslverr on core-domain accesses until       APB in reset; after release writes of the
                                                        CORE_READY; a COMMIT in its handshake is        staged set and COMMIT wait until the COMMIT
-                                                       cancelled                                       handshake is idle
+                                                       cancelled                                       handshake is idle, and a debug or counter
+                                                                                                       read waits for a request of its own kind
+                                                                                                       that the reset cut (section 2.4.1)
    ======================  ==========================  ==============================================  =============================================
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -238,6 +242,229 @@ access cycle meets the falling edge of presetn may leave the register it
 addresses (MODE or a staged register) with any value, because its enable
 falls at a moment unrelated to pclk. Software writes the staged set again
 after presetn before it commits.
+
+2.4.1 Debug and counter requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads of DEBUG_DATA, SAMPLES and FRAMES reach the core or sample domain
+through a request handshake of their own. Four instances in apb_regs hold
+one each: the debug bridges of the bins (u_bin_bridge) and of the edge list
+(u_edge_bridge), and the snapshots of the sample counters (u_smp_snapshot)
+and of the core counters (u_core_snapshot). On the APB side each has a
+request, a pending flag for a read that waits for the previous handshake,
+a done pulse, and a two-stage synchronizer of the far side's acknowledge.
+The far side answers a request once and lowers its acknowledge only after
+it has seen the request fall. A new request is raised only when the request
+and the synchronized acknowledge are both low, so one request is in flight
+at a time.
+
+Up to release 2.1 presetn reset the request and the acknowledge
+synchronizer, which gave two faults (*Cabourg-ET design review*, cases B1
+and B6). A debug read cut while the core clock stopped left its request
+with the core side, and the next debug read took the late acknowledge of
+the cut one and returned the wrong bin without error. presetn falling at
+the pclk edge where a snapshot arrives dropped the snapshot register's load
+enable (request AND acknowledge seen) between edges, so the register could
+load part of the new value.
+
+From release 2.2 the request and the acknowledge synchronizer of the four
+instances are reset only at power-up, like the COMMIT handshake. presetn
+alone then never separates a request from its acknowledge and never changes
+the load enable of the read data or snapshot register between two pclk
+edges. A request in progress when presetn falls goes on to its end. The far
+side answers it, and the register loads the answer whole (the bridge's read
+data, or the snapshot behind 0x104 to 0x10C or 0x114 to 0x128). The pending
+flag, the done pulse and the bridges' read data stay on presetn, because
+the access that they serve ends with the reset. The read data are not
+visible except through done, and the snapshot register keeps its reset by
+rst_n.
+
+Each instance gets a live flag, reset by presetn, which is set at the pclk
+edge where a request is raised and then stays set until the next presetn.
+Only a live request gives done to the transfer logic. A request that
+presetn cut is never live, because the flag is held clear while presetn is
+low, and after release it is set only together with a new request, which
+cannot rise before the cut one has ended. The answer of a cut request
+therefore loads its register but is never returned for a later access. The
+snapshot's load must not depend on the live flag, since presetn clears the
+flag between edges.
+
+The clocks and gate enables of the four instances are given in the
+following table. The request, the acknowledge synchronizer and the live
+flag run on the free pclk, so that no gate that presetn closes can stop a
+cut request from falling. The snapshot gate's enable keeps only the rst_n
+term beside request AND acknowledge seen, so that presetn cannot cut its
+clock pulse while the register's D input carries the new value.
+
+.. table:: Clocks and gate enables of the request handshakes
+
+   ==================================  ==========================  ===============================================
+   Registers                           Clock                       Gate enable
+   ==================================  ==========================  ===============================================
+   request, u_ack_sync, live           free pclk                   .
+   pending, done                       free pclk                   .
+   snapshot (u_snapshot_gate)          gated pclk                  request AND ack_seen, OR NOT copy_rst_n (rst_n)
+   bridge read data (u_rdata_gate)     gated pclk                  request AND ack_seen, OR NOT apb_rst_n (presetn)
+   ==================================  ==========================  ===============================================
+
+The read data gate keeps its presetn term, because the read data are held
+in reset while it is open for that term, and it clocks nothing else.
+
+No request rises at a pclk edge before which apb_rst_n was already low. The
+transfer logic decodes the start of a read from apb_psel in the setup
+cycle, and presetn does not hold apb_psel, so the start is gated by
+apb_rst_n (taken below). A request can still rise at the edge where presetn
+falls, which the hazards below cover. An access of any address whose setup
+cycle falls inside presetn is taken in its access phase after release and
+ends with one wait state more than the same access set up after release
+(*Cabourg-ET interface*, section 3.3). A read of this kind raises one
+request.
+
+A read that begins while a request of its own instance that presetn cut is
+still outstanding sets the pending flag and waits until that request has
+ended, then raises its own. The wait adds at most one whole handshake,
+whose steps are given in the following table for a far-side clock period T
+and the pclk period P. A crossing is counted as three periods of the
+receiving clock, two stages and one missed capture.
+
+.. table:: Handshake of one request, worst case
+
+   ========================================  ==========  ===========  ==========
+   Step                                      Bin read    Edge read    Snapshot
+   ========================================  ==========  ===========  ==========
+   request seen by the far side              3 T         3 T          3 T
+   read issued and answered                  6 T         7 T          1 T
+   acknowledge seen on pclk                  3 P         3 P          3 P
+   request falls                             1 P         1 P          1 P
+   request seen low by the far side          3 T         3 T          3 T
+   acknowledge falls                         1 T         1 T          1 T
+   acknowledge seen low on pclk              3 P         3 P          3 P
+   next request raised                       1 P         1 P          1 P
+   total                                     13 T + 8 P  14 T + 8 P   8 T + 8 P
+   ========================================  ==========  ===========  ==========
+
+A bin read takes one cycle to issue, three debug stages of the binner, its
+done register and the bridge's acknowledge. An edge-list read takes one
+cycle more for the list's pending register while the list is idle, and it
+also waits while the list is busy, as any edge-list read does. With T =
+7.8125 ns in FULL, 31.25 ns in LOW and 25 ns for clk_smp, and 97.7 ns
+added for one clock switch (section 2.3), the totals give the limits of the
+interface (*Cabourg-ET interface*, section 3.3). A read that has to wait
+ends with apb_pslverr within three wait states if CORE_READY falls, as
+before.
+
+The change is made on the APB side of each instance. The base of release
+2.2 is the RTL of release 2.1, synthesized and laid out anew with the spare
+cells of section 5.4, and the change is then made on that layout in metal
+only, on the spares of one island per instance. Its RTL is kept as a patch
+apart from the base RTL, as the patches of release 1.1 were (section 8.1).
+The next-state logic is given below, with cancel for CORE_READY seen low
+and seen for the synchronized acknowledge. The cells named on the right are
+the island's cells that the change uses::
+
+   taken     = start AND apb_rst_n                                 and2
+   asked     = pending OR taken                                    or2
+   request'  = NOT cancel AND NOT seen AND (request OR asked)      existing logic, taken for start
+   pending'  = NOT cancel AND asked AND (request OR seen)          o21ai, nor2
+   live'     = live OR (asked AND NOT (request OR seen))           nor2, a21oi, inv
+   done'     = request AND seen AND NOT cancel AND live            nand2, inv
+
+The pending flag now also records a start that meets a request in flight,
+which only a cut request can be. The change per instance and for the four
+instances is given in the following table.
+
+.. table:: Change of release 2.2 in apb_regs
+
+   ==========================================  ================================================  ============
+   Item                                        Each of the four instances                        In all
+   ==========================================  ================================================  ============
+   flip-flops moved to the power-up reset      request, u_ack_sync.stage1, u_ack_sync.stage2     12
+   flip-flops kept on presetn                  pending, done; rdata[31:0] in the two bridges     .
+   new flip-flop                               live, a spare sg13g2_sdfrbpq_1 of the island,     4
+                                               moved to the free pclk, reset by presetn
+   gates added                                 and2, or2, o21ai, a21oi, nand2, 2 nor2, 2 inv,    36
+                                               spares of the same island
+   gates removed                               the former pending logic, disconnected and left   .
+                                               in place
+   ==========================================  ================================================  ============
+
+The far sides (u_request_sync, the answering registers and the captured
+counters) keep their resets and logic. The 12 moved reset pins join the
+power-up reset tree, which already serves the COMMIT handshake beside
+them. The live flags are narrow registers without a gate (section 6.3.4).
+Each is connected by the rules of section 5.4.2 and stays on the pclk chain
+into which the base stitched it.
+
+The hazards of the change were worked through by reasoning, with the
+outcomes given in the following table.
+
+.. table:: Hazards of the request change
+
+   ============================================  =======================================================================
+   Case                                          Outcome
+   ============================================  =======================================================================
+   presetn falls at the edge where a request     the pending flag or start that raises it falls between edges, so the
+   is raised                                     request may rise or not, and may resolve late. It feeds only itself,
+                                                 the far side's synchronizer and flags held in reset, so exactly one
+                                                 flip-flop sees the reset's edge, as at the COMMIT start (design review,
+                                                 case B3). A request that rises is a cut one, and live stays clear
+   presetn falls as an acknowledge arrives       the register loads whole or not at all, and done is held clear
+   presetn is released as a cut request's        the register loads whole, and its reset release is timed as recovery
+   answer arrives
+   CORE_READY falls while a read waits behind    the cancel clears request and pending at a pclk edge, as before, and
+   a cut request                                 the read ends with apb_pslverr within three wait states. live is
+                                                 kept, which is safe, because no request is left in flight
+   rst_n while a cut request is in flight        the far side is reset, and the cancel clears the request within four
+                                                 pclk cycles (80 ns) while rst_n is still low (at least 100 ns), so
+                                                 the far side never sees a stale request after its reset
+   a second presetn while a read waits           the waiting read ends with the reset and its pending flag is cleared.
+                                                 The cut request goes on
+   index of a cut debug read                     presetn resets DEBUG_ADDR, and the far side takes it when it sees the
+                                                 request, so a cut read may use the reset value or a value written after
+                                                 presetn, with any mix of bits, and may capture it while it changes. The
+                                                 read only reads, and its data are discarded. Open: a metastable capture
+                                                 is not shown harmless (below)
+   FREEZE cleared by presetn while a cut bin     the binner issues a debug read only if an image is held in the core
+   read is in flight                             cycle of the issue, and otherwise answers 0 in the next cycle and
+                                                 enables no bank (below). A released image passes the done state before
+                                                 it is offered, so a read issued in its last held cycle reaches the bank
+                                                 before the image processor owns it
+   test_mode                                     the reset synchronizers are bypassed, so the moved pins follow rst_n
+                                                 OR presetn at the pins, like the COMMIT handshake's, and stay
+                                                 controllable. The live flags are scan flip-flops on the chains
+   ============================================  =======================================================================
+
+The binner's debug port tests the hold in the same core cycle in which it
+issues. The read goes to image A if image A is held in that cycle, to image
+B if only image B is held, and to neither otherwise. With no image held
+the port gives its done pulse with data 0 in the next cycle, and neither
+image's bank port sees the read. An image whose hold ends moves to the done
+state and is offered to the image processor one cycle later at the
+earliest, so the bank read of a read issued in the last held cycle takes
+the bank pins in the cycle after the issue, while the binner's port still
+holds them. Its word is captured one cycle before the first read that the
+image processor can issue reaches the same capture register. A debug read
+therefore never meets the image pass or its clearing on a bank, whenever
+FREEZE falls.
+
+Two hazards that predate release 2.2 are left open. First, the index of a
+cut debug read can be captured while DEBUG_ADDR changes, because presetn
+resets DEBUG_ADDR and writes of DEBUG_ADDR do not wait. The captured index
+passes the bridge's index register and the binner's port registers before
+it reaches a bank's address and enable pins, so a metastable capture has a
+core cycle to resolve, but that it never reaches the pins of a held image's
+bank unresolved is not shown. A debug read writes no bank.
+
+Second, rst_n resets the far side's answer between edges, and CORE_READY
+seen low can reach the transfer logic one pclk cycle after done. A debug
+read whose acknowledge is first seen in the pclk cycle in which rst_n falls
+can therefore end without error with read data 0, or with part of its data
+if rst_n falls in a setup window. A counter read there ends with 0, since
+the snapshot register is held in reset. The fix keeps the far side's answer
+register free of the rst_n reset, so that it holds the word read until the
+acknowledge is seen low. That frees 64 reset pins in the two bridges, which
+need about 8 tie-high cells beside the bridges beyond the islands' own, so
+it waits for a new base.
 
 3 Data path
 ===========
@@ -930,10 +1157,48 @@ grid.
 5.3 South band and pins
 -----------------------
 
-The south band holds the front end and the FIFO at the west pins, the image
-processor under the corridor and the small macros, the fitter lanes and
-solver to the east of it, the gaze port at the east pins, and the clock
-control and APB registers beside their pins at the middle of the south edge.
+Only the two channels are fenced. Each channel's region is exclusive and
+holds its image's capture registers and datapath, and a cell that repair
+adds later joins a channel only when all its loads, or for logic all its
+inputs, lie in that channel. Every other cell belongs to no group, so
+global placement alone places the units of the south band and the
+corridor. It pulls each cell towards the cells and pins that it connects
+and spreads the cells by density, so the units land by their connections
+rather than by their pins. The placement on the final layout of release
+2.1 is given in the following table, as the span from the 5th to the 95th
+percentile of each unit's named cells, with the origin at the die's south
+west corner (run r22).
+
+.. table:: Unit placement, release 2.1 (run r22)
+
+   ==============  ==============  ==============  ========================================================
+   Unit            x (um)          y (um)          Reason
+   ==============  ==============  ==============  ========================================================
+   smp_frontend    40 to 830       620 to 1,630    input capture at the west pins; the rest spreads along
+                                                   the foot of bank B3 towards the corridor
+   smp_fifo        830 to 1,060    1,710 to 2,010  north end of the corridor, between the two channels that
+                                                   its read side feeds
+   image_proc      870 to 2,420    780 to 2,000    the corridor from channel A down to the band, beside the
+                                                   read data of both channels and the line buffer; a part
+                                                   east of the edge list
+   binner          780 to 1,130    720 to 1,550    the foot of the corridor and up it towards the channels,
+                                                   beside the APB registers that read its counters and
+                                                   debug port
+   apb_regs        430 to 1,090    760 to 1,090    west of the middle above the fitter, between the front
+                                                   end that takes the calibration and the binner's counters
+                                                   and debug port
+   gaze_tx         1,300 to 1,710  590 to 910      the middle of the band under the line buffer and the edge
+                                                   list; its packet places load from the fitter and the
+                                                   image processor, and only its port registers reach pins
+   fitter          200 to 2,680    130 to 820      the south of the die from west to east, and up under
+                                                   bank B5 east of the edge list; the largest unit, which
+                                                   connects mostly to itself, takes the free area
+   clock_ctrl      960 to 1,420    30 to 980       the clock switch and the core clock's test mux beside the
+                                                   clock pins at the middle of the south edge; the reset
+                                                   synchronizers together at the foot of the corridor
+                                                   (x about 970 um), the sample clock's test mux at its pin
+   ==============  ==============  ==============  ========================================================
+
 The pins are given in the following table.
 
 .. table:: Pins
@@ -946,25 +1211,233 @@ The pins are given in the following table.
    south  122    clock, reset and test pins at the middle, scan inputs to the west, APB and scan outputs to the east
    =====  =====  ====================================================================
 
-The plan view is sketched below, with north at the top. The column marked
-with colons is the corridor.
+The gaze port's registers lie 1.2 to 1.8 mm from its pins and the APB
+registers 1.2 to 1.9 mm from theirs, as Manhattan distances from the 5th
+to the 95th percentile (run r22). Their port paths still meet their
+budgets, with the worst slack of each group in FULL given in the following
+table. The gaze port holds the thinnest margins, so a layout that moves
+its registers farther from its pins must be timed against them.
+
+.. table:: Worst port slack, release 2.1 (ns, run r22, FULL)
+
+   ==============================  ===========================  ====================  ====================
+   Ports                           Budget                       Setup, slow corner    Hold, fast corner
+   ==============================  ===========================  ====================  ====================
+   gz_data, gz_last, gz_valid      65% of the core period       +0.774 (gz_data)      +0.298 (gz_data)
+   gz_ready                        65% of the core period       +0.752                +0.113
+   APB inputs                      9.0 ns                       +4.670 (apb_paddr)    +0.211 (apb_psel)
+   APB outputs                     9.0 ns                       +8.432 (apb_pready)   +0.280 (apb_irq)
+   sample inputs                   1.0 ns min, 11.0 ns max      +10.644 (smp_valid)   not in the extract
+   smp_ir_gate                     11.0 ns                      +10.522               not in the extract
+   ==============================  ===========================  ====================  ====================
+
+The plan view of release 2.1 is sketched below, with north at the top. The
+column marked with colons is the corridor.
 
 ::
 
    +----------------------------------------------------------------------------+
-   | A0  R0, pins down   :          : A1  R0, pins down  | A2  R0, pins down    |
+   | A0  R0, pins down   :   FIFO   : A1  R0, pins down  | A2  R0, pins down    |
    |======= channel A: capture registers, per-bank updates (image A) ===========|
-   | A3  MX, pins up     :          : A4  MX, pins up    | A5  MX, pins up      |
-   | B0  R0, pins down   :          : B1  R0, pins down  | B2  R0, pins down    |
+   | A3  MX, pins up     :  image   : A4  MX, pins up    | A5  MX, pins up      |
+   | B0  R0, pins down   :processor : B1  R0, pins down  | B2  R0, pins down    |
    |======= channel B: capture registers, per-bank updates (image B) ===========|
    | B3  MX, pins up     :          : B4  MX, pins up    | B5  MX, pins up      |
-   |                     :          : line_buf  edge_list (R0, pins down)       |
-   |                                                                            |
-   | front end      image processor         fitter lanes, solver                |
-   | FIFO                                                          gaze_tx      |
-   |                         clock_ctrl   apb_regs                              |
+   |front APB registers :          : line_buf  edge_list    image processor     |
+   |end                   binner       gaze_tx                  fitter          |
+   |                                   gaze_tx                                  |
+   |                  fitter lanes and solver, west to east                     |
+   |                                   clock_ctrl                               |
    +----------- south: scan inputs, clocks, reset, APB, scan outputs -----------+
      west: sample bus                                            east: gaze port
+
+5.4 Spare cells
+---------------
+
+From release 2.2 the block carries spare cells, so that a fix of a few
+tens of cells, such as that of section 2.4.1, can be made in metal only.
+They stand in islands of 22 cells, whose contents are given in the
+following table with the areas of the kit's LEF.
+
+.. table:: Spare island
+
+   ================  =====  ===========  ==============================================================
+   Cell              Count  Area (um2)   Use
+   ================  =====  ===========  ==============================================================
+   sg13g2_sdfrbpq_1  2      127.008      the new flip-flop of one instance of the fix, and one more
+   sg13g2_slgcp_1    1      30.845       shift-only clock gate of the two flip-flops
+   sg13g2_and2_1     1      9.072        the fix (start taken)
+   sg13g2_or2_1      1      9.072        the fix (start or pending)
+   sg13g2_o21ai_1    1      9.072        the fix (pending)
+   sg13g2_a21oi_1    1      9.072        the fix (live)
+   sg13g2_nor2_1     2      14.515       the fix (pending, live)
+   sg13g2_inv_1      2      10.886       the fix (live, done)
+   sg13g2_nand2_1    2      14.515       the fix (done), and one more
+   sg13g2_mux2_1     1      18.144       a hold or select multiplexer
+   sg13g2_xor2_1     1      14.515       a compare or toggle
+   sg13g2_buf_4      1      14.515       the drive of a net longer than the limit of section 5.4.1
+   sg13g2_tielo      5      36.288       ties for the 29 inputs held low, at most 8 each
+   sg13g2_tiehi      1      7.258        the flip-flops' RESET_B, and a constant 1 for a fix
+   total             22     324.778
+   ================  =====  ===========  ==============================================================
+
+One island holds the change of one instance of the fix (a flip-flop and
+nine gates), with a flip-flop, a NAND, a multiplexer, an XOR and a buffer
+to spare. The tie cells keep the kit's fanout limit of 8.
+
+5.4.1 Placement
+~~~~~~~~~~~~~~~
+
+The islands stand at the centres of a grid of about 300 um over the core,
+9 columns by 7 rows on the core of release 2.1 (306.6 x 301.9 um). A grid
+point on a macro, its halo or a channel fence moves to the nearest free
+point outside them within half a pitch, and is dropped if there is none.
+Each channel instead holds islands on its centre line, one per about 300 um
+of its length, three in the part west of the corridor and five in the part
+east of it. These islands join the group of their fence, because the fences
+are exclusive. The flow takes the macros, halos
+and fences from the database (blockages and regions), not from fixed
+coordinates. On the floorplan of release 2.1 this gives 42 islands in the
+south band and the corridor and 8 in each channel, 58 in all (estimate of
+the plan, from the final layout of run r21).
+
+The cells of an island stand next to each other. They are legalized once
+and then fixed and marked dont_touch, so that no later stage moves, sizes
+or removes them. Each is named spare_<island>_<cell>_<n>, with the island's
+number, the kit cell without its prefix and drive, and a count from 0 (for
+example spare_12_nor2_1).
+
+Every input of a spare logic cell is tied to one of its island's tielo
+cells, and every output is left open. The island's clock gate has GATE
+tied low, SCE on scan_en and CLK on the free clock of the units around the
+island (the core clock in the channels and among the core units, pclk
+among the APB registers, clk_smp among the front end). Its GCLK clocks the
+island's two flip-flops, whose D is tied low, RESET_B tied high, and SCE on
+scan_en. The scan stitch puts them on the 16 chains like every other
+flip-flop. They therefore shift in scan and hold a constant value in
+function, since the gate is closed outside shift. The scripts treat a
+spare_* flip-flop as spare only while its clock comes from its island's
+gate and its D is tied. Otherwise the normal rules apply to it, the gate
+classes of section 6.3.4 and the chain membership included.
+
+Every register of the design must lie within 320 um of an island, measured
+as the Manhattan distance from the register's centre to the island's
+centre. On the final layout of release 2.1 (run r21) the grid gives at
+most 302 um (u_fitter.record[5]) and 248 um or less for 95% of the 16,150
+registers (estimates of the plan). The rule gives one island per register,
+not one per instance of a fix. The four instances of section 2.4.1 reach
+four distinct islands within 325 um on that layout. The floorplan check of
+the 2.2 base (section 7.3) lists the islands that they reach, and the fix's record gives the
+routed length of each of its nets.
+
+The rule follows from the weakest _1 output in an island driving a net of
+the fix at the slow corner, whose transition must stay within the kit's
+Liberty limit. The derivation is given in the following table, from the
+slow Liberty (1.08 V, 125 C) and the flow's signal wire values.
+
+.. table:: Distance rule
+
+   ==========================================================  ================
+   Step                                                        Value
+   ==========================================================  ================
+   Liberty max_transition (default of the slow library)        2.507 ns
+   weakest island output at the slow corner                    sg13g2_o21ai_1
+   its load at that transition, input slew up to 1.26 ns       0.167 pF
+   two sink pins (largest island input 5.3 fF)                 0.010 pF
+   signal wire capacitance, 0.173 fF/um x 1.12                 0.194 fF/um
+   longest net, with the far-end slew of 2.07 ohm/um           800 um
+   net out to two registers on opposite sides of the island    2 x distance
+   distance at which such a net reaches 800 um                 400 um
+   rule, leaving 20% of the length for routing detours         320 um
+   ==========================================================  ================
+
+Every other logic cell of the island reaches the limit at a larger load,
+the nor2, a21oi and xor2 near 0.195 pF, and the and2, or2, inv, mux2 and
+the flip-flop's Q only beyond their max_capacitance of 0.3 pF. At 800 um
+the wire adds 0.145 ns of Elmore delay, which raises the far-end transition
+(20% to 80%) to 2.49 ns. A net of the fix that would route longer than
+800 um takes the island's buffer.
+
+5.4.2 Use in a fix
+~~~~~~~~~~~~~~~~~~
+
+A fix that uses a spare cell lifts the ties of the pins it uses and makes
+its connections in metal. Its record names each net, by the following
+rules:
+
+* RESET_B of a spare flip-flop goes to the reset of the register group that
+  it joins, at the nearest buffer of that reset's tree. For the live flags
+  of section 2.4.1 that is apb_rst_n, which presetn drives, and not the
+  power-up reset of the request beside them.
+* CLK moves from the island's gate to a leaf of the free clock for the
+  ungated classes of section 6.3.4 (the free pclk for the live flags), or
+  to the gate of a register group whose enable already covers the new
+  register's load (section 6.3.1). No gated leaf serves an ungated class.
+* A clock gate drives at most four flip-flops directly (section 6.1), so a
+  fix adds a load to a gate's own net only below four, and every clock pin
+  keeps the slew of 150 ps.
+* SCE stays on scan_en. The flip-flop stays on its chain when its new
+  clock is the clock tree of its chain neighbours, and is otherwise
+  restitched beside a flip-flop of that tree, because the island holds no
+  lockup latch. The live flags sit on a pclk chain next to an APB
+  flip-flop.
+* A spare gate takes its inputs from the nets of the fix and drives its
+  load, through the island's buffer for a net longer than 800 um.
+
+The fix then keeps every flip-flop scanned and every gate within the rule
+of section 6.3.1. Sign-off's shift hold and the gate count on the ECO
+database check the clock and chain connections.
+
+5.4.3 Count, area and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count follows from the distance rule, which every later fix needs,
+rather than from this fix alone. The fix of section 2.4.1 takes four
+islands (4 of the 116 spare flip-flops and 36 of the 754 spare logic
+cells, the gates and ties aside), and each island keeps a flip-flop, a
+NAND, a multiplexer, an XOR and a buffer beyond one instance of it. The
+figures are given in the following table. The leakage is read from the
+kit's typical Liberty (1.20 V, 25 C) in the tied state, inputs low. For the
+flip-flops, the clock gate and the tie cells the Liberty gives no such
+state, and their cell value is used.
+
+.. table:: Spare cells (estimate of the plan)
+
+   ============================  ==============  ===============================
+   Figure                        One island      58 islands
+   ============================  ==============  ===============================
+   cells                         22              1,276
+   area                          324.8 um2       18,837 um2
+   leakage, typical corner       3.81 nW         221 nW
+   clock gate, FULL              1.9 uW          0.110 mW
+   ============================  ==============  ===============================
+
+A closed gate on the free clock draws about 1.898 uW at 128 MHz (section
+6.3.5), so the 58 gates add at most 0.110 mW in FULL and about a quarter
+of that in LOW, less for the islands on pclk and clk_smp. The branches of
+the clock trees that reach them are not estimated. The workload drew
+17.09 mW against 17.6 mW (run r21) and the low run 7.26 mW against 7.8 mW
+(run r22). The leakage of the islands is 0.003% of the low run.
+
+Release 2.2 keeps the outline and pins of release 2.1, so the chip keeps
+its LEF if the base fits the same core. The base's RTL is that of release
+2.1, so its synthesized netlist and cell area are release 2.1's, 62.13% of
+the core (3.620 mm2 of 5.827 mm2, run r21). The spare cells add 0.32 of a
+point, for a starting utilization of 62.45% (estimate of the plan). The fix
+is made on the spares and adds no cell. The floorplan check measures the
+utilization on the placed base and holds the 62% of section 8 to within
+0.5 of a point, which leaves about 2,800 um2. A base that exceeds it takes
+a core taller by whole rows, and with it a new LEF.
+
+A change of the size of release 1.1's ECO cannot be made with spare cells.
+That ECO added 530 logic cells (403 copied logic cells, 2 registers and 158
+cells from repair, mostly buffers of the new reset tree) and moved 241
+reset pins, most of it among the APB registers south of the stack (run
+r14). The 1,366 APB registers span about 870 x 390 um, which holds 6
+islands with 90 usable cells, 12 of them flip-flops and 6 buffers. A change
+of that size concentrated in one region exceeds the local spares several
+times over, and its 158 buffers alone exceed the 58 of the whole die. Such
+a change needs an ECO with placement, as run r14 made, or a new layout.
 
 6 Clock tree and power
 ======================
@@ -1250,6 +1723,12 @@ routed netlist that is neither behind a gate nor in one of these classes.
    late state        state registers whose next state ends a wide compare        the exact enable is too late for a gate
                      (fitter and solver state machines)
    ================  ==========================================================  ===============================================
+
+From release 2.2 the gate count also accepts the spare flip-flops of
+section 5.4 behind their island's shift-only gate, which is closed in
+function, while the rule of section 5.4.1 holds for them. A spare in use
+falls under the classes above or behind the gate of its group, and the
+live flags of section 2.4.1 are narrow registers.
 
 The FIFO's read register and read valid stay on the free clock, because no
 enable may read the FIFO output on the path to image B's bank enables, the
@@ -1640,6 +2119,58 @@ checks, and the project's script runs it on the RTL and both netlists.
 Placed and routed timing in full and low checks the hold of the sample
 inputs (R12) and the memory margins of section 4.1.
 
+The change of release 2.2 (section 2.4.1) is checked by RTL assertions in
+each of the four instances, which are disabled while their reset is
+asserted:
+
+* done rises only when live was set at the edge before;
+* request rises only at an edge before which apb_rst_n was high and the
+  synchronized acknowledge low, which a request raised at the edge where
+  presetn falls still meets. The assertion must be seen to fail once on a
+  copy with taken = start.
+
+The reset testbench (tb/reset) carries the runs of the change, on the RTL
+and on the synthesized, final and ECO netlists. They cut a debug read of
+each space and a counter snapshot with presetn in each phase of the
+handshake, with the core clock stopped by a switch among them, and check
+that the next read of the same kind returns its own data within the
+limits of the interface (section 3.3) and that the counter registers match
+the model once the cut snapshot lands. They also cover rst_n while a cut
+request is in flight, CORE_READY falling while a read waits behind a cut
+request, a second presetn while a read waits, an access in the first pclk
+cycle after release, apb_psel held high through presetn, an edge-list
+read on a busy list, a bin read cut with an image held and FREEZE set,
+followed by the next two packets against the model, and clk_smp stopped
+with a cut SAMPLES snapshot outstanding and restarted before the next
+SAMPLES read. A case that the testbench cannot carry is listed as not run,
+with its reason, in its own document (*Cabourg-ET reset testbench*).
+
+The partial load of case B6 happens between clock edges, which a
+zero-delay simulation cannot show. A script on the synthesized, final and
+ECO netlists (scripts/load_enable_resets.py) therefore traces the D-side
+enable cone and the clock-gate enable cone of every snapshot and bridge
+read data register, and fails if a flip-flop in either cone is reset by
+apb_rst_n. It must fail on the netlists of release 2.1.
+
+The spare cells of section 5.4 are checked on the placed base:
+
+* the floorplan check counts the islands and their cells by name, their
+  fixed and dont_touch status, at most 8 loads per tie cell, and every
+  register within 320 um of an island, and must be seen to fail on a
+  database with one island removed;
+* the gate count and the chain check treat a spare flip-flop as spare only
+  by the rule of section 5.4.1, and must be seen to fail on a database in
+  which one spare's CLK is moved to a leaf without being restitched;
+* the base goes through CI and sign-off's early run before its flow is
+  fixed, and the record gives what each check (timing, equivalence,
+  crossings and antennas) reports for the spare cells. A sign-off item that
+  the spares need is allowed with its written reason, and nothing else is
+  weakened.
+
+The fix is made on the base by the rules of section 5.4.2, and the ECO
+database is signed off like any layout, with shift hold and the gate count
+among its checks.
+
 8 Sign-off
 ==========
 
@@ -1704,7 +2235,10 @@ chains, the memories' capture registers included, except the two
 falling-edge flip-flops of the clock switch (hi_copy and lo_copy). They stay
 off the chains because scan_en changes on the falling edge of scan_clk on
 which they capture. In test mode scan_clk still clocks them, and the core
-clock's test mux bypasses the switch that they control.
+clock's test mux bypasses the switch that they control. From release 2.2
+the 116 spare flip-flops of section 5.4 are on the chains too, clocked
+through their islands' shift-only gates, and a fix keeps every spare that
+it uses on a chain of its new clock tree.
 
 8.1 RTL freeze
 --------------

@@ -22,6 +22,7 @@ PNR_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
   SDC_FILE=$(abspath $(PNR_SDC)) \
   LAYOUT_SDC=$(abspath $(PNR_SDC)) \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_hold.tcl \
   -o $(PNR_RESULTS)/1_2_yosys.v \
   -o $(PNR_RESULTS)/1_2_yosys.sdc
 

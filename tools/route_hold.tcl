@@ -1,0 +1,35 @@
+# ============================================================================
+# route_hold.tcl   Hold repair on the routed layout
+# ============================================================================
+
+# The repairs after the clock tree and after global routing see the clock
+# trees on estimated wires. Between two trees that only scan_clk joins, the
+# routed skew at the fast corner came out 0.14 ns wider than the global route
+# estimate (run r22), so hold is repaired once more on extracted wires before
+# the fillers go in. The route step drops the flow's margins, so config.mk hands
+# them over as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN.
+foreach name { ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN RCX_RULES } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "$name is not set"
+  }
+}
+
+# Fences before each legalization
+set ::fences_script [file join [file dirname [info script]] .. flow fences.tcl]
+if { [info procs detailed_placement_unfenced] eq "" } {
+  rename detailed_placement detailed_placement_unfenced
+  proc detailed_placement { args } {
+    source $::fences_script
+    detailed_placement_unfenced {*}$args
+  }
+}
+
+# Repair, route and extract
+repair_routed_timing \
+  -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+  -hold_margin  $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -skip_design
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -109,5 +109,14 @@ export POST_CTS_TCL           = $(FLOW_DIR)cts_post.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
 
+# Hold is repaired once more on the routed layout. The route step drops the
+# clock tree step's margins, so they are passed under names of their own.
+# The routed hold margin is 0.10 ns: the 0.060 ns target of sign-off, the
+# 0.021 ns by which sign-off's extraction reads below the flow's, and about
+# 0.02 ns to spare. A margin of 0.15 ns added 3,500 hold cells (+1.2% area)
+# on the release 2.1 layout for no gain that sign-off needs.
+export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTE_HOLD_MARGIN  = 0.10
+
 # Plain fill only: the kit's decap cells break rule M1.b beside routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

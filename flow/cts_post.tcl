@@ -536,9 +536,13 @@ set pads [pad_tap clk_core [list [get_ports clk_core]] $gaze_mean]
 puts [format "Balance: clk_core %.3f ns against the gaze registers' mean %.3f ns, %d delay cells" \
   [latest [list [get_ports clk_core]]] $gaze_mean $pads]
 
-# Hand-placed clock cells stay as they are through repair.
+# Hand-placed clock cells and the spare gates stay as they are through
+# repair.
 foreach inst [concat $::clock_cells $::clock_pads] {
   set_dont_touch [$inst getName]
+}
+foreach inst $::spare_gates {
+  $inst setDoNotTouch 1
 }
 
 # Delay cells in a channel join its fence.

@@ -6,6 +6,17 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
 
+# The spare islands' gates are dont_touch, which forbids moving their
+# clock pins to the new taps and tree buffers, so it is lifted until the
+# trees are built (cts_post.tcl).
+set ::spare_gates {}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 0
+    lappend ::spare_gates $inst
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock sources
 # ----------------------------------------------------------------------------
@@ -199,9 +210,13 @@ foreach inst [$block getInsts] {
     }
   }
   lassign [centre $loads] x y
+  $net setSigType CLOCK
+  # The spare islands' gates are fixed beside their two flip-flops.
+  if { [$inst isFixed] } {
+    continue
+  }
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
-  $net setSigType CLOCK
   incr gate_count
   set count [llength $loads]
   if { $count <= 4 } {

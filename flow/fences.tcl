@@ -99,6 +99,86 @@ proc candidate { inst } {
 }
 
 # ----------------------------------------------------------------------------
+# Cells that no longer serve their channel
+# ----------------------------------------------------------------------------
+
+# Repairs rewire cells after they joined a group, and a buffer that once
+# fed a channel's registers may come to drive only loads outside it. The
+# fence then holds it in the channel, up to a millimetre from its loads,
+# where a weak driver misses its slew limit. Such a buffer or inverter
+# leaves the group and goes to the mean position of its pins, and so does
+# one that fed only such cells.
+proc serves { inst group } {
+  foreach net [signal_nets $inst out] {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] != $inst && [$iterm isInputSignal] && [owner [$iterm getInst]] == $group } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc pin_centre { inst } {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach net [concat [signal_nets $inst in] [signal_nets $inst out]] {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] == $inst } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
+      incr count
+    }
+  }
+  if { !$count } {
+    return {}
+  }
+  return [list [expr { round(double($sum_x) / $count) }] [expr { round(double($sum_y) / $count) }]]
+}
+
+set released [dict create]
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach group [$block getGroups] {
+    if { ![regexp {^image_([ab])$} [$group getName] -> image] } {
+      continue
+    }
+    set pattern $::env(IMAGE_[string toupper $image]_CELLS)
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      if { ![regexp {_(buf|inv|dlygate)} [$master getName]] || [$inst isFixed] || ![$inst isPlaced]
+           || [string match $pattern [$inst getName]] || ![llength [signal_nets $inst out]] } {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] eq "CLOCK" } {
+          set clocked 1
+        }
+      }
+      if { $clocked || [serves $inst $group] } {
+        continue
+      }
+      $group removeInst $inst
+      dict set released $inst 1
+      set changed 1
+    }
+  }
+}
+dict for { inst - } $released {
+  set centre [pin_centre $inst]
+  if { [llength $centre] } {
+    $inst setLocation {*}$centre
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cells that serve one channel
 # ----------------------------------------------------------------------------
 
@@ -175,7 +255,7 @@ foreach region [$block getRegions] {
   set boxes [$region getBoundaries]
   foreach inst [$block getInsts] {
     if { [$inst getGroup] != "NULL" || [[$inst getMaster] isBlock]
-         || ![$inst isPlaced] || [$inst isFixed] } {
+         || ![$inst isPlaced] || [$inst isFixed] || [dict exists $released $inst] } {
       continue
     }
     lassign [$inst getLocation] x y
@@ -189,4 +269,4 @@ foreach region [$block getRegions] {
   }
 }
 
-puts "Fences: $count cells joined a channel's group"
+puts "Fences: $count cells joined a channel's group, [dict size $released] left one"

@@ -105,17 +105,80 @@ proc clock_root { inst } {
 }
 
 # ----------------------------------------------------------------------------
+# Spare island clocks
+# ----------------------------------------------------------------------------
+
+# Each island's shift-only gate takes the free clock that most of the 24
+# flip-flops nearest to it reach: the core clock, pclk or clk_smp. It joins
+# that root net before the clock trees are built, so that the tree of the
+# root reaches it like any other gate.
+set free_roots [dict create]
+foreach mux { u_core_mux u_apb_mux u_smp_mux } {
+  set inst [$block findInst u_clock_ctrl.$mux.u_cell]
+  if { $inst == "NULL" } {
+    error "clock multiplexer u_clock_ctrl.$mux not found"
+  }
+  dict set free_roots "[[[$inst findITerm X] getNet] getName]/0" [[$inst findITerm X] getNet]
+}
+
+set placed_flops {}
+set island_gates {}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    if { [string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+      lappend island_gates $inst
+    }
+    continue
+  }
+  if { [$inst findITerm SCD] != "NULL" && [[$inst getMaster] getName] != $::env(SCAN_LOCKUP_CELL) } {
+    set root [clock_root $inst]
+    if { [dict exists $free_roots $root] } {
+      lappend placed_flops [list {*}[$inst getLocation] $root]
+    }
+  }
+}
+set island_roots [dict create]
+foreach gate $island_gates {
+  if { [[$gate findITerm CLK] getNet] != "NULL" } {
+    error "[$gate getName] has a clock already"
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set near {}
+  foreach item $placed_flops {
+    lassign $item x y root
+    lappend near [list [expr { abs($x - $gate_x) + abs($y - $gate_y) }] $root]
+  }
+  set votes [dict create]
+  foreach item [lrange [lsort -integer -index 0 $near] 0 23] {
+    dict incr votes [lindex $item 1]
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  $gate setDoNotTouch 0
+  [$gate findITerm CLK] connect [dict get $free_roots $best]
+  $gate setDoNotTouch 1
+  dict incr island_roots $best
+}
+dict for { root count } $island_roots {
+  puts "Spare islands: $count gates on $root"
+}
+
+# ----------------------------------------------------------------------------
 # Scan flip-flops
 # ----------------------------------------------------------------------------
 
-# Spare flip-flops stay off the chains. Their inputs are tied low until an
-# ECO takes one into use and stitches it there.
+# Spare flip-flops go on the chains like the rest, in the tree of their
+# island's gate. They are dont_touch, which forbids new connections, so it
+# is lifted until the chains are stitched.
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SCD]
-  if { $scan_in == "NULL" || [[$inst getMaster] getName] == $::env(SCAN_LOCKUP_CELL)
-       || [string match spare_* [$inst getName]] } {
+  if { $scan_in == "NULL" || [[$inst getMaster] getName] == $::env(SCAN_LOCKUP_CELL) } {
     continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
   }
   if { [$scan_in getNet] != "NULL" } {
     error "[$inst getName] is stitched already"
@@ -283,10 +346,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   puts "Scan chain $chain: $length flip-flops, from $::scan_root([lindex $members 0]) to $::scan_root($previous)"
 }
 
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+
 # The port buffers are kept from removal, since setup repair would
 # otherwise merge them into the port nets and leave flip-flops on the ports.
 foreach buffer $port_buffers {
   $buffer setDoNotTouch 1
 }
 
-puts "Scan stitch: $total flip-flops in $chain_count chains, $lockups lockup latches"
+puts "Scan stitch: $total flip-flops in $chain_count chains, [llength $spare_flops] of them spare, $lockups lockup latches"

@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] geometry.tcl]
 # The flow sources this inside a procedure, so the values that the
 # procedures below read are made global.
 global island_rows island_width core_x0 core_y0 row_height site_width row_count \
-  obstacles free_sites
+  obstacles free_sites row_orient block db layout prefix tie_low tie_high spare_flop \
+  spare_gate tie_fanout spare_count spare_area islands scan_enable cover_limit
 
 # ----------------------------------------------------------------------------
 # Island grid and mix
@@ -24,6 +25,7 @@ set prefix         spare
 
 set spare_mix {
   sg13g2_sdfrbpq_1 2
+  sg13g2_slgcp_1   1
   sg13g2_mux2_1    1
   sg13g2_nand2_1   2
   sg13g2_nor2_1    2
@@ -34,11 +36,22 @@ set spare_mix {
   sg13g2_or2_1     1
   sg13g2_xor2_1    1
   sg13g2_buf_4     1
+  sg13g2_tielo     5
+  sg13g2_tiehi     1
 }
-# Every input of an island is tied to its low tie. The high tie drives
-# nothing until an ECO needs a constant one.
-set tie_low  sg13g2_tielo
-set tie_high sg13g2_tiehi
+set tie_low     sg13g2_tielo
+set tie_high    sg13g2_tiehi
+set spare_flop  sg13g2_sdfrbpq_1
+set spare_gate  sg13g2_slgcp_1
+set tie_fanout  8
+
+# Every register must lie within 320 um of an island's centre, measured
+# along the axes. Islands are added where the tiles leave a point of the
+# free rows or a fixed register farther than cover_limit. The points lie
+# every cover_step along every second row, so a register's centre is at
+# most about 9 um from one, and cover_limit keeps that much in hand.
+set cover_limit 310.0
+set cover_step  10.0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -54,12 +67,11 @@ set row_height [$site getHeight]
 # Cells are dealt widest first to the emptier row of the island.
 set cells {}
 dict for { master_name count } $spare_mix {
-  set short [regsub {^sg13g2_(.*)_[0-9]+$} $master_name {\1}]
+  set short [regsub {^sg13g2_(.*?)(_[0-9]+)?$} $master_name {\1}]
   for { set n 0 } { $n < $count } { incr n } {
     lappend cells [list $master_name ${short}_$n]
   }
 }
-lappend cells [list $tie_low tielo] [list $tie_high tiehi]
 
 foreach cell $cells {
   set master [$db findMaster [lindex $cell 0]]
@@ -276,8 +288,101 @@ proc find_window { tag target_x target_y x_low x_high y_low y_high } {
   return $best
 }
 
+# Cells, fixed (LOCKED, written as FIXED in DEF) and kept from repair.
+# Inputs share the low ties in turn, at most tie_fanout on each. The clock
+# gate's CLK stays open until the placement shows which free clock serves
+# the island's neighbours (scan_stitch.tcl).
+proc make_island { island tag island_x island_index } {
+  set low_nets {}
+  set high_net NULL
+  set gate_clock [odb::dbNet_create $::block ${::prefix}_${island}_gclk]
+  if { $gate_clock eq "NULL" } {
+    error "net ${::prefix}_${island}_gclk exists already"
+  }
+  $gate_clock setSigType CLOCK
+  set low_pins {}
+  set high_pins {}
+  set island_cells {}
+  foreach item $::layout {
+    lassign $item master_name suffix row offset
+    set name ${::prefix}_${island}_$suffix
+    if { [$::block findInst $name] ne "NULL" } {
+      error "instance $name exists already"
+    }
+    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+    set index [expr { $island_index + $row }]
+    $inst setOrient $::row_orient($index)
+    $inst setLocation [expr { $island_x + $offset }] [expr { $::core_y0 + $index * $::row_height }]
+    $inst setPlacementStatus LOCKED
+    if { $master_name eq $::tie_low } {
+      set net [odb::dbNet_create $::block ${name}_net]
+      [$inst findITerm L_LO] connect $net
+      lappend low_nets $net
+    } elseif { $master_name eq $::tie_high } {
+      set high_net [odb::dbNet_create $::block ${name}_net]
+      [$inst findITerm L_HI] connect $high_net
+    } elseif { $master_name eq $::spare_gate } {
+      [$inst findITerm GCLK] connect $gate_clock
+      [$inst findITerm SCE] connect $::scan_enable
+      lappend low_pins [$inst findITerm GATE]
+    } elseif { $master_name eq $::spare_flop } {
+      [$inst findITerm CLK] connect $gate_clock
+      [$inst findITerm SCE] connect $::scan_enable
+      lappend high_pins [$inst findITerm RESET_B]
+      lappend low_pins [$inst findITerm D]
+    } else {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend low_pins $iterm
+        }
+      }
+    }
+    lappend island_cells $inst
+    incr ::spare_count
+    set ::spare_area [expr { $::spare_area + [um [[$inst getMaster] getWidth]] * [um $::row_height] }]
+  }
+  if { [llength $low_pins] > $::tie_fanout * [llength $low_nets] || $high_net eq "NULL" } {
+    error "island $island: [llength $low_pins] low inputs for [llength $low_nets] ties"
+  }
+  set turn 0
+  foreach iterm $low_pins {
+    $iterm connect [lindex $low_nets [expr { $turn % [llength $low_nets] }]]
+    incr turn
+  }
+  foreach iterm $high_pins {
+    $iterm connect $high_net
+  }
+  foreach net [concat $low_nets [list $high_net]] {
+    $net setDoNotTouch 1
+  }
+  foreach inst $island_cells {
+    $inst setDoNotTouch 1
+  }
+
+  # The island's rows are taken.
+  for { set row 0 } { $row < $::island_rows } { incr row } {
+    set key [expr { $island_index + $row }],$tag
+    if { [info exists ::free_sites($key)] } {
+      set ::free_sites($key) [subtract $::free_sites($key) \
+        [list [list $island_x [expr { $island_x + $::island_width }]]]]
+    }
+  }
+  incr ::islands
+}
+
+proc island_centre { island_x island_index } {
+  return [list [expr { $island_x + $::island_width / 2.0 }] \
+    [expr { $::core_y0 + ($island_index + $::island_rows / 2.0) * $::row_height }]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if { $scan_enable eq "NULL" } {
+  error "scan_en has no net"
+}
+
 set tile_area [expr { $tile_width * $tile_height }]
 set islands 0
+set centres {}
 set spare_count 0
 set spare_area 0
 set skipped {}
@@ -313,41 +418,106 @@ foreach part [lsort -dictionary [array names part_area]] {
   }
   lassign $window distance island_x island_index
 
-  # Cells, fixed (LOCKED, written as FIXED in DEF) and kept from repair
-  set low_net [odb::dbNet_create $block ${prefix}_${island}_low]
-  if { $low_net eq "NULL" } {
-    error "net ${prefix}_${island}_low exists already"
-  }
-  foreach item $layout {
-    lassign $item master_name suffix row offset
-    set name ${prefix}_${island}_$suffix
-    if { [$block findInst $name] ne "NULL" } {
-      error "instance $name exists already"
-    }
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    set index [expr { $island_index + $row }]
-    $inst setOrient $row_orient($index)
-    $inst setLocation [expr { $island_x + $offset }] [expr { $core_y0 + $index * $row_height }]
-    $inst setPlacementStatus LOCKED
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm connect $low_net
-      }
-    }
-    if { $master_name eq $tie_low } {
-      [$inst findITerm L_LO] connect $low_net
-    }
-    $inst setDoNotTouch 1
-    incr spare_count
-    set spare_area [expr { $spare_area + [um [[$inst getMaster] getWidth]] * [um $row_height] }]
-  }
-  $low_net setDoNotTouch 1
-  incr islands
+  make_island $island $tag $island_x $island_index
+  lappend centres [island_centre $island_x $island_index]
 }
 
 if { [llength $skipped] } {
   error "no free window for the islands $skipped"
 }
-puts [format "Spares: %d islands of %d cells, %d cells, %.0f um2, tiles %d x %d of %.1f x %.1f um" \
-  $islands [llength $layout] $spare_count $spare_area $columns $tile_rows \
-  [um $tile_width] [um $tile_height]]
+set tile_islands $islands
+
+# ----------------------------------------------------------------------------
+# Distance rule
+# ----------------------------------------------------------------------------
+
+# Sample points every cover_step over the free rows, and the centres of the
+# fixed registers, each with the tag of the area that it lies in
+proc tag_at { x y } {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return [lindex [split [$region getName] _] end]
+      }
+    }
+  }
+  return ""
+}
+
+set step [dbu $cover_step]
+set row_step 2
+set points {}
+foreach key [array names free_sites] {
+  lassign [split $key ,] index tag
+  if { $index % $row_step } {
+    continue
+  }
+  set y [expr { $core_y0 + ($index + 0.5) * $row_height }]
+  foreach interval $free_sites($key) {
+    lassign $interval low high
+    for { set x $low } { $x < $high } { incr x $step } {
+      lappend points [list $x $y $tag]
+    }
+    lappend points [list $high $y $tag]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend points [list $x $y [tag_at $x $y]]
+  }
+}
+
+proc uncovered { points centres } {
+  set limit [dbu $::cover_limit]
+  set left {}
+  foreach point $points {
+    lassign $point x y
+    set covered 0
+    foreach centre $centres {
+      lassign $centre cx cy
+      if { abs($x - $cx) + abs($y - $cy) <= $limit } {
+        set covered 1
+        break
+      }
+    }
+    if { !$covered } {
+      lappend left $point
+    }
+  }
+  return $left
+}
+
+# The first point left over takes an island as near as its rows allow.
+set left [uncovered [lsort -real -index 0 [lsort -real -index 1 $points]] $centres]
+set added 0
+while { [llength $left] } {
+  lassign [lindex $left 0] x y tag
+  set window {}
+  foreach reach [list [dbu [expr { $cover_limit / 2 }]] [dbu $cover_limit]] {
+    set window [find_window $tag $x $y [expr { $x - $reach }] [expr { $x + $reach }] \
+      [expr { $y - $reach }] [expr { $y + $reach }]]
+    if { [llength $window] } {
+      break
+    }
+  }
+  if { ![llength $window] } {
+    error [format "no island window within %.0f um of (%.1f, %.1f)" $cover_limit [um $x] [um $y]]
+  }
+  lassign $window distance island_x island_index
+  make_island x$added$tag $tag $island_x $island_index
+  set centre [island_centre $island_x $island_index]
+  lappend centres $centre
+  puts [format "Spares: island x$added$tag at (%.1f, %.1f) for the point (%.1f, %.1f)" \
+    [um [lindex $centre 0]] [um [lindex $centre 1]] [um $x] [um $y]]
+  incr added
+  set left [uncovered $left [list $centre]]
+  if { $added > 20 } {
+    error "more than 20 islands added for the distance rule"
+  }
+}
+puts [format "Spares: %d islands of %d cells (%d by tile, %d for the distance rule), %d cells, %.0f um2,\
+  tiles %d x %d of %.1f x %.1f um" $islands [llength $layout] $tile_islands $added $spare_count $spare_area \
+  $columns $tile_rows [um $tile_width] [um $tile_height]]

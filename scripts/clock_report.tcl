@@ -224,40 +224,18 @@ foreach { tree clock } { core core clk_smp clk_smp } {
 
 # A register that no clock reaches would drop out of the figures above, so
 # the mode's registers are counted against those that the clocks reach.
-# Spare flip-flops whose clock pin is tied low are counted apart.
-proc idle_spare { pin } {
-  set name [get_full_name $pin]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [string last / $name]-1]]
-  if { $inst eq "NULL" || ![string match spare_* [$inst getName]] } {
-    return 0
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if { $net eq "NULL" } {
-    return 0
-  }
-  set driver [driver_of $net]
-  return [expr { $driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo" }]
-}
-
 if { [catch {
   set clocked [dict create]
   foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     dict set clocked [get_full_name $pin] 1
   }
   set unclocked {}
-  set spares 0
   foreach pin [all_registers -clock_pins] {
-    if { [dict exists $clocked [get_full_name $pin]] } {
-      continue
-    }
-    if { [idle_spare $pin] } {
-      incr spares
-    } else {
+    if { ![dict exists $clocked [get_full_name $pin]] } {
       lappend unclocked [get_full_name $pin]
     }
   }
-  puts "  registers: [dict size $clocked] clocked, [llength $unclocked] without a clock,\
-    $spares spare flip-flops with the clock tied low"
+  puts "  registers: [dict size $clocked] clocked, [llength $unclocked] without a clock"
   if { [llength $unclocked] } {
     unmeasured registers "[llength $unclocked] without a clock, first [lindex $unclocked 0]"
   }

@@ -18,8 +18,6 @@ CELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.li
 SRAM_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
                "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 CHAINS = 16
-SPARE = re.compile(r"^spare_")
-SPARE_TIED = ("CLK", "D", "SCD", "SCE", "RESET_B")
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s)]+)\s*\)")
@@ -88,14 +86,8 @@ def trace_chains(text):
             net = cells[name][1]["Q"]
         chains.append((flops, latches, invert))
 
-    # Spare flip-flops with every input on a low tie stay off the chains.
-    # One that an ECO has taken into use must be on a chain like the rest.
-    tie_low = {pins["L_LO"] for cell, pins in cells.values() if cell == "sg13g2_tielo" and "L_LO" in pins}
-    spares = [name for name, (cell, pins) in cells.items()
-              if cell.startswith("sg13g2_sdfrbp") and SPARE.match(name.lstrip("\\"))
-              and all(pins.get(pin) in tie_low for pin in SPARE_TIED)]
-    scan_flops = sum(1 for cell, _ in cells.values() if cell.startswith("sg13g2_sdfrbp")) - len(spares)
-    return chains, scan_flops, len(spares)
+    scan_flops = sum(1 for cell, _ in cells.values() if cell.startswith("sg13g2_sdfrbp"))
+    return chains, scan_flops
 
 
 # ----------------------------------------------------------------------------
@@ -139,7 +131,7 @@ def main():
     started = time.monotonic()
 
     text = netlist.read_text()
-    chains, scan_flops, spares = trace_chains(text)
+    chains, scan_flops = trace_chains(text)
     text, renamed = rename_clashes(text)
     (work / "netlist.v").write_text(text)
     if renamed:
@@ -177,7 +169,7 @@ def main():
         length, errors, verdict = results.get(index, (0, "-", "NO RESULT"))
         print(f"{index:>5}  {flops:>5}  {latches:>7}  {'yes' if invert else 'no':>8}  {errors:>6}  {verdict}")
     on_chains = sum(flops for flops, _, _ in chains)
-    print(f"scan flops {scan_flops}, on chains {on_chains}; spare flops tied low and off the chains {spares}")
+    print(f"scan flops {scan_flops}, on chains {on_chains}")
     print(f"build {built - started:.0f} s, shift {finished - built:.0f} s")
     for line in run.stdout.splitlines():
         if line.startswith("chain "):

@@ -151,7 +151,7 @@ gate-count: $(FINAL_DEF)
 SPARE_DEF ?= $(FINAL_DEF)
 
 spare-count: $(SPARE_DEF)
-	$(PYTHON) scripts/spare_count.py --def $(SPARE_DEF) --islands
+	$(PYTHON) scripts/spare_count.py --def $(SPARE_DEF) --islands --base
 
 # The load of the counter snapshots and the debug read data must not depend
 # on presetn between pclk edges (specification 2.4.1). NETLIST may name the

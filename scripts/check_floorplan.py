@@ -41,7 +41,6 @@ LOCKUP = re.compile(r"^sg13g2_dllrq")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 FIRST_STAGE = re.compile(r"(^|[./])stage1(\$|\[|$)")
 SPARE = re.compile(r"^spare_")
-TIE_LOW = ("sg13g2_tielo", "L_LO")
 
 
 PENDING_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
@@ -419,17 +418,7 @@ def main():
                  f"settings {low} to {high}, signal wires above Metal5: {stray}")
 
     # Scan chains
-    # Spare flip-flops whose scan pins are tied low stay off the chains.
-    tie_low = {net for net, terminals in design["nets"].items()
-               if any(components.get(inst, ("",))[0] == TIE_LOW[0] and pin == TIE_LOW[1] for inst, pin in terminals)}
-    pins_of = defaultdict(dict)
-    for net, terminals in design["nets"].items():
-        for inst, pin in terminals:
-            pins_of[inst][pin] = net
-    idle_spares = {n for n in spares if SCAN_FLOP.match(components[n][0])
-                   and pins_of[n].get("SCD") in tie_low and pins_of[n].get("SCE") in tie_low}
-    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c[0])} - idle_spares
-    print(f"INFO  spare flip-flops     {len(idle_spares)} with scan pins tied low, off the chains")
+    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c[0])}
     if args.unstitched:
         print("SKIP  scan chains         not stitched at this stage (--unstitched)")
     else:

@@ -12,7 +12,9 @@ class file, whose lines hold a class, a pattern of register names without
 bit indexes and the reason, separated by tabs. The script fails on an
 unparsed cell, a clock that it cannot trace, a flip-flop behind two gates,
 an ungated flip-flop of no class, and a class pattern that matches a gated
-one. Spare flip-flops (spare_*) whose clock is tied low are counted apart."""
+one. A spare flip-flop (spare_*) is counted apart while its clock comes
+straight from its own island's shift-only gate, whose GATE is tied low, and
+its D is tied. Such a gate drives at most four flip-flops."""
 
 import argparse
 import collections
@@ -63,6 +65,7 @@ keywords = {"module", "input", "output", "wire", "assign", "endmodule", "inout",
 cells = {}
 driver = {}
 tie_low = set()
+tie_nets = set()
 outputs = {"X", "Y", "Q", "Q_N", "GCLK", "Z"}
 for match in instance_pattern.finditer(body):
     master, name, connections = match.groups()
@@ -78,6 +81,8 @@ for match in instance_pattern.finditer(body):
             driver[net] = name
     if master == "sg13g2_tielo" and pins.get("L_LO"):
         tie_low.add(pins["L_LO"])
+    if master in ("sg13g2_tielo", "sg13g2_tiehi"):
+        tie_nets.update(net for net in pins.values() if net)
 if not cells:
     fail("no cell instances found")
 
@@ -119,10 +124,28 @@ def gates_of(name):
     fail(f"clock path of {name} does not end")
 
 
-# Spare flip-flops whose clock is tied low take no clock until an ECO uses
-# them, so they are listed apart. A spare in use is counted like the rest.
+# A spare flip-flop shifts in scan and holds in function. It is listed
+# apart only while its island's own gate, closed outside shift, clocks it
+# and its D is tied. A spare in use is counted like the rest.
+def island_of(name):
+    return name.split("_")[1] if name.startswith("spare_") and name.count("_") >= 2 else None
+
+
 def is_idle_spare(name, pins):
-    return name.startswith("spare_") and pins.get("CLK") in tie_low
+    if island_of(name) is None or pins.get("D") not in tie_nets:
+        return False
+    gate = driver.get(pins.get("CLK"))
+    if gate is None or island_of(gate) != island_of(name):
+        return False
+    master, gate_pins = cells[gate]
+    return is_gate(master) and gate_pins.get("GATE") in tie_low
+
+
+gate_loads = collections.Counter()
+for name, (master, pins) in cells.items():
+    source = driver.get(pins.get("CLK"))
+    if source is not None and is_gate(cells[source][0]) and island_of(source) is not None:
+        gate_loads[source] += 1
 
 
 counts = collections.defaultdict(collections.Counter)
@@ -219,6 +242,9 @@ if unclassed:
     errors.append(f"{len(unclassed)} ungated flip-flops of no class, first {unclassed[:5]}")
 for pattern, count in sorted(misclassed.items()):
     errors.append(f"class pattern {pattern} matches {count} gated flip-flops")
+crowded = sorted(gate for gate, count in gate_loads.items() if count > 4)
+if crowded:
+    errors.append(f"{len(crowded)} spare island gates drive more than 4 clock pins, first {crowded[0]}")
 if errors:
     for error in errors:
         print(f"GATE COUNT FAIL: {error}")

@@ -16,15 +16,19 @@ from collections import Counter, defaultdict
 
 SPARE = re.compile(r"^spare_([A-Za-z0-9]+)_")
 ISLAND_MIX = {
-    "sg13g2_sdfrbpq_1": 2, "sg13g2_mux2_1": 1, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
-    "sg13g2_inv_1": 2, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_and2_1": 1,
-    "sg13g2_or2_1": 1, "sg13g2_xor2_1": 1, "sg13g2_buf_4": 1, "sg13g2_tielo": 1, "sg13g2_tiehi": 1,
+    "sg13g2_sdfrbpq_1": 2, "sg13g2_slgcp_1": 1, "sg13g2_mux2_1": 1, "sg13g2_nand2_1": 2,
+    "sg13g2_nor2_1": 2, "sg13g2_inv_1": 2, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+    "sg13g2_and2_1": 1, "sg13g2_or2_1": 1, "sg13g2_xor2_1": 1, "sg13g2_buf_4": 1,
+    "sg13g2_tielo": 5, "sg13g2_tiehi": 1,
 }
 TIE_LOW = ("sg13g2_tielo", "L_LO")
 TIE_HIGH = ("sg13g2_tiehi", "L_HI")
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
+SPARE_GATE = "sg13g2_slgcp_1"
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[lh])")
-DISTANCE_LIMIT_UM = 300.0
+DISTANCE_LIMIT_UM = 320.0
+TIE_FANOUT = 8
+GATE_FANOUT = 4
 ISLAND_ROWS = 2
 
 
@@ -92,11 +96,13 @@ def read_def(path):
             components[name.replace("\\", "")] = (master, None, None, "UNPLACED")
 
     pins_of = defaultdict(dict)
+    members = defaultdict(list)
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section(text, "NETS"), re.M | re.S):
         name, rest = match.groups()
         body = rest.split("+", 1)[0]
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body):
             pins_of[inst.replace("\\", "")][pin] = name.replace("\\", "")
+            members[name.replace("\\", "")].append((inst.replace("\\", ""), pin))
 
     regions = {}
     try:
@@ -108,7 +114,7 @@ def read_def(path):
         points = [(float(x) / scale, float(y) / scale)
                   for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)]
         regions[name] = list(zip(points[0::2], points[1::2]))
-    return components, pins_of, regions
+    return components, pins_of, members, regions
 
 
 # ----------------------------------------------------------------------------
@@ -120,6 +126,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--lef", nargs="*", help="LEF files with the cells and macros")
     parser.add_argument("--islands", action="store_true", help="print one line per island")
+    parser.add_argument("--base", action="store_true", help="fail on a spare cell in use")
     args = parser.parse_args()
 
     if args.lef:
@@ -130,7 +137,7 @@ def main():
         sram = os.path.join(kit, "sg13g2_sram", "lef")
         lefs += sorted(os.path.join(sram, name) for name in os.listdir(sram) if name.endswith(".lef"))
     sizes, blocks, inputs, outputs = read_lef(lefs)
-    components, pins_of, regions = read_def(args.def_file)
+    components, pins_of, nets, regions = read_def(args.def_file)
 
     unplaced = [name for name, c in components.items() if c[3] == "UNPLACED"]
     if unplaced:
@@ -173,14 +180,16 @@ def main():
     errors = []
     by_type = Counter()
     by_region = defaultdict(Counter)
-    flops = []
+    centres = []
     rows = []
+    in_use = []
     for island, cells in sorted(islands.items()):
         mix = Counter(c[0] for c in cells.values())
         by_type.update(mix)
         points = [centre(c) for c in cells.values()]
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
+        centres.append((island, x, y))
         region = region_of(x, y)
         by_region[region]["islands"] += 1
         by_region[region]["cells"] += len(cells)
@@ -200,45 +209,71 @@ def main():
         if height > ISLAND_ROWS * row_height + 1e-3:
             errors.append(f"island {island}: {height:.2f} um high, more than {ISLAND_ROWS} rows")
 
-        # Every input on the island's low tie, and no output driving a net
-        ties = [name for name, c in cells.items() if c[0] == TIE_LOW[0]]
-        low = pins_of.get(ties[0], {}).get(TIE_LOW[1]) if ties else None
-        if low is None:
-            errors.append(f"island {island}: no low tie with a net")
+        # Ties of the island and their loads
+        low = {pins_of.get(name, {}).get(TIE_LOW[1]) for name, c in cells.items() if c[0] == TIE_LOW[0]} - {None}
+        high = {pins_of.get(name, {}).get(TIE_HIGH[1]) for name, c in cells.items() if c[0] == TIE_HIGH[0]} - {None}
+        for net in low | high:
+            loads = len(nets[net]) - 1
+            if loads > TIE_FANOUT:
+                errors.append(f"island {island}: tie net {net} has {loads} loads (at most {TIE_FANOUT})")
+        gates = [name for name, c in cells.items() if c[0] == SPARE_GATE]
+        gate_clock = pins_of.get(gates[0], {}).get("GCLK") if gates else None
+        gate_ok = bool(gates) and pins_of.get(gates[0], {}).get("GATE") in low
+        if gates:
+            gate_pins = pins_of.get(gates[0], {})
+            if gate_pins.get("CLK") is None or gate_pins.get("CLK") in low | high:
+                errors.append(f"{gates[0]}: CLK has no clock")
+            if gate_pins.get("SCE") is None or gate_pins.get("SCE") in low | high:
+                errors.append(f"{gates[0]}: SCE is not on the scan enable")
+            clock_pins = [p for p in nets.get(gate_clock, []) if p[0] != gates[0]]
+            if len(clock_pins) > GATE_FANOUT:
+                errors.append(f"{gates[0]}: drives {len(clock_pins)} clock pins (at most {GATE_FANOUT})")
+
+        # A flip-flop is spare while its island's closed gate clocks it and
+        # its D is tied. Other cells are spare while every input is tied.
         free_flops = 0
-        for name, component in cells.items():
+        for name, component in sorted(cells.items()):
             master = component[0]
             pins = pins_of.get(name, {})
-            untied = sorted(pin for pin in inputs[master] if pins.get(pin) != low)
-            driving = sorted(pin for pin in outputs[master] if pin in pins and (master, pin) != TIE_LOW)
-            if untied:
-                errors.append(f"{name}: inputs {untied} not on the island's low tie")
-            if driving:
-                errors.append(f"{name}: outputs {driving} drive a net")
-            if master == SPARE_FLOP and not untied:
-                flops.append(centre(component))
-                free_flops += 1
+            if master in (TIE_LOW[0], TIE_HIGH[0]):
+                continue
+            if master == SPARE_FLOP:
+                spare = gate_ok and pins.get("CLK") == gate_clock and pins.get("D") in low | high
+                if spare and pins.get("RESET_B") not in high:
+                    errors.append(f"{name}: RESET_B not on the island's high tie")
+                if spare and (pins.get("SCE") is None or pins.get("SCE") in low | high):
+                    errors.append(f"{name}: SCE is not on the scan enable")
+                free_flops += spare
+            elif master == SPARE_GATE:
+                spare = gate_ok
+            else:
+                spare = all(pins.get(pin) in low for pin in inputs[master])
+                driving = sorted(pin for pin in outputs[master] if pin in pins)
+                if spare and driving:
+                    errors.append(f"{name}: outputs {driving} drive a net while its inputs are tied")
+            if not spare:
+                in_use.append(name)
         rows.append((island, region, len(cells), free_flops, x, y, width, height))
 
-    # Distance from every register of the design to the nearest spare
-    # flip-flop that is still tied off
+    if args.base and in_use:
+        errors.append(f"{len(in_use)} spare cells in use on the base, first {in_use[0]}")
+
+    # Distance along the axes from every register of the design to the
+    # nearest island centre
     registers = [(name, centre(c)) for name, c in components.items()
                  if REGISTER.match(c[0]) and not SPARE.match(name)]
     if not registers:
         fail("no registers found")
-    if not flops:
-        fail("no free spare flip-flop")
-    worst = (0.0, None, 0.0)
-    worst_manhattan = 0.0
+    worst = (0.0, None, None)
+    far = 0
     for name, (x, y) in registers:
-        nearest = min(math.hypot(x - fx, y - fy) for fx, fy in flops)
-        manhattan = min(abs(x - fx) + abs(y - fy) for fx, fy in flops)
-        worst_manhattan = max(worst_manhattan, manhattan)
-        if nearest > worst[0]:
-            worst = (nearest, name, manhattan)
+        island, distance = min(((i, abs(x - cx) + abs(y - cy)) for i, cx, cy in centres), key=lambda item: item[1])
+        far += distance > DISTANCE_LIMIT_UM
+        if distance > worst[0]:
+            worst = (distance, name, island)
     if worst[0] > DISTANCE_LIMIT_UM:
-        errors.append(f"register {worst[1]} lies {worst[0]:.1f} um from the nearest spare flip-flop "
-                      f"(limit {DISTANCE_LIMIT_UM:.0f} um)")
+        errors.append(f"{far} registers lie more than {DISTANCE_LIMIT_UM:.0f} um from an island centre, "
+                      f"worst {worst[1]} at {worst[0]:.1f} um")
 
     # Report
     if args.islands:
@@ -257,10 +292,11 @@ def main():
     for region, counts in sorted(by_region.items()):
         print(f"{region:<12} {counts['islands']:>7} {counts['cells']:>6} {counts['area']:>11.1f}")
     print()
-    print(f"registers {len(registers)}, free spare flip-flops {len(flops)} in {len(islands)} islands")
-    print(f"worst distance to a spare flip-flop {worst[0]:.1f} um ({worst[1]}), "
-          f"{worst[2]:.1f} um along the axes (worst along the axes {worst_manhattan:.1f} um), "
+    print(f"registers {len(registers)}, spare flip-flops {sum(r[3] for r in rows)} in {len(islands)} islands, "
+          f"spare cells in use {len(in_use)}")
+    print(f"worst distance to an island centre {worst[0]:.1f} um along the axes ({worst[1]}, island {worst[2]}), "
           f"limit {DISTANCE_LIMIT_UM:.0f} um")
+    print("dont_touch is not written in DEF and is not checked here")
     for error in errors[:20]:
         print(f"SPARE COUNT FAIL: {error}")
     if len(errors) > 20:

@@ -344,9 +344,14 @@ foreach iterm [$root getITerms] {
         }
       }
     }
-    if { $region eq "south" && [dict exists $deep_gates $name] } {
+    # The island gates spread over the whole south band. On the south tap
+    # they made a tree 1 ns longer than its registers need, which every
+    # other branch was then delayed to meet, so they join the gate taps,
+    # whose trees span the band already.
+    set spare [string match spare_* $name]
+    if { $region eq "south" && ([dict exists $deep_gates $name] || $spare) } {
       set region gates_[expr { $x < $root_x ? "west" : "east" }]
-    } elseif { $region eq "corridor" && [dict exists $deep_gates $name] } {
+    } elseif { $region eq "corridor" && ([dict exists $deep_gates $name] || $spare) } {
       set region gates_corridor
     }
     dict lappend groups $region $iterm

@@ -106,8 +106,9 @@ proc candidate { inst } {
 # fed a channel's registers may come to drive only loads outside it. The
 # fence then holds it in the channel, up to a millimetre from its loads,
 # where a weak driver misses its slew limit. Such a buffer or inverter
-# leaves the group and goes to the mean position of its pins, and so does
-# one that fed only such cells.
+# leaves the group, and so does one that fed only such cells. It keeps its
+# place, which repair chose, and legalization moves it just outside the
+# fence.
 proc serves { inst group } {
   foreach net [signal_nets $inst out] {
     foreach iterm [$net getITerms] {
@@ -117,27 +118,6 @@ proc serves { inst group } {
     }
   }
   return 0
-}
-
-proc pin_centre { inst } {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach net [concat [signal_nets $inst in] [signal_nets $inst out]] {
-    foreach iterm [$net getITerms] {
-      if { [$iterm getInst] == $inst } {
-        continue
-      }
-      set box [$iterm getBBox]
-      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
-      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
-      incr count
-    }
-  }
-  if { !$count } {
-    return {}
-  }
-  return [list [expr { round(double($sum_x) / $count) }] [expr { round(double($sum_y) / $count) }]]
 }
 
 set released [dict create]
@@ -169,12 +149,6 @@ while { $changed } {
       dict set released $inst 1
       set changed 1
     }
-  }
-}
-dict for { inst - } $released {
-  set centre [pin_centre $inst]
-  if { [llength $centre] } {
-    $inst setLocation {*}$centre
   }
 }
 

@@ -99,6 +99,60 @@ proc candidate { inst } {
 }
 
 # ----------------------------------------------------------------------------
+# Cells that no longer serve their channel
+# ----------------------------------------------------------------------------
+
+# Repairs rewire cells after they joined a group, and a buffer that once
+# fed a channel's registers may come to drive only loads outside it. The
+# fence then holds it in the channel, up to a millimetre from its loads,
+# where a weak driver misses its slew limit. Such a buffer or inverter
+# leaves the group, and so does one that fed only such cells. It keeps its
+# place, which repair chose, and legalization moves it just outside the
+# fence.
+proc serves { inst group } {
+  foreach net [signal_nets $inst out] {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] != $inst && [$iterm isInputSignal] && [owner [$iterm getInst]] == $group } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set released [dict create]
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach group [$block getGroups] {
+    if { ![regexp {^image_([ab])$} [$group getName] -> image] } {
+      continue
+    }
+    set pattern $::env(IMAGE_[string toupper $image]_CELLS)
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      if { ![regexp {_(buf|inv|dlygate)} [$master getName]] || [$inst isFixed] || ![$inst isPlaced]
+           || [string match $pattern [$inst getName]] || ![llength [signal_nets $inst out]] } {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] eq "CLOCK" } {
+          set clocked 1
+        }
+      }
+      if { $clocked || [serves $inst $group] } {
+        continue
+      }
+      $group removeInst $inst
+      dict set released $inst 1
+      set changed 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cells that serve one channel
 # ----------------------------------------------------------------------------
 
@@ -175,7 +229,7 @@ foreach region [$block getRegions] {
   set boxes [$region getBoundaries]
   foreach inst [$block getInsts] {
     if { [$inst getGroup] != "NULL" || [[$inst getMaster] isBlock]
-         || ![$inst isPlaced] || [$inst isFixed] } {
+         || ![$inst isPlaced] || [$inst isFixed] || [dict exists $released $inst] } {
       continue
     }
     lassign [$inst getLocation] x y
@@ -189,4 +243,4 @@ foreach region [$block getRegions] {
   }
 }
 
-puts "Fences: $count cells joined a channel's group"
+puts "Fences: $count cells joined a channel's group, [dict size $released] left one"

@@ -24,12 +24,15 @@ if { [info procs detailed_placement_unfenced] eq "" } {
   }
 }
 
-# Repair, route and extract
+# Repair, route and extract. Slew and capacitance limits are repaired too:
+# on the layout with spare islands routing left 46 pins over their limits
+# (long read-mux and memory read-data nets that went round congestion), and
+# a round that closes setup only left 12 slew and 4 capacitance violations.
 repair_routed_timing \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -hold_margin  $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -skip_design
+  -more_rounds
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

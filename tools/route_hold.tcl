@@ -28,10 +28,13 @@ if { [info procs detailed_placement_unfenced] eq "" } {
 # on the layout with spare islands routing left 46 pins over their limits
 # (long read-mux and memory read-data nets that went round congestion), and
 # a round that closes setup only left 12 slew and 4 capacitance violations.
+# The design repair aims 20% inside the limits, because a rerouted net came
+# out up to 7% past a limit that its repair had just met.
 repair_routed_timing \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -hold_margin  $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args  [list -slew_margin 20 -cap_margin 20] \
   -more_rounds
 
 report_worst_slack -max -digits 3

@@ -10,6 +10,7 @@ PYTHON    ?= python3
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 FINAL_DEF  := $(PNR_RESULTS)/6_final.def

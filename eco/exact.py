@@ -308,10 +308,3 @@ class Mapper:
                     return gates + [(label, master, connection)], label
         self.failed.add(key)
         return None
-
-    def build(self, target, signals, stock):
-        for budget in range(self.budget + 1):
-            found = self.solve(target, signals, stock, budget)
-            if found is not None:
-                return found
-        return None

@@ -408,11 +408,11 @@ def nearest_net(layout, nets, place):
     return min(sorted(nets), key=lambda net: distance(driver_place(net), place))
 
 
-def same_function(layout, new, cells, functions, values, net, near, exclude=()):
+def same_function(layout, new, cells, functions, values, net):
     """Database nets with exactly the function of a net of the new netlist"""
     key = values["new"][net]
     candidates = [other for other, value in values["layout"].items()
-                  if value == key and other not in exclude and layout.driver.get(other)
+                  if value == key and layout.driver.get(other)
                   and layout.driver[other][0] is not None
                   and not layout.driver[other][0].startswith("spare_")]
     variables = exact.support(new, cells, net)
@@ -453,7 +453,7 @@ def map_group(group, members, new_registers, targets, island, layout, new, cells
         if pin != "RESET_B":
             continue
         inst = reg_inst[register]
-        found = same_function(layout, new, cells, functions, values, net, layout.place[inst][:2])
+        found = same_function(layout, new, cells, functions, values, net)
         if not found:
             say("  no database net has the function of %s/%s" % (register, pin))
             sys.exit(1)

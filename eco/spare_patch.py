@@ -616,6 +616,9 @@ def map_group(group, members, new_registers, targets, island, layout, new, cells
                     continue
                 if signal == "<tie high>":
                     if tie_high_net is None:
+                        # The base may tie the spare flip-flops' resets to it already
+                        tie_high_net = layout.insts[island.tie_high][1].get("L_HI")
+                    if tie_high_net is None:
                         tie_high_net = "%s_high" % island.tie_high.rsplit("_", 1)[0]
                         patch.connect(island.tie_high, "L_HI", tie_high_net, "constant one")
                     net = tie_high_net

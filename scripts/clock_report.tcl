@@ -151,13 +151,33 @@ if { [catch {
 # invert, so a rising-edge sink takes the rising arrival and a falling-edge
 # one the falling arrival less half the period. An inverted branch
 # therefore shows as half a period too late.
+# An idle spare flip-flop is clocked only in shift, through its island's
+# shift-only gate, whose enable is tied low. It is counted apart, and only
+# while that gate drives its clock pin.
+proc idle_spare { pin } {
+  if { ![string match spare_* [get_full_name $pin]] } {
+    return 0
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    if { [string match spare_*_slgcp_*/GCLK [get_full_name $driver]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc sink_latencies { clock } {
   set source_clock [get_clocks $clock]
   set half [expr { [get_property $source_clock period] / 2.0 }]
   set found [dict create]
+  set ::idle_spares($clock) 0
   foreach { edge pins } [list rise [all_registers -rise_clock $clock -clock_pins] \
                               fall [all_registers -fall_clock $clock -clock_pins]] {
     foreach pin $pins {
+      if { [idle_spare $pin] } {
+        incr ::idle_spares($clock)
+        continue
+      }
       set arrival [get_property $pin arrival_max_$edge]
       if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
         error "no $edge arrival of $clock at [get_full_name $pin]"
@@ -208,6 +228,7 @@ foreach { tree clock } { core core clk_smp clk_smp } {
     dict set trees $tree $latencies
     row "$tree (from [expr { $tree eq "core" ? ($mode eq "full" ? "clk_hi" : "clk_lo") : "clk_smp" }])" \
       $count $low $high $mean $skew
+    puts "    idle spare flip-flops behind their island gate, not counted: $::idle_spares($clock)"
     if { $corner eq "slow" } {
       set prefix [expr { $tree eq "core" ? "core" : "smp" }]
       if { $high > $limit(${prefix}_latency) } {

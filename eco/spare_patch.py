@@ -134,14 +134,19 @@ def is_scan_flop(layout, name):
     return "SCD" in pins and "CLK" in pins and not name.startswith("spare_")
 
 
-def scan_successor(layout, net):
-    """The load of a flip-flop's output net that continues its chain"""
+def scan_successor(layout, net, depth=0):
+    """The load of a flip-flop's output net that continues its chain. The
+    routed repair puts hold buffers and delay cells into chain links, so the
+    load may be a buffer whose output leads on to the next scan input."""
     for inst, pin in layout.loads.get(net, []):
         if pin == "SCD":
             return inst, pin
         master = layout.insts[inst][0]
         if inst.startswith(("scan_lockup_", "scan_out_buffer_")):
             return inst, pin
+        if depth < 8 and master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
+            if scan_successor(layout, layout.insts[inst][1].get("X"), depth + 1) is not None:
+                return inst, pin
     return None
 
 

@@ -647,10 +647,9 @@ cases are listed in the following table, with B1 and B6 first.
      - The request and the acknowledge synchronizer are reset only at
        power-up, and only a request raised since the last presetn (live)
        gives done (specification 2.4.1).
-     - planned: debug_cut of the reset testbench (make reset-bench) on the
-       RTL and the netlists, which fails on release 2.1; make
-       reset-faults; the RTL assertions on done and request; a
-       presetn-cut debug read on the ECO netlist
+     - debug_cut of the reset testbench: fails on the 2.1 RTL (32 of 114
+       phases, make reset-faults) and passes on the patched RTL, its
+       synthesized netlist and the ECO's routed netlist (run r25)
    * - B6
      - presetn falling at the pclk edge where a counter snapshot arrives
        could drop the snapshot's load enable between edges and load part
@@ -658,9 +657,9 @@ cases are listed in the following table, with B1 and B6 first.
      - M
      - The same change: the load enable (request AND acknowledge seen) and
        the snapshot gate's enable hold no presetn term.
-     - planned: snapshot_cut of the reset testbench, which fails on
-       release 2.1; the load-enable netlist check of case C6 on the
-       synthesized, final and ECO netlists
+     - snapshot_cut fails on the 2.1 RTL (14 of 58 pulses) and passes on
+       the patched RTL; make load-enable-check fails on the 2.1 netlists
+       and passes on the patched and ECO netlists (run r25)
    * - C1
      - A bin read whose acknowledge is first seen in the pclk cycle in
        which rst_n falls ends without error with data 0 or a mix of bits,
@@ -681,8 +680,9 @@ cases are listed in the following table, with B1 and B6 first.
        scan_en) on the free clock of its region, which clocks its two
        flip-flops, and these are stitched into the chains (specification
        5.4.1, 8). The gates add at most 0.11 mW in FULL.
-     - planned: the scan shift simulation through every chain, and the
-       chain check, on the 2.2 base
+     - scan shift PASS through 16 chains (16,268 flip-flops) and the chain
+       check on the base (run r24) and the ECO (run r25); sign-off's
+       constrained check finds 72 scan inputs after spares untimed (open)
    * - C3
      - The gate count and scan coverage left out cells by the name
        spare_*, so a spare put to use and wrongly clocked or never
@@ -724,8 +724,9 @@ cases are listed in the following table, with B1 and B6 first.
      - A script traces the D-side and clock-gate enable cones of every
        snapshot and bridge read data register and fails if a flip-flop in
        either is reset by apb_rst_n (specification 7.3).
-     - planned: scripts/load_enable_resets.py in CI, seen to fail on the
-       netlists of release 2.1 and to pass on the ECO netlist
+     - make load-enable-check: fails on the 2.1 synthesized and routed
+       netlists and on planted changes, passes on the ECO netlist (r25);
+       not yet in CI
    * - C7
      - presetn resets DEBUG_ADDR, so a cut bin read can capture its index
        while software writes it, with a metastable index and bank enable
@@ -775,20 +776,22 @@ cases are listed in the following table, with B1 and B6 first.
      - The assertion is defined on the sampled reset: a rising request
        needs apb_rst_n high and the acknowledge low at the edge before
        (specification 7.3).
-     - planned: the RTL assertions in the reset testbench, seen to fail
-       once on a copy with taken = start
+     - psel_through_reset, request_cuts and request_resets of the reset
+       testbench fail on a copy with taken = start, on the assertion and a
+       port check
    * - C12
      - The 2.2 run left out eight cases and named no testbench.
      - M
      - The reset testbench carries the runs, and specification 7.3 lists
        the cases. A case it cannot carry is listed as not run.
-     - planned: the reset testbench on the RTL and the netlists
+     - the reset testbench's 11 runs on the RTL, the patched RTL and its
+       netlists; cases not run are listed in its notes
    * - C13
      - An access set up inside presetn takes one wait state after release,
        which the interface did not give.
      - M
      - Interface 3.3 gives the case for every address.
-     - planned: reset testbench, apb_psel raised inside presetn
+     - psel_through_reset of the reset testbench
    * - C14
      - The 320 um distance rule was not derived, guaranteed one island per
        register rather than per instance, and the rule of a buffer on
@@ -830,8 +833,8 @@ cases are listed in the following table, with B1 and B6 first.
      - M
      - The floorplan check counts islands and cells, fixed and dont_touch
        status, tie loads and the distance rule (specification 7.3).
-     - planned: the floorplan check in CI, seen to fail with one island
-       removed
+     - make spare-count in CI, seen to fail with an island removed, an
+       input untied, a cell not fixed and a tie over 8 loads (run r24)
    * - C19
      - The 0.07 point left under the utilization bar could be lost to a
        resynthesis of the changed RTL, and then the LEF would change.

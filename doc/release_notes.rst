@@ -333,3 +333,28 @@ ns inside on sign-off's. The flow's setup margin of 0.45 ns is not the
 0.54 ns that the correlation at global routing implies. The kit's DRC with its extra rules had
 not finished on the release layout when the release was recorded (run r22,
 section 7).
+
+8 Release 2.2 (not released)
+============================
+
+Release 2.2 keeps the RTL of release 2.1 as a base with 60 spare-cell
+islands and fixes review cases B1 and B6 by a metal-only ECO on those
+spares (*Cabourg-ET block specification*, sections 2.4.1 and 5.4). It is
+not signed off, and release 2.1 stays the release for integration.
+
+8.1 State
+---------
+
+* The reset testbench (tb/reset) shows B1 and B6 failing on the 2.1 RTL and
+  passing on the patched RTL and on the ECO's routed netlist. It also found
+  two faults of the front end's side register (design review, cases F1 and
+  F2). F1 is open.
+* The base (run r24) fails sign-off on 7 slew and capacitance pins and on
+  72 scan inputs after spare flip-flops that no mode times. Its setup in
+  FULL is +0.163 ns and its core insertion 3.057 ns, both short of the
+  specification. Hold is +0.086 ns in every mode, which closes the shift
+  hold that release 2.1 missed.
+* The ECO (run r25) adds, removes and moves no cell and is proved
+  equivalent to the patched RTL. Its whole sign-off was not run.
+* The software workaround for B1 (section 5.3) still applies to every
+  released layout.

@@ -57,4 +57,7 @@ for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
    r21  242a9ce   2      sign-off      +0.402 / 0          +0.056  .         0    2.241
    r22  242a9ce   2      release 2.1   +0.402 / 0          +0.056  .         0    2.241
    r22  trial     2      margin trial  +0.234 / 0          +0.078  .         .    2.264
+   r23  242a9ce   2      extra DRC     .                   .       .         .    .
+   r24  c03ca9e   2      base 2.2      +0.163 / 0          +0.086  2,191     0    .
+   r25  eco22     2      ECO 2.2       .                   .       2,191     0    .
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========

@@ -58,9 +58,10 @@ setup and 46 pins at or over their limits, which its repair brought to
 2 Sign-off
 ==========
 
-The sign-off's report lines of trial 4 were these when this record was
-written (the lock check, passed, is left out). The mutants check, the
-goals and the record were still running:
+The sign-off's report lines of trial 4 were these (the lock check, passed,
+is left out). The run took 6,026 s. It wrote its figures to
+runs/signoff.csv, but the run failed, so the file keeps the figures of
+release 2.1's sign-off:
 
 ::
 
@@ -92,6 +93,12 @@ goals and the record were still running:
    PASS  routing      6 of 6 items passed, 4620 s
    PASS  ir           2 of 2 items passed, 4661 s
    PASS  drc          3 of 3 items passed, 5242 s
+   PASS  mutants      2 of 2 items passed, 6026 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cabourg_et (not signed off): 28 passed; failed: electrical, constrained; not applicable: rebuilt, levels, faults, record
 
 Slack by mode at sign-off is given in the following table.
 

@@ -159,6 +159,9 @@ taps in trial 2.
 4 Open
 ======
 
+The misses below stand in signoff/pending, a row each, so that CI's early
+run on the base reports them without failing.
+
 * Sign-off fails on 7 pins of slew and capacitance limits. The fix is a
   scripted repair of the last violations on the routed database, which was
   not made.

@@ -38,8 +38,7 @@ The parts, their rules and their outcome are given in the following table
    extra1   LU.a                                           2,302      0         ended
    extra2   LU.d                                           3,647      0         ended
    extra3   LU.d1                                          3,208      0         ended
-   extra4   LU.c, LU.c1                                    .          .         still running after 5 h 10
-                                                                                min when recorded
+   extra4   LU.c, LU.c1                                    20,470     0         ended (5 h 41 min)
    extra5   metal slots, fill and V*.b1/c1 rules           1,614      0         ended
    =======  =============================================  =========  ========  ============================
 
@@ -92,8 +91,9 @@ layout run, two simulations, a sign-off check of another layout and
 these timing windows shared the machine with the DRC. The run was started
 with a lowered priority against that killer so that it would be the one
 stopped. The DRC therefore has no verdict on release 2.1 again, and part 0
-has never ended on a release layout. Part 4 was still running when this
-record was written, in a run that will end with part 0 as a check that
-could not run. The peak memory of the run was about 22 GB: four KLayout
+has never ended on a release layout. Part 4 ended clean after 20,470 s, the
+first time it has ended on a release layout. The run ended after 21,768 s
+with the drc check in error on part 0 (``klayout exited with -9``), 2 of
+its 3 items passed. The peak memory of the run was about 22 GB: four KLayout
 parts of 3.6 to 5.2 GB and the sign-off process of 4.8 GB. The next
 attempt must run alone, with no other run beside it.

@@ -15,14 +15,7 @@ foreach name { ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN RCX_RULES } {
 }
 
 # Fences before each legalization
-set ::fences_script [file join [file dirname [info script]] .. flow fences.tcl]
-if { [info procs detailed_placement_unfenced] eq "" } {
-  rename detailed_placement detailed_placement_unfenced
-  proc detailed_placement { args } {
-    source $::fences_script
-    detailed_placement_unfenced {*}$args
-  }
-}
+source [file join [file dirname [info script]] .. flow fenced_placement.tcl]
 
 # Repair, route and extract. Slew and capacitance limits are repaired too:
 # on the layout with spare islands routing left 46 pins over their limits

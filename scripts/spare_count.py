@@ -10,6 +10,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from check_floorplan import section
+
 # ----------------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------------
@@ -68,13 +70,6 @@ def read_lef(paths):
                 elif words[0] == "END" and words[1:2] == [macro]:
                     macro = None
     return sizes, blocks, inputs, outputs
-
-
-def section(text, name):
-    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
-    if not match:
-        raise ValueError(f"DEF has no {name} section")
-    return match.group(1)
 
 
 def read_def(path):

@@ -476,31 +476,33 @@ module apb_regs
   status_snapshot #(
     .WIDTH ($bits(smp_stats_t))
   ) u_smp_snapshot (
-    .pclk       (pclk),
-    .apb_rst_n  (apb_rst_n),
-    .copy_rst_n (apb_block_rst_n),
-    .start      (op_start && setup_op == OP_SAMPLES),
-    .cancel     (access_cancel),
-    .done       (smp_snapshot_done),
-    .snapshot   (smp_snapshot),
-    .dst_clk    (smp_clk),
-    .dst_rst_n  (smp_rst_n),
-    .counters   (smp_stats)
+    .pclk        (pclk),
+    .apb_rst_n   (apb_rst_n),
+    .power_rst_n (apb_power_rst_n),
+    .copy_rst_n  (apb_block_rst_n),
+    .start       (op_start && setup_op == OP_SAMPLES),
+    .cancel      (access_cancel),
+    .done        (smp_snapshot_done),
+    .snapshot    (smp_snapshot),
+    .dst_clk     (smp_clk),
+    .dst_rst_n   (smp_rst_n),
+    .counters    (smp_stats)
   );
 
   status_snapshot #(
     .WIDTH ($bits(core_stats_t))
   ) u_core_snapshot (
-    .pclk       (pclk),
-    .apb_rst_n  (apb_rst_n),
-    .copy_rst_n (apb_block_rst_n),
-    .start      (op_start && setup_op == OP_FRAMES),
-    .cancel     (access_cancel),
-    .done       (core_snapshot_done),
-    .snapshot   (core_snapshot),
-    .dst_clk    (core_clk),
-    .dst_rst_n  (core_rst_n),
-    .counters   (core_stats)
+    .pclk        (pclk),
+    .apb_rst_n   (apb_rst_n),
+    .power_rst_n (apb_power_rst_n),
+    .copy_rst_n  (apb_block_rst_n),
+    .start       (op_start && setup_op == OP_FRAMES),
+    .cancel      (access_cancel),
+    .done        (core_snapshot_done),
+    .snapshot    (core_snapshot),
+    .dst_clk     (core_clk),
+    .dst_rst_n   (core_rst_n),
+    .counters    (core_stats)
   );
 
   // --------------------------------------------------------------------------
@@ -515,37 +517,39 @@ module apb_regs
   debug_bridge #(
     .INDEX_BITS (13)
   ) u_bin_bridge (
-    .pclk       (pclk),
-    .apb_rst_n  (apb_rst_n),
-    .start      (op_start && setup_op == OP_DEBUG_BIN),
-    .cancel     (access_cancel),
-    .index      (debug_addr[12:0]),
-    .done       (debug_bin_done),
-    .rdata      (debug_bin_data),
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .read       (dbg_bin_read),
-    .read_index (dbg_bin),
-    .read_done  (dbg_bin_done),
-    .read_data  (dbg_bin_rdata)
+    .pclk        (pclk),
+    .apb_rst_n   (apb_rst_n),
+    .power_rst_n (apb_power_rst_n),
+    .start       (op_start && setup_op == OP_DEBUG_BIN),
+    .cancel      (access_cancel),
+    .index       (debug_addr[12:0]),
+    .done        (debug_bin_done),
+    .rdata       (debug_bin_data),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .read        (dbg_bin_read),
+    .read_index  (dbg_bin),
+    .read_done   (dbg_bin_done),
+    .read_data   (dbg_bin_rdata)
   );
 
   debug_bridge #(
     .INDEX_BITS (9)
   ) u_edge_bridge (
-    .pclk       (pclk),
-    .apb_rst_n  (apb_rst_n),
-    .start      (op_start && setup_op == OP_DEBUG_EDGE),
-    .cancel     (access_cancel),
-    .index      (debug_addr[8:0]),
-    .done       (debug_edge_done),
-    .rdata      (debug_edge_data),
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .read       (dbg_edge_read),
-    .read_index (dbg_edge_index),
-    .read_done  (dbg_edge_done),
-    .read_data  (dbg_edge_rdata)
+    .pclk        (pclk),
+    .apb_rst_n   (apb_rst_n),
+    .power_rst_n (apb_power_rst_n),
+    .start       (op_start && setup_op == OP_DEBUG_EDGE),
+    .cancel      (access_cancel),
+    .index       (debug_addr[8:0]),
+    .done        (debug_edge_done),
+    .rdata       (debug_edge_data),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .read        (dbg_edge_read),
+    .read_index  (dbg_edge_index),
+    .read_done   (dbg_edge_done),
+    .read_data   (dbg_edge_rdata)
   );
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module status_snapshot #(
 ) (
   input  logic             pclk,
   input  logic             apb_rst_n,
+  input  logic             power_rst_n,
   input  logic             copy_rst_n,
   input  logic             start,
   input  logic             cancel,
@@ -23,6 +24,9 @@ module status_snapshot #(
 
   logic             request;
   logic             pending;
+  logic             live;
+  logic             taken;
+  logic             asked;
   logic             ack;
   logic             ack_seen;
   logic             arrive;
@@ -32,40 +36,41 @@ module status_snapshot #(
 
   sync_bit u_ack_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (power_rst_n),
     .d     (ack),
     .q     (ack_seen)
   );
 
   assign arrive = request && ack_seen && !cancel;
 
-  // A new request waits for the acknowledge of the last one to fall.
+  // A new request waits for the acknowledge of the last one to fall. A
+  // request that presetn cuts runs to its end and loads its register, but
+  // only a request raised since the last presetn (live) gives done. The
+  // request and its acknowledge synchronizer are reset at power-up only.
+  assign taken = start && apb_rst_n;
+  assign asked = pending || taken;
+
+  always_ff @(posedge pclk or negedge power_rst_n) begin
+    if (!power_rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= !cancel && !ack_seen && (request || asked);
+    end
+  end
+
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      request <= 1'b0;
       pending <= 1'b0;
+      live    <= 1'b0;
       done    <= 1'b0;
     end else begin
-      done <= arrive;
-      if (cancel) begin
-        request <= 1'b0;
-        pending <= 1'b0;
-      end else if (request) begin
-        if (ack_seen) begin
-          request <= 1'b0;
-        end
-      end else if (!ack_seen && (pending || start)) begin
-        request <= 1'b1;
-        pending <= 1'b0;
-      end else if (start) begin
-        pending <= 1'b1;
-      end
+      pending <= !cancel && asked && (request || ack_seen);
+      live    <= live || (asked && !(request || ack_seen));
+      done    <= arrive && live;
     end
   end
 
   // Captured values are stable while the acknowledge is high
-  // presetn can drop this enable at an unrelated moment only in a cycle in
-  // which the copy loads anyway.
   assign snapshot_enable = request && ack_seen;
 
   clock_gate u_snapshot_gate (
@@ -122,5 +127,18 @@ module status_snapshot #(
       captured <= counters;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // done answers only a request raised since the last presetn
+  assert property (@(posedge pclk) disable iff (apb_rst_n !== 1'b1)
+    done |-> $past(live));
+
+  // No request rises while presetn is asserted, nor before the last
+  // acknowledge has fallen
+  assert property (@(posedge pclk) disable iff (power_rst_n !== 1'b1)
+    $rose(request) |-> $past(apb_rst_n) && !$past(ack_seen));
 
 endmodule

@@ -596,10 +596,14 @@ both cases are added as if they met at once, which is safe.
 The Gray-coded pointers need a power of two, so the FIFO has 16 entries in
 its array, three more than the worst case. Its show-ahead output register
 holds one more entry once the array has passed it on, so a full FIFO holds
-17, and FIFO_HIGH_WATER, which counts both, reads 17 after an overflow. In FULL steady state the writer sees at
-most seven entries used, so the binner may stall for 9 x 25 ns = 225 ns (28
-core cycles) without loss. In a run in which no frame is dropped for
-overflow, FIFO_HIGH_WATER must not exceed 13.
+17. FIFO_HIGH_WATER counts both as the read side sees them, with the write
+pointer taken through its synchronizer. After an overflow it reads 17 if the
+binner was stopped. If the binner was draining it reads more than 13, but
+can stay below 17, because the writer finds the FIFO full on a read pointer
+that trails the reads. In FULL steady state the writer sees at most seven
+entries used, so the binner may stall for 9 x 25 ns = 225 ns (28 core
+cycles) without loss. In a run in which no frame is dropped for overflow,
+FIFO_HIGH_WATER must not exceed 13.
 
 The side register holds one frame token when the FIFO is full for any other
 reason (the rate of one mode sent in the other, or an image held by FREEZE).

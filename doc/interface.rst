@@ -52,10 +52,11 @@ leaves a register.
 
 A sample is taken on a rising edge of clk_smp with smp_valid high. Channel
 values and angles are unsigned. smp_frame_start is read only with
-smp_valid. smp_ir_gate rises in the clk_smp cycle after the sample at which
-the front end sees a reversal of the x angle, and falls after the next
-sample is taken. The sample source is expected to send that next sample as
-an IR-off sample (smp_ir_phase high).
+smp_valid. smp_ir_gate rises at the clk_smp edge after the one that takes a
+sample at which the x angle reverses (*Cabourg-ET block specification*,
+section 3.1). It falls at the edge after the one that takes the next
+sample, unless that sample reverses the angle again. The sample source is
+expected to send that next sample as an IR-off sample (smp_ir_phase high).
 
 A packet beat is transferred on a rising edge of clk_core with gz_valid and
 gz_ready both high. gz_valid never falls before its beat is taken, and

@@ -500,19 +500,24 @@ frame start's own sample is mapped with the new shadow. It writes a frame
 token before that sample, which carries whether a frame ended there and
 whether that frame lost samples to a clock switch or to a full FIFO.
 
-A sample is discarded and counted in DISCARDED, instead of being written,
-when the core domain is not ready, before the first frame start after
-rst_n, after a clock switch toggle until the next frame start, or when the
-FIFO is full. The last two mark the frame in progress as lost to a switch
-or to overflow. A frame token that meets a full FIFO waits in a one-entry
-side register and is written ahead of any later entry; samples that arrive
-while it waits are discarded.
+An IR-on sample that maps into the image is discarded and counted in
+DISCARDED, instead of being written, when the core domain is not ready,
+before the first frame start after rst_n, after a clock switch toggle until
+the next frame start, or when the FIFO is full. The last two mark the frame
+in progress as lost to a switch or to overflow. A frame token that meets a
+full FIFO waits in a one-entry side register and is written ahead of any
+later entry; samples that arrive while it waits are discarded. An IR-on
+sample that maps outside the image is counted in OUTSIDE whatever else
+applies. Before the first frame start after rst_n that mapping uses the
+reset values of the calibration registers.
 
 The IR gate follows the x angle of every sample taken. The direction is the
 sign of the change of x from the previous sample, and a change of 0 keeps
-the old direction. When the direction reverses, smp_ir_gate rises in the
-next cycle and falls after the next sample is taken. The direction is
-forgotten at each frame start.
+the old direction. A sample that reverses the direction raises smp_ir_gate
+(*Cabourg-ET interface*, section 1). The direction is forgotten at each
+frame start, as at rst_n. The change of x into the start sample neither
+reverses nor sets a direction, and the first change after it sets one
+without a reversal.
 
 At the end of these steps, every sample taken is exactly one of: ambient,
 outside, discarded, or accepted. The bench checks SAMPLES = AMBIENT +

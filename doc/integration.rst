@@ -316,10 +316,10 @@ tree).
    apb_prdata[31:0], apb_pready, apb_pslverr, apb_irq      out        valid within 9.0 ns of the pclk edge
    ======================================================  =========  =====================================
 
-Reads of SAMPLES, FRAMES and DEBUG_DATA and writes of COMMIT wait for the
-sample or core domain (interface, section 3.3). Every other access ends
-without wait state. apb_irq is a level, raised while an enabled bit of
-IRQ_STATUS is set.
+Reads of SAMPLES, FRAMES and DEBUG_DATA and writes of COMMIT with bit 0
+set wait for the sample or core domain (interface, section 3.3). Every
+other access ends without wait state, except after presetn. apb_irq is a
+level, raised while an enabled bit of IRQ_STATUS is set.
 
 7 Test and scan
 ===============

@@ -185,7 +185,8 @@ error. The registers are listed in the following table.
 STATUS has bit 0 CLOCK_LOW (the core runs on CLK_LO), bit 1 SWITCHING (a
 clock switch is in progress or waiting), bit 2 CORE_READY (the core domain
 is out of reset and has cleared both images), bit 3 FROZEN (an image is held
-for the debug window) and bit 4 COMMIT_BUSY.
+for the debug window) and bit 4 COMMIT_BUSY. IRQ_STATUS.PACKET is set when
+the last beat of a packet is taken.
 
 MODE is reset by rst_n and at power-up, not by presetn. The staged
 calibration registers (0x020 to 0x040) and COMMIT are reset only at
@@ -198,17 +199,18 @@ wrap at 2^32.
 
 Registers 0x020 to 0x040 are staged. Writing them changes nothing in use.
 Writing COMMIT with bit 0 set copies all of them at once into the committed
-set. The sample domain copies the whole committed set, thresholds included,
-into its shadow at every frame start, and the thresholds reach the core with
-that frame's token. A frame therefore uses one whole set, the old or the new,
-for its mapping and its processing alike. The first frame start at least
-four clk_smp cycles after the COMMIT write ends uses the new set. The COMMIT
-write holds apb_pready low until the sample domain has acknowledged the
-change, which takes a few cycles of pclk and clk_smp. presetn alone changes
-neither set. A COMMIT in progress when presetn falls goes on to its end and
-takes the staged set as written before the reset, and after presetn is
-released writes of the staged registers and of COMMIT wait until it has
-ended (section 3.3). A COMMIT needs clk_smp running.
+set, and a write with bit 0 clear commits nothing. The sample domain copies
+the whole committed set, thresholds included, into its shadow at every frame
+start, and the thresholds reach the core with that frame's token. A frame
+therefore uses one whole set, the old or the new, for its mapping and its
+processing alike. The first frame start at least four clk_smp cycles after
+the COMMIT write ends uses the new set. The COMMIT write holds apb_pready
+low until the sample domain has acknowledged the change, which takes a few
+cycles of pclk and clk_smp. presetn alone changes neither set. A COMMIT in
+progress when presetn falls goes on to its end and takes the staged set as
+written before the reset, and after presetn is released writes of the staged
+registers and of COMMIT wait until it has ended (section 3.3). A COMMIT
+needs clk_smp running.
 
 3.2 Debug window
 ----------------
@@ -220,11 +222,12 @@ taking samples and the following frames overflow the FIFO and are dropped.
 Clearing FREEZE releases the held image to the image processor.
 
 A read of DEBUG_DATA with SPACE = 0 returns the bin INDEX = y x 96 + x of
-the held image, as count in bits 31:22 and sum in bits 21:0. With no image
-held it returns 0. The binner checks the hold in the core cycle in which it
-issues the read, so a read that meets the release of the image returns 0
-and reads no bank. With SPACE = 1 it returns edge point INDEX (0 to 511) of
-the edge list as y in bits 31:16 and x in bits 15:0; the read waits
+the held image, as count in bits 31:22 and sum in bits 21:0. An INDEX of
+6,144 or more returns 0, and so does any read with no image held. The
+binner checks the hold in the core cycle in which it issues the read, so a
+read that meets the release of the image returns 0 and reads no bank. With
+SPACE = 1 it returns edge point INDEX mod 512 of the edge list (INDEX bits
+12:9 are ignored) as y in bits 31:16 and x in bits 15:0; the read waits
 (apb_pready low) while the image processor writes the list or the fitter
 reads it. DEBUG_DATA reads always wait for the core domain.
 
@@ -247,24 +250,29 @@ DEBUG_ADDR, since that read waits until a cut bin read has ended.
 3.3 Wait states and errors
 --------------------------
 
-Reads of SAMPLES, FRAMES and DEBUG_DATA, and writes of COMMIT, wait for the
-sample or core domain. While STATUS.CORE_READY is 0 they end at once with
-apb_pslverr high, read data 0 and no effect. CORE_READY reaches the APB side
-through a synchronizer, so the APB side sees it low at most two pclk cycles
-after rst_n falls. Such an access that begins before then ends with
-apb_pslverr high, read data 0 and no effect too, after at most three wait
-states. A read whose answer is first seen in the pclk cycle in which rst_n
-falls can instead end without error, a DEBUG_DATA read with read data 0 or
-part of its data, and a SAMPLES or FRAMES read with 0. Every other access
-ends without error and without wait state, except after presetn. An access
-of any address whose setup cycle falls inside presetn is taken in its access
-phase after release, and ends with one wait state more than the same access
-set up after release. A write of
-the staged registers (0x020 to 0x040) or of COMMIT that begins while a
-COMMIT cut by presetn is still in its handshake waits until it has ended, up
-to 21 pclk cycles while clk_smp runs, and then proceeds as usual. A write
-whose access cycle meets the falling edge of presetn may leave the register
-it addresses with any value.
+Reads of SAMPLES, FRAMES and DEBUG_DATA, and writes of COMMIT with bit 0
+set, wait for the sample or core domain. While STATUS.CORE_READY is 0 they
+end at once with apb_pslverr high, read data 0 and no effect. CORE_READY
+reaches the APB side through a synchronizer, so the APB side sees it low at
+most two pclk cycles after rst_n falls. Such an access that begins before
+then ends with apb_pslverr high, read data 0 and no effect too, after at
+most three wait states. A read whose answer is first seen in the pclk cycle
+in which rst_n falls can instead end without error, a DEBUG_DATA read with
+read data 0 or part of its data, and a SAMPLES or FRAMES read with 0. Every
+other access, a write of COMMIT with bit 0 clear included, ends without
+error and without wait state, except after presetn.
+
+presetn is released through a two-stage synchronizer, so it holds the
+transfer logic in reset through the second or third rising edge of pclk
+after the pin rises. An access of any address whose setup cycle ends inside
+presetn, or at an edge up to its release, is taken in its access phase
+after release. It ends at the same edge as the same access set up in the
+first cycle after release, so it takes at least one wait state more. A
+write of the staged registers (0x020 to 0x040) or of COMMIT that begins
+while a COMMIT cut by presetn is still in its handshake waits until it has
+ended, up to 21 pclk cycles while clk_smp runs, and then proceeds as usual.
+A write whose access cycle meets the falling edge of presetn may leave the
+register it addresses with any value.
 
 From release 2.2 a read of DEBUG_DATA, SAMPLES or FRAMES that presetn cuts
 goes on in the far domain to its end. A later read of the same kind (for

@@ -314,11 +314,9 @@ No request rises at a pclk edge before which apb_rst_n was already low. The
 transfer logic decodes the start of a read from apb_psel in the setup
 cycle, and presetn does not hold apb_psel, so the start is gated by
 apb_rst_n (taken below). A request can still rise at the edge where presetn
-falls, which the hazards below cover. An access of any address whose setup
-cycle falls inside presetn is taken in its access phase after release and
-ends with one wait state more than the same access set up after release
-(*Cabourg-ET interface*, section 3.3). A read of this kind raises one
-request.
+falls, which the hazards below cover. A read whose setup cycle falls inside
+presetn is taken in its access phase after release (*Cabourg-ET interface*,
+section 3.3) and raises one request.
 
 A read that begins while a request of its own instance that presetn cut is
 still outstanding sets the pending flag and waits until that request has

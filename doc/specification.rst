@@ -94,8 +94,9 @@ request or rst_n requests CLK_LO in the middle of a switch.
 A switch takes at most four cycles of the old clock and three of the new
 one, counted from the change of the applied request to the first pulse of
 the new clock. The core clock runs on the old clock for the first part of
-that time and stops only from the last old pulse to the first new one. The
-following table gives both bounds for each direction.
+that time and then stops. The stop is counted from the rising edge of the
+last old pulse to the rising edge of the first new one (steps 4 and 7
+below). The following table gives both bounds for each direction.
 
 .. table:: Switch timing
 
@@ -132,8 +133,7 @@ A switch runs in the following steps.
    ====  ============  ==========================================================================
 
 Steps 4 and 5 take at most four cycles of the old clock and steps 6 and 7
-at most three of the new one, which gives the bounds above. The core clock
-stops from the last old pulse of step 4 to the first new pulse of step 7.
+at most three of the new one, which gives the bounds above.
 
 Each change of the applied request is sent to the sample domain as a
 toggle. The front end then discards the rest of the frame in progress, as
@@ -958,6 +958,10 @@ it at three cycles each), which the allowance for the ellipse and the
 packet covers. A frame must last at least one image pass (10,000 cycles,
 78 us in FULL and 313 us in LOW) for no sample to be lost, and as long as
 the whole processing of the frame before it for every frame to be fitted.
+A frame in progress when the core switches to LOW must therefore last at
+least 313 us, because the pass of the frame before it then runs on CLK_LO.
+A shorter one leaves the next frame waiting for a free image, and that
+frame loses samples.
 
 4 Memories
 ==========

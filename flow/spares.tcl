@@ -292,6 +292,11 @@ proc find_window { tag target_x target_y x_low x_high y_low y_high } {
 # Inputs share the low ties in turn, at most tie_fanout on each. The clock
 # gate's CLK stays open until the placement shows which free clock serves
 # the island's neighbours (scan_stitch.tcl).
+#
+# The island gate takes scan_en on GATE as well as on SCE. With GATE tied
+# low, timing analysis holds GCLK at 0 under scan_en = 1, so the spare
+# flip-flops launched nothing in shift and the chain inputs after them went
+# untimed.
 proc make_island { island tag island_x island_index } {
   set low_nets {}
   set high_net NULL
@@ -324,7 +329,7 @@ proc make_island { island tag island_x island_index } {
     } elseif { $master_name eq $::spare_gate } {
       [$inst findITerm GCLK] connect $gate_clock
       [$inst findITerm SCE] connect $::scan_enable
-      lappend low_pins [$inst findITerm GATE]
+      [$inst findITerm GATE] connect $::scan_enable
     } elseif { $master_name eq $::spare_flop } {
       [$inst findITerm CLK] connect $gate_clock
       [$inst findITerm SCE] connect $::scan_enable

@@ -13,8 +13,8 @@ bit indexes and the reason, separated by tabs. The script fails on an
 unparsed cell, a clock that it cannot trace, a flip-flop behind two gates,
 an ungated flip-flop of no class, and a class pattern that matches a gated
 one. A spare flip-flop (spare_*) is counted apart while its clock comes
-straight from its own island's shift-only gate, whose GATE is tied low, and
-its D is tied. Such a gate drives at most four flip-flops."""
+straight from its own island's shift-only gate, whose GATE shares the scan
+enable net of its SCE, and its D is tied. Such a gate drives at most four flip-flops."""
 
 import argparse
 import collections
@@ -64,7 +64,6 @@ keywords = {"module", "input", "output", "wire", "assign", "endmodule", "inout",
 
 cells = {}
 driver = {}
-tie_low = set()
 tie_nets = set()
 outputs = {"X", "Y", "Q", "Q_N", "GCLK", "Z"}
 for match in instance_pattern.finditer(body):
@@ -79,8 +78,6 @@ for match in instance_pattern.finditer(body):
     for pin, net in pins.items():
         if pin in outputs and net:
             driver[net] = name
-    if master == "sg13g2_tielo" and pins.get("L_LO"):
-        tie_low.add(pins["L_LO"])
     if master in ("sg13g2_tielo", "sg13g2_tiehi"):
         tie_nets.update(net for net in pins.values() if net)
 if not cells:
@@ -138,7 +135,22 @@ def is_idle_spare(name, pins):
     if gate is None or island_of(gate) != island_of(name):
         return False
     master, gate_pins = cells[gate]
-    return is_gate(master) and gate_pins.get("GATE") in tie_low
+    enable = buffered_source(gate_pins.get("GATE"))
+    return is_gate(master) and enable[0] is not None and enable[0] not in tie_nets \
+        and enable == buffered_source(gate_pins.get("SCE"))
+
+
+# The net ahead of the buffers and inverter pairs that repair put on a
+# signal, with the count of inversions on the way
+def buffered_source(net):
+    inverted = 0
+    for _ in range(200):
+        source = driver.get(net)
+        if source is None or not re.match(r"sg13g2_(buf|inv)_", cells[source][0]):
+            return net, inverted % 2
+        inverted += cells[source][0].startswith("sg13g2_inv_")
+        net = cells[source][1].get("A")
+    return None, None
 
 
 gate_loads = collections.Counter()
@@ -210,7 +222,7 @@ for row in rows:
 stacked_total = sum(len(names) for names in stacked.values())
 stacked_units = ", ".join(f"{unit} {len(names)}" for unit, names in sorted(stacked.items()))
 print(f"Flip-flops behind two gates (must be 0): {stacked_total}" + (f" ({stacked_units})" if stacked else ""))
-print(f"Spare flip-flops, clock tied low and not counted: {len(spares)}")
+print(f"Spare flip-flops, gated by scan enable and not counted: {len(spares)}")
 print()
 print("Ungated flip-flops by class")
 by_class = collections.Counter()
@@ -231,7 +243,7 @@ if arguments.table:
             out.write("  ".join(f"{text:<{width}}" for text, width in zip(row_text(row), widths)).rstrip() + "\n")
         out.write(rule + "\n\n")
         out.write(f"Flip-flops behind two gates (must be 0): {stacked_total}\n")
-        out.write(f"Spare flip-flops, clock tied low and not counted: {len(spares)}\n")
+        out.write(f"Spare flip-flops, gated by scan enable and not counted: {len(spares)}\n")
 
 # Verdict
 errors = []

@@ -172,6 +172,24 @@ def main():
             return "south band"
         return "corridor" if west_edge <= x <= east_edge else "stack"
 
+    # The island gate opens with the scan enable on GATE and SCE, each of
+    # which repair may reach through buffers or inverter pairs of its own.
+    driver = {}
+    for net, terms in nets.items():
+        for name, pin in terms:
+            if name in components and pin in outputs.get(components[name][0], ()):
+                driver[net] = name
+
+    def buffered_source(net):
+        inverted = 0
+        for _ in range(200):
+            source = driver.get(net)
+            if source is None or not re.match(r"sg13g2_(buf|inv)_", components[source][0]):
+                return net, inverted % 2
+            inverted += components[source][0].startswith("sg13g2_inv_")
+            net = pins_of.get(source, {}).get("A")
+        return None, None
+
     errors = []
     by_type = Counter()
     by_region = defaultdict(Counter)
@@ -213,7 +231,9 @@ def main():
                 errors.append(f"island {island}: tie net {net} has {loads} loads (at most {TIE_FANOUT})")
         gates = [name for name, c in cells.items() if c[0] == SPARE_GATE]
         gate_clock = pins_of.get(gates[0], {}).get("GCLK") if gates else None
-        gate_ok = bool(gates) and pins_of.get(gates[0], {}).get("GATE") in low
+        enable = buffered_source(pins_of.get(gates[0], {}).get("GATE")) if gates else (None, None)
+        gate_ok = (enable[0] is not None and enable[0] not in low | high
+                   and enable == buffered_source(pins_of.get(gates[0], {}).get("SCE")))
         if gates:
             gate_pins = pins_of.get(gates[0], {})
             if gate_pins.get("CLK") is None or gate_pins.get("CLK") in low | high:

@@ -122,11 +122,13 @@ gating-faults:
 
 # Reset testbench runs on the RTL and, where they exist, on both netlists
 # (tb/reset/README.rst). RESET_SRC names a copy that holds design.json and
-# rtl/. Every step runs, and the target fails if a run failed, as debug_cut,
-# snapshot_cut and request_cuts do on the current RTL. reset-faults passes
-# only if those three fail on their own checks and the other reset runs pass.
+# rtl/. Every step runs, and the target fails if a run failed. reset-faults
+# runs the RTL of release 2.1, taken from its commit, and passes only if
+# debug_cut, snapshot_cut and request_cuts fail there on their own checks
+# and the other reset runs pass.
 RESET_SRC     ?= .
 RESET_THREADS ?= 3
+RESET_FAULTS_COMMIT  = $(word 1,$(release_2.1))
 
 reset-bench:
 	status=0; \
@@ -140,7 +142,10 @@ reset-bench:
 	exit $$status
 
 reset-faults:
-	RESET_SRC=$(RESET_SRC) THREADS=$(RESET_THREADS) FAULTS=1 sh tools/reset_bench.sh $(BUILD)/reset/faults
+	rm -rf $(BUILD)/reset/release_2.1
+	mkdir -p $(BUILD)/reset/release_2.1
+	git archive $(RESET_FAULTS_COMMIT) design.json rtl | tar -x -C $(BUILD)/reset/release_2.1
+	RESET_SRC=$(BUILD)/reset/release_2.1 THREADS=$(RESET_THREADS) FAULTS=1 sh tools/reset_bench.sh $(BUILD)/reset/faults
 
 # Flip-flops behind clock gates by unit, and the ungated ones by the classes
 # of specification 6.3.4

@@ -23,7 +23,7 @@ module apb_regs
   input  logic        switching,
   input  logic        smp_clk,
   input  logic        smp_rst_n,
-  input  logic        smp_frame_start,
+  input  logic        smp_shadow_load,
   output smp_cfg_t    smp_cfg,
   input  smp_stats_t  smp_stats,
   input  logic        core_clk,
@@ -374,9 +374,10 @@ module apb_regs
   logic          committed_clk;
 
   // The committed set changes only while the sample domain holds its copy
-  // off. The write ends once it has let go again, so the next frame start
-  // takes the new set. The core thresholds are part of that copy and reach
-  // the binner with the frame token, so every frame uses one whole set.
+  // off. The write ends once it has let go again, and a later frame start
+  // takes the new set. The core thresholds are part of that copy, which the
+  // front end loads only once the binner has taken the thresholds of every
+  // earlier frame, so every frame uses one whole set.
   // A hold that presetn cut is cancelled by rst_n too
   assign commit_cancel = !core_ready_seen && (commit_state == COMMIT_WAIT || commit_state == COMMIT_HOLD);
   assign commit_done   = (commit_state == COMMIT_RELEASE) && !smp_hold_seen;
@@ -454,7 +455,7 @@ module apb_regs
   ) u_smp_shadow (
     .clk          (smp_clk),
     .rst_n        (smp_rst_n),
-    .frame_start  (smp_frame_start),
+    .load         (smp_shadow_load),
     .hold_request (hold_request),
     .hold_ack     (smp_hold_ack),
     .committed    ({committed_smp, committed_core}),

@@ -15,6 +15,7 @@ module binner
 
   // Thresholds
   input  core_cfg_t             cfg,
+  output logic [4:0]            cfg_loads,
   output logic                  core_ready,
 
   // Debug hold
@@ -119,8 +120,14 @@ module binner
   // --------------------------------------------------------------------------
 
   // One entry every three cycles: a sample read in the cycle after its pop
-  // writes two cycles later, and the next read follows that write.
+  // writes two cycles later, and the next read follows that write. An entry
+  // with a frame token and a sample takes two slots, token first, and leaves
+  // the FIFO with the second.
   logic [1:0]  slot_busy;
+  logic        take;
+  logic [1:0]  entry_kind;
+  logic        entry_pair;
+  logic        pair_token_taken;
   logic        entry_sample;
   logic        entry_token;
   logic        take_sample;
@@ -133,25 +140,28 @@ module binner
   logic        slot_a;
   logic        slot_b;
 
-  assign entry_sample  = (fifo_data[27:26] == ENTRY_SAMPLE);
-  assign entry_token   = (fifo_data[27:26] == ENTRY_FRAME);
-  assign fifo_pop      = core_ready & fifo_valid & ~(|slot_busy) & active_free;
-  assign take_sample   = fifo_pop & entry_sample;
-  assign take_token    = fifo_pop & entry_token;
+  assign entry_kind    = fifo_data[ENTRY_KIND +: 2];
+  assign entry_pair    = (entry_kind == ENTRY_FRAME_SAMPLE);
+  assign entry_sample  = (entry_kind == ENTRY_SAMPLE) | (entry_pair & pair_token_taken);
+  assign entry_token   = (entry_kind == ENTRY_FRAME) | (entry_pair & ~pair_token_taken);
+  assign take          = core_ready & fifo_valid & ~(|slot_busy) & active_free;
+  assign fifo_pop      = take & ~(entry_pair & ~pair_token_taken);
+  assign take_sample   = take & entry_sample;
+  assign take_token    = take & entry_token;
   assign token_switch  = fifo_data[TOKEN_SWITCH];
   assign token_dropped = fifo_data[TOKEN_SWITCH] | fifo_data[TOKEN_OVERFLOW];
   assign sample_a      = take_sample & ~active;
   assign sample_b      = take_sample & active;
 
   // Issue slots for the image gates, free of the entry decode
-  assign slot_a = fifo_pop & ~active;
-  assign slot_b = fifo_pop & active;
+  assign slot_a = take & ~active;
+  assign slot_b = take & active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
     end else begin
-      slot_busy <= {slot_busy[0], fifo_pop};
+      slot_busy <= {slot_busy[0], take};
     end
   end
 
@@ -262,8 +272,8 @@ module binner
 
   assign finish = take_token & fifo_data[TOKEN_PREVIOUS] & frame_open;
 
-  // A pop that may finish a frame, without the entry decode
-  assign finish_enable = fifo_pop & fifo_data[TOKEN_PREVIOUS] & frame_open;
+  // A take that may finish a frame, without the entry decode
+  assign finish_enable = take & fifo_data[TOKEN_PREVIOUS] & frame_open;
 
   // A saturated bin is counted in the cycle after its write, so the flags of
   // the six banks meet in a register ahead of the counters. The last sample
@@ -300,7 +310,7 @@ module binner
     end
   end
 
-  assign frame_enable = fifo_pop | saturated;
+  assign frame_enable = take | saturated;
 
   clock_gate u_frame_gate (
     .clk     (clk),
@@ -311,20 +321,25 @@ module binner
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open      <= 1'b0;
-      frame_number    <= '0;
-      frame_first     <= 1'b0;
-      frame_saturated <= 1'b0;
-      frame_hits      <= '0;
+      pair_token_taken <= 1'b0;
+      frame_open       <= 1'b0;
+      frame_number     <= '0;
+      frame_first      <= 1'b0;
+      frame_saturated  <= 1'b0;
+      frame_hits       <= '0;
     end else if (take_token) begin
-      frame_open      <= 1'b1;
-      frame_number    <= frame_open ? frame_number + 8'd1 : 8'd0;
-      frame_first     <= ~frame_open;
-      frame_saturated <= 1'b0;
-      frame_hits      <= '0;
+      pair_token_taken <= entry_pair;
+      frame_open       <= 1'b1;
+      frame_number     <= frame_open ? frame_number + 8'd1 : 8'd0;
+      frame_first      <= ~frame_open;
+      frame_saturated  <= 1'b0;
+      frame_hits       <= '0;
     end else begin
       if (saturated && !finished_last) begin
         frame_saturated <= 1'b1;
+      end
+      if (take_sample) begin
+        pair_token_taken <= 1'b0;
       end
       if (take_sample && frame_hits != HIT_TOTAL_MAX) begin
         frame_hits <= frame_hits + 18'd1;
@@ -332,12 +347,13 @@ module binner
     end
   end
 
-  // The thresholds follow the frame start by one cycle
+  // The thresholds follow the frame start by one cycle. The front end
+  // counts the loads to know when its shadow may change again.
   assign cfg_enable = cfg_due;
 
   clock_gate u_cfg_gate (
     .clk     (clk),
-    .enable  (cfg_enable),
+    .enable  (cfg_enable || !rst_n),
     .scan_en (1'b0),
     .gclk    (cfg_clk)
   );
@@ -347,6 +363,17 @@ module binner
       frame_cfg <= cfg;
     end
   end
+
+  fifo_gray_pointer #(
+    .WIDTH (5)
+  ) u_load_count (
+    .clk       (cfg_clk),
+    .rst_n     (rst_n),
+    .advance   (cfg_due),
+    .binary    (),
+    .gray      (cfg_loads),
+    .gray_next ()
+  );
 
   // --------------------------------------------------------------------------
   // Finished records
@@ -532,7 +559,7 @@ module binner
     end
   end
 
-  assign count_enable = fifo_pop;
+  assign count_enable = take;
 
   clock_gate u_count_gate (
     .clk     (clk),

@@ -103,7 +103,8 @@ module cabourg_et
 
   smp_cfg_t         smp_cfg;
   smp_stats_t       smp_stats;
-  logic             smp_frame_start_pulse;
+  logic             smp_shadow_load;
+  logic [4:0]       cfg_loads;
   logic             fifo_write;
   logic [ENTRY_BITS-1:0] fifo_write_data;
   logic             fifo_full;
@@ -118,7 +119,8 @@ module cabourg_et
     .smp_frame_start (smp_frame_start),
     .smp_ir_gate     (smp_ir_gate),
     .cfg             (smp_cfg),
-    .frame_start     (smp_frame_start_pulse),
+    .shadow_load     (smp_shadow_load),
+    .cfg_loads       (cfg_loads),
     .core_ready      (core_ready),
     .switch_toggle   (switch_toggle),
     .fifo_write      (fifo_write),
@@ -179,6 +181,7 @@ module cabourg_et
     .fifo_data      (fifo_read_data),
     .fifo_pop       (fifo_pop),
     .cfg            (core_cfg),
+    .cfg_loads      (cfg_loads),
     .core_ready     (core_ready),
     .freeze         (freeze),
     .frozen         (frozen),
@@ -313,7 +316,7 @@ module cabourg_et
     .switching        (switching),
     .smp_clk          (smp_clk),
     .smp_rst_n        (smp_rst_n),
-    .smp_frame_start  (smp_frame_start_pulse),
+    .smp_shadow_load  (smp_shadow_load),
     .smp_cfg          (smp_cfg),
     .smp_stats        (smp_stats),
     .core_clk         (core_clk),

@@ -22,15 +22,17 @@ package cabourg_pkg;
   localparam int GLINT_MAX   = 8;
 
   // Sample FIFO entry kinds
-  localparam logic [1:0] ENTRY_SAMPLE = 2'd0;
-  localparam logic [1:0] ENTRY_FRAME  = 2'd1;
+  localparam logic [1:0] ENTRY_SAMPLE       = 2'd0;
+  localparam logic [1:0] ENTRY_FRAME        = 2'd1;
+  localparam logic [1:0] ENTRY_FRAME_SAMPLE = 2'd2;
 
-  localparam int ENTRY_BITS  = 28;
+  localparam int ENTRY_BITS  = 30;
+  localparam int ENTRY_KIND  = 28;
 
-  // Frame token payload bits
-  localparam int TOKEN_PREVIOUS  = 0;
-  localparam int TOKEN_SWITCH    = 1;
-  localparam int TOKEN_OVERFLOW  = 2;
+  // Frame token bits of the entry
+  localparam int TOKEN_PREVIOUS  = 25;
+  localparam int TOKEN_SWITCH    = 26;
+  localparam int TOKEN_OVERFLOW  = 27;
 
   // Packet flag bits
   localparam int FLAG_DROPPED        = 0;

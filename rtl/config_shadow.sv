@@ -1,5 +1,5 @@
 // ============================================================================
-// config_shadow.sv   Calibration shadow copied at each frame start
+// config_shadow.sv   Calibration shadow copied at frame starts
 // ============================================================================
 
 module config_shadow #(
@@ -8,7 +8,7 @@ module config_shadow #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             frame_start,
+  input  logic             load,
   input  logic             hold_request,
   output logic             hold_ack,
   input  logic [WIDTH-1:0] committed,
@@ -38,7 +38,7 @@ module config_shadow #(
 
   clock_gate u_shadow_gate (
     .clk     (clk),
-    .enable  (frame_start || !rst_n),
+    .enable  (load || !rst_n),
     .scan_en (1'b0),
     .gclk    (shadow_clk)
   );
@@ -46,7 +46,7 @@ module config_shadow #(
   always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow <= RESET;
-    end else if (frame_start) begin
+    end else if (load) begin
       shadow <= settled;
     end
   end

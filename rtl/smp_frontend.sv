@@ -13,7 +13,8 @@ module smp_frontend
   input  logic                  smp_frame_start,
   output logic                  smp_ir_gate,
   input  smp_cfg_t              cfg,
-  output logic                  frame_start,
+  output logic                  shadow_load,
+  input  logic [4:0]            cfg_loads,
   input  logic                  core_ready,
   input  logic                  switch_toggle,
   output logic                  fifo_write,
@@ -48,10 +49,6 @@ module smp_frontend
       p0_data <= smp_data;
     end
   end
-
-  // The shadow set is copied at the end of this cycle and first used by the
-  // mapping one stage later.
-  assign frame_start = p0_valid && p0_start;
 
   logic [11:0] p0_channel [4];
   logic [11:0] p0_x;
@@ -299,91 +296,117 @@ module smp_frontend
   assign switch_now = toggle_seen ^ toggle_last;
 
   // --------------------------------------------------------------------------
-  // Stage 3 decision: token, sample and side register
+  // Stage 3 decision: tokens and samples
   // --------------------------------------------------------------------------
 
-  logic                  frame_open;
-  logic                  switch_discard;
-  logic                  lost_switch;
-  logic                  lost_overflow;
-  logic                  side_valid;
-  logic [ENTRY_BITS-1:0] side_data;
-  logic                  token_now;
-  logic [ENTRY_BITS-1:0] token_data;
-  logic                  is_ambient;
-  logic                  is_outside;
-  logic                  wanted;
-  logic [ENTRY_BITS-1:0] sample_data;
-  logic                  side_write;
-  logic                  token_write;
-  logic                  sample_write;
-  logic                  side_free;
-  logic                  token_to_side;
-  logic                  token_dropped;
-  logic                  sample_to_side;
-  logic                  discard;
-  logic                  side_enable;
-  logic                  side_clk;
+  localparam int         WAIT_BITS     = 16;
+  localparam logic [2:0] COUNTED_FLAGS = 3'b101;
 
-  assign token_now  = p3_valid && p3_start && ready_seen;
-  assign token_data = {ENTRY_FRAME, 23'd0, lost_overflow, lost_switch || (switch_now && frame_open), frame_open};
+  logic                 frame_open;
+  logic                 switch_discard;
+  logic                 lost_switch;
+  logic                 lost_overflow;
+  logic                 token_now;
+  logic [2:0]           token_flags;
+  logic                 is_ambient;
+  logic                 is_outside;
+  logic                 is_inside;
+  logic                 wanted;
+  logic                 waiting;
+  logic [2:0]           waiting_flags;
+  logic [WAIT_BITS-1:0] waiting_more;
+  logic                 waiting_write;
+  logic                 waiting_next;
+  logic                 token_write;
+  logic                 token_queued;
+  logic                 token_held;
+  logic                 sample_write;
+  logic                 discard;
+  logic                 overflow;
+  logic [1:0]           entry_kind;
+  logic [2:0]           entry_flags;
 
-  assign is_ambient  = p3_valid && p3_ambient;
-  assign is_outside  = p3_valid && !p3_ambient && !p3_inside;
-  assign sample_data = {ENTRY_SAMPLE, 1'b0, p3_bin, p3_intensity};
+  assign token_now   = p3_valid && p3_start && ready_seen;
+  assign token_flags = {lost_overflow, lost_switch || (switch_now && frame_open), frame_open};
+
+  assign is_ambient = p3_valid && p3_ambient;
+  assign is_outside = p3_valid && !p3_ambient && !p3_inside;
+  assign is_inside  = p3_valid && !p3_ambient && p3_inside;
 
   // A switch notice that meets a frame start belongs to the frame that ends
   // there, so the new frame is kept.
-  assign wanted = p3_valid && !p3_ambient && p3_inside && ready_seen
+  assign wanted = is_inside && ready_seen
                   && (token_now || (frame_open && !switch_discard && !switch_now));
 
-  // One FIFO write a cycle, taken in order by the side register, the token
-  // and the sample.
-  assign side_write   = side_valid && !fifo_full;
-  assign token_write  = token_now && !side_valid && !fifo_full;
-  assign sample_write = wanted && !side_valid && !token_now && !fifo_full;
-  assign side_free    = !side_valid || side_write;
-
-  assign token_to_side  = token_now && !token_write && side_free;
-  assign token_dropped  = token_now && !token_write && !side_free;
-  assign sample_to_side = wanted && !sample_write && !fifo_full && side_free && !token_to_side;
-  assign discard        = p3_valid && !p3_ambient && p3_inside && !sample_write && !sample_to_side;
+  // One FIFO write a cycle. A waiting token goes first, and while one waits
+  // no sample is written. A frame start writes its token and its own sample
+  // as one entry.
+  assign waiting_write = waiting && !fifo_full;
+  assign token_write   = token_now && !waiting && !fifo_full;
+  assign sample_write  = wanted && !waiting && !fifo_full;
+  assign discard       = is_inside && !sample_write;
+  assign overflow      = wanted && !sample_write;
 
   always_comb begin
-    fifo_write = side_write || token_write || sample_write;
-    if (side_valid) begin
-      fifo_data = side_data;
+    if (waiting) begin
+      entry_kind  = ENTRY_FRAME;
+      entry_flags = waiting_flags;
     end else if (token_now) begin
-      fifo_data = token_data;
+      entry_kind  = wanted ? ENTRY_FRAME_SAMPLE : ENTRY_FRAME;
+      entry_flags = token_flags;
     end else begin
-      fifo_data = sample_data;
+      entry_kind  = ENTRY_SAMPLE;
+      entry_flags = 3'b000;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      side_valid <= 1'b0;
-    end else begin
-      side_valid <= (side_valid && !side_write) || token_to_side || sample_to_side;
-    end
-  end
+  assign fifo_write = waiting_write || token_write || sample_write;
+  assign fifo_data  = {entry_kind, entry_flags, p3_bin, p3_intensity};
 
-  // A token or sample goes to the side register only at a frame start or
-  // behind an entry that is already waiting there.
-  assign side_enable = p3_valid && (p3_start || side_valid);
+  // --------------------------------------------------------------------------
+  // Waiting tokens
+  // --------------------------------------------------------------------------
 
-  clock_gate u_side_gate (
+  // The oldest waiting token keeps its own flags. Tokens behind it are only
+  // counted. Each of them ends a frame that passed entirely while its own
+  // token waited and so lost every sample, and all of them leave with
+  // COUNTED_FLAGS (frame ended, overflow). A frame start that finds the
+  // count saturated makes no token.
+  logic token_enable;
+  logic token_clk;
+
+  assign token_queued = token_now && waiting && !(waiting_write && waiting_more == '0);
+  assign token_held   = token_now && !token_write && !token_queued;
+  assign waiting_next = (waiting && !(waiting_write && waiting_more == '0)) || (token_now && !token_write);
+
+  assign token_enable = waiting || (p3_valid && p3_start);
+
+  clock_gate u_token_gate (
     .clk     (clk),
-    .enable  (side_enable),
+    .enable  (token_enable || !rst_n),
     .scan_en (1'b0),
-    .gclk    (side_clk)
+    .gclk    (token_clk)
   );
 
-  always_ff @(posedge side_clk) begin
-    if (token_to_side) begin
-      side_data <= token_data;
-    end else if (sample_to_side) begin
-      side_data <= sample_data;
+  always_ff @(posedge token_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting       <= 1'b0;
+      waiting_flags <= '0;
+      waiting_more  <= '0;
+    end else begin
+      waiting <= waiting_next;
+
+      if (token_held) begin
+        waiting_flags <= token_flags;
+      end else if (waiting_write) begin
+        waiting_flags <= COUNTED_FLAGS;
+      end
+
+      if (waiting_write && waiting_more != '0 && !token_queued) begin
+        waiting_more <= waiting_more - 1'b1;
+      end else if (token_queued && !waiting_write && waiting_more != '1) begin
+        waiting_more <= waiting_more + 1'b1;
+      end
     end
   end
 
@@ -391,19 +414,17 @@ module smp_frontend
   // Frame state
   // --------------------------------------------------------------------------
 
-  // A token that finds no room is merged into the frame in progress, which
-  // is then marked as lost to overflow.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open     <= 1'b0;
       switch_discard <= 1'b0;
       lost_switch    <= 1'b0;
       lost_overflow  <= 1'b0;
-    end else if (token_now && !token_dropped) begin
+    end else if (token_now) begin
       frame_open     <= 1'b1;
       switch_discard <= 1'b0;
       lost_switch    <= 1'b0;
-      lost_overflow  <= wanted && discard;
+      lost_overflow  <= overflow;
     end else begin
       if (switch_now) begin
         switch_discard <= 1'b1;
@@ -411,11 +432,61 @@ module smp_frontend
       if (switch_now && frame_open) begin
         lost_switch <= 1'b1;
       end
-      if (token_dropped || (wanted && discard)) begin
+      if (overflow) begin
         lost_overflow <= 1'b1;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Shadow load
+  // --------------------------------------------------------------------------
+
+  // The shadow takes a new set only once the binner has loaded the
+  // thresholds of every token written, no token waits and no frame start is
+  // on its way through the stages. The counts differ by at most the tokens
+  // in the FIFO and the binner plus the loads inside the synchronizer, well
+  // under the 32 of their width.
+  logic [4:0] tokens_written;
+  logic [4:0] tokens_written_next;
+  logic [4:0] tokens_gray_next;
+  logic [4:0] loads_seen;
+  logic       shadow_free;
+
+  assign tokens_written_next = tokens_written + 5'(waiting_write || token_write);
+  assign tokens_gray_next    = tokens_written_next ^ (tokens_written_next >> 1);
+
+  always_ff @(posedge token_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tokens_written <= '0;
+    end else begin
+      tokens_written <= tokens_written_next;
+    end
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_load_sync
+    sync_bit u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (cfg_loads[i]),
+      .q     (loads_seen[i])
+    );
+  end
+
+  // Registered one cycle ahead of its use, so it also looks at the stage
+  // that the frame start leaves and at tokens written in this cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_free <= 1'b1;
+    end else begin
+      shadow_free <= (tokens_gray_next == loads_seen) && !waiting
+                     && !p0_start && !p1_start && !p2_start && !p3_start;
+    end
+  end
+
+  // The shadow set is copied at the end of this cycle and first used by the
+  // mapping one stage later.
+  assign shadow_load = p0_valid && p0_start && shadow_free;
 
   // --------------------------------------------------------------------------
   // Counters

@@ -15,11 +15,11 @@ set core_sample [expr {min($::core_period, 25.0)}]
 # Sample FIFO and front end, clk_smp and core
 # ----------------------------------------------------------------------------
 
-# Write pointer, FIFO words and the frame flags into the core
+# Write pointer, FIFO words and the shadow thresholds into the core
 set_max_delay -ignore_clock_latency $core_sample -from [get_clocks clk_smp] -to [get_clocks core]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks core]
 
-# Read pointer and core_ready into the front end
+# Read pointer, threshold load count and core_ready into the front end
 set_max_delay -ignore_clock_latency $core_sample -from [get_clocks core] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks core] -to [get_clocks clk_smp]
 

@@ -140,4 +140,9 @@ scheme   = "qualified"
 from     = ["u_apb_regs.u_smp_shadow.shadow"]
 to       = ["u_binner.frame_cfg"]
 gated_by = ["u_smp_fifo.g_sync*.u_wr_to_rd.stage2"]
-reason   = "core thresholds of the config shadow, which changes only at a frame start ahead of that frame's token. The binner loads them the cycle after it pops the token, which the read side takes only once its synchronized write pointer shows it written"
+reason   = "core thresholds of the config shadow, which loads only at a frame start ahead of that frame's token, and only once the synchronized load count shows that the binner has loaded the thresholds of every token written before. The binner loads them two cycles after it takes the token, which the read side takes only once its synchronized write pointer shows it written, so the shadow is still from before that pointer moves until after the load"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_binner.u_load_count.gray"]
+reason = "Gray-coded count of the binner's threshold loads, one bit changes per load, into the front end's shadow load"

@@ -307,7 +307,7 @@ module smp_frontend
   logic                 lost_switch;
   logic                 lost_overflow;
   logic                 token_now;
-  logic [2:0]           token_flags;
+  logic [2:0]           token_bits;
   logic                 is_ambient;
   logic                 is_outside;
   logic                 is_inside;
@@ -326,8 +326,8 @@ module smp_frontend
   logic [1:0]           entry_kind;
   logic [2:0]           entry_flags;
 
-  assign token_now   = p3_valid && p3_start && ready_seen;
-  assign token_flags = {lost_overflow, lost_switch || (switch_now && frame_open), frame_open};
+  assign token_now  = p3_valid && p3_start && ready_seen;
+  assign token_bits = {lost_overflow, lost_switch || (switch_now && frame_open), frame_open};
 
   assign is_ambient = p3_valid && p3_ambient;
   assign is_outside = p3_valid && !p3_ambient && !p3_inside;
@@ -353,7 +353,7 @@ module smp_frontend
       entry_flags = waiting_flags;
     end else if (token_now) begin
       entry_kind  = wanted ? ENTRY_FRAME_SAMPLE : ENTRY_FRAME;
-      entry_flags = token_flags;
+      entry_flags = token_bits;
     end else begin
       entry_kind  = ENTRY_SAMPLE;
       entry_flags = 3'b000;
@@ -397,7 +397,7 @@ module smp_frontend
       waiting <= waiting_next;
 
       if (token_held) begin
-        waiting_flags <= token_flags;
+        waiting_flags <= token_bits;
       end else if (waiting_write) begin
         waiting_flags <= COUNTED_FLAGS;
       end

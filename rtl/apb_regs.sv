@@ -19,8 +19,8 @@ module apb_regs
   output logic        apb_pslverr,
   output logic        apb_irq,
   output logic        mode_low,
-  input  logic        clock_low,
-  input  logic        switching,
+  output logic        switch_request,
+  input  logic        switch_answer,
   input  logic        smp_clk,
   input  logic        smp_rst_n,
   input  logic        smp_frame_start,
@@ -100,27 +100,8 @@ module apb_regs
   // Status from other domains
   // --------------------------------------------------------------------------
 
-  logic clock_low_seen;
-  logic switching_seen;
-  logic switching_last;
   logic core_ready_seen;
   logic frozen_seen;
-
-  // The switch and the binner keep their state through presetn, so their
-  // synchronizers do too.
-  sync_bit u_clock_low_sync (
-    .clk   (pclk),
-    .rst_n (apb_power_rst_n),
-    .d     (clock_low),
-    .q     (clock_low_seen)
-  );
-
-  sync_bit u_switching_sync (
-    .clk   (pclk),
-    .rst_n (apb_power_rst_n),
-    .d     (switching),
-    .q     (switching_seen)
-  );
 
   // Reset at power-up only, so that rst_n reaches the transfer logic and
   // the COMMIT handshake at a pclk edge, through this synchronizer
@@ -131,20 +112,14 @@ module apb_regs
     .q     (core_ready_seen)
   );
 
+  // The binner keeps its state through presetn, so this synchronizer does
+  // too.
   sync_bit u_frozen_sync (
     .clk   (pclk),
     .rst_n (apb_power_rst_n),
     .d     (frozen),
     .q     (frozen_seen)
   );
-
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      switching_last <= 1'b0;
-    end else begin
-      switching_last <= switching_seen;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Access decode
@@ -298,6 +273,88 @@ module apb_regs
       mode_low <= apb_pwdata[0];
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock switch handshake
+  // --------------------------------------------------------------------------
+
+  logic       mode_high_seen;
+  logic       mode_high_last;
+  logic       mode_moved;
+  logic [1:0] mode_written;
+  logic       switch_again;
+  logic       switch_answer_seen;
+  logic       switching_status;
+  logic       clock_low_status;
+  logic       switching_last;
+
+  // rst_n resets MODE at a moment unrelated to pclk, so the handshake takes
+  // MODE through a synchronizer. It is carried inverted so that its reset
+  // value is LOW, like the mode register's.
+  sync_bit u_mode_sync (
+    .clk   (pclk),
+    .rst_n (apb_power_rst_n),
+    .d     (~mode_low),
+    .q     (mode_high_seen)
+  );
+
+  sync_bit u_switch_answer_sync (
+    .clk   (pclk),
+    .rst_n (apb_power_rst_n),
+    .d     (switch_answer),
+    .q     (switch_answer_seen)
+  );
+
+  assign mode_moved = mode_high_seen != mode_high_last;
+
+  // A change of MODE raises a request once the previous one has ended, and
+  // changes made while a request is out raise one more. The clk_lo side
+  // answers only with no switch in progress or waiting and the core clock
+  // on the requested source. An answer seen with MODE unchanged since its
+  // request therefore also gives CLOCK_LOW, and no separate crossing of the
+  // switch state can lag behind it. The handshake and CLOCK_LOW are reset
+  // at power-up only, like the switch.
+  always_ff @(posedge pclk or negedge apb_power_rst_n) begin
+    if (!apb_power_rst_n) begin
+      mode_high_last   <= 1'b0;
+      switch_request   <= 1'b0;
+      switch_again     <= 1'b0;
+      clock_low_status <= 1'b1;
+    end else begin
+      mode_high_last <= mode_high_seen;
+      if (switch_request) begin
+        if (switch_answer_seen) begin
+          switch_request <= 1'b0;
+          if (!switch_again && !mode_moved) begin
+            clock_low_status <= !mode_high_seen;
+          end
+        end
+        if (mode_moved) begin
+          switch_again <= 1'b1;
+        end
+      end else if (!switch_answer_seen && (switch_again || mode_moved)) begin
+        switch_request <= 1'b1;
+        switch_again   <= 1'b0;
+      end else if (mode_moved) begin
+        switch_again <= 1'b1;
+      end
+    end
+  end
+
+  // SWITCHING and SWITCH_DONE
+  // A MODE write holds SWITCHING for the two cycles in which its value is
+  // still in the synchronizer.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      mode_written   <= '0;
+      switching_last <= 1'b0;
+    end else begin
+      mode_written   <= {mode_written[0], write_access && word == ADDR_MODE};
+      switching_last <= switching_status;
+    end
+  end
+
+  assign switching_status = (mode_written != 2'b00) || mode_moved || switch_again || switch_request;
 
   // --------------------------------------------------------------------------
   // Read-write registers
@@ -624,7 +681,7 @@ module apb_regs
     .dst_pulse (lost_event)
   );
 
-  assign irq_event = {lost_event, switching_last && !switching_seen, dropped_event, packet_event};
+  assign irq_event = {lost_event, switching_last && !switching_status, dropped_event, packet_event};
 
   assign irq_status_enable = apb_pready || (irq_event != 4'd0);
 
@@ -666,8 +723,8 @@ module apb_regs
     commit_state != COMMIT_IDLE,
     frozen_seen,
     core_ready_seen,
-    switching_seen || (mode_low != clock_low_seen),
-    clock_low_seen
+    switching_status,
+    clock_low_status
   };
 
   always_comb begin

@@ -64,8 +64,8 @@ module cabourg_et
   logic apb_block_rst_n;
   logic apb_power_rst_n;
   logic mode_low;
-  logic clock_low;
-  logic switching;
+  logic switch_request;
+  logic switch_answer;
   logic switch_toggle;
 
   clock_ctrl u_clock_ctrl (
@@ -79,6 +79,7 @@ module cabourg_et
     .rst_n           (rst_n),
     .presetn         (presetn),
     .mode_low        (mode_low),
+    .switch_request  (switch_request),
     .core_clk        (core_clk),
     .smp_clk         (smp_clk),
     .apb_clk         (apb_clk),
@@ -92,8 +93,7 @@ module cabourg_et
     .apb_rst_n       (apb_rst_n),
     .apb_block_rst_n (apb_block_rst_n),
     .apb_power_rst_n (apb_power_rst_n),
-    .clock_low       (clock_low),
-    .switching       (switching),
+    .switch_answer   (switch_answer),
     .switch_toggle   (switch_toggle)
   );
 
@@ -309,8 +309,8 @@ module cabourg_et
     .apb_pslverr      (apb_pslverr),
     .apb_irq          (apb_irq),
     .mode_low         (mode_low),
-    .clock_low        (clock_low),
-    .switching        (switching),
+    .switch_request   (switch_request),
+    .switch_answer    (switch_answer),
     .smp_clk          (smp_clk),
     .smp_rst_n        (smp_rst_n),
     .smp_frame_start  (smp_frame_start_pulse),

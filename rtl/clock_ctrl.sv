@@ -13,6 +13,7 @@ module clock_ctrl (
   input  logic rst_n,
   input  logic presetn,
   input  logic mode_low,
+  input  logic switch_request,
   output logic core_clk,
   output logic smp_clk,
   output logic apb_clk,
@@ -26,8 +27,7 @@ module clock_ctrl (
   output logic apb_rst_n,
   output logic apb_block_rst_n,
   output logic apb_power_rst_n,
-  output logic clock_low,
-  output logic switching,
+  output logic switch_answer,
   output logic switch_toggle
 );
 
@@ -85,15 +85,15 @@ module clock_ctrl (
   assign power_rst_n = rst_n | presetn;
 
   clock_switch u_switch (
-    .clk_hi        (hi_root),
-    .clk_lo        (lo_root),
-    .rst_n         (power_rst_n),
-    .test_mode     (test_mode),
-    .mode_low      (mode_low),
-    .gated_clk     (gated_clk),
-    .clock_low     (clock_low),
-    .switching     (switching),
-    .switch_toggle (switch_toggle)
+    .clk_hi         (hi_root),
+    .clk_lo         (lo_root),
+    .rst_n          (power_rst_n),
+    .test_mode      (test_mode),
+    .mode_low       (mode_low),
+    .switch_request (switch_request),
+    .gated_clk      (gated_clk),
+    .switch_answer  (switch_answer),
+    .switch_toggle  (switch_toggle)
   );
 
   // --------------------------------------------------------------------------

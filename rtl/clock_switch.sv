@@ -8,9 +8,9 @@ module clock_switch (
   input  logic rst_n,
   input  logic test_mode,
   input  logic mode_low,
+  input  logic switch_request,
   output logic gated_clk,
-  output logic clock_low,
-  output logic switching,
+  output logic switch_answer,
   output logic switch_toggle
 );
 
@@ -41,6 +41,7 @@ module clock_switch (
 
   logic request_high;
   logic applied_high;
+  logic switching;
   logic hi_copy;
   logic hi_copy_seen;
   logic lo_enable;
@@ -71,7 +72,6 @@ module clock_switch (
       applied_high  <= 1'b0;
       switching     <= 1'b0;
       switch_toggle <= 1'b0;
-      clock_low     <= 1'b1;
     end else if (!switching) begin
       if (request_high != applied_high) begin
         applied_high  <= request_high;
@@ -80,7 +80,35 @@ module clock_switch (
       end
     end else if (switch_done) begin
       switching <= 1'b0;
-      clock_low <= ~applied_high;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Answer to the APB side
+  // --------------------------------------------------------------------------
+
+  logic switch_request_seen;
+
+  sync_bit u_switch_request_sync (
+    .clk   (clk_lo),
+    .rst_n (lo_rst_n),
+    .d     (switch_request),
+    .q     (switch_request_seen)
+  );
+
+  // The answer may rise only while no switch is in progress or waiting, and
+  // it then stays high until the request falls. The APB side raises the
+  // request at least three pclk cycles (60 ns) after the MODE change that it
+  // covers, and both crossings are bounded at 20 ns, so the change reaches
+  // u_request_sync more than a clk_lo period ahead of the request. Even when
+  // its first stage goes metastable, request_high is current by the cycle
+  // in which the request is seen here.
+  always_ff @(posedge clk_lo or negedge lo_rst_n) begin
+    if (!lo_rst_n) begin
+      switch_answer <= 1'b0;
+    end else begin
+      switch_answer <= switch_request_seen &&
+                       (switch_answer || (!switching && request_high == applied_high));
     end
   end
 

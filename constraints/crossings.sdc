@@ -51,11 +51,13 @@ set_false_path -hold -from [get_clocks core] -to [get_clocks pclk]
 # Clock switch, clk_lo
 # ----------------------------------------------------------------------------
 
-# MODE.LOW into the switch request
+# MODE.LOW and the handshake request into the switch. The request rises
+# three pclk cycles after the MODE change that it covers, and this bound
+# keeps the change ahead of it by more than a clk_lo period.
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks pclk] -to [get_clocks clk_lo]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_lo]
 
-# Switch state into STATUS and the switch-done interrupt
+# Handshake answer into STATUS and the switch-done interrupt
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_lo] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_lo] -to [get_clocks pclk]
 

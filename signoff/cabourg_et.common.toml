@@ -104,13 +104,18 @@ reason   = "applied request for clk_hi and the falling-edge copy of the clk_lo e
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clock_ctrl.u_switch.switch_toggle", "u_clock_ctrl.u_switch.clock_low", "u_clock_ctrl.u_switch.switching"]
-reason = "clk_lo switch state, synchronized into the front end and the APB registers"
+from   = ["u_clock_ctrl.u_switch.switch_toggle"]
+reason = "toggle of the applied request, synchronized into the front end"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.mode_low"]
 reason = "MODE.LOW, a level that the switch applies only once it has passed the clk_lo request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.switch_request", "u_clock_ctrl.u_switch.switch_answer"]
+reason = "request of the switch handshake into clk_lo and its answer into pclk, levels held until the other side answers. The answer rises only with no switch in progress or waiting, and the request rises at least three pclk cycles after the MODE change it covers, so MODE.LOW is through its own synchronizer when the request is seen"
 
 # ----------------------------------------------------------------------------
 # Crossings, sample FIFO and front end

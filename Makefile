@@ -17,7 +17,7 @@ FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
         layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count spare-count gating-bench gating-faults \
-        reset-bench reset-faults ci signoff handoff handoff-check \
+        reset-bench reset-faults frames-bench frames-faults ci signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -146,6 +146,24 @@ reset-faults:
 	mkdir -p $(BUILD)/reset/release_2.1
 	git archive $(RESET_FAULTS_COMMIT) design.json rtl | tar -x -C $(BUILD)/reset/release_2.1
 	RESET_SRC=$(BUILD)/reset/release_2.1 THREADS=$(RESET_THREADS) FAULTS=1 sh tools/reset_bench.sh $(BUILD)/reset/faults
+
+# Frame testbench runs on the RTL (tb/frames/README.rst). FRAMES_SRC names a
+# copy that holds design.json and rtl/. frames-faults runs the RTL of the
+# release 2.2 ECO (release 2.1 with the B1 and B6 fix), taken from its
+# commit, and passes only if every run fails there on the checks of its
+# fault.
+FRAMES_SRC           ?= .
+FRAMES_THREADS       ?= 3
+FRAMES_FAULTS_COMMIT  = 252e9f4
+
+frames-bench:
+	FRAMES_SRC=$(FRAMES_SRC) THREADS=$(FRAMES_THREADS) sh tools/frames_bench.sh $(BUILD)/frames/rtl
+
+frames-faults:
+	rm -rf $(BUILD)/frames/eco_2.2
+	mkdir -p $(BUILD)/frames/eco_2.2
+	git archive $(FRAMES_FAULTS_COMMIT) design.json rtl | tar -x -C $(BUILD)/frames/eco_2.2
+	FRAMES_SRC=$(BUILD)/frames/eco_2.2 THREADS=$(FRAMES_THREADS) FAULTS=1 sh tools/frames_bench.sh $(BUILD)/frames/faults
 
 # Flip-flops behind clock gates by unit, and the ungated ones by the classes
 # of specification 6.3.4

@@ -17,6 +17,11 @@ module cabourg_frames_tb;
   localparam int SET_B     = 3;
   localparam int SET_COUNT = 4;
 
+  // Set a packet showed, besides the sets above
+  localparam int USED_NONE    = -1;
+  localparam int USED_NEITHER = -2;
+  localparam int USED_EITHER  = -3;
+
   // Levels of one channel, equal on all four
   localparam int LEVEL_PLAIN = 1000;
   localparam int LEVEL_PUPIL = 300;
@@ -367,6 +372,11 @@ module cabourg_frames_tb;
     endcase
   endfunction
 
+  function automatic bit same_mapping(input calibration_t a, input calibration_t b);
+    return a.x_offset == b.x_offset && a.x_scale == b.x_scale && a.x_shift == b.x_shift &&
+           a.y_offset == b.y_offset && a.y_scale == b.y_scale && a.y_shift == b.y_shift;
+  endfunction
+
   task automatic stage_set(input int index);
     apb_write(REG_X_OFFSET,        set_of[index].x_offset);
     apb_write(REG_X_SCALE,         set_of[index].x_scale);
@@ -380,10 +390,12 @@ module cabourg_frames_tb;
   endtask
 
   // A frame starting on clk_smp edge e uses the old set while e is not after
-  // the COMMIT's setup, and the new one from the fourth edge after its end.
-  // The runs never start a frame in between.
+  // the COMMIT's setup. From the fourth edge after its end it takes the new
+  // set, or keeps the set of the frame before while earlier frame tokens are
+  // still ahead of it. The runs never start a frame in between.
   int      committed       = SET_RESET;
   int      previous_set    = SET_RESET;
+  int      commit_frames   = 0;
   longint  smp_edges       = 0;
   longint  smp_edges_rise  = 0;
   longint  commit_begin    = -1;
@@ -397,10 +409,11 @@ module cabourg_frames_tb;
     logic [31:0] unused;
     int          waits;
     @(negedge pclk);
-    previous_set = committed;
-    committed    = index;
-    commit_begin = smp_edges;
-    commit_end   = -1;
+    previous_set  = committed;
+    committed     = index;
+    commit_frames = frame_starts;
+    commit_begin  = smp_edges;
+    commit_end    = -1;
     apb_transfer(1'b1, REG_COMMIT, 32'h1, 1'b1, unused, waits);
     commit_end      = smp_edges_rise;
     commit_end_time = $realtime - 10.0;
@@ -408,11 +421,17 @@ module cabourg_frames_tb;
              commit_end_time, waits);
   endtask
 
-  function automatic int set_at(input longint edge_number);
+  // Returns the set of a frame starting on the edge, and in kept the set it
+  // may keep instead (-1 if none)
+  function automatic int set_at(input longint edge_number, output int kept);
+    kept = -1;
     if (commit_begin < 0 || edge_number <= commit_begin)
       return commit_begin < 0 ? committed : previous_set;
-    if (commit_end >= 0 && edge_number - commit_end >= 4)
+    if (commit_end >= 0 && edge_number - commit_end >= 4) begin
+      if (commit_frames > 0 && previous_set != committed)
+        kept = previous_set;
       return committed;
+    end
     miss("bench", $sformatf("frame start on clk_smp edge %0d may use set %s or %s", edge_number,
                             set_name(previous_set), set_name(committed)));
     return committed;
@@ -436,6 +455,9 @@ module cabourg_frames_tb;
   logic [47:0] ambient_level = '0;
   bit          block_ready   = 1'b0;
   int          frame_set     [FRAME_LIMIT];
+  int          frame_kept    [FRAME_LIMIT];
+  int          frame_used    [FRAME_LIMIT];
+  bit          set_required  [FRAME_LIMIT];
   int          frame_hits    [FRAME_LIMIT];
   frame_image  frame_picture [FRAME_LIMIT];
   bit          drop_allowed  [FRAME_LIMIT];
@@ -464,10 +486,18 @@ module cabourg_frames_tb;
       end
       r = frame_starts;
       frame_starts++;
-      frame_set[r]     = set_at(smp_edges);
+      frame_set[r]     = set_at(smp_edges, frame_kept[r]);
+      frame_used[r]    = USED_NONE;
       frame_hits[r]    = 0;
       frame_picture[r] = new();
-      $display("frame %0d starts at %0t with set %s", r, $realtime, set_name(frame_set[r]));
+      if (set_required[r])
+        frame_kept[r] = -1;
+      if (frame_kept[r] >= 0 && !same_mapping(set_of[frame_set[r]], set_of[frame_kept[r]]))
+        miss("bench", $sformatf("frame %0d may use set %s or %s, which map differently", r,
+                                set_name(frame_kept[r]), set_name(frame_set[r])));
+      $display("frame %0d starts at %0t with set %s%s", r, $realtime,
+               frame_kept[r] >= 0 ? {set_name(frame_kept[r]), " or "} : "",
+               set_name(frame_set[r]));
     end
     if (frame_starts == 0) begin
       miss("bench", "a sample was sent before the first frame start");
@@ -727,11 +757,14 @@ module cabourg_frames_tb;
       if (check_contents && !flags[FLAG_DROPPED])
         check_frame_set(packets[i].beats, r);
     end
+    if (check_contents)
+      check_set_order();
   endfunction
 
-  // Glints and edge count of an unflagged frame follow from its image and
-  // the thresholds of the set it was mapped with. The fit is not modelled.
-  function automatic void check_frame_set(input logic [255:0] packet, input int r);
+  // Glints and edge count that a set's thresholds give on the frame's image.
+  // The fit is not modelled.
+  function automatic bit set_matches(input logic [255:0] packet, input int r, input int index,
+                                     output string expected);
     int           glints;
     bit           glint_overflow;
     logic [127:0] slots;
@@ -741,21 +774,69 @@ module cabourg_frames_tb;
     logic [63:0]  header;
     logic [7:0]   flags;
     calibration_t used;
-    string        expected;
     header = packet[63:0];
     flags  = field_flags(header);
-    used   = set_of[frame_set[r]];
+    used   = set_of[index];
     frame_picture[r].find_glints(used.glint_threshold, glints, glint_overflow, slots);
     frame_picture[r].find_edges(used.pupil_threshold, edges, edge_overflow, points);
-    expected = $sformatf("set %s gives glints %0d (%016h %016h) edges %0d", set_name(frame_set[r]),
+    expected = $sformatf("set %s gives glints %0d (%016h %016h) edges %0d", set_name(index),
                          glints, slots[127:64], slots[63:0], edges);
-    if (field_glint_count(header) != glints || packet[255:128] != slots ||
-        field_edge_count(header) != edges || flags[FLAG_GLINT_OVERFLOW] != glint_overflow ||
-        flags[FLAG_EDGE_OVERFLOW] != edge_overflow)
-      miss("frame_set", $sformatf("frame %0d mapped with set %s: %s, received %s", r,
-                                  set_name(frame_set[r]), expected, describe_packet(packet)));
-    else
-      $display("frame %0d: %s, as received", r, expected);
+    return field_glint_count(header) == glints && packet[255:128] == slots &&
+           field_edge_count(header) == edges && flags[FLAG_GLINT_OVERFLOW] == glint_overflow &&
+           flags[FLAG_EDGE_OVERFLOW] == edge_overflow;
+  endfunction
+
+  // An unflagged frame must show one whole set, the one it was mapped with,
+  // or the set it may keep
+  function automatic void check_frame_set(input logic [255:0] packet, input int r);
+    string expected;
+    string expected_kept;
+    bit    as_new;
+    bit    as_kept;
+    as_new  = set_matches(packet, r, frame_set[r], expected);
+    as_kept = 1'b0;
+    if (frame_kept[r] >= 0)
+      as_kept = set_matches(packet, r, frame_kept[r], expected_kept);
+
+    if (frame_kept[r] < 0) begin
+      if (as_new) begin
+        frame_used[r] = frame_set[r];
+        $display("frame %0d: %s, as received", r, expected);
+      end else begin
+        frame_used[r] = USED_NEITHER;
+        miss("frame_set", $sformatf("frame %0d mapped with set %s: %s, received %s", r,
+                                    set_name(frame_set[r]), expected, describe_packet(packet)));
+      end
+    end else if (as_new && as_kept) begin
+      frame_used[r] = USED_EITHER;
+      $display("frame %0d: %s, and %s, as received", r, expected_kept, expected);
+    end else if (as_new || as_kept) begin
+      frame_used[r] = as_new ? frame_set[r] : frame_kept[r];
+      $display("frame %0d: %s, as received", r, as_new ? expected : expected_kept);
+    end else begin
+      frame_used[r] = USED_NEITHER;
+      miss("frame_set", $sformatf("frame %0d may use set %s or %s and shows neither: %s, %s, received %s",
+                                  r, set_name(frame_kept[r]), set_name(frame_set[r]), expected_kept,
+                                  expected, describe_packet(packet)));
+    end
+  endfunction
+
+  // Once a frame has the last committed set, no later frame may show the set
+  // before it. A frame that must show the committed set needs an unflagged
+  // packet to do so.
+  function automatic void check_set_order();
+    int first_new;
+    first_new = -1;
+    for (int r = 0; r < frame_starts - 1; r++) begin
+      if (frame_used[r] == committed && first_new < 0)
+        first_new = r;
+      if (frame_used[r] == previous_set && previous_set != committed && first_new >= 0)
+        miss("frame_set", $sformatf("frame %0d shows set %s after frame %0d showed set %s", r,
+                                    set_name(previous_set), first_new, set_name(committed)));
+      if (set_required[r] && frame_used[r] == USED_NONE)
+        miss("frame_set", $sformatf("frame %0d has no unflagged packet to show set %s", r,
+                                    set_name(frame_set[r])));
+    end
   endfunction
 
   // ==========================================================================
@@ -1083,19 +1164,24 @@ module cabourg_frames_tb;
   // Frames 0 and 1 are pupil images under set A. Short frames 2 to 4 follow
   // while the binner waits for an image. Set B is committed during frame 4,
   // ending eight clk_smp cycles before frame 5 starts, so frames 0 to 4 use
-  // A and frames 5 on use B.
+  // A. Frames 5 and 6 start while frame 4's token still waits, so each may
+  // keep A or take B. Frame 7 starts once the binner has finished every
+  // frame before frame 6, and must use B.
   //
   // Each short frame still needs a whole image pass, so the binner reaches
   // frame 6 only about 280 us after it starts, or 310 us with an image held
-  // until then. Frame 6's samples are therefore sent at its end. With the
-  // hold it may still lose them, so there it may be DROPPED and DISCARDED
-  // is not checked.
+  // until then. Frame 6's samples are therefore sent late in it, followed by
+  // four image passes without a sample. With the hold they may still be
+  // lost, so there frame 6 may be DROPPED and DISCARDED is not checked.
+  // Frames 6 and 7 hold a glint besides the pupil, so that a frame taking
+  // one threshold from each set shows neither.
   task automatic set_trial(input bit hold, input int short_cycles, input real commit_ns);
     realtime frame_start_time;
     start_full(SET_A);
     check_contents     = 1'b1;
     expected_discarded = hold ? -1 : 0;
     drop_allowed[6]    = hold;
+    set_required[7]    = 1'b1;
     if (hold)
       set_freeze(1'b1);
 
@@ -1122,11 +1208,23 @@ module cabourg_frames_tb;
     queue_idle(smp_cycles(short_cycles) - 4);
 
     queue_dark_start();
-    queue_idle(smp_cycles(40000) - 1 - pupil_samples());
+    queue_idle(smp_cycles(40000) - 2 - pupil_samples());
+    queue_sample(1'b0, 1'b0, 10, 10, LEVEL_GLINT);
     queue_pupil();
+    queue_idle(smp_cycles(40000));
     wait_frame_start(7);
     if (hold)
       set_freeze(1'b0);
+
+    // Frame 7 with set B in effect
+    queue_dark_start();
+    queue_sample(1'b0, 1'b0, 10, 10, LEVEL_GLINT);
+    queue_pupil();
+    queue_idle(smp_cycles(11000) - 2 - pupil_samples());
+    wait_frame_start(8);
+    for (int r = 0; r < 6; r++)
+      if (packets_of(r) == 0)
+        miss("bench", $sformatf("frame %0d has no packet yet when frame 7 starts", r));
     finish_frames();
   endtask
 
@@ -1149,6 +1247,7 @@ module cabourg_frames_tb;
     for (int r = 0; r < FRAME_LIMIT; r++) begin
       drop_allowed[r]  = 1'b0;
       drop_required[r] = 1'b0;
+      set_required[r]  = 1'b0;
     end
     case (test_name)
       "start_on_full_fifo":  test_start_on_full_fifo();

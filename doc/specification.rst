@@ -26,7 +26,7 @@ The units are listed in the following table.
    =============  ==============  ===========================================================
    clock_ctrl     clk_hi, clk_lo  core clock mux, test muxes, reset synchronizers
    smp_frontend   clk_smp         capture, ambient subtraction, bin mapping, IR gate
-   smp_fifo       clk_smp, core   dual-clock FIFO of 28-bit entries
+   smp_fifo       clk_smp, core   dual-clock FIFO of 30-bit entries
    binner         core            read-modify-write into two images of six banks each
    image_proc     core            normalization, glints, pupil edge, clearing
    fitter         core            FIT_LANES moment lanes, solver, outlier rejection, ellipse
@@ -91,6 +91,19 @@ changes during a switch waits, and the latest value is applied after it.
 Both gates therefore never run together, even when software reverses a
 request or rst_n requests CLK_LO in the middle of a switch.
 
+STATUS follows the switch through a request and answer of its own. Every
+change of MODE.LOW, by a write or by rst_n, passes a two-stage synchronizer
+in pclk and then raises a request to the clk_lo side, once the previous
+request has been answered and its answer has fallen. Changes made while a
+request is out raise one more request after it. The clk_lo side raises its
+answer only while it sees the request, no switch is in progress and the
+applied request equals the synchronized MODE.LOW, so the core clock then
+runs on the source that MODE requests. The answer stays high until the
+request falls. The request rises at least three pclk cycles (60 ns) after
+the MODE change that it covers, and both crossings are bounded at 20 ns, so
+the change has passed the clk_lo request synchronizer whenever the request
+is seen there.
+
 A switch takes at most four cycles of the old clock and three of the new
 one, counted from the change of the applied request to the first pulse of
 the new clock. The core clock runs on the old clock for the first part of
@@ -122,14 +135,23 @@ A switch runs in the following steps.
    ====  ============  ==========================================================================
    Step  Clock         Action
    ====  ============  ==========================================================================
-   1     pclk          MODE is written; STATUS.SWITCHING rises while MODE differs from the applied request
+   1     pclk          MODE is written, and STATUS.SWITCHING reads 1 from the end of the write;
+                       three cycles later the handshake raises its request
    2     clk_lo        MODE.LOW passes a two-stage synchronizer
-   3     clk_lo        with no switch in progress, the applied-request register takes the new value; the toggle to clk_smp changes
-   4     old           the old side's synchronizer lowers its enable; the gate passes its last pulse at that edge
+   3     clk_lo        with no switch in progress, the applied-request register takes the new
+                       value; the toggle to clk_smp changes
+   4     old           the old side's synchronizer lowers its enable; the gate passes its last
+                       pulse at that edge
    5     old           at the next falling edge the old enable's copy is taken, now low
    6     new           the copy passes two stages into the new domain and the new enable rises
-   7     new           the new gate's latch opens in the low phase; the next rising edge is the first core pulse
-   8     clk_lo        with the new enable high and the old copy seen low, the switch ends; CLOCK_LOW follows the request and SWITCH_DONE is raised
+   7     new           the new gate's latch opens in the low phase; the next rising edge is the
+                       first core pulse
+   8     clk_lo        with the new enable high and the old copy seen low, the switch ends; with
+                       the request seen and no further change waiting, the answer rises in the
+                       next cycle
+   9     pclk          the answer passes a two-stage synchronizer and the request falls; if MODE
+                       has not changed since the request, SWITCHING falls and CLOCK_LOW takes
+                       MODE.LOW at the same edge, and SWITCH_DONE is set one cycle later
    ====  ============  ==========================================================================
 
 Steps 4 and 5 take at most four cycles of the old clock and steps 6 and 7
@@ -162,7 +184,9 @@ The effect on each domain is given in the following table.
    ======================  ==========================  ==============================================  =============================================
    Domain or state         Power-up                    rst_n alone                                     presetn alone
    ======================  ==========================  ==============================================  =============================================
-   clock switch            reset, core on CLK_LO       kept; the LOW request runs the normal switch    kept
+   clock switch            reset, core on CLK_LO,      kept; the LOW request runs the normal switch    kept
+                           handshake idle, CLOCK_LOW
+                           1, SWITCHING 0
    MODE                    1 (LOW)                     1 (LOW)                                         kept
    front end (clk_smp)     reset                       reset; discards samples until CORE_READY and    kept; samples go on
                                                        the next frame start
@@ -170,8 +194,8 @@ The effect on each domain is given in the following table.
    core domain             reset, images cleared       reset, images cleared (512 cycles); waiting     kept; frames and packets go on
                                                        packets lost, gz_valid low
    counters 0x100-0x128    0                           0                                               kept
-   staged and committed    reset values                kept; each domain copies the committed set      kept
-   calibration                                         at its next frame start
+   staged and committed    reset values                kept; the sample domain copies the committed    kept
+   calibration                                         set at its first frame start
    COMMIT handshake        reset                       kept; the sample side's acknowledge falls       kept; a COMMIT in progress goes on to its end
                                                        with rst_n and answers again after it
    debug and counter       reset                       kept; a request in flight is cancelled once     kept (release 2.2); a request in progress goes
@@ -221,7 +245,7 @@ three pclk cycles each). Every other access goes on as usual. A COMMIT
 written in the first pclk cycle after release therefore raises a hold of
 its own once the earlier one has ended, and ends without error after the
 sample domain has acknowledged and released it. MODE is unchanged, so the
-clock does not switch, and the next frame start uses the committed set by
+clock does not switch, and a later frame start takes the committed set by
 the rule of the interface (section 3.1).
 
 A COMMIT needs clk_smp running. rst_n cancels a COMMIT whose acknowledge
@@ -231,9 +255,16 @@ clk_smp. A COMMIT whose acknowledge is seen first completes, while the
 settled copy is still held in reset. CORE_READY reaches the APB side only
 through its synchronizer, so accesses to the core domain end with
 apb_pslverr within two pclk cycles of rst_n falling rather than at once.
-The synchronizers of STATUS.CLOCK_LOW, SWITCHING and FROZEN are reset only
-at power-up, so after presetn alone they still show the state of their
-sources.
+
+The switch handshake on the pclk side (request, second request, the
+synchronizers of MODE.LOW and of the answer, and CLOCK_LOW) and the
+synchronizer of FROZEN are reset only at power-up, like the clock switch and
+its answer. Neither reset alone cuts a handshake. presetn alone leaves both
+sides running, and STATUS shows the switch as before in the first cycle
+after release. rst_n alone sets MODE to LOW, which raises a request of its
+own after the one in progress has ended, so SWITCHING stays 1 until the
+switch has settled on LOW. The two flags that hold SWITCHING in the two
+cycles after a MODE write are reset by presetn, while the APB is in reset.
 
 rst_n and presetn must each be held low for at least 100 ns, and one must
 not rise within 100 ns of the other falling unless both are then held low
@@ -492,22 +523,45 @@ signed 29 bits. A sample with 0 <= bx <= 95 and 0 <= by <= 63 is accepted
 and written to the FIFO with bin = by x 96 + bx. Any other IR-on sample is
 counted in OUTSIDE.
 
-smp_frame_start marks the first sample of a frame. At each frame start the
-front end copies the committed calibration set into its shadow, and the
-frame start's own sample is mapped with the new shadow. It writes a frame
-token before that sample, which carries whether a frame ended there and
-whether that frame lost samples to a clock switch or to a full FIFO.
+smp_frame_start marks the first sample of a frame. Every frame start taken
+while the core domain is ready makes one frame token, unless 65,536 tokens
+already wait (section 3.2.1). The token carries whether a frame ended there
+and whether that frame lost samples to a clock switch or to a full FIFO. If
+the frame start's own sample is accepted, the token and that sample are
+written as one FIFO entry (kind 2, section 3.2). Otherwise the token is
+written alone (kind 1). A frame start therefore never needs two FIFO writes
+in one clk_smp cycle.
+
+A frame start copies the committed calibration set into the front end's
+shadow, and its own sample is mapped with the new shadow, only when the
+following conditions hold:
+
+* the binner has loaded the thresholds of every frame token written before
+  it (section 3.3);
+* no frame token waits in the front end;
+* no other frame start was taken at the four clk_smp edges before it.
+
+Otherwise the shadow keeps its set, so the frame uses the set of the frame
+before, and the committed set is taken at the first later frame start that
+meets the conditions. The binner's loads reach the front end through a
+two-stage synchronizer. A load made at least four clk_smp cycles before the
+edge that takes the frame start is always seen, and one made in the last
+two cycles before that edge is not. While the FIFO has room and every frame
+lasts at least one image pass (section 3.7), the binner loads the
+thresholds of a frame within about 40 core cycles of its frame start, so
+every frame start meets the conditions.
 
 An IR-on sample that maps into the image is discarded and counted in
 DISCARDED, instead of being written, when the core domain is not ready,
 before the first frame start after rst_n, after a clock switch toggle until
-the next frame start, or when the FIFO is full. The last two mark the frame
-in progress as lost to a switch or to overflow. A frame token that meets a
-full FIFO waits in a one-entry side register and is written ahead of any
-later entry; samples that arrive while it waits are discarded. An IR-on
-sample that maps outside the image is counted in OUTSIDE whatever else
-applies. Before the first frame start after rst_n that mapping uses the
-reset values of the calibration registers.
+the next frame start, when the FIFO is full, or while a frame token waits.
+The last three mark the frame in progress as lost to a switch or to
+overflow. A frame token that finds the FIFO full waits in the front end
+with its own flags, and it is written ahead of any later entry as soon as
+the FIFO has room (section 3.2.1). An IR-on sample that maps outside the
+image is counted in OUTSIDE whatever else applies. Before the first frame
+start after rst_n that mapping uses the reset values of the calibration
+registers.
 
 The IR gate follows the x angle of every sample taken. The direction is the
 sign of the change of x from the previous sample, and a change of 0 keeps
@@ -524,17 +578,22 @@ OUTSIDE + DISCARDED + HITS once traffic has stopped.
 3.2 Sample FIFO
 ---------------
 
-The FIFO entry is 28 bits, as the following table shows.
+The FIFO entry is 30 bits, as the following table shows.
 
 .. table:: FIFO entry
 
-   ======  ========  =====================================================
-   Bits    Field     Meaning
-   ======  ========  =====================================================
-   27:26   kind      0 sample, 1 frame token
-   25:0    payload   sample: bin in 24:12, intensity in 11:0
-   .       .         token: bit 0 a frame ended, 1 it lost samples to a switch, 2 to overflow
-   ======  ========  =====================================================
+   ======  =========  ===============================================================================
+   Bits    Field      Meaning
+   ======  =========  ===============================================================================
+   29:28   kind       0 sample, 1 frame token, 2 frame token and its frame start's sample
+   27:25   token      kinds 1 and 2: bit 25 a frame ended, 26 it lost samples to a switch, 27 to
+                      overflow; 0 in kind 0
+   24:12   bin        kinds 0 and 2
+   11:0    intensity  kinds 0 and 2
+   ======  =========  ===============================================================================
+
+Kind 3 is not used. A kind 1 entry carries whatever sample fields the front
+end had in that cycle, and the binner ignores them.
 
 The FIFO has 16 entries with Gray-coded pointers synchronized in two stages.
 Its depth is derived from fill and drain rates in section 3.2.1.
@@ -578,6 +637,10 @@ following table.
    total                                                       12
    ==========================================================  =========  =====================================
 
+A frame token is either an entry of its own or the first half of a kind 2
+entry, which then holds the output register for one more binner slot, so it
+adds one entry either way.
+
 The bound of the stop uses the whole switch time (125 ns), which is safe,
 because the core still drains on the old clock during the first part of a
 switch. The front end stops writing the frame in progress as soon as the
@@ -608,26 +671,29 @@ entries used, so the binner may stall for 9 x 25 ns = 225 ns (28 core
 cycles) without loss. In a run in which no frame is dropped for overflow,
 FIFO_HIGH_WATER must not exceed 13.
 
-The side register holds one frame token when the FIFO is full for any other
-reason (the rate of one mode sent in the other, or an image held by FREEZE).
-It is a seventeenth place for a token only, so that the next frame still
-gets its packet.
+A frame token that finds the FIFO full (the rate of one mode sent in the
+other, or an image held by FREEZE) waits in the front end with its own
+flags. It is written ahead of any later entry once the FIFO has room, and
+no sample is written while it waits. Frame starts that come while a token
+waits are counted in a saturating 16-bit count. Each of their tokens ends a
+frame that passed entirely while its own token waited, so it is written
+with bits 25 and 27 set, and that frame is flagged DROPPED. SWITCH is not
+set on such a frame, even if a clock switch came during it. The counted
+tokens follow the waiting token, one write a cycle, as the FIFO has room.
 
-The same register also holds one sample when a frame token and an accepted
-sample need the FIFO's single write port in the same clk_smp cycle. The
-sample leaves it in the first cycle without a write. At 40 MS/s with every
-sample accepted there is no such cycle, so the sample can stay there until
-the next frame start, whose own start sample is then discarded and whose
-frame is flagged DROPPED with FIFO_HIGH_WATER unchanged. A source that
-sends at least one sample that is not written (ambient, outside the window
-or discarded) between two frame starts never meets this. The scanner does,
-because it sends IR-off samples after every line reversal.
+A frame start that finds 65,535 tokens counted, with none written in the
+same cycle, makes no token. It gets no packet, FRAMES does not count it,
+and its samples, all discarded, belong to the frame before. The count is
+reached only by 65,536 frame starts in a row without room in the FIFO,
+which take 5.1 s at one frame per image pass in FULL (78 us) or 273 s at
+240 frames per second.
 
-In release 2.1 a token that meets a full FIFO while the side register holds
-such a sample is merged into the frame in progress, so that frame start
-gets no packet and FRAMES does not count it. This breaks the rule above and
-is a fault of releases up to 2.2 (design review, case F1). Its fix lets the
-token replace the sample, which is counted as discarded.
+Every waiting or counted token still finishes its frame, which then needs
+its image pass. After a long hold the backlog therefore leaves at one frame
+per image pass (about 78 us in FULL), and frames that start meanwhile are
+dropped too. At 40 MS/s with every IR-on sample inside the image and no
+clock switch, no sample is discarded and no frame is flagged DROPPED while
+the FIFO has room, whatever the frame start's own sample is.
 
 3.3 Binner
 ----------
@@ -648,11 +714,25 @@ A frame token with bit 0 set finishes the active image: its record (frame
 number, flags, hit_total and the thresholds in use) goes with it to the
 image processor, and the binner switches to the other image, waiting until
 that image has been released. A token with bit 1 or 2 set flags the finished
-frame DROPPED, and bit 1 also SWITCH. Every token starts a new frame, takes
-the thresholds that the sample domain copied at that frame start, and counts
-FRAMES. The thresholds are held in the sample domain until the next frame
-start, so the core reads them while they are still, qualified by the token
-that left the FIFO after them.
+frame DROPPED, and bit 1 also SWITCH. Every token starts a new frame, loads
+the thresholds of the front end's shadow two core cycles after it is taken,
+and counts FRAMES. A kind 2 entry is taken as its token in one issue slot and
+as its sample in the next slot that the image allows, and only then leaves
+the FIFO.
+
+A frame's thresholds are those of the set it was mapped with. They are
+loaded when its token is taken, and the shadow stays still until then,
+because it takes a new set only once the binner has loaded the thresholds
+of every token written before (section 3.1). The core therefore reads them
+while they are still, qualified by the token that left the FIFO after them.
+
+The binner counts its threshold loads in a 5-bit Gray count, which the front
+end synchronizes in two stages and compares with its own 5-bit count of
+tokens written. The two counts differ by at most 22: 17 tokens in the FIFO
+and its output register, one taken and not yet loaded, and four loads inside
+the synchronizer (three clk_smp cycles, 75 ns, at one load per 23.4 ns).
+That is less than the 32 values of the counts, so equal counts always mean
+that every token written has its thresholds loaded.
 
 3.3.1 Binner pipeline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -693,7 +773,8 @@ which is registered before it is counted, and the read data of the scan
 port and of debug reads, which keep their latency of two cycles through a
 six-to-one select.
 
-An entry is taken every three core cycles, or 1/3 = 0.333 entries per cycle.
+An entry, or each half of a kind 2 entry, is taken every three core cycles,
+or 1/3 = 0.333 entries per cycle.
 The source needs 1/3.2 = 0.3125 samples per cycle in both modes (40 MS/s at
 128 MHz, 10 MS/s at 32 MHz), which leaves 6.7% for frame tokens and for the
 stall at a frame end.
@@ -1724,6 +1805,10 @@ netlist's count stands in the run record of release 2.0.
    gaze_tx         3      865         99.9%       packet places, skid register, lost count
    ==============  =====  ==========  ==========  ===========================================================
 
+From release 2.2 the front end's second gate clocks the waiting tokens (the
+waiting flag, its flags, the 16-bit count and the 5-bit count of tokens
+written) in place of the side data, and the FIFO entries are 30 bits wide.
+
 6.3.4 Registers without a gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2054,7 +2139,7 @@ listed in the following table, with the cases of the design review
                        within 100,000 core cycles; 40 MS/s to the       progress; two seeds
                        end of each switched frame; reversed requests
    rate_overflow       40 MS/s left on in LOW                           every overflowed frame flagged DROPPED; the frames around it keep         R4
-                                                                        their packets; the side register keeps the next frame start
+                                                                        their packets; a waiting frame token keeps the next frame start
    reset_core          rst_n alone in mid-traffic, in FULL at random    clk_core pulse widths; switch to CLK_LO; clearing and CORE_READY;         R5, R6, R7,
                        phases; an access in the first cycle after       FIRST; apb_pslverr during reset; calibration in use after odd and even    C3
                        release                                          numbers of writes; COMMIT against frame starts

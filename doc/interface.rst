@@ -70,7 +70,9 @@ state except where section 3 says otherwise.
 ========
 
 Every frame start produces one packet, sent after the frame has ended,
-provided that each stall of gz_ready is shorter than a frame. A frame ends
+provided that each stall of gz_ready is shorter than a frame and that no
+frame start finds 65,536 frame tokens waiting in the front end
+(*Cabourg-ET block specification*, section 3.2.1). A frame ends
 at the next frame start, so the last frame of a burst has its packet only
 after one more frame start. Beat 0 leaves first. The fields of beat 0 are
 given in the following table.
@@ -105,7 +107,9 @@ packet.
    4    GLINT_OVERFLOW    more than eight glint candidates were found
    5    SATURATED         a sample met a bin whose count was already 1023
    6    FITTER_BUSY       the fitter still held the edge list when the image pass started
-   7    SWITCH            the frame was in progress at a clock switch (DROPPED is set too)
+   7    SWITCH            the frame was in progress at a clock switch (DROPPED is set too), except
+                          a frame that passed entirely while its frame token waited, which
+                          carries DROPPED alone
    ===  ================  ======================================================================
 
 NO_FIT is also set for a dropped frame, on edge overflow, with fewer than
@@ -182,11 +186,39 @@ error. The registers are listed in the following table.
    0x128   FIFO_HIGH_WATER    RO      0            most entries ever held by the sample FIFO, output register included (0 to 17)
    ======  =================  ======  ===========  ===================================================
 
-STATUS has bit 0 CLOCK_LOW (the core runs on CLK_LO), bit 1 SWITCHING (a
-clock switch is in progress or waiting), bit 2 CORE_READY (the core domain
-is out of reset and has cleared both images), bit 3 FROZEN (an image is held
-for the debug window) and bit 4 COMMIT_BUSY. IRQ_STATUS.PACKET is set when
-the last beat of a packet is taken.
+The bits of STATUS are given in the following table.
+
+.. table:: STATUS
+
+   ===  ============  ===================================================================
+   Bit  Field         Meaning
+   ===  ============  ===================================================================
+   0    CLOCK_LOW     source of the core clock at the end of the last completed switch
+                      handshake, 1 for CLK_LO
+   1    SWITCHING     a clock switch is in progress or waiting
+   2    CORE_READY    the core domain is out of reset and has cleared both images
+   3    FROZEN        an image is held for the debug window
+   4    COMMIT_BUSY   a COMMIT is in its handshake
+   ===  ============  ===================================================================
+
+SWITCHING reads 1 from the end of every MODE write until the clock switch
+has answered a request raised after the last change of MODE. The switch
+answers only with no switch in progress or waiting and the core clock on
+the source that MODE requests. A write that leaves MODE unchanged holds
+SWITCHING for two pclk cycles, or longer if a request is out. After rst_n
+sets MODE to LOW, SWITCHING reads 1 from at most three pclk cycles after
+rst_n falls. CLOCK_LOW keeps the old source during a switch. It changes
+only at the pclk edge that ends a switch handshake, before which SWITCHING
+reads 1, and it equals MODE.LOW whenever SWITCHING is 0, except in the first
+three pclk cycles after rst_n falls. The handshake is given in the
+specification, section 2.3.
+
+IRQ_STATUS.PACKET is set when the last beat of a packet is taken.
+IRQ_STATUS.SWITCH_DONE is set one pclk cycle after SWITCHING falls. MODE
+writes made while SWITCHING is 1 share one SWITCH_DONE, and every MODE write
+is followed by one, a write that leaves MODE unchanged included.
+COMMIT_BUSY falls after the committed set has changed, which can be before
+a frame uses it (section 3.1).
 
 MODE is reset by rst_n and at power-up, not by presetn. The staged
 calibration registers (0x020 to 0x040) and COMMIT are reset only at
@@ -199,18 +231,27 @@ wrap at 2^32.
 
 Registers 0x020 to 0x040 are staged. Writing them changes nothing in use.
 Writing COMMIT with bit 0 set copies all of them at once into the committed
-set, and a write with bit 0 clear commits nothing. The sample domain copies
-the whole committed set, thresholds included, into its shadow at every frame
-start, and the thresholds reach the core with that frame's token. A frame
-therefore uses one whole set, the old or the new, for its mapping and its
-processing alike. The first frame start at least four clk_smp cycles after
-the COMMIT write ends uses the new set. The COMMIT write holds apb_pready
-low until the sample domain has acknowledged the change, which takes a few
-cycles of pclk and clk_smp. presetn alone changes neither set. A COMMIT in
-progress when presetn falls goes on to its end and takes the staged set as
-written before the reset, and after presetn is released writes of the staged
-registers and of COMMIT wait until it has ended (section 3.3). A COMMIT
-needs clk_smp running.
+set, and a write with bit 0 clear commits nothing. The COMMIT write holds
+apb_pready low until the sample domain has acknowledged the change, which
+takes a few cycles of pclk and clk_smp.
+
+The sample domain copies the whole committed set, thresholds included, into
+its shadow at a frame start once the core has loaded the thresholds of every
+earlier frame and no frame token waits. The core loads a frame's thresholds
+when it takes that frame's token. A frame therefore uses one whole set, the
+old or the new, for its mapping and its processing alike. A committed set
+takes effect at the first frame start that meets these conditions at least
+four clk_smp cycles after the COMMIT write ends (*Cabourg-ET block
+specification*, section 3.1, gives them exactly). While the FIFO has room
+and every frame lasts at least one image pass, every frame start meets
+them. Behind an image held by FREEZE or a long image pass the set can be
+taken at a later frame start, and the frames in between keep the set of the
+frame before.
+
+presetn alone changes neither set. A COMMIT in progress when presetn falls
+goes on to its end and takes the staged set as written before the reset,
+and after presetn is released writes of the staged registers and of COMMIT
+wait until it has ended (section 3.3). A COMMIT needs clk_smp running.
 
 3.2 Debug window
 ----------------
@@ -219,7 +260,11 @@ Setting FREEZE makes the binner hold back the next image that finishes from
 the image processor. STATUS.FROZEN then rises. While an image is held, the
 binner fills the other image; if that frame ends too, the binner stops
 taking samples and the following frames overflow the FIFO and are dropped.
-Clearing FREEZE releases the held image to the image processor.
+Clearing FREEZE releases the held image to the image processor. Every frame
+start behind the held image still has its packet, within the limit of
+section 2, once the held image has been released and the frames before it
+have been processed. A frame that passed entirely while its frame token
+waited is flagged DROPPED.
 
 A read of DEBUG_DATA with SPACE = 0 returns the bin INDEX = y x 96 + x of
 the held image, as count in bits 31:22 and sum in bits 21:0. An INDEX of
@@ -333,12 +378,14 @@ one address or resource.
    image pass and binner                                   never share an image; the binner waits for a free image
    debug read of bins and image pass                       only a held image is read, which the image processor does not own
    debug read of the edge list and image pass or fit       the debug read waits until the list is idle
-   APB COMMIT and a frame start                            the frame uses the whole old or the whole new set
+   APB COMMIT and a frame start                            the frame uses the whole old or the whole new set; behind a waiting frame token or a threshold load not yet seen, the old set is kept to a later frame start (section 3.1)
+   frame start and a full FIFO                             the frame token waits, or is counted behind a waiting one, and every frame keeps its packet; frames that lose samples meanwhile are flagged DROPPED
    APB write of staged registers and a frame start         no effect on the frame: staged values are not in use
    edge list: image pass and fitter                        a pass that starts while the fitter holds the list writes no point and flags FITTER_BUSY
    packet and gz_ready low                                 the beat waits; two packets wait behind it, a third is lost and counted
    clock switch and a frame in progress                    the frame's remaining samples are discarded and it is flagged SWITCH
-   clock switch requested during a switch                  held until the switch ends, then the latest request is applied
+   clock switch requested during a switch                  held until the switch ends, then the latest request is applied; SWITCHING stays 1 until the switch has settled on the latest MODE
+   MODE written and written back before SWITCHING falls   the core clock ends on the source of the last value; SWITCHING stays 1 until then, and one SWITCH_DONE follows
    rst_n and a frame in progress                           the frame is lost without packet; the first frame after reset is flagged FIRST
    rst_n and a waiting packet                              the packet is lost; gz_valid falls with the reset
    rst_n and an APB access to the core domain              ends with apb_pslverr

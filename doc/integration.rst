@@ -210,6 +210,12 @@ section 2.3. The chip must keep the following sequence.
 
 CLK_HI must run from the MODE write until SWITCHING reads 0, in both
 directions, and may be stopped only while CLOCK_LOW is 1 and SWITCHING is 0.
+SWITCHING reads 1 from the first cycle after the MODE write until the core
+clock has settled on the source of the last value written, so STATUS may be
+polled at once, and SWITCH_DONE is set only then. This holds for every
+sequence of MODE writes, a value written and written back included
+(interface, section 3).
+
 clk_lo must run whenever the block is powered, because the switch and its
 control run on it. Both oscillators must keep a 50% duty cycle, because the
 shortest core clock pulse is half a CLK_HI period (3.906 ns) only under that
@@ -230,8 +236,11 @@ domain. They must be applied in the following order.
    ===========================  =====================================================================
    power-up                     hold rst_n and presetn low together until clk_lo, clk_smp and pclk
                                 run; release them in any order. The core starts on CLK_LO.
-   block reset                  rst_n alone. The core returns to CLK_LO through the normal switch,
-                                so CLK_HI must run until SWITCHING is 0. Software waits for
+   block reset                  rst_n alone. The core returns to CLK_LO through the normal switch.
+                                Whenever MODE was 0 or a switch was in progress, SWITCHING reads
+                                1 from at most three pclk cycles after rst_n falls until the core
+                                runs on CLK_LO, so CLK_HI must run until a read made after those
+                                three cycles gives SWITCHING 0. Software waits for
                                 STATUS.CORE_READY (512 core cycles of image clearing) and writes
                                 MODE to return to FULL.
    APB reset                    presetn alone resets the APB transfer logic, the interrupt and

@@ -69,7 +69,7 @@ Run names are those of the specification, section 7.
      - S
      - The switch toggle reaches clk_smp and the front end stops writing the
        frame in progress. Any other overflow drops and flags its frame, and a
-       refused frame token waits in a side register (specification 3.1,
+       refused frame token waits in the front end (specification 3.1,
        3.2.1).
      - clock_switch, rate_overflow
    * - R5
@@ -190,8 +190,10 @@ Run names are those of the specification, section 7.
        the new thresholds.
      - M
      - The sample domain copies the whole committed set, thresholds
-       included, at each frame start, and the binner takes the thresholds
-       with that frame's token (interface 3.1, specification 3.3).
+       included, at a frame start, and the binner takes the thresholds
+       with that frame's token (interface 3.1, specification 3.3). From
+       release 2.2 the copy waits until the binner has loaded the
+       thresholds of every earlier frame (case F4).
      - reset_core and apb_debug: COMMIT against frame starts
    * - C6
      - The six banks of an image span about 2.4 mm of their channel, so the
@@ -287,7 +289,9 @@ cases are listed in the following table.
        finished switch while one was running.
      - M
      - CLOCK_LOW, SWITCHING and FROZEN synchronizers are reset only at
-       power-up.
+       power-up. From release 2.2 CLOCK_LOW and SWITCHING come from the
+       switch handshake, which is reset only at power-up too
+       (specification 2.4).
      - apb_debug: STATUS is the first read after presetn in LOW and must
        read 0x5. Copies of the fix with all three synchronizers, or the
        CLOCK_LOW one alone, reset by presetn fail it (0x6). SWITCHING and
@@ -844,11 +848,17 @@ cases are listed in the following table, with B1 and B6 first.
        utilization on the base (specification 5.4.3).
      - planned: the floorplan check on the 2.2 base
 
-The reset testbench that shows B1 and B6 (tb/reset) also found two faults
-of the front end's side register that predate release 2.2. They were
-traced after the plan's review and are listed in the following table.
+Four faults that predate release 2.2 were traced after the plan's review.
+The reset testbench that shows B1 and B6 (tb/reset) found two of them in
+the front end's side register. The other two concern STATUS.SWITCHING after
+a reversed MODE write and the thresholds of a frame whose token waits. The
+frame testbench (tb/frames) carries all four, and the RTL of release 2.2
+fixes them. The runs named below were made on the RTL before the fixes
+(commit 2ca77bf for the frame testbench, the RTL of release 2.1 for the
+reset testbench) and on the RTL of commit 64bbca3, which holds the fixes.
+The faults are listed in the following table.
 
-.. list-table:: Faults found by the reset testbench
+.. list-table:: Faults found after the review
    :header-rows: 1
    :widths: 5 38 4 35 18
 
@@ -863,15 +873,14 @@ traced after the plan's review and are listed in the following table.
        got no packet and FRAMES missed it (a 120 us FREEZE hold in FULL
        that ran into a switch to LOW, then traffic at 40 MS/s).
      - S
-     - None in 2.2. The fix lets the token replace the sample, counts the
-       sample as discarded one cycle late through a new flip-flop, and
-       flags the frame DROPPED: 1 flip-flop and 12 gates, which fit two
-       clk_smp islands. It was found after the plan's review, so it has
-       had no review of its own, and whether the nets it needs exist
-       alone in the 2.1 netlist was not checked. Listed open.
-     - freeze_switch of the reset testbench fails on releases 2.1 and 2.2
-       (listed miss); a scratch copy of the RTL with the fix passes it and
-       the locked runs rate_overflow and workload
+     - Fixed in release 2.2 by the waiting tokens of the front end (commit
+       71a767f). The side register is gone. A token that finds the FIFO
+       full waits with its own flags, and the frame starts behind it are
+       counted and leave as tokens of dropped frames, so no token is
+       merged (specification 3.1, 3.2.1).
+     - freeze_switch of the reset testbench, and start_on_full_fifo and
+       starts_behind_token of the frame testbench, fail before the fix and
+       pass on commit 64bbca3
    * - F2
      - At 40 MS/s with every sample accepted, a sample that met a frame
        token stayed in the side register until the next frame start,
@@ -879,11 +888,42 @@ traced after the plan's review and are listed in the following table.
        DROPPED, though none of the discard reasons of section 3.1 of the
        specification applied.
      - M
-     - The specification now states the rule (section 3.2.1): a frame
-       needs one sample that is not written before the next frame start.
-       Keeping the sample would need a second FIFO write in one cycle.
-     - the reset testbench's +ir_on_start option shows it; its traffic
-       frames start with an IR-off sample
+     - Fixed in release 2.2 by the same change. A frame start's own
+       sample is written with its token as one FIFO entry (kind 2), so a
+       frame start never needs two writes in one cycle (specification 3.1,
+       3.2).
+     - start_sample_kept of the frame testbench fails before the fix and
+       passes on commit 64bbca3. With +ir_on_start nine of the eleven
+       reset runs pass there, and the other two fail on traffic that the
+       bench sizes for IR-off frame starts (*Cabourg-ET reset testbench*,
+       section 6)
+   * - F3
+     - A MODE write reversed in the next transfer could reach the switch's
+       request synchronizer while STATUS already read SWITCHING 0, so the
+       core clock changed source after that read. Software that then
+       stopped CLK_HI could stop the core clock.
+     - S
+     - Fixed in release 2.2 by a request and answer between the APB
+       registers and the clock switch (commit 16a63d7, with the crossing
+       and gate class entries of 6194a6f and 5529351). SWITCHING reads 1
+       from the end of every MODE write until the switch has settled on
+       the last value, and CLOCK_LOW changes only as it falls
+       (specification 2.3, interface 3).
+     - mode_reversal of the frame testbench fails before the fix in 80 of
+       80 reversals and passes on commit 64bbca3
+   * - F4
+     - A frame whose token still waited in the FIFO at the next frame
+       start was processed with the thresholds that the next frame start
+       had copied, because the shadow took the committed set at every
+       frame start (a COMMIT behind a held image or a long image pass).
+     - M
+     - Fixed in release 2.2 by the same change as F1. The shadow takes a
+       set only at a frame start at which the binner has loaded the
+       thresholds of every earlier token and no token waits, so a frame's
+       thresholds are those of the set it was mapped with (specification
+       3.1, 3.3; interface 3.1).
+     - set_behind_pass and set_behind_hold of the frame testbench fail
+       before the fix and pass on commit 64bbca3
 
 The reviewer also stepped the change through presetn falling at the edge
 where a request is raised, as an acknowledge arrives and as a cut

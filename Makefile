@@ -199,7 +199,7 @@ picture: $(FINAL_DEF)
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: model-test verify xcheck assert-mutants formal synth equiv-synth layout-final early floorplan-check \
+ci: model-test verify xcheck assert-mutants formal frames-bench synth equiv-synth layout-final early floorplan-check \
     layout-checks equiv-layout scan-shift gate-count spare-count
 
 # The sign-off tool makes neither the reset check, the scan shift, the gate

@@ -15,8 +15,9 @@
 # With FAULTS=1 the RTL of release 2.1 must fail debug_cut (B1),
 # snapshot_cut (B6) and request_cuts, whose cut snapshots do not land
 # before the fix of both, each on its own check alone, and pass the seven
-# other reset runs. freeze_switch, a listed miss of the current RTL, is run
-# and reported beside them. A failed RTL assertion is listed among the
+# other reset runs. make reset-faults takes that RTL from its commit, where
+# freeze_switch still fails from case F1, so it is run and reported beside
+# them without being judged. A failed RTL assertion is listed among the
 # checks as [assertion FILE:LINE].
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -382,47 +382,38 @@ interface (*Cabourg-ET interface*, section 3.3). A read that has to wait
 ends with apb_pslverr within three wait states if CORE_READY falls, as
 before.
 
-The change is made on the APB side of each instance. The base of release
-2.2 is the RTL of release 2.1, synthesized and laid out anew with the spare
-cells of section 5.4, and the change is then made on that layout in metal
-only, on the spares of one island per instance. Its RTL is kept as a patch
-apart from the base RTL, as the patches of release 1.1 were (section 8.1).
-The next-state logic is given below, with cancel for CORE_READY seen low
-and seen for the synchronized acknowledge. The cells named on the right are
-the island's cells that the change uses::
+The change is made in the RTL on the APB side of each instance, and
+release 2.2 is synthesized and laid out from that RTL. The next-state logic
+is given below, with cancel for CORE_READY seen low and seen for the
+synchronized acknowledge::
 
-   taken     = start AND apb_rst_n                                 and2
-   asked     = pending OR taken                                    or2
-   request'  = NOT cancel AND NOT seen AND (request OR asked)      existing logic, taken for start
-   pending'  = NOT cancel AND asked AND (request OR seen)          o21ai, nor2
-   live'     = live OR (asked AND NOT (request OR seen))           nor2, a21oi, inv
-   done'     = request AND seen AND NOT cancel AND live            nand2, inv
+   taken     = start AND apb_rst_n
+   asked     = pending OR taken
+   request'  = NOT cancel AND NOT seen AND (request OR asked)
+   pending'  = NOT cancel AND asked AND (request OR seen)
+   live'     = live OR (asked AND NOT (request OR seen))
+   done'     = request AND seen AND NOT cancel AND live
 
 The pending flag now also records a start that meets a request in flight,
-which only a cut request can be. The change per instance and for the four
-instances is given in the following table.
+which only a cut request can be. The flip-flops of the change, per instance
+and for the four instances, are given in the following table.
 
-.. table:: Change of release 2.2 in apb_regs
+.. table:: Flip-flops of the request change in apb_regs
 
    ==========================================  ================================================  ============
    Item                                        Each of the four instances                        In all
    ==========================================  ================================================  ============
-   flip-flops moved to the power-up reset      request, u_ack_sync.stage1, u_ack_sync.stage2     12
-   flip-flops kept on presetn                  pending, done; rdata[31:0] in the two bridges     .
-   new flip-flop                               live, a spare sg13g2_sdfrbpq_1 of the island,     4
-                                               moved to the free pclk, reset by presetn
-   gates added                                 and2, or2, o21ai, a21oi, nand2, 2 nor2, 2 inv,    36
-                                               spares of the same island
-   gates removed                               the former pending logic, disconnected and left   .
-                                               in place
+   on the power-up reset                       request, u_ack_sync.stage1, u_ack_sync.stage2     12
+   kept on presetn                             pending, done; rdata[31:0] in the two bridges     .
+   new                                         live, on the free pclk, reset by presetn          4
    ==========================================  ================================================  ============
 
 The far sides (u_request_sync, the answering registers and the captured
-counters) keep their resets and logic. The 12 moved reset pins join the
-power-up reset tree, which already serves the COMMIT handshake beside
-them. The live flags are narrow registers without a gate (section 6.3.4).
-Each is connected by the rules of section 5.4.2 and stays on the pclk chain
-into which the base stitched it.
+counters) keep their resets and logic. The 12 flip-flops on the power-up
+reset share its tree with the COMMIT handshake beside them.
+The live flags are one-bit handshake registers without a gate (section
+6.3.4), and they are scanned like every other flip-flop of the APB
+registers.
 
 The hazards of the change were worked through by reasoning, with the
 outcomes given in the following table.
@@ -491,9 +482,8 @@ can therefore end without error with read data 0, or with part of its data
 if rst_n falls in a setup window. A counter read there ends with 0, since
 the snapshot register is held in reset. The fix keeps the far side's answer
 register free of the rst_n reset, so that it holds the word read until the
-acknowledge is seen low. That frees 64 reset pins in the two bridges, which
-need about 8 tie-high cells beside the bridges beyond the islands' own, so
-it waits for a new base.
+acknowledge is seen low. That frees 64 reset pins in the two bridges and
+needs a change of the RTL, which release 2.2 does not make.
 
 3 Data path
 ===========
@@ -1362,36 +1352,38 @@ column marked with colons is the corridor.
 5.4 Spare cells
 ---------------
 
-From release 2.2 the block carries spare cells, so that a fix of a few
-tens of cells, such as that of section 2.4.1, can be made in metal only.
-They stand in islands of 22 cells, whose contents are given in the
-following table with the areas of the kit's LEF.
+From release 2.2 the block carries spare cells, so that a later fix of a
+few tens of cells can be made in metal only. They stand in islands of 22
+cells. The mix of an island is sized on the request change of section
+2.4.1 for one instance (a flip-flop and nine gates), as the pattern of
+such a fix, and is given in the following table with the areas of the
+kit's LEF.
 
 .. table:: Spare island
 
    ================  =====  ===========  ==============================================================
    Cell              Count  Area (um2)   Use
    ================  =====  ===========  ==============================================================
-   sg13g2_sdfrbpq_1  2      127.008      the new flip-flop of one instance of the fix, and one more
+   sg13g2_sdfrbpq_1  2      127.008      a new flip-flop of the pattern fix (live), and one more
    sg13g2_slgcp_1    1      30.845       shift-only clock gate of the two flip-flops
-   sg13g2_and2_1     1      9.072        the fix (start taken)
-   sg13g2_or2_1      1      9.072        the fix (start or pending)
-   sg13g2_o21ai_1    1      9.072        the fix (pending)
-   sg13g2_a21oi_1    1      9.072        the fix (live)
-   sg13g2_nor2_1     2      14.515       the fix (pending, live)
-   sg13g2_inv_1      2      10.886       the fix (live, done)
-   sg13g2_nand2_1    2      14.515       the fix (done), and one more
+   sg13g2_and2_1     1      9.072        the pattern fix (taken)
+   sg13g2_or2_1      1      9.072        the pattern fix (asked)
+   sg13g2_o21ai_1    1      9.072        the pattern fix (pending)
+   sg13g2_a21oi_1    1      9.072        the pattern fix (live)
+   sg13g2_nor2_1     2      14.515       the pattern fix (pending, live)
+   sg13g2_inv_1      2      10.886       the pattern fix (live, done)
+   sg13g2_nand2_1    2      14.515       the pattern fix (done), and one more
    sg13g2_mux2_1     1      18.144       a hold or select multiplexer
    sg13g2_xor2_1     1      14.515       a compare or toggle
    sg13g2_buf_4      1      14.515       the drive of a net longer than the limit of section 5.4.1
-   sg13g2_tielo      5      36.288       ties for the 29 inputs held low, at most 8 each
+   sg13g2_tielo      5      36.288       ties for the 28 inputs held low, at most 8 each
    sg13g2_tiehi      1      7.258        the flip-flops' RESET_B, and a constant 1 for a fix
    total             22     324.778
    ================  =====  ===========  ==============================================================
 
-One island holds the change of one instance of the fix (a flip-flop and
-nine gates), with a flip-flop, a NAND, a multiplexer, an XOR and a buffer
-to spare. The tie cells keep the kit's fanout limit of 8.
+Beyond the pattern fix an island keeps a flip-flop, a NAND, a multiplexer,
+an XOR and a buffer to spare. The tie cells keep the kit's fanout limit of
+8.
 
 5.4.1 Placement
 ~~~~~~~~~~~~~~~
@@ -1407,7 +1399,8 @@ are exclusive. The flow takes the macros, halos
 and fences from the database (blockages and regions), not from fixed
 coordinates. On the floorplan of release 2.1 this gives 42 islands in the
 south band and the corridor and 8 in each channel, 58 in all (estimate of
-the plan, from the final layout of run r21).
+the plan, from the final layout of run r21). The flow placed 60 islands of
+1,320 cells on the trial layout of run r24.
 
 The cells of an island stand next to each other. They are legalized once
 and then fixed and marked dont_touch, so that no later stage moves, sizes
@@ -1416,17 +1409,20 @@ number, the kit cell without its prefix and drive, and a count from 0 (for
 example spare_12_nor2_1).
 
 Every input of a spare logic cell is tied to one of its island's tielo
-cells, and every output is left open. The island's clock gate has GATE
-tied low, SCE on scan_en and CLK on the free clock of the units around the
+cells, and every output is left open. The island's clock gate has GATE and
+SCE both on scan_en and CLK on the free clock of the units around the
 island (the core clock in the channels and among the core units, pclk
 among the APB registers, clk_smp among the front end). Its GCLK clocks the
 island's two flip-flops, whose D is tied low, RESET_B tied high, and SCE on
 scan_en. The scan stitch puts them on the 16 chains like every other
-flip-flop. They therefore shift in scan and hold a constant value in
-function, since the gate is closed outside shift. The scripts treat a
-spare_* flip-flop as spare only while its clock comes from its island's
-gate and its D is tied. Otherwise the normal rules apply to it, the gate
-classes of section 6.3.4 and the chain membership included.
+flip-flop. The gate is open while scan_en is high and closed otherwise, so
+the spare flip-flops shift in scan and hold a constant value in function.
+GATE must not be tied low, because timing analysis then holds GCLK at 0 in
+shift, and the chain inputs that follow a spare flip-flop are timed in no
+mode. The scripts treat a spare_* flip-flop as spare only while its clock
+comes from its island's gate, whose GATE and SCE share one scan enable,
+and its D is tied. Otherwise the normal rules apply to it, the gate classes
+of section 6.3.4 and the chain membership included.
 
 Every register of the design must lie within 320 um of an island, measured
 as the Manhattan distance from the register's centre to the island's
@@ -1434,9 +1430,9 @@ centre. On the final layout of release 2.1 (run r21) the grid gives at
 most 302 um (u_fitter.record[5]) and 248 um or less for 95% of the 16,150
 registers (estimates of the plan). The rule gives one island per register,
 not one per instance of a fix. The four instances of section 2.4.1 reach
-four distinct islands within 325 um on that layout. The floorplan check of
-the 2.2 base (section 7.3) lists the islands that they reach, and the fix's record gives the
-routed length of each of its nets.
+four distinct islands within 325 um on that layout, so the pattern fix
+finds an island of its own for each instance. The record of a fix gives
+the routed length of each of its nets.
 
 The rule follows from the weakest _1 output in an island driving a net of
 the fix at the slow corner, whose transition must stay within the kit's
@@ -1474,37 +1470,41 @@ its connections in metal. Its record names each net, by the following
 rules:
 
 * RESET_B of a spare flip-flop goes to the reset of the register group that
-  it joins, at the nearest buffer of that reset's tree. For the live flags
-  of section 2.4.1 that is apb_rst_n, which presetn drives, and not the
-  power-up reset of the request beside them.
+  it joins, at the nearest buffer of that reset's tree. In the pattern fix
+  that is apb_rst_n for the live flag, which presetn drives, and not the
+  power-up reset of the request beside it.
 * CLK moves from the island's gate to a leaf of the free clock for the
-  ungated classes of section 6.3.4 (the free pclk for the live flags), or
-  to the gate of a register group whose enable already covers the new
-  register's load (section 6.3.1). No gated leaf serves an ungated class.
+  ungated classes of section 6.3.4 (the free pclk for a handshake
+  register), or to the gate of a register group whose enable already
+  covers the new register's load (section 6.3.1). No gated leaf serves an
+  ungated class.
 * A clock gate drives at most four flip-flops directly (section 6.1), so a
   fix adds a load to a gate's own net only below four, and every clock pin
   keeps the slew of 150 ps.
 * SCE stays on scan_en. The flip-flop stays on its chain when its new
   clock is the clock tree of its chain neighbours, and is otherwise
   restitched beside a flip-flop of that tree, because the island holds no
-  lockup latch. The live flags sit on a pclk chain next to an APB
-  flip-flop.
-* A spare gate takes its inputs from the nets of the fix and drives its
-  load, through the island's buffer for a net longer than 800 um.
+  lockup latch. A flip-flop moved to pclk sits on a pclk chain next to an
+  APB flip-flop.
+* If a fix uses the island's clock gate, GATE moves from scan_en to the
+  enable of the registers that the gate then clocks, and SCE stays on
+  scan_en.
+* A spare logic gate takes its inputs from the nets of the fix and drives
+  its load, through the island's buffer for a net longer than 800 um.
 
 The fix then keeps every flip-flop scanned and every gate within the rule
-of section 6.3.1. Sign-off's shift hold and the gate count on the ECO
+of section 6.3.1. Sign-off's shift hold and the gate count on the changed
 database check the clock and chain connections.
 
 5.4.3 Count, area and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The count follows from the distance rule, which every later fix needs,
-rather than from this fix alone. The fix of section 2.4.1 takes four
-islands (4 of the 116 spare flip-flops and 36 of the 754 spare logic
-cells, the gates and ties aside), and each island keeps a flip-flop, a
-NAND, a multiplexer, an XOR and a buffer beyond one instance of it. The
-figures are given in the following table. The leakage is read from the
+rather than from the pattern fix. On 58 islands there are 116 spare
+flip-flops and 754 spare logic cells, the gates and ties aside, and the
+pattern fix for all four instances of section 2.4.1 would take four
+islands (4 flip-flops and 36 logic cells). The figures are given in the
+following table. The leakage is read from the
 kit's typical Liberty (1.20 V, 25 C) in the tied state, inputs low. For the
 flip-flops, the clock gate and the tie cells the Liberty gives no such
 state, and their cell value is used.
@@ -1527,15 +1527,18 @@ the clock trees that reach them are not estimated. The workload drew
 17.09 mW against 17.6 mW (run r21) and the low run 7.26 mW against 7.8 mW
 (run r22). The leakage of the islands is 0.003% of the low run.
 
-Release 2.2 keeps the outline and pins of release 2.1, so the chip keeps
-its LEF if the base fits the same core. The base's RTL is that of release
-2.1, so its synthesized netlist and cell area are release 2.1's, 62.13% of
-the core (3.620 mm2 of 5.827 mm2, run r21). The spare cells add 0.32 of a
-point, for a starting utilization of 62.45% (estimate of the plan). The fix
-is made on the spares and adds no cell. The floorplan check measures the
-utilization on the placed base and holds the 62% of section 8 to within
-0.5 of a point, which leaves about 2,800 um2. A base that exceeds it takes
-a core taller by whole rows, and with it a new LEF.
+Release 2.2 keeps the outline and pins of release 2.1, which sign-off's
+frozen check holds, so the chip keeps its LEF while the design fits the
+same core. The netlist of release 2.1 takes 62.13% of the core (3.620 mm2
+of 5.827 mm2, run r21), and the spare cells add 0.32 of a point, for a
+starting utilization of 62.45% (estimate of the plan; 62.46% on the trial
+layout of run r24). The RTL of release 2.2 adds the request change of
+section 2.4.1, the frame tokens of section 3.1 and the switch handshake of
+section 2.3, whose cells are counted on its own synthesized netlist. The
+floorplan check measures the utilization on the placed layout and holds
+the 62% of section 8 to within 0.5 of a point, which leaves about 2,800
+um2 beyond release 2.1 with its spares. A design that exceeds it takes a
+core taller by whole rows, and with it a new LEF.
 
 A change of the size of release 1.1's ECO cannot be made with spare cells.
 That ECO added 530 logic cells (403 copied logic cells, 2 registers and 158
@@ -1825,22 +1828,28 @@ routed netlist that is neither behind a gate nor in one of these classes.
                      the FIFO's Gray pointer synchronizers
    clock switch      the clock switch and its own synchronizers                  runs on clk_hi and clk_lo ahead of the core
                                                                                  mux, with latch gates of its own
+   handshake         one-bit flags of the APB crossings: request and             a gate costs about what it saves, and on the
+                     acknowledge of the interrupt events; request, pending,      free pclk no gate that a reset closes can
+                     done and live of the counter snapshots and debug            stop a request or its answer (sections 2.4
+                     bridges; the COMMIT handshake; request, second request      and 2.4.1)
+                     and CLOCK_LOW of the switch handshake
    gate enable       unit_active, port_active, the read_taken registers of the   they open the gates, so they run on the free
-                     memory wrappers outside the units                           clock
-   every cycle       pipeline and shift registers that load in every cycle       any superset of their load is always open
-                     (sample front end stages and input capture, FIFO read
-                     register, settled calibration copy, lane stage bits,
-                     multiplier steps, pulses)
-   narrow            groups under four bits                                      a gate costs about what it saves
-   late state        state registers whose next state ends a wide compare        the exact enable is too late for a gate
-                     (fitter and solver state machines)
+                     memory wrappers                                             clock
+   every cycle       registers that load in every cycle or on every valid        any superset of their load is always open
+                     sample (sample front end stages, flags and input
+                     capture, FIFO read register, level and full flag,
+                     settled calibration copy, edge detectors and MODE write
+                     flags of the APB registers, apb_irq, the binner's port,
+                     stage and state flags, the image processor's issue
+                     phase)
+   counters          the sample counters of the front end                        SAMPLES counts nearly every valid sample, so
+                                                                                 their gate would nearly always be open
    ================  ==========================================================  ===============================================
 
 From release 2.2 the gate count also accepts the spare flip-flops of
 section 5.4 behind their island's shift-only gate, which is closed in
 function, while the rule of section 5.4.1 holds for them. A spare in use
-falls under the classes above or behind the gate of its group, and the
-live flags of section 2.4.1 are narrow registers.
+falls under the classes above or behind the gate of its group.
 
 The FIFO's read register and read valid stay on the free clock, because no
 enable may read the FIFO output on the path to image B's bank enables, the
@@ -2242,7 +2251,7 @@ asserted:
   copy with taken = start.
 
 The reset testbench (tb/reset) carries the runs of the change, on the RTL
-and on the synthesized, final and ECO netlists. They cut a debug read of
+and on the synthesized and final netlists. They cut a debug read of
 each space and a counter snapshot with presetn in each phase of the
 handshake, with the core clock stopped by a switch among them, and check
 that the next read of the same kind returns its own data within the
@@ -2258,13 +2267,13 @@ SAMPLES read. A case that the testbench cannot carry is listed as not run,
 with its reason, in its own document (*Cabourg-ET reset testbench*).
 
 The partial load of case B6 happens between clock edges, which a
-zero-delay simulation cannot show. A script on the synthesized, final and
-ECO netlists (scripts/load_enable_resets.py) therefore traces the D-side
+zero-delay simulation cannot show. A script on the synthesized and final
+netlists (scripts/load_enable_resets.py) therefore traces the D-side
 enable cone and the clock-gate enable cone of every snapshot and bridge
 read data register, and fails if a flip-flop in either cone is reset by
 apb_rst_n. It must fail on the netlists of release 2.1.
 
-The spare cells of section 5.4 are checked on the placed base:
+The spare cells of section 5.4 are checked on the placed layout:
 
 * the floorplan check counts the islands and their cells by name, their
   fixed and dont_touch status, at most 8 loads per tie cell, and every
@@ -2273,13 +2282,13 @@ The spare cells of section 5.4 are checked on the placed base:
 * the gate count and the chain check treat a spare flip-flop as spare only
   by the rule of section 5.4.1, and must be seen to fail on a database in
   which one spare's CLK is moved to a leaf without being restitched;
-* the base goes through CI and sign-off's early run before its flow is
+* the layout goes through CI and sign-off's early run before its flow is
   fixed, and the record gives what each check (timing, equivalence,
   crossings and antennas) reports for the spare cells. A sign-off item that
   the spares need is allowed with its written reason, and nothing else is
   weakened.
 
-The fix is made on the base by the rules of section 5.4.2, and the ECO
+A later fix on the spares is made by the rules of section 5.4.2, and its
 database is signed off like any layout, with shift hold and the gate count
 among its checks.
 
@@ -2348,9 +2357,9 @@ falling-edge flip-flops of the clock switch (hi_copy and lo_copy). They stay
 off the chains because scan_en changes on the falling edge of scan_clk on
 which they capture. In test mode scan_clk still clocks them, and the core
 clock's test mux bypasses the switch that they control. From release 2.2
-the 116 spare flip-flops of section 5.4 are on the chains too, clocked
-through their islands' shift-only gates, and a fix keeps every spare that
-it uses on a chain of its new clock tree.
+the spare flip-flops of section 5.4 are on the chains too, clocked through
+their islands' shift-only gates, and a fix keeps every spare that it uses
+on a chain of its new clock tree.
 
 8.1 RTL freeze
 --------------
@@ -2372,4 +2381,9 @@ Release 1.1 changed the RTL by a functional ECO on that layout, with its
 patches kept apart from the frozen RTL. Release 2.0 is a new RTL release:
 it folds those patches in and adds the clock gating of section 6.3 for
 requirement 6, on the grounds of the power breakdown of run r17, and it is
-synthesized and laid out anew on the footprint of release 1.1.
+synthesized and laid out anew on the footprint of release 1.1. Release 2.2
+is likewise synthesized and laid out anew, on the footprint of release
+2.1, from RTL that holds the request change of section 2.4.1 (design
+review cases B1 and B6), the frame tokens, start samples and threshold
+sets of sections 3.1 to 3.3 and the switch handshake of section 2.3
+(design review cases F1 to F4).

@@ -625,14 +625,16 @@ catch a planted fault.
 Release 2.2 keeps the request and the acknowledge synchronizer of the
 debug bridges and counter snapshots through presetn, which closes cases B1
 and B6 of release 1.1 (specification 2.4.1). It also adds spare-cell
-islands, on which that change is made in metal only on a base that keeps
-the RTL of release 2.1 (specification 5.4). The plan was reviewed before
-its RTL patch and layout scripts were written, by a reviewer who had no
-part in it and got only the requirements, the specification and the
-interface. The reviewer stepped the next-state equations through presetn
-and rst_n at each phase of a handshake, rechecked the plan's figures, and
-worked the spare cells through the scan, gating and timing rules. The
-cases are listed in the following table, with B1 and B6 first.
+islands for later fixes in metal only (specification 5.4). The release is
+synthesized and laid out anew from RTL that holds this change and the
+fixes of cases F1 to F4 below. The plan of the request change and the
+islands was reviewed before its RTL patch and layout scripts were written,
+by a reviewer who had no part in it and got only the requirements, the
+specification and the interface. The reviewer stepped the next-state
+equations through presetn and rst_n at each phase of a handshake,
+rechecked the plan's figures, and worked the spare cells through the scan,
+gating and timing rules. The cases are listed in the following table, with
+B1 and B6 first.
 
 .. list-table:: Review cases of release 2.2
    :header-rows: 1

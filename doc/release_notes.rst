@@ -337,24 +337,67 @@ section 7).
 8 Release 2.2 (not released)
 ============================
 
-Release 2.2 keeps the RTL of release 2.1 as a base with 60 spare-cell
-islands and fixes review cases B1 and B6 by a metal-only ECO on those
-spares (*Cabourg-ET block specification*, sections 2.4.1 and 5.4). It is
-not signed off, and release 2.1 stays the release for integration.
+Release 2.2 is a new layout of cabourg_et, synthesized and laid out from
+RTL that holds the fix of design review cases B1 and B6 and of the four
+faults F1 to F4 (*Cabourg-ET design review*, section 5). It keeps the
+footprint of release 2.1, which sign-off's frozen check holds: the same
+ports, pins and pin order on each side, and the same outline, while the
+cells and their places change. It is not yet signed off, and release 2.1
+stays the release for integration.
 
-8.1 State
----------
+8.1 What changed
+----------------
 
-* The reset testbench (tb/reset) shows B1 and B6 failing on the 2.1 RTL and
-  passing on the patched RTL and on the ECO's routed netlist. It also found
-  two faults of the front end's side register (design review, cases F1 and
-  F2). F1 is open.
-* The base (run r24) fails sign-off on 7 slew and capacitance pins and on
-  72 scan inputs after spare flip-flops that no mode times. Its setup in
-  FULL is +0.163 ns and its core insertion 3.057 ns, both short of the
-  specification. Hold is +0.086 ns in every mode, which closes the shift
-  hold that release 2.1 missed.
-* The ECO (run r25) adds, removes and moves no cell and is proved
-  equivalent to the patched RTL. Its whole sign-off was not run.
-* The software workaround for B1 (section 5.3) still applies to every
-  released layout.
+* The request and the acknowledge synchronizer of the debug bridges and
+  counter snapshots are reset only at power-up, and only a request raised
+  since the last presetn returns its data. A debug read that presetn cuts
+  no longer answers the next one, and presetn no longer cuts the load of a
+  counter snapshot (cases B1 and B6; *Cabourg-ET block specification*,
+  section 2.4.1).
+* Every frame start reaches the binner as a frame token. A token that
+  finds the FIFO full waits in the front end with its own flags, and the
+  frames that start behind it leave as tokens of dropped frames, so no
+  frame start is merged into the frame before (case F1). A frame start's
+  own sample is written with its token as one 30-bit FIFO entry, so a
+  start sample that meets its own token is no longer discarded (case F2). The front end's side
+  register is gone (*Cabourg-ET block specification*, sections 3.1 to
+  3.2.1).
+* STATUS.SWITCHING and CLOCK_LOW follow a request and answer between the
+  APB registers and the clock switch. SWITCHING reads 1 from the end of
+  every MODE write until the switch has settled on the last value, also
+  when a MODE write is reversed in the next transfer (case F3;
+  *Cabourg-ET block specification*, section 2.3, and *Cabourg-ET
+  integration notes*, section 2).
+* The front end takes a new calibration set only at a frame start at which
+  the binner has loaded the thresholds of every earlier token and no token
+  waits, so each frame is processed with the thresholds of the set it was
+  mapped with (case F4; *Cabourg-ET block specification*, sections 3.1 and
+  3.3).
+* Spare-cell islands stand over the core for later fixes in metal only
+  (*Cabourg-ET block specification*, section 5.4). Each island's
+  shift-only clock gate takes scan_en on GATE as well as on SCE, so its
+  two spare flip-flops shift on their chains in scan, with their shift
+  paths timed like the rest of the chain, and hold a constant value in
+  function.
+* The frame testbench (tb/frames) carries faults F1 to F4 in six runs that
+  drive and check the ports only. They pass on the RTL of this release and
+  fail on the RTL before the fixes, and make ci runs them on the RTL
+  (*Cabourg-ET frame testbench*).
+* The reset testbench (tb/reset) carries cases B1 and B6 and the reset
+  cases of the request change in eleven runs, on the RTL and on the
+  netlists. make reset-faults runs it on the RTL of release 2.1, where
+  the runs of B1 and B6 must fail (*Cabourg-ET reset testbench*).
+
+8.2 Figures and status
+----------------------
+
+Release 2.2 is not yet signed off. Its figures will stand in the record
+of its sign-off run.
+
+8.3 Known limitations
+---------------------
+
+The limitations of release 2.1 (section 7.3) stand, and the software
+workaround for case B1 (section 5.3) still applies to every released
+layout. Design review cases C1, C7 and C10 of release 2.2 are open
+(*Cabourg-ET design review*, section 5).

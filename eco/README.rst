@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. README.rst   Metal-only ECO of release 2.2 on the spare cells
+.. README.rst   Metal-only ECO of B1 and B6 on the spare cells
 .. ===========================================================================
 
 =======================
@@ -9,17 +9,26 @@ Cabourg-ET ECO stage
 1 ECO stage
 ===========
 
-Release 2.2 is the routed base layout (the release 2.1 RTL with the spare
-cell islands) changed in metal only. The change is the fix of design review
-cases B1 and B6 (*Cabourg-ET block specification*, section 2.4.1), and it
-stands in this folder as a patch of the RTL. The stage applies the patch to
-a copy of the sources and synthesizes the copy with the unchanged synthesis
-script. It then finds the register inputs whose function changes, maps the
-new logic onto free cells of the spare islands (*Cabourg-ET block
-specification*, section 5.4), moves the pins in the routed base database,
-and routes the changed nets again. No cell is added, removed or moved,
+The ECO stage changes a routed base layout, the RTL of release 2.1 laid
+out with the spare cell islands, in metal only. The change is the fix of
+design review cases B1 and B6 (*Cabourg-ET block specification*, section
+2.4.1), and it stands in this folder as a patch of the RTL of release 2.1.
+The stage applies the patch to a copy of the sources and synthesizes the
+copy with the unchanged synthesis script. It then finds the register
+inputs whose function changes, maps the new logic onto free cells of the
+spare islands (*Cabourg-ET block specification*, section 5.4), moves the
+pins in the routed base database, and routes the changed nets again. No cell is added, removed or moved,
 filler included. The result is the flow variant eco, with the files that
 the flow's final stage writes.
+
+The stage runs at commit 57cd058, the last commit whose rtl/ is the RTL of
+release 2.1 and whose layout flow builds the base that the patch fits. To
+run it, check out that commit in a work tree of its own. Later commits
+no longer build its base, because their rtl/ holds the fix, so the stage
+is not part of their build or CI. Release 2.2 is laid out from RTL that
+holds the fix (*Cabourg-ET release notes*, section 8). In the base of
+commit 57cd058 the island gates have GATE tied low, not on scan_en as
+section 5.4.1 of the specification gives.
 
 The base database is $(PNR_RESULTS)/6_final.odb of the build in which the
 stage runs, so the stage follows any rebuild of the base. The base's RTL,
@@ -46,7 +55,8 @@ The files of the folder are listed in the following table.
 2 Use
 =====
 
-The targets are given in the following table. ``make eco`` makes the
+At commit 57cd058, ``make layout-final`` builds the base, and the targets
+given in the following table run the stage. ``make eco`` makes the
 patched copy and its netlist first, and each step saves its database in the
 variant's results, so that make restarts from the first step whose input or
 script changed.

@@ -32,8 +32,17 @@ kept the footprint of release 1.1 (the same die, pins in the same places
 and order, and the 14 macros in place). Release 1.1's views came from its
 ECO layout (final DEF MD5 9207dc15c832cab32ba90505ccc9a9f3, run r15), and
 release 1.0's from run r13
-(final DEF MD5 0654733b7f634391ec17654527f8077e). They are listed in the
-following table.
+(final DEF MD5 0654733b7f634391ec17654527f8077e).
+
+Release 2.2 keeps the footprint of release 2.1. Its netlist and placement
+are new, and sign-off's frozen check holds its ports, pin shapes and
+positions, their order on each side and its outline to those of the
+release 2.1 layout. The chip's floorplan therefore keeps the outline and
+pins of section 1.1. The supply pins of section 8 are not held by that
+check. Release 2.2 is not yet signed off, and its views are not yet
+written.
+
+The views are listed in the following table.
 
 .. table:: Hand-off views
 

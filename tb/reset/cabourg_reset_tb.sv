@@ -752,9 +752,10 @@ module cabourg_reset_tb;
   // lies between the pupil and glint thresholds, so the frame has no edge
   // point and no glint, and its packet is known from its hits alone.
   //
-  // The frame starts with an IR-off sample. After an accepted IR-on frame
-  // start at 40 MS/s the next frame's start sample is discarded and that
-  // frame flagged DROPPED. +ir_on_start sends the frame start IR-on to show it.
+  // The frame starts with an IR-off sample. +ir_on_start sends it IR-on, so
+  // that the sample goes into the FIFO with its token as one entry and
+  // counts among the frame's hits. debug_cut and request_cuts then fail on
+  // limits of their own traffic, not of the design.
   int raster_repeat = 4;
 
   function automatic void queue_raster();

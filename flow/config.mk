@@ -73,6 +73,15 @@ export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Design repair at placement and global route aims 25% inside the slew and
+# capacitance limits. Weak drivers in the channel fences reach loads across
+# the memory columns round the macros. On a trial of release 2.2 an a22oi_1
+# drove 450 um of wire into a slew buffer, which sign-off read at 3.3 ns
+# against the limit of 2.5 ns, and the routed repair undid each of its
+# rounds that touched it because they lost slack.
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 25
+
 export SCAN_CHAINS           = 16
 export SCAN_LOCKUP_CELL      = sg13g2_dllrq_1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl

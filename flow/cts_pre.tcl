@@ -471,6 +471,28 @@ foreach inst $::clock_cells {
   $inst setPlacementStatus FIRM
 }
 
+# A gate follows a driver that legalization moved away from it. Where the
+# channel fence was full, a driver went 200 um away (trial of release 2.2),
+# and the gate's output wire to it took 0.35 ns at the slow corner. The
+# gate's input comes from a tap buffer that drives it alone.
+set followed 0
+foreach inst $::clock_cells {
+  if { ![string match clkgate_drive_* [$inst getName]] } {
+    continue
+  }
+  set gate [[driver_of [[$inst findITerm A] getNet]] getInst]
+  lassign [$inst getLocation] drive_x drive_y
+  lassign [$gate getLocation] gate_x gate_y
+  if { abs($drive_x - $gate_x) + abs($drive_y - $gate_y) > [dbu 20] } {
+    $gate setLocation [expr { $drive_x - [[$gate getMaster] getWidth] }] $drive_y
+    incr followed
+  }
+}
+if { $followed } {
+  detailed_placement
+}
+puts "Clock gates moved beside their drivers: $followed"
+
 # ----------------------------------------------------------------------------
 # Wiring rule and tree builder
 # ----------------------------------------------------------------------------

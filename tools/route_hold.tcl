@@ -30,5 +30,8 @@ repair_routed_timing \
   -design_args  [list -slew_margin 20 -cap_margin 20] \
   -more_rounds
 
+# Last repair of slew and load with a margin for sign-off's extraction
+source [file join [file dirname [info script]] route_limits.tcl]
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -34,12 +34,13 @@ ECO layout (final DEF MD5 9207dc15c832cab32ba90505ccc9a9f3, run r15), and
 release 1.0's from run r13
 (final DEF MD5 0654733b7f634391ec17654527f8077e).
 
-Release 2.2 keeps the footprint of release 2.1. Its netlist and placement
-are new, and sign-off's frozen check holds its ports, pin shapes and
-positions, their order on each side and its outline to those of the
-release 2.1 layout. The chip's floorplan therefore keeps the outline and
-pins of section 1.1. The supply pins of section 8 are not held by that
-check. Release 2.2 is not yet signed off, and its views are not yet
+Release 2.2 takes a new LEF. Its die is 2,820.00 x 2,184.84 um, three
+rows (11.34 um) taller than that of release 2.1, because the fixes and the
+spare islands need the room at 62% starting utilization (run r26). The
+ports and their order on each side are those of release 2.1, which
+sign-off's frozen check holds. The pins of the south side keep their
+places, and those of the east and west sides sit 5.88 um higher than in
+section 1.1. Release 2.2 is not yet signed off, and its views are not yet
 written.
 
 The views are listed in the following table.

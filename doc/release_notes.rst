@@ -339,10 +339,11 @@ section 7).
 
 Release 2.2 is a new layout of cabourg_et, synthesized and laid out from
 RTL that holds the fix of design review cases B1 and B6 and of the four
-faults F1 to F4 (*Cabourg-ET design review*, section 5). It keeps the
-footprint of release 2.1, which sign-off's frozen check holds: the same
-ports, pins and pin order on each side, and the same outline, while the
-cells and their places change. It is not yet signed off, and release 2.1
+faults F1 to F4 (*Cabourg-ET design review*, section 5). Its die is three
+rows (11.34 um) taller than that of release 2.1, so the chip takes a new
+LEF. The ports and their order on each side are those of release 2.1,
+which sign-off's frozen check holds. The pins of the east and west sides
+sit 5.88 um higher. It is not yet signed off, and release 2.1
 stays the release for integration.
 
 8.1 What changed

@@ -1527,9 +1527,7 @@ the clock trees that reach them are not estimated. The workload drew
 17.09 mW against 17.6 mW (run r21) and the low run 7.26 mW against 7.8 mW
 (run r22). The leakage of the islands is 0.003% of the low run.
 
-Release 2.2 keeps the outline and pins of release 2.1, which sign-off's
-frozen check holds, so the chip keeps its LEF while the design fits the
-same core. The netlist of release 2.1 takes 62.13% of the core (3.620 mm2
+Release 2.2 was planned to keep the outline and pins of release 2.1. The netlist of release 2.1 takes 62.13% of the core (3.620 mm2
 of 5.827 mm2, run r21), and the spare cells add 0.32 of a point, for a
 starting utilization of 62.45% (estimate of the plan; 62.46% on the trial
 layout of run r24). The RTL of release 2.2 adds the request change of
@@ -1538,7 +1536,11 @@ section 2.3, whose cells are counted on its own synthesized netlist. The
 floorplan check measures the utilization on the placed layout and holds
 the 62% of section 8 to within 0.5 of a point, which leaves about 2,800
 um2 beyond release 2.1 with its spares. A design that exceeds it takes a
-core taller by whole rows, and with it a new LEF.
+core taller by whole rows, and with it a new LEF. The fixes took more
+than that, so the core of release 2.2 is three rows
+(11.34 um) taller, for a starting utilization of 62.39% (netlist 62.06%,
+spare cells 0.33%, run r26). Sign-off's frozen check then holds the ports
+and their order on each side to those of release 2.1.
 
 A change of the size of release 1.1's ECO cannot be made with spare cells.
 That ECO added 530 logic cells (403 copied logic cells, 2 registers and 158
@@ -2382,8 +2384,8 @@ patches kept apart from the frozen RTL. Release 2.0 is a new RTL release:
 it folds those patches in and adds the clock gating of section 6.3 for
 requirement 6, on the grounds of the power breakdown of run r17, and it is
 synthesized and laid out anew on the footprint of release 1.1. Release 2.2
-is likewise synthesized and laid out anew, on the footprint of release
-2.1, from RTL that holds the request change of section 2.4.1 (design
+is likewise synthesized and laid out anew, three rows taller than release
+2.1 with the same ports in the same order, from RTL that holds the request change of section 2.4.1 (design
 review cases B1 and B6), the frame tokens, start samples and threshold
 sets of sections 3.1 to 3.3 and the switch handshake of section 2.3
 (design review cases F1 to F4).

@@ -26,8 +26,8 @@ extra_rules = false
 # layout (scripts/footprint_def.py): die, rows, macros and pins.
 [frozen]
 start  = "signoff/footprint_2.1.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 adds spare-cell islands to the release 2.1 design and places it anew; the chip keeps the 2.1 LEF, so the ports, pin shapes, their order and the outline stay those of 2.1"
+keep   = ["ports", "pin_order"]
+reason = "release 2.2 adds the spare-cell islands and the fixes of review cases B1, B6 and F1 to F4 to the release 2.1 design, and its die is sized again at 62% starting utilization (11.34 um taller); the chip takes a new LEF with the ports of 2.1 in the same order on each side"
 
 # Workload power in FULL at the typical corner (specification 9.1)
 [[goal]]

@@ -963,9 +963,9 @@ module cabourg_frames_tb;
   // Frame start on a full FIFO behind a waiting sample
   // ==========================================================================
 
-  // Frames 0 and 1 fill both images, one held. Frame 2's start sample meets
-  // its token and waits in the side register while 400 samples fill the
-  // FIFO. Frame 3 then starts on the full FIFO.
+  // Frames 0 and 1 fill both images, one held. Frame 2 starts with an
+  // accepted sample, and 400 samples at 40 MS/s fill the FIFO before a cycle
+  // without a write comes. Frame 3 then starts on the full FIFO.
   task automatic test_start_on_full_fifo();
     start_full(SET_BASE);
     set_freeze(1'b1);
@@ -997,8 +997,9 @@ module cabourg_frames_tb;
 
   // Frame f holds 176 + f samples, so a packet under another frame's number
   // shows in its hit_total. Frame 0 is held and frame 1 fills the other
-  // image, so frames 2 to 4 overflow. Frame 3's token waits in the side register, and frames 4 and
-  // 5 start on the full FIFO with it still there.
+  // image, so frames 2 to 4 overflow. Frame 3's token finds the FIFO full
+  // and waits, and frames 4 and 5 start on the full FIFO with it still
+  // waiting.
   task automatic test_starts_behind_token();
     start_full(SET_BASE);
     set_freeze(1'b1);

@@ -809,15 +809,14 @@ B1 and B6 first.
        detours), and the buffer serves only nets over 800 um. The base's
        floorplan check lists the instances' islands, and the fix's record
        gives the routed lengths (specification 5.4.1).
-     - planned: the floorplan check on the 2.2 base; the ECO record;
-       sign-off slew on the ECO database
+     - make spare-count on the release 2.2 layout (worst register 302.7
+       um from an island centre, run r26)
    * - C15
      - The plan put the fix both in the synthesized netlist and on four
        islands of spares.
      - M
-     - The base is the RTL of release 2.1, and the fix is made by the
-       metal ECO on its spares; the utilization counts the spares only
-       (specification 2.4.1, 5.4.3).
+     - Release 2.2 is synthesized from RTL that holds the fix, and the
+       islands stay spare for later fixes (specification 2.4.1, 5.4.3).
      - none needed
    * - C16
      - The island's logic cells were counted as 696, not 58 x 13 = 754.
@@ -832,7 +831,7 @@ B1 and B6 first.
        gives what each check reports for the spares, and an item that the
        spares need is allowed with its reason, nothing else weakened
        (specification 7.3).
-     - planned: CI and the early sign-off run on the 2.2 base
+     - the whole sign-off of the release 2.2 layout (run r26)
    * - C18
      - The island count and distances were estimates from release 2.1,
        and no check covered the spares.
@@ -845,10 +844,10 @@ B1 and B6 first.
      - The 0.07 point left under the utilization bar could be lost to a
        resynthesis of the changed RTL, and then the LEF would change.
      - M
-     - None needed: the base keeps the RTL of release 2.1, so its netlist
-       and area are release 2.1's, and the floorplan check measures the
-       utilization on the base (specification 5.4.3).
-     - planned: the floorplan check on the 2.2 base
+     - The fixes of release 2.2 took more than the margin, so its core is
+       three rows taller and the chip takes a new LEF with the same ports
+       in the same order (specification 5.4.3).
+     - make floorplan-check on the release 2.2 layout, 62.39% (run r26)
 
 Four faults that predate release 2.2 were traced after the plan's review.
 The reset testbench that shows B1 and B6 (tb/reset) found two of them in

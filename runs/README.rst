@@ -60,4 +60,7 @@ for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
    r23  242a9ce   2      extra DRC     .                   .       .         .    .
    r24  c03ca9e   2      base 2.2      +0.163 / 0          +0.086  2,191     0    .
    r25  eco22     2      ECO 2.2       .                   .       2,191     0    .
+   r26  252e9f4   2      trial 1       +0.148 / 0          +0.099  1,054     0    .
+   r26  230d720   2      trial 3       +0.279 / 0          +0.108  2,007     0    .
+   r26  230d720   2      release 2.2   +0.327 / 0          +0.108  2,007     0    2.307
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========

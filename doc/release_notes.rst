@@ -343,8 +343,8 @@ faults F1 to F4 (*Cabourg-ET design review*, section 5). Its die is three
 rows (11.34 um) taller than that of release 2.1, so the chip takes a new
 LEF. The ports and their order on each side are those of release 2.1,
 which sign-off's frozen check holds. The pins of the east and west sides
-sit 5.88 um higher. It is not yet signed off, and release 2.1
-stays the release for integration.
+sit 5.88 um higher. It misses two targets of the specification, so
+release 2.1 stays the release for integration.
 
 8.1 What changed
 ----------------
@@ -392,8 +392,27 @@ stays the release for integration.
 8.2 Figures and status
 ----------------------
 
-Release 2.2 is not yet signed off. Its figures will stand in the record
-of its sign-off run.
+Run r26 ran the whole sign-off with the record on the layout of release
+2.2: SIGNOFF PASS with 30 checks. Its figures are given in the following
+table beside those of release 2.1.
+
+.. table:: Figures of release 2.2
+
+   ==========================  ======================  =====================
+   Figure                      Release 2.2 (r26)       Release 2.1 (r21)
+   ==========================  ======================  =====================
+   setup, FULL and LOW         +0.327, +2.271 ns       +0.402, +1.724 ns
+   hold, every mode            +0.108 ns               +0.056 ns (shift)
+   core insertion, FULL        3.294 ns (3.0 ns)       2.974 ns
+   workload power, FULL        18.285 mW (17.6 mW)     17.09 mW
+   low run power, LOW          7.689 mW                7.26 mW
+   starting utilization        62.39%                  62.13%
+   die                         2,820.00 x 2,184.84 um  2,820.00 x 2,173.50 um
+   ==========================  ======================  =====================
+
+The core insertion and the workload's power in FULL miss the targets given
+in parentheses, which the project's own clock report and power check
+measure after sign-off. Release 2.2 is therefore not released.
 
 8.3 Known limitations
 ---------------------

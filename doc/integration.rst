@@ -40,8 +40,10 @@ spare islands need the room at 62% starting utilization (run r26). The
 ports and their order on each side are those of release 2.1, which
 sign-off's frozen check holds. The pins of the south side keep their
 places, and those of the east and west sides sit 5.88 um higher than in
-section 1.1. Release 2.2 is not yet signed off, and its views are not yet
-written.
+section 1.1. Release 2.2 misses two targets of the specification (release
+notes, section 8.2) and is not released. make handoff wrote its views
+from the layout of run r26 (HANDOFF PASS), and make handoff-check was not
+run on them.
 
 The views are listed in the following table.
 

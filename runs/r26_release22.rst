@@ -176,6 +176,8 @@ The project's own checks on trial 8 are given in the following table.
    power, FULL      18.285 mW, over the 17.6 mW of specification 6.4
                     (scripts/figure_check.py on the sign-off report)
    xcheck           XCHECK PASS
+   hand-off         HANDOFF PASS (make handoff, 588 s); make handoff-check not
+                    run
    CI               .ci/run on a clean clone of commit e4ede73 with CI=true and
                     an empty HOME: status 0 after 2,756 s
    ===============  ==========================================================

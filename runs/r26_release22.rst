@@ -178,8 +178,9 @@ The project's own checks on trial 8 are given in the following table.
    xcheck           XCHECK PASS
    hand-off         HANDOFF PASS (make handoff, 588 s); make handoff-check not
                     run
-   CI               .ci/run on a clean clone of commit e4ede73 with CI=true and
-                    an empty HOME: status 0 after 2,756 s
+   CI               .ci/run on a clean clone with CI=true and an empty HOME:
+                    status 0 after 2,756 s (commit e4ede73) and after 3,079 s
+                    (commit cd81e79, the same final DEF MD5 as this run)
    ===============  ==========================================================
 
 4 Open

@@ -455,15 +455,10 @@ foreach side { hi lo } {
 
 # Clock cells in a channel join its fence. Once legal they are fixed, so
 # that later legalizations and the fence script leave them in place.
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach inst $::clock_cells {
-    lassign [$inst getLocation] x y
-    foreach box [$region getBoundaries] {
-      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
-        $group addInst $inst
-      }
-    }
+foreach inst $::clock_cells {
+  set group [fence_group_at $inst]
+  if { $group ne "NULL" } {
+    $group addInst $inst
   }
 }
 detailed_placement

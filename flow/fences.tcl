@@ -13,6 +13,8 @@
 # position of the pins that it connects, repeated until its neighbours
 # settle.
 
+source [file join [file dirname [info script]] geometry.tcl]
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -224,22 +226,15 @@ set count [llength $joined]
 # Cells standing in a channel
 # ----------------------------------------------------------------------------
 
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set boxes [$region getBoundaries]
-  foreach inst [$block getInsts] {
-    if { [$inst getGroup] != "NULL" || [[$inst getMaster] isBlock]
-         || ![$inst isPlaced] || [$inst isFixed] || [dict exists $released $inst] } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] != "NULL" || [[$inst getMaster] isBlock]
+       || ![$inst isPlaced] || [$inst isFixed] || [dict exists $released $inst] } {
+    continue
+  }
+  set group [fence_group_at $inst]
+  if { $group ne "NULL" } {
+    $group addInst $inst
+    incr count
   }
 }
 

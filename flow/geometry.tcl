@@ -178,6 +178,19 @@ proc capture_registers { macro } {
   return $pairs
 }
 
+# The group of the channel fence whose region holds a cell's origin, or NULL
+proc fence_group_at { inst } {
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return NULL
+}
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {

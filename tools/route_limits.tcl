@@ -11,6 +11,7 @@
 # repair runs again on its routed net, up to three rounds.
 set limit_margin [expr { [info exists ::env(LIMIT_MARGIN)] ? $::env(LIMIT_MARGIN) : 15 }]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. flow geometry.tcl]
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_check_types -max_slew -max_capacitance -violators -digits 3
@@ -40,13 +41,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { [info exists placed([$inst getName])] || [$inst getGroup] ne "NULL" } {
       continue
     }
-    lassign [$inst getLocation] x y
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
-          [lindex [$region getGroups] 0] addInst $inst
-        }
-      }
+    set group [fence_group_at $inst]
+    if { $group ne "NULL" } {
+      $group addInst $inst
     }
   }
   if { [info procs detailed_placement_unfenced] ne "" } {

@@ -18,7 +18,7 @@ module apb_regs
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic        apb_irq,
-  output logic        mode_low,
+  output logic        switch_mode_high,
   output logic        switch_request,
   input  logic        switch_answer,
   input  logic        smp_clk,
@@ -266,6 +266,8 @@ module apb_regs
   // Mode, reset by rst_n and not by presetn
   // --------------------------------------------------------------------------
 
+  logic mode_low;
+
   always_ff @(posedge write_clk or negedge apb_block_rst_n) begin
     if (!apb_block_rst_n) begin
       mode_low <= 1'b1;
@@ -279,7 +281,9 @@ module apb_regs
   // --------------------------------------------------------------------------
 
   logic       mode_high_seen;
+  logic [1:0] mode_high_delay;
   logic       mode_high_last;
+  logic       mode_in_flight;
   logic       mode_moved;
   logic [1:0] mode_written;
   logic       switch_again;
@@ -288,9 +292,9 @@ module apb_regs
   logic       clock_low_status;
   logic       switching_last;
 
-  // rst_n resets MODE at a moment unrelated to pclk, so the handshake takes
-  // MODE through a synchronizer. It is carried inverted so that its reset
-  // value is LOW, like the mode register's.
+  // rst_n resets MODE at a moment unrelated to pclk, so MODE passes a
+  // synchronizer into pclk before anything takes it. It is carried inverted
+  // so that its reset value is LOW, like the mode register's.
   sync_bit u_mode_sync (
     .clk   (pclk),
     .rst_n (apb_power_rst_n),
@@ -305,7 +309,27 @@ module apb_regs
     .q     (switch_answer_seen)
   );
 
-  assign mode_moved = mode_high_seen != mode_high_last;
+  // The switch takes its request from the register after that synchronizer
+  // (switch_mode_high) and never from MODE itself, so every value that it
+  // can apply is one that the handshake has seen and covers with a request,
+  // however briefly rst_n let MODE hold a written value. The change passes
+  // two more stages before the handshake takes it, so the request rises at
+  // least three pclk cycles after switch_mode_high changed. SWITCHING
+  // covers the change in every stage.
+  always_ff @(posedge pclk or negedge apb_power_rst_n) begin
+    if (!apb_power_rst_n) begin
+      switch_mode_high <= 1'b0;
+      mode_high_delay  <= '0;
+    end else begin
+      switch_mode_high <= mode_high_seen;
+      mode_high_delay  <= {mode_high_delay[0], switch_mode_high};
+    end
+  end
+
+  assign mode_in_flight = (mode_high_seen != switch_mode_high) ||
+                          (switch_mode_high != mode_high_delay[0]) ||
+                          (mode_high_delay[0] != mode_high_delay[1]);
+  assign mode_moved     = mode_high_delay[1] != mode_high_last;
 
   // A change of MODE raises a request once the previous one has ended, and
   // changes made while a request is out raise one more. The clk_lo side
@@ -321,12 +345,12 @@ module apb_regs
       switch_again     <= 1'b0;
       clock_low_status <= 1'b1;
     end else begin
-      mode_high_last <= mode_high_seen;
+      mode_high_last <= mode_high_delay[1];
       if (switch_request) begin
         if (switch_answer_seen) begin
           switch_request <= 1'b0;
           if (!switch_again && !mode_moved) begin
-            clock_low_status <= !mode_high_seen;
+            clock_low_status <= !mode_high_last;
           end
         end
         if (mode_moved) begin
@@ -354,7 +378,8 @@ module apb_regs
     end
   end
 
-  assign switching_status = (mode_written != 2'b00) || mode_moved || switch_again || switch_request;
+  assign switching_status = (mode_written != 2'b00) || mode_in_flight || mode_moved ||
+                            switch_again || switch_request;
 
   // --------------------------------------------------------------------------
   // Read-write registers

@@ -63,7 +63,7 @@ module cabourg_et
   logic apb_rst_n;
   logic apb_block_rst_n;
   logic apb_power_rst_n;
-  logic mode_low;
+  logic switch_mode_high;
   logic switch_request;
   logic switch_answer;
   logic switch_toggle;
@@ -78,7 +78,7 @@ module cabourg_et
     .scan_en         (scan_en),
     .rst_n           (rst_n),
     .presetn         (presetn),
-    .mode_low        (mode_low),
+    .mode_high       (switch_mode_high),
     .switch_request  (switch_request),
     .core_clk        (core_clk),
     .smp_clk         (smp_clk),
@@ -311,7 +311,7 @@ module cabourg_et
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .apb_irq          (apb_irq),
-    .mode_low         (mode_low),
+    .switch_mode_high (switch_mode_high),
     .switch_request   (switch_request),
     .switch_answer    (switch_answer),
     .smp_clk          (smp_clk),

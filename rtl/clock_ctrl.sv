@@ -12,7 +12,7 @@ module clock_ctrl (
   input  logic scan_en,
   input  logic rst_n,
   input  logic presetn,
-  input  logic mode_low,
+  input  logic mode_high,
   input  logic switch_request,
   output logic core_clk,
   output logic smp_clk,
@@ -79,7 +79,8 @@ module clock_ctrl (
   // --------------------------------------------------------------------------
 
   // Only power-up, with both resets low, resets the switch. A reset of one
-  // side alone reaches it as a CLK_LO request through the mode register.
+  // side alone reaches it as a CLK_LO request through the mode register and
+  // the handshake's synchronizer in pclk.
   logic power_rst_n;
 
   assign power_rst_n = rst_n | presetn;
@@ -89,7 +90,7 @@ module clock_ctrl (
     .clk_lo         (lo_root),
     .rst_n          (power_rst_n),
     .test_mode      (test_mode),
-    .mode_low       (mode_low),
+    .mode_high      (mode_high),
     .switch_request (switch_request),
     .gated_clk      (gated_clk),
     .switch_answer  (switch_answer),

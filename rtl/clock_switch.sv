@@ -7,7 +7,7 @@ module clock_switch (
   input  logic clk_lo,
   input  logic rst_n,
   input  logic test_mode,
-  input  logic mode_low,
+  input  logic mode_high,
   input  logic switch_request,
   output logic gated_clk,
   output logic switch_answer,
@@ -48,12 +48,14 @@ module clock_switch (
   logic lo_copy;
   logic switch_done;
 
-  // The request is carried inverted so that the synchronizer's reset value
-  // asks for CLK_LO, like the mode register's reset value.
+  // The request is MODE.LOW inverted, so that the synchronizer's reset
+  // value asks for CLK_LO. It comes from a pclk register behind the
+  // handshake's own synchronizer of MODE (apb_regs), so every value applied
+  // here is one that the handshake sees and covers with a request.
   sync_bit u_request_sync (
     .clk   (clk_lo),
     .rst_n (lo_rst_n),
-    .d     (~mode_low),
+    .d     (mode_high),
     .q     (request_high)
   );
 
@@ -98,9 +100,10 @@ module clock_switch (
 
   // The answer may rise only while no switch is in progress or waiting, and
   // it then stays high until the request falls. The APB side raises the
-  // request at least three pclk cycles (60 ns) after the MODE change that it
-  // covers, and both crossings are bounded at 20 ns, so the change reaches
-  // u_request_sync more than a clk_lo period ahead of the request. Even when
+  // request at least three pclk cycles (60 ns) after the change of
+  // mode_high that it covers, and both crossings are bounded at 20 ns, so
+  // the change reaches u_request_sync more than a clk_lo period ahead of the
+  // request. Even when
   // its first stage goes metastable, request_high is current by the cycle
   // in which the request is seen here.
   always_ff @(posedge clk_lo or negedge lo_rst_n) begin

@@ -109,13 +109,13 @@ reason = "toggle of the applied request, synchronized into the front end"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.mode_low"]
-reason = "MODE.LOW, a level that the switch applies only once it has passed the clk_lo request synchronizer"
+from   = ["u_apb_regs.switch_mode_high"]
+reason = "MODE.LOW as the pclk handshake sees it, a register behind the handshake's own synchronizer of MODE, so every value that reaches the switch raises a request. A level that the switch applies only once it has passed the clk_lo request synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.switch_request", "u_clock_ctrl.u_switch.switch_answer"]
-reason = "request of the switch handshake into clk_lo and its answer into pclk, levels held until the other side answers. The answer rises only with no switch in progress or waiting, and the request rises at least three pclk cycles after the MODE change it covers, so MODE.LOW is through its own synchronizer when the request is seen"
+reason = "request of the switch handshake into clk_lo and its answer into pclk, levels held until the other side answers. The answer rises only with no switch in progress or waiting, and the request rises at least three pclk cycles after the change of switch_mode_high that it covers, so that change is through its own synchronizer when the request is seen"
 
 # ----------------------------------------------------------------------------
 # Crossings, sample FIFO and front end

@@ -95,7 +95,8 @@ module image_proc
   // The gate also opens on img_valid itself, so that an offered image is
   // taken in the cycle it arrives even when the unit clock was stopped. It
   // is open in reset, so that the mean divider's data stages, which have no
-  // reset, settle as they do on the free clock while the reset lasts.
+  // reset, settle as they do on the free clock while the reset lasts. The
+  // mean divider has a unit gate of its own with this enable.
   logic unit_active;
   logic unit_enable;
   logic unit_gate_enable;
@@ -276,12 +277,13 @@ module image_proc
   end
 
   mean_divider u_mean_divider (
-    .unit_clk  (unit_clk),
-    .rst_n     (rst_n),
-    .in_valid  (pipe_valid[AT_LOW_BIN] | pipe_valid[AT_HIGH_BIN]),
-    .in_bin    (pipe_valid[AT_HIGH_BIN] ? image_word[63:32] : image_word[31:0]),
-    .out_valid (mean_valid),
-    .out_mean  (mean)
+    .clk         (clk),
+    .unit_enable (unit_gate_enable),
+    .rst_n       (rst_n),
+    .in_valid    (pipe_valid[AT_LOW_BIN] | pipe_valid[AT_HIGH_BIN]),
+    .in_bin      (pipe_valid[AT_HIGH_BIN] ? image_word[63:32] : image_word[31:0]),
+    .out_valid   (mean_valid),
+    .out_mean    (mean)
   );
 
   // --------------------------------------------------------------------------

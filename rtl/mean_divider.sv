@@ -5,7 +5,8 @@
 module mean_divider
   import cabourg_pkg::*;
 (
-  input  logic                 unit_clk,
+  input  logic                 clk,
+  input  logic                 unit_enable,
   input  logic                 rst_n,
   input  logic                 in_valid,
   input  logic [31:0]          in_bin,
@@ -14,6 +15,22 @@ module mean_divider
 );
 
   localparam int STAGES = WORD_BITS;
+
+  // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+
+  // The divider's stages lie along the image banks' read data, away from
+  // the rest of the image processor, so they have a unit gate of their own
+  // with the image processor's enable and a clock tree of their own.
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (1'b0),
+    .gclk    (unit_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Restoring division

@@ -111,6 +111,7 @@ module cabourg_frames_tb;
   int    seed          = 1;
   int    reversals     = 40;
   int    write_gap     = 0;
+  int    resets        = 50;
   real   clk_hi_period = 7.8125;
   real   clk_lo_phase  = 0.0;
   bit    settings_done = 1'b0;
@@ -120,6 +121,7 @@ module cabourg_frames_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reversals=%d", reversals));
     void'($value$plusargs("write_gap=%d", write_gap));
+    void'($value$plusargs("resets=%d", resets));
     void'($urandom(seed));
     clk_lo_phase  = real'($urandom_range(0, 31249)) / 1000.0;
     settings_done = 1'b1;
@@ -159,8 +161,11 @@ module cabourg_frames_tb;
   // ==========================================================================
 
   // Edges sit on an absolute grid, so rounding to 1 ps never accumulates.
-  // clk_hi stops low and restarts on its own grid.
-  bit hi_running = 1'b1;
+  // clk_hi stops low and restarts on its own grid. hi_offset shifts that
+  // grid and may change only while clk_hi is stopped, at least half a period
+  // before it restarts, so that no edge of the old grid is left pending.
+  bit  hi_running = 1'b1;
+  real hi_offset  = 0.0;
 
   initial begin
     longint edge_number;
@@ -168,7 +173,9 @@ module cabourg_frames_tb;
     edge_number = 0;
     forever begin
       edge_number++;
-      #(edge_number * clk_hi_period / 2.0 - $realtime);
+      while (hi_offset + edge_number * clk_hi_period / 2.0 < $realtime)
+        edge_number++;
+      #(hi_offset + edge_number * clk_hi_period / 2.0 - $realtime);
       if (hi_running || clk_hi)
         clk_hi = ~clk_hi;
     end
@@ -1159,6 +1166,360 @@ module cabourg_frames_tb;
   endtask
 
   // ==========================================================================
+  // MODE write cut short by rst_n
+  // ==========================================================================
+
+  localparam int SOURCE_HI   = 0;
+  localparam int SOURCE_LO   = 1;
+  localparam int SOURCE_NONE = 2;
+
+  localparam real STOP_WINDOW = 2000.0;
+  localparam int  READ_LIMIT  = 250;
+
+  typedef struct {
+    realtime rise;
+    realtime fall;
+  } pulse_t;
+
+  typedef struct {
+    realtime     at;
+    bit          after_fall;
+    bit          after_release;
+    longint      edge_number;
+    logic [31:0] status;
+  } status_read_t;
+
+  bit           core_log_on  = 1'b0;
+  pulse_t       core_log [$];
+  longint       pclk_edges   = 0;
+  realtime      pclk_rise    = 0.0;
+  bit           reset_fallen = 1'b0;
+  bit           reset_risen  = 1'b0;
+  realtime      reset_fall   = 0.0;
+  realtime      reset_rise   = 0.0;
+  longint       reset_fall_edge;
+  status_read_t trial_reads [$];
+  int           trials_failed = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    pclk_rise = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    pulse_t pulse;
+    if (core_log_on) begin
+      pulse.rise = $realtime;
+      pulse.fall = -1.0;
+      core_log.push_back(pulse);
+    end
+  end
+
+  always @(negedge clk_core)
+    if (core_log_on && core_log.size() > 0)
+      if (core_log[core_log.size() - 1].fall < 0.0)
+        core_log[core_log.size() - 1].fall = $realtime;
+
+  function automatic bit near(input real value, input real target);
+    return value > target - 0.01 && value < target + 0.01;
+  endfunction
+
+  // Source of clk_core at a time, from the period and high phase of the
+  // pulse that holds it. A pause or a change of source gives neither.
+  function automatic int core_source(input realtime at, output real period, output real high);
+    int index;
+    index  = -1;
+    period = -1.0;
+    high   = -1.0;
+    foreach (core_log[i])
+      if (core_log[i].rise <= at)
+        index = i;
+    if (index < 0 || index + 1 >= core_log.size())
+      return SOURCE_NONE;
+    period = core_log[index + 1].rise - core_log[index].rise;
+    if (core_log[index].fall >= 0.0)
+      high = core_log[index].fall - core_log[index].rise;
+    if (near(period, LO_PERIOD) && near(high, LO_PERIOD / 2.0))
+      return SOURCE_LO;
+    if (near(period, clk_hi_period) && near(high, clk_hi_period / 2.0))
+      return SOURCE_HI;
+    return SOURCE_NONE;
+  endfunction
+
+  function automatic string source_name(input int source);
+    case (source)
+      SOURCE_HI: return "clk_hi";
+      SOURCE_LO: return "clk_lo";
+      default:   return "neither";
+    endcase
+  endfunction
+
+  // STATUS read, kept with its pclk edge counted from the fall of rst_n
+  task automatic status_read(input bit immediate, output logic [31:0] status);
+    status_read_t record;
+    realtime      setup_time;
+    int           waits;
+    setup_time = $realtime;
+    apb_transfer(1'b0, REG_STATUS, 32'h0, immediate, status, waits);
+    record.at            = pclk_rise;
+    record.after_fall    = reset_fallen;
+    record.after_release = reset_risen && reset_rise < setup_time;
+    record.edge_number   = reset_fallen ? pclk_edges - reset_fall_edge : 0;
+    record.status        = status;
+    trial_reads.push_back(record);
+  endtask
+
+  // MODE = 0 from a falling edge of pclk. rst_n falls cut_ns after the edge
+  // that ends the write and rises hold_ns later.
+  task automatic write_mode_cut(input real cut_ns, input real hold_ns, output realtime write_end);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b1;
+    apb_paddr   <= REG_MODE;
+    apb_pwdata  <= 32'h0;
+    @(negedge pclk);
+    apb_penable <= 1'b1;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      miss("apb", $sformatf("MODE write at %0t does not end at the next edge without error", $realtime));
+    @(posedge pclk);
+    write_end = $realtime;
+    fork
+      begin
+        #(cut_ns);
+        rst_n           = 1'b0;
+        reset_fall      = $realtime;
+        reset_fall_edge = pclk_edges;
+        reset_fallen    = 1'b1;
+        #(hold_ns);
+        rst_n       = 1'b1;
+        reset_rise  = $realtime;
+        reset_risen = 1'b1;
+      end
+    join_none
+    @(negedge pclk);
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // Runs of equal clk_core periods between two times
+  function automatic void show_core_clock(input realtime span_start, input realtime span_end);
+    real     period;
+    real     run_period;
+    realtime run_start;
+    int      run_length;
+    run_length = 0;
+    run_period = -1.0;
+    run_start  = 0.0;
+    foreach (core_log[i]) begin
+      if (i + 1 >= core_log.size() || core_log[i].rise < span_start - 100.0 || core_log[i].rise > span_end)
+        continue;
+      period = core_log[i + 1].rise - core_log[i].rise;
+      if (run_length > 0 && near(period, run_period)) begin
+        run_length++;
+      end else begin
+        if (run_length > 0)
+          $display("  clk_core from %0.3f ns: %0d x %0.3f ns", run_start, run_length, run_period);
+        run_start  = core_log[i].rise;
+        run_period = period;
+        run_length = 1;
+      end
+    end
+    if (run_length > 0)
+      $display("  clk_core from %0.3f ns: %0d x %0.3f ns", run_start, run_length, run_period);
+    if (core_log.size() > 0)
+      $display("  clk_core last rising edge at %0.3f ns", core_log[core_log.size() - 1].rise);
+  endfunction
+
+  function automatic void show_reads();
+    int  source;
+    real period;
+    real high;
+    foreach (trial_reads[i]) begin
+      source = core_source(trial_reads[i].at, period, high);
+      $display("  read at %0.3f ns, pclk edge %0d after rst_n fell%s: STATUS %02h, clk_core %s (period %0.3f ns, high %0.3f ns)",
+               trial_reads[i].at, trial_reads[i].edge_number,
+               trial_reads[i].after_release ? ", set up after release" : "",
+               trial_reads[i].status[4:0], source_name(source), period, high);
+    end
+  endfunction
+
+  // Once STATUS reads SWITCHING 0 with CLOCK_LOW 1, no switch is in progress
+  // or waiting and the core runs on CLK_LO, so with CLK_HI stopped every
+  // period of clk_core must be one clk_lo period from the last rising edge
+  // before that read to the end of the window. Any longer pause is a switch
+  // that STATUS did not show.
+  function automatic bit lo_pulses_kept(input realtime span_start, input realtime span_end, output string finding);
+    int      first;
+    int      last;
+    int      periods;
+    real     period;
+    real     high;
+    real     longest;
+    realtime odd_time;
+    real     odd_period;
+    real     odd_high;
+    first = -1;
+    foreach (core_log[i])
+      if (core_log[i].rise <= span_start)
+        first = i;
+    if (first < 0) begin
+      finding = "no clk_core pulse logged before the read";
+      return 1'b0;
+    end
+    periods  = 0;
+    longest  = 0.0;
+    odd_time = -1.0;
+    last     = first;
+    for (int i = first; i + 1 < core_log.size() && core_log[i + 1].rise <= span_end; i++) begin
+      period = core_log[i + 1].rise - core_log[i].rise;
+      high   = core_log[i].fall - core_log[i].rise;
+      if (period > longest)
+        longest = period;
+      if ((!near(period, LO_PERIOD) || !near(high, LO_PERIOD / 2.0)) && odd_time < 0.0) begin
+        odd_time   = core_log[i].rise;
+        odd_period = period;
+        odd_high   = high;
+      end
+      periods++;
+      last = i + 1;
+    end
+    if (span_end - core_log[last].rise > longest)
+      longest = span_end - core_log[last].rise;
+    if (odd_time < 0.0 && longest < LO_PERIOD + 0.01)
+      return 1'b1;
+    if (odd_time >= 0.0)
+      finding = $sformatf("%0d periods, first other period %0.3f ns (high %0.3f ns) from %0.3f ns, longest %0.3f ns",
+                          periods, odd_period, odd_high, odd_time, longest);
+    else
+      finding = $sformatf("%0d clk_lo periods, then no rising edge from %0.3f ns to %0.3f ns",
+                          periods, core_log[last].rise, span_end);
+    return 1'b0;
+  endfunction
+
+  // One trial: CLK_HI restarted at a new phase, MODE = 0 written with the
+  // core on CLK_LO, rst_n cut into it before the next pclk edge, and STATUS
+  // read from the next cycle. CLK_HI stops at the first read that allows
+  // it: from the fourth pclk cycle after rst_n falls in odd trials, and only
+  // among reads set up after rst_n rises in even ones.
+  task automatic reset_trial(input int trial, input int phase_step, input bit stop_in_reset);
+    logic [31:0]  status;
+    status_read_t stop;
+    real          cut_ns;
+    real          hold_ns;
+    realtime      write_end;
+    realtime      stop_time;
+    int           failures_before;
+    int           source;
+    int           expected;
+    real          period;
+    real          high;
+    bit           stopped;
+    string        finding;
+
+    failures_before = failures;
+    cut_ns  = 8.0 + 9.0 * (real'(trial) + real'($urandom_range(0, 999)) / 1000.0) / real'(resets);
+    hold_ns = 100.0 + real'($urandom_range(0, 300000)) / 1000.0;
+
+    // CLK_HI at a new phase
+    hi_offset = real'($urandom_range(0, 7812)) / 1000.0;
+    #(clk_hi_period);
+    hi_running = 1'b1;
+    #(500.0);
+    wait_status(STATUS_CORE_READY, 1'b1, 100000.0, $sformatf("reset %0d: core ready", trial));
+    wait_status(STATUS_SWITCHING, 1'b0, 30000.0, $sformatf("reset %0d: switch settled", trial));
+
+    core_log.delete();
+    trial_reads.delete();
+    core_log_on  = 1'b1;
+    reset_fallen = 1'b0;
+    reset_risen  = 1'b0;
+    #(200.0);
+    status_read(1'b0, status);
+    if (status[2:0] != 3'b101)
+      miss("status", $sformatf("reset %0d: STATUS reads %02h before the MODE write, expected CORE_READY 1, SWITCHING 0 and CLOCK_LOW 1",
+                               trial, status[4:0]));
+
+    // MODE = 0 cut by rst_n, then STATUS
+    align_phase();
+    repeat (phase_step) @(negedge pclk);
+    write_mode_cut(cut_ns, hold_ns, write_end);
+    stopped = 1'b0;
+    for (int reads = 0; reads < READ_LIMIT; reads++) begin
+      status_read(1'b1, status);
+      stop = trial_reads[trial_reads.size() - 1];
+      if (!status[STATUS_SWITCHING] && status[STATUS_CLOCK_LOW] && stop.edge_number >= 4 &&
+          (stop_in_reset || stop.after_release)) begin
+        stopped = 1'b1;
+        break;
+      end
+    end
+
+    if (stopped) begin
+      @(negedge clk_hi);
+      hi_running = 1'b0;
+      stop_time  = $realtime;
+      #(STOP_WINDOW);
+      if (!lo_pulses_kept(stop.at, stop_time + STOP_WINDOW, finding))
+        miss("core_clock", $sformatf("reset %0d: STATUS read %02h at %0.3f ns (pclk edge %0d after rst_n fell), CLK_HI stopped at %0.3f ns, then clk_core gave %s, expected one clk_lo period (31.25 ns) throughout",
+                                     trial, stop.status[4:0], stop.at, stop.edge_number, stop_time, finding));
+    end else begin
+      miss("status", $sformatf("reset %0d: no read gave SWITCHING 0 with CLOCK_LOW 1 in %0d reads", trial,
+                               READ_LIMIT));
+    end
+    wait (reset_risen);
+    status_read(1'b0, status);
+    #(100.0);
+
+    // Reads with SWITCHING 0 against the clock at the port
+    foreach (trial_reads[i]) begin
+      if (trial_reads[i].after_fall && trial_reads[i].edge_number < 4)
+        continue;
+      if (trial_reads[i].status[STATUS_SWITCHING])
+        continue;
+      source   = core_source(trial_reads[i].at, period, high);
+      expected = trial_reads[i].status[STATUS_CLOCK_LOW] ? SOURCE_LO : SOURCE_HI;
+      if (source != expected)
+        miss("clock_low", $sformatf("reset %0d: STATUS read %02h at %0.3f ns (pclk edge %0d after rst_n fell) while clk_core runs on %s (period %0.3f ns)",
+                                    trial, trial_reads[i].status[4:0], trial_reads[i].at,
+                                    trial_reads[i].edge_number, source_name(source), period));
+      if (trial_reads[i].after_fall && source != SOURCE_LO)
+        miss("switching", $sformatf("reset %0d: SWITCHING reads 0 at %0.3f ns (pclk edge %0d after rst_n fell) before clk_core runs on clk_lo (%s, period %0.3f ns)",
+                                    trial, trial_reads[i].at, trial_reads[i].edge_number,
+                                    source_name(source), period));
+    end
+
+    $display("mode_reset trial %0d: write ends %0.3f ns, rst_n %0.3f ns after it for %0.3f ns, pclk step %0d, clk_hi offset %0.3f ns, %0d reads, CLK_HI stopped %s at %0.3f ns, %s",
+             trial, write_end, cut_ns, hold_ns, phase_step, hi_offset, trial_reads.size(),
+             stop_in_reset ? "from edge 4" : "after release", stopped ? stop_time : -1.0,
+             failures == failures_before ? "pass" : "FAIL");
+    if (failures != failures_before) begin
+      trials_failed++;
+      $display("  rst_n fell at %0.3f ns and rose at %0.3f ns", reset_fall, reset_rise);
+      show_reads();
+      show_core_clock(write_end - 100.0, $realtime);
+    end
+    core_log_on = 1'b0;
+  endtask
+
+  task automatic test_mode_reset();
+    logic [31:0] status;
+    int          first_step;
+    void'($urandom(seed));
+    power_up();
+    #(1000.0);
+    first_step = $urandom_range(0, 24);
+    wait_status(STATUS_SWITCHING, 1'b0, 30000.0, "power-up settled");
+    apb_read(REG_STATUS, status);
+    if (!status[STATUS_CLOCK_LOW])
+      miss("status", "CLOCK_LOW reads 0 after power-up");
+    @(negedge clk_hi);
+    hi_running = 1'b0;
+    for (int trial = 0; trial < resets; trial++)
+      reset_trial(trial, (first_step + 11 * trial) % 25, trial % 2 == 1);
+    $display("mode_reset: %0d of %0d trials failed", trials_failed, resets);
+  endtask
+
+  // ==========================================================================
   // Thresholds of a frame whose token waits
   // ==========================================================================
 
@@ -1255,6 +1616,7 @@ module cabourg_frames_tb;
       "starts_behind_token": test_starts_behind_token();
       "start_sample_kept":   test_start_sample_kept();
       "mode_reversal":       test_mode_reversal();
+      "mode_reset":          test_mode_reset();
       "set_behind_pass":     test_set_behind_pass();
       "set_behind_hold":     test_set_behind_hold();
       default:               miss("bench", $sformatf("unknown run %s", test_name));

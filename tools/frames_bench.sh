@@ -12,6 +12,9 @@
 #
 # With FAULTS=1 every run must fail, and on each of the checks that its
 # fault shows at the ports: the RTL of release 2.2 has all four faults.
+# FAULTS=mode runs mode_reset alone unless RUNS says otherwise, and it must
+# fail on its three clock and status checks: the RTL before commit 8449052
+# fed MODE to the clock switch without the handshake's synchronizer.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:?usage: frames_bench.sh WORK [NETLIST]}
@@ -19,8 +22,14 @@ netlist=$2
 threads=${THREADS:-3}
 source_root=$(cd "${FRAMES_SRC:-$root}" && pwd) || exit 1
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-all_runs="start_on_full_fifo starts_behind_token start_sample_kept mode_reversal set_behind_pass set_behind_hold"
-runs=${RUNS:-$all_runs}
+all_runs="start_on_full_fifo starts_behind_token start_sample_kept mode_reversal mode_reset set_behind_pass set_behind_hold"
+faults=${FAULTS:-0}
+case $faults in
+    0)    runs=${RUNS:-$all_runs} ;;
+    1)    runs=${RUNS:-$all_runs}; label=FRAMES ;;
+    mode) runs=${RUNS:-mode_reset}; label=MODE ;;
+    *)    echo "frames_bench: FAULTS=$faults is neither 1 nor mode"; exit 1 ;;
+esac
 
 mkdir -p "$work" || exit 1
 work=$(cd "$work" && pwd)
@@ -79,18 +88,20 @@ total=$(echo $runs | wc -w)
 judged=$(wc -l < "$work/results.txt")
 passed=$(grep -c " pass " "$work/results.txt")
 
-if [ "${FAULTS:-0}" = 1 ]; then
+if [ "$faults" != 0 ]; then
     missed=0
     for run in $runs; do
         line=$(grep "^$run " "$work/results.txt")
-        case $run in
-            start_on_full_fifo)  named="[packet_count] [frames] [dropped]" ;;
-            starts_behind_token) named="[packet_count] [frames]" ;;
-            start_sample_kept)   named="[discarded] [dropped]" ;;
-            mode_reversal)       named="[core_clock]" ;;
-            set_behind_pass)     named="[frame_set]" ;;
-            set_behind_hold)     named="[frame_set]" ;;
-            *)                   named="[unknown]" ;;
+        case $faults:$run in
+            1:start_on_full_fifo)  named="[packet_count] [frames] [dropped]" ;;
+            1:starts_behind_token) named="[packet_count] [frames]" ;;
+            1:start_sample_kept)   named="[discarded] [dropped]" ;;
+            1:mode_reversal)       named="[core_clock]" ;;
+            1:mode_reset)          named="[core_clock]" ;;
+            1:set_behind_pass)     named="[frame_set]" ;;
+            1:set_behind_hold)     named="[frame_set]" ;;
+            mode:mode_reset)       named="[core_clock] [clock_low] [switching]" ;;
+            *)                     named="[unknown]" ;;
         esac
         for tag in $named; do
             if ! echo "$line" | grep -q " FAIL .*$(echo "$tag" | sed 's/[][]/\\&/g')"; then
@@ -100,9 +111,13 @@ if [ "${FAULTS:-0}" = 1 ]; then
         done
     done
     if [ $missed -eq 0 ] && [ "$judged" -eq "$total" ]; then
-        echo "FRAMES FAULTS PASS, $total runs fail on their named checks"
+        if [ "$total" -eq 1 ]; then
+            echo "$label FAULTS PASS, $runs fails on its named checks"
+        else
+            echo "$label FAULTS PASS, $total runs fail on their named checks"
+        fi
     else
-        echo "FRAMES FAULTS FAIL, logs in $work"
+        echo "$label FAULTS FAIL, logs in $work"
         exit 1
     fi
 elif [ "$passed" -eq "$total" ] && [ "$total" -gt 0 ]; then

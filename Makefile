@@ -17,7 +17,7 @@ FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
         layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count spare-count gating-bench gating-faults \
-        reset-bench reset-faults frames-bench frames-faults ci signoff handoff handoff-check \
+        reset-bench reset-faults frames-bench frames-faults mode-faults ci signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -151,10 +151,13 @@ reset-faults:
 # copy that holds design.json and rtl/. frames-faults runs the RTL of the
 # release 2.2 ECO (release 2.1 with the B1 and B6 fix), taken from its
 # commit, and passes only if every run fails there on the checks of its
-# fault.
+# fault. mode-faults runs mode_reset on the RTL of commit 221c199, whose
+# clock switch took a MODE write that rst_n cut short, and passes only if
+# the run fails there on its clock and status checks.
 FRAMES_SRC           ?= .
 FRAMES_THREADS       ?= 3
 FRAMES_FAULTS_COMMIT  = 252e9f4
+MODE_FAULTS_COMMIT    = 221c199
 
 frames-bench:
 	FRAMES_SRC=$(FRAMES_SRC) THREADS=$(FRAMES_THREADS) sh tools/frames_bench.sh $(BUILD)/frames/rtl
@@ -164,6 +167,12 @@ frames-faults:
 	mkdir -p $(BUILD)/frames/eco_2.2
 	git archive $(FRAMES_FAULTS_COMMIT) design.json rtl | tar -x -C $(BUILD)/frames/eco_2.2
 	FRAMES_SRC=$(BUILD)/frames/eco_2.2 THREADS=$(FRAMES_THREADS) FAULTS=1 sh tools/frames_bench.sh $(BUILD)/frames/faults
+
+mode-faults:
+	rm -rf $(BUILD)/frames/mode_request
+	mkdir -p $(BUILD)/frames/mode_request
+	git archive $(MODE_FAULTS_COMMIT) design.json rtl | tar -x -C $(BUILD)/frames/mode_request
+	FRAMES_SRC=$(BUILD)/frames/mode_request THREADS=1 FAULTS=mode sh tools/frames_bench.sh $(BUILD)/frames/mode_faults
 
 # Flip-flops behind clock gates by unit, and the ungated ones by the classes
 # of specification 6.3.4

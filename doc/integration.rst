@@ -248,7 +248,8 @@ domain. They must be applied in the following order.
    ===========================  =====================================================================
    power-up                     hold rst_n and presetn low together until clk_lo, clk_smp and pclk
                                 run; release them in any order. The core starts on CLK_LO.
-   block reset                  rst_n alone. The core returns to CLK_LO through the normal switch.
+   block reset                  rst_n alone. The core returns to CLK_LO through the normal switch,
+                                whose LOW request passes the APB side, so pclk must run.
                                 Whenever MODE was 0 or a switch was in progress, SWITCHING reads
                                 1 from at most three pclk cycles after rst_n falls until the core
                                 runs on CLK_LO, so CLK_HI must run until a read made after those

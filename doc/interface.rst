@@ -205,13 +205,15 @@ SWITCHING reads 1 from the end of every MODE write until the clock switch
 has answered a request raised after the last change of MODE. The switch
 answers only with no switch in progress or waiting and the core clock on
 the source that MODE requests. A write that leaves MODE unchanged holds
-SWITCHING for two pclk cycles, or longer if a request is out. After rst_n
-sets MODE to LOW, SWITCHING reads 1 from at most three pclk cycles after
-rst_n falls. CLOCK_LOW keeps the old source during a switch. It changes
-only at the pclk edge that ends a switch handshake, before which SWITCHING
-reads 1, and it equals MODE.LOW whenever SWITCHING is 0, except in the first
-three pclk cycles after rst_n falls. The handshake is given in the
-specification, section 2.3.
+SWITCHING for two pclk cycles, or longer if a request is out, and so does a
+written value that rst_n replaces before its synchronizer in pclk has taken
+it, which leaves the core clock on its source. After rst_n sets MODE to
+LOW, SWITCHING reads 1 from at most three pclk cycles after rst_n falls.
+CLOCK_LOW keeps the old source during a switch. It changes only at the pclk
+edge that ends a switch handshake, before which SWITCHING reads 1, and it
+equals MODE.LOW whenever SWITCHING is 0, except in the first three pclk
+cycles after rst_n falls. The handshake is given in the specification,
+section 2.3.
 
 IRQ_STATUS.PACKET is set when the last beat of a packet is taken.
 IRQ_STATUS.SWITCH_DONE is set one pclk cycle after SWITCHING falls. MODE

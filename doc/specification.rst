@@ -82,9 +82,11 @@ clock, after the gate's latch has closed, and that copy is synchronized into
 the other domain. An enable may rise only after the other side's copy has
 been seen low.
 
-The request comes from MODE.LOW in the APB domain. It is synchronized into
-clk_lo, which always runs, and taken into a single applied-request register
-only while no switch is in progress. A switch is in progress from the cycle
+The request comes from MODE.LOW in the APB domain. MODE.LOW passes a
+two-stage synchronizer into pclk and then a register (switch_mode_high),
+which is the switch's request. That register is synchronized into clk_lo,
+which always runs, and taken into a single applied-request register only
+while no switch is in progress. A switch is in progress from the cycle
 the applied request changes until the new side's enable is high and the old
 side's copy has been seen low, both as seen in clk_lo. A request that
 changes during a switch waits, and the latest value is applied after it.
@@ -92,17 +94,21 @@ Both gates therefore never run together, even when software reverses a
 request or rst_n requests CLK_LO in the middle of a switch.
 
 STATUS follows the switch through a request and answer of its own. Every
-change of MODE.LOW, by a write or by rst_n, passes a two-stage synchronizer
-in pclk and then raises a request to the clk_lo side, once the previous
-request has been answered and its answer has fallen. Changes made while a
+change of the switch's request register passes two more pclk stages and
+then raises a request to the clk_lo side, once the previous request has
+been answered and its answer has fallen. rst_n resets MODE at a moment
+unrelated to pclk and can end a written value within one pclk cycle. The
+switch sees MODE only through the pclk synchronizer, so a value that the
+synchronizer misses never reaches the switch, and every value that it takes
+raises a request. Changes made while a
 request is out raise one more request after it. The clk_lo side raises its
 answer only while it sees the request, no switch is in progress and the
 applied request equals the synchronized MODE.LOW, so the core clock then
 runs on the source that MODE requests. The answer stays high until the
-request falls. The request rises at least three pclk cycles (60 ns) after
-the MODE change that it covers, and both crossings are bounded at 20 ns, so
-the change has passed the clk_lo request synchronizer whenever the request
-is seen there.
+request falls. The request rises at least three pclk cycles (60 ns) after the
+change of the switch's request register that it covers, and both crossings
+are bounded at 20 ns, so the change has passed the clk_lo request
+synchronizer whenever the request is seen there.
 
 A switch takes at most four cycles of the old clock and three of the new
 one, counted from the change of the applied request to the first pulse of
@@ -136,8 +142,9 @@ A switch runs in the following steps.
    Step  Clock         Action
    ====  ============  ==========================================================================
    1     pclk          MODE is written, and STATUS.SWITCHING reads 1 from the end of the write;
-                       three cycles later the handshake raises its request
-   2     clk_lo        MODE.LOW passes a two-stage synchronizer
+                       MODE.LOW reaches the switch's request register three cycles later, and
+                       the handshake raises its request three cycles after that
+   2     clk_lo        the switch's request passes a two-stage synchronizer
    3     clk_lo        with no switch in progress, the applied-request register takes the new
                        value; the toggle to clk_smp changes
    4     old           the old side's synchronizer lowers its enable; the gate passes its last
@@ -173,7 +180,7 @@ The two reset inputs are listed in the following table.
    Reset                Effect
    ===================  ================================================================================
    power-up             rst_n and presetn both low: every domain, including the clock switch, which starts on CLK_LO, the calibration sets, the COMMIT handshake and, from release 2.2, the request handshakes of the debug and counter reads
-   rst_n alone          front end, FIFO, core domain, counters and MODE; MODE returns to LOW, which is applied through the normal switch
+   rst_n alone          front end, FIFO, core domain, counters and MODE; MODE returns to LOW, which reaches the switch through the pclk synchronizer and is applied through the normal switch
    presetn alone        APB transfer logic, interrupt state and DEBUG registers; the calibration sets, a COMMIT in progress, from release 2.2 a debug or counter read in its handshake, MODE, the clock and the traffic go on
    ===================  ================================================================================
 
@@ -257,8 +264,9 @@ through its synchronizer, so accesses to the core domain end with
 apb_pslverr within two pclk cycles of rst_n falling rather than at once.
 
 The switch handshake on the pclk side (request, second request, the
-synchronizers of MODE.LOW and of the answer, and CLOCK_LOW) and the
-synchronizer of FROZEN are reset only at power-up, like the clock switch and
+synchronizers of MODE.LOW and of the answer, the switch's request register
+and its two delay stages, and CLOCK_LOW) and the synchronizer of FROZEN are
+reset only at power-up, like the clock switch and
 its answer. Neither reset alone cuts a handshake. presetn alone leaves both
 sides running, and STATUS shows the switch as before in the first cycle
 after release. rst_n alone sets MODE to LOW, which raises a request of its

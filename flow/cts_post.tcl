@@ -312,8 +312,8 @@ while { [llength $remaining] } {
     if { $driver eq "" } {
       lappend built $name
     } elseif { [string match *.u_unit_gate.* [$driver getName]] } {
-      set unit [lindex [split [$driver getName] .] 0]
-      puts "Tree of $unit: [region_tree clkunit_$unit [$block findNet $name]] levels"
+      set unit [regsub {\.u_unit_gate\..*$} [$driver getName] ""]
+      puts "Tree of $unit: [region_tree clkunit_[string map {. _} $unit] [$block findNet $name]] levels"
     } elseif { [regexp {^u_clock_ctrl\.u_(smp|apb)_mux\.} [$driver getName] -> tree] } {
       puts "Tree of $tree clock: [region_tree clk${tree}_tree [$block findNet $name]] levels"
     } elseif { [string match clktrunk_* [$driver getName]] } {

@@ -97,6 +97,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 # trees, balances the branches and repairs. The cells' fanout limit of 8
 # binds the leaves, and each leaf's clock pins lie in a box whose width and
 # height add up to at most CLOCK_LEAF_SPAN um, so that its wire stays short.
+# A clock gate whose registers span more than CLOCK_GATE_SPAN um is copied
+# for each group of them.
 # Repair waits for the constraints to be read again with the tree built.
 # Setup and hold are repaired with 0.45 and 0.15 ns in hand: behind the two
 # gate levels of release 2.0 the registers' clocks were 3.8 ns long, and
@@ -106,6 +108,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 # estimate, and weak gates on long wires up to 0.01 ns slower at the slow one.
 export CTS_CLUSTER_SIZE       = 8
 export CLOCK_LEAF_SPAN        = 200
+export CLOCK_GATE_SPAN        = 800
 export SETUP_SLACK_MARGIN     = 0.45
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -114,6 +114,19 @@ proc latest { pins } {
   return $late
 }
 
+proc latest_pin { pins } {
+  set late -1e9
+  set which ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival > $late } {
+      set late $arrival
+      set which [get_full_name $pin]
+    }
+  }
+  return $which
+}
+
 proc earliest { pins } {
   set early {}
   foreach pin $pins {
@@ -122,7 +135,8 @@ proc earliest { pins } {
   return [tcl::mathfunc::min {*}$early]
 }
 
-# A chain of delay cells for a gap in front of the given pins. In front of
+# A chain of delay cells for a gap in front of the given pins, whose
+# nominal delays stay within the gap. In front of
 # several registers it ends in a buffer, since a buf_2 there once drove
 # registers 430 um away with 167 ps of slew at the typical corner (run r20).
 proc pad_chain { pins gap x y } {
@@ -131,7 +145,7 @@ proc pad_chain { pins gap x y } {
   set load $pins
   set cells {}
   foreach { cell delay } $::pad_delays {
-    while { $gap >= $delay - 0.05 } {
+    while { $gap >= $delay } {
       lappend cells $cell
       set gap [expr { $gap - $delay }]
     }
@@ -263,6 +277,13 @@ proc level_leaves { } {
     set target [tcl::mathfunc::max {*}[lmap item $late { expr { [lindex $item 1] eq "memory" ? -1e9 : [lindex $item 2] } }]]
     foreach item $late {
       lassign $item inst kind arrival
+      if { $arrival == $target } {
+        set pins [clock_sinks [[$inst findITerm X] getNet] -skip { macros ports }]
+        puts [format "Leaves of %s: %d, latest %.3f ns (%s)" $name [llength $late] $target [latest_pin $pins]]
+      }
+    }
+    foreach item $late {
+      lassign $item inst kind arrival
       set goal $target
       if { $kind eq "memory" } {
         set goal [memory_goal [[$inst findITerm X] getNet] $target]
@@ -312,7 +333,7 @@ while { [llength $remaining] } {
     if { $driver eq "" } {
       lappend built $name
     } elseif { [string match *.u_unit_gate.* [$driver getName]] } {
-      set unit [regsub {\.u_unit_gate\..*$} [$driver getName] ""]
+      set unit [regsub {\.u_unit_gate\.u_cell} [$driver getName] ""]
       puts "Tree of $unit: [region_tree clkunit_[string map {. _} $unit] [$block findNet $name]] levels"
     } elseif { [regexp {^u_clock_ctrl\.u_(smp|apb)_mux\.} [$driver getName] -> tree] } {
       puts "Tree of $tree clock: [region_tree clk${tree}_tree [$block findNet $name]] levels"
@@ -350,8 +371,8 @@ proc tap_net { name } {
 
 # Delay cells go in front of a tap until its latest sink is within 20 ps of
 # the target. A cell that overshoots is swapped for the next smaller one,
-# and one that still misses by more than the gap it was to close is taken
-# out again.
+# and one that still overshoots by more than 20 ps, or misses by more than
+# the gap it was to close, is taken out again.
 set ::pad_cells {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
   sg13g2_buf_4 sg13g2_buf_1
@@ -379,7 +400,7 @@ proc pad_tap { name pins target } {
         break
       }
     }
-    if { abs($added - $gap) > $gap } {
+    if { $added > $gap + 0.02 || abs($added - $gap) > $gap } {
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm X] getNet]
       foreach iterm [$output getITerms] {
@@ -421,9 +442,10 @@ foreach name $register_taps {
 }
 foreach name $register_taps {
   set before [latest $sinks($name)]
+  set last [latest_pin $sinks($name)]
   set pads [pad_tap $name $sinks($name) $target]
-  puts [format "Balance: %-28s %5d sinks, latest %.3f ns, now %.3f to %.3f ns, %d delay cells" \
-    $name [llength $sinks($name)] $before [earliest $sinks($name)] [latest $sinks($name)] $pads]
+  puts [format "Balance: %-28s %5d sinks, latest %.3f ns (%s), now %.3f to %.3f ns, %d delay cells" \
+    $name [llength $sinks($name)] $before $last [earliest $sinks($name)] [latest $sinks($name)] $pads]
 }
 
 # Early branches

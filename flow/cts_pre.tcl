@@ -188,6 +188,75 @@ proc channel_tree { name net } {
   }
 }
 
+# A gate whose registers lie in groups far apart is copied once for each
+# group, so that every copy sits among its own registers and takes the
+# clock from the tap of its region. One gate over groups a millimetre apart
+# ended the latest branch of the core tree (run r27). The registers are
+# halved along the longer side of their box until each group spans at most
+# CLOCK_GATE_SPAN um or holds fewer than 32.
+proc gate_groups { items span } {
+  if { [llength $items] < 32 } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $wide + $high <= $span } {
+    return [list $items]
+  }
+  set ordered [lsort -real -index [expr { $wide >= $high ? 1 : 2 }] $items]
+  set middle [expr { [llength $ordered] / 2 }]
+  return [concat [gate_groups [lrange $ordered 0 [expr { $middle - 1 }]] $span] \
+    [gate_groups [lrange $ordered $middle end] $span]]
+}
+
+set ::gate_copies [dict create]
+set copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match sg13g2_slgcp* [$master getName]] || [$inst isFixed] || [$inst getGroup] ne "NULL" } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [[$load getMaster] isBlock] || [$load findITerm GCLK] ne "NULL" } {
+      set items {}
+      break
+    }
+    lappend items [concat [list $iterm] [centre [list $iterm]]]
+  }
+  set groups [gate_groups $items $::env(CLOCK_GATE_SPAN)]
+  if { [llength $groups] < 2 } {
+    continue
+  }
+  dict set ::gate_copies [$inst getName] 1
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    set name [$inst getName]_$number
+    set copy [odb::dbInst_create $block $master $name]
+    foreach pin { CLK GATE SCE } {
+      set input [[$inst findITerm $pin] getNet]
+      if { $input ne "NULL" } {
+        [$copy findITerm $pin] connect $input
+      }
+    }
+    set output [odb::dbNet_create $block ${name}_gclk]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    move_sinks [lmap item $group { lindex $item 0 }] $output
+    dict set ::gate_copies $name 1
+    incr copies
+  }
+}
+puts "Clock gates over far groups: [expr { [dict size $::gate_copies] - $copies }] gates, $copies copies added"
+
 # A gate goes to the middle of the registers that it clocks. The gate comes
 # in one weak size, so one with five to eight loads drives a buffer of four
 # beside it, which drives them all. Gates inside a channel fence drive a
@@ -249,7 +318,8 @@ puts "Clock gates: $gate_count gates moved to their registers, $driven_count wit
 # south band and corridor taps, and the trees of the channel taps are built
 # here. The unit gates, the memory clock pins with their capture gates, and
 # clk_core get taps of their own, so that cts_post.tcl can delay each branch
-# to meet the others. The unit gates keep only their own registers.
+# to meet the others. The unit gates keep only their own registers, and a
+# unit gate copied for far groups joins the gate tap of its region instead.
 #
 # Every other clock gate is a sink of the tap of its region. A gate with a
 # tree of its own ends the deepest branches of the core (the gate and its
@@ -326,7 +396,7 @@ foreach iterm [$root getITerms] {
     dict lappend groups gate_$station $iterm
   } elseif { $station ne "" && [[$inst getMaster] isBlock] } {
     dict lappend groups memory_$station $iterm
-  } elseif { [regexp {^u_(\w+)\.u_unit_gate\.} $name -> unit] } {
+  } elseif { [regexp {^u_(\w+)\.u_unit_gate\.} $name -> unit] && ![dict exists $::gate_copies $name] } {
     dict lappend groups unit_$unit $iterm
   } elseif { $name eq "u_gaze_tx.u_clk_core.u_cell" } {
     dict lappend groups clk_core $iterm

@@ -83,7 +83,8 @@ equiv-layout: equiv-synth $(LAYOUT_NETLIST)
 	rm -rf $(EQ_ROOT)/layout
 	mkdir -p $(EQ_ROOT)/layout/in
 	cp $(EQ_ROOT)/reference.v.boxes $(EQ_ROOT)/layout/in/
-	python3 tools/eqcheck/drop_ports.py cabourg_et scan_out < $(SYNTH_DIR)/cabourg_et.v > $(EQ_ROOT)/layout/in/synth.v
+	python3 tools/eqcheck/gate_copies.py $(SYNTH_DIR)/cabourg_et.v $(LAYOUT_NETLIST) > $(EQ_ROOT)/layout/golden.v
+	python3 tools/eqcheck/drop_ports.py cabourg_et scan_out < $(EQ_ROOT)/layout/golden.v > $(EQ_ROOT)/layout/in/synth.v
 	python3 tools/eqcheck/drop_ports.py cabourg_et scan_out < $(LAYOUT_NETLIST) > $(EQ_ROOT)/layout/in/cabourg_et.v
 	python3 tools/eqcheck/job.py tools/eqcheck/layout.yaml $(THREADS) $(LIBERTY) > $(EQ_ROOT)/layout/job.yaml
 	cd $(EQ_ROOT)/layout && EQCHECK_SEARCH_S=$(LAYOUT_SEARCH_S) eqcheck --config job.yaml > eqcheck.log 2>&1; \

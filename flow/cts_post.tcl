@@ -187,7 +187,10 @@ set ::region_leaves {}
 # buffer goes to the middle of each group, and the buffers are grouped the
 # same way until eight or fewer are left. A tap drives those itself, and a
 # unit gate through a strong buffer beside it. Registers, gates and memories
-# form leaf groups of their own.
+# form leaf groups of their own. Register and gate leaves take a buffer of
+# four, which drives eight clock pins within the leaf span with 0.12 ns of
+# slew at the slow corner and drew half the power of a buffer of eight
+# (run r27); memory leaves keep a buffer of eight.
 proc region_tree { name net } {
   set driver [[driver_of $net] getInst]
   set level 0
@@ -221,13 +224,13 @@ proc region_tree { name net } {
         lappend groups [list buffer $group]
       }
     }
-    set master [expr { $level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16" }]
     set run 0
     set leaves {}
     foreach pair $groups {
       lassign $pair kind group
       set members [lmap item $group { lindex $item 0 }]
       lassign [centre $members] x y
+      set master [expr { $level > 0 ? "sg13g2_buf_16" : ($kind eq "memory" ? "sg13g2_buf_8" : "sg13g2_buf_4") }]
       set output [clock_cell ${name}_${level}_$run $master $x $y $net]
       move_sinks $members $output
       if { $level == 0 } {
@@ -255,7 +258,8 @@ proc memory_goal { net target } {
   return $goal
 }
 
-# Leaves of each region tree up to its latest
+# Leaves of each region tree up to its latest, where one ends more than
+# 0.15 ns before it
 proc level_leaves { } {
   set pads 0
   foreach entry $::region_leaves {
@@ -288,7 +292,7 @@ proc level_leaves { } {
       if { $kind eq "memory" } {
         set goal [memory_goal [[$inst findITerm X] getNet] $target]
       }
-      if { $goal - $arrival > 0.1 } {
+      if { $goal - $arrival > 0.15 } {
         lassign [$inst getLocation] x y
         pad_chain [list [get_pins [$inst getName]/A]] [expr { $goal - $arrival }] \
           [expr { $x / 1000.0 }] [expr { $y / 1000.0 - 4 }]
@@ -558,10 +562,15 @@ set pads [pad_tap clk_core [list [get_ports clk_core]] $gaze_mean]
 puts [format "Balance: clk_core %.3f ns against the gaze registers' mean %.3f ns, %d delay cells" \
   [latest [list [get_ports clk_core]]] $gaze_mean $pads]
 
-# Hand-placed clock cells and the spare gates stay as they are through
-# repair.
+# Hand-placed clock cells, the cells of the clock control and the spare
+# gates stay as they are through repair.
 foreach inst [concat $::clock_cells $::clock_pads] {
   set_dont_touch [$inst getName]
+}
+foreach inst [$block getInsts] {
+  if { [string match u_clock_ctrl.*.u_cell [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
 }
 foreach inst $::spare_gates {
   $inst setDoNotTouch 1

@@ -21,6 +21,16 @@ foreach inst [$block getInsts] {
 # Clock sources
 # ----------------------------------------------------------------------------
 
+# The clock muxes and the switch's OR keep their size through the tree
+# steps and repair. In the tree step they were once taken down to the
+# smallest mux, which made every core register 0.07 ns later in LOW (run
+# r27).
+foreach inst [$block getInsts] {
+  if { [regexp {^u_clock_ctrl\.(u_\w+_mux|u_switch\.u_or)\.u_cell$} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The placer pulls the clock muxes and the switch towards the middle of
 # their loads, up to a millimetre from the clock pins, and every sink then
 # pays for that wire. They are put back in rows beside their pins.

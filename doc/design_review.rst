@@ -857,7 +857,10 @@ frame testbench (tb/frames) carries all four, and the RTL of release 2.2
 fixes them. The runs named below were made on the RTL before the fixes
 (commit 2ca77bf for the frame testbench, the RTL of release 2.1 for the
 reset testbench) and on the RTL of commit 64bbca3, which holds the fixes.
-The faults are listed in the following table.
+A fifth fault, F5, lets a MODE write that rst_n cuts short start a switch
+that STATUS never shows. It is in the RTL of run r26 (commit 221c199), and
+the frame testbench's run mode_reset carries it. The faults are listed in
+the following table.
 
 .. list-table:: Faults found after the review
    :header-rows: 1
@@ -925,6 +928,19 @@ The faults are listed in the following table.
        3.1, 3.3; interface 3.1).
      - set_behind_pass and set_behind_hold of the frame testbench fail
        before the fix and pass on commit 64bbca3
+   * - F5
+     - rst_n falling within a pclk cycle of the end of a MODE write could
+       let the clock switch take the written value from MODE while the
+       handshake's synchronizer missed it. STATUS then read SWITCHING 0
+       and CLOCK_LOW 1 with the core clock on CLK_HI or stopped between
+       the sources, and with CLK_HI stopped the core clock stopped.
+     - S
+     - Fixed in release 2.2 by the switch taking its request from a pclk
+       register behind the handshake's synchronizer of MODE (commit
+       8449052), so every value that reaches the switch raises a request
+       (specification 2.3).
+     - mode_reset of the frame testbench fails on commit 221c199 in 21 of
+       its 50 trials (make mode-faults) and passes on commit de11110
 
 The reviewer also stepped the change through presetn falling at the edge
 where a request is raised, as an acknowledge arrives and as a cut

@@ -1730,6 +1730,10 @@ netlist of release 2.0 (run r20).
                place occupied, gz_valid or the skid valid                                                  fall with every place empty
    ==========  ==========================================  ==============================================  ==============================================  ==========
 
+The image processor's mean divider has a unit gate of its own with the
+unit term, because its stages lie along the image banks' read data in the
+corridor, over a millimetre from the rest of the unit (run r26).
+
 The gate enable of the table, with the reset term that every gate carries
 (section 6.3.1), is the unit term (unit_enable || !rst_n), which each unit
 computes once. The unit gate keeps this enable and clocks only the registers
@@ -1872,13 +1876,21 @@ branch keeps the short insertion that the sample inputs' hold needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A gate is placed at the centre of the registers that it clocks, a unit
-gate too. The gate has one size, so it drives at most four flip-flops
+gate too. A gate whose registers span more than 800 um (width plus height
+of their box) is copied at layout for each group of them. The registers are
+halved along the longer side of their box until each group spans at most
+800 um or holds fewer than 32, and each copy is placed at the centre of its
+group and takes the clock from the gate tap of its region. The copies share
+the gate's enable and test input, so every register is clocked in the same
+cycles as behind one gate. On the layout of run r27, 29 gates took 50
+copies. The gate has one size, so it drives at most four flip-flops
 directly, a buffer of four beside it for five to eight, and otherwise a tree
 that the tree builder grows from the gate, with its first buffer beside the
 gate. Each of the three units keeps a tap of its own on the core trunk,
 which the branch balance delays like every other tap. The tap drives the
 unit gate and a tree of the free clock to the unit's fine gates. A fine gate
-outside the units is a sink of the tap of its region.
+outside the units, a unit gate that is copied and the mean divider's unit
+gate are sinks of the gate tap of their region.
 
 The builder balances the sinks of one net, and a gate is one sink, so the
 registers behind a gate would come later than those beside it by the gate
@@ -2395,5 +2407,6 @@ synthesized and laid out anew on the footprint of release 1.1. Release 2.2
 is likewise synthesized and laid out anew, three rows taller than release
 2.1 with the same ports in the same order, from RTL that holds the request change of section 2.4.1 (design
 review cases B1 and B6), the frame tokens, start samples and threshold
-sets of sections 3.1 to 3.3 and the switch handshake of section 2.3
-(design review cases F1 to F4).
+sets of sections 3.1 to 3.3 and the switch handshake and request of
+section 2.3 (design review cases F1 to F5), with a unit gate of its own for
+the mean divider (section 6.3.2).

@@ -7,7 +7,7 @@ Cabourg-ET integration notes
 ==============================
 
 Cabourg-ET is delivered as one hard macro, cabourg_et, in IHP SG13G2. The
-die of release 2.1 is 2,820.00 x 2,173.50 um (run r21), with 267 signal pins
+die of release 2.2 is 2,820.00 x 2,184.84 um (run r27), with 267 signal pins
 on its west, east and south edges and the supply pins VDD and VSS on
 TopMetal1 and TopMetal2. Its function, ports and registers are given in the
 block specification (*Cabourg-ET block specification*) and the interface
@@ -36,14 +36,13 @@ release 1.0's from run r13
 
 Release 2.2 takes a new LEF. Its die is 2,820.00 x 2,184.84 um, three
 rows (11.34 um) taller than that of release 2.1, because the fixes and the
-spare islands need the room at 62% starting utilization (run r26). The
+spare islands need the room at 62% starting utilization (run r27). The
 ports and their order on each side are those of release 2.1, which
 sign-off's frozen check holds. The pins of the south side keep their
 places, and those of the east and west sides sit 5.88 um higher than in
-section 1.1. Release 2.2 misses two targets of the specification (release
-notes, section 8.2) and is not released. make handoff wrote its views
-from the layout of run r26 (HANDOFF PASS), and make handoff-check was not
-run on them.
+section 1.1. make handoff wrote the views of release 2.2 from the layout
+of run r27 (final DEF MD5 645290a5f43c487f042387dd3ad19d0a, HANDOFF PASS),
+and make handoff-check passed on them.
 
 The views are listed in the following table.
 

@@ -334,17 +334,16 @@ ns inside on sign-off's. The flow's setup margin of 0.45 ns is not the
 not finished on the release layout when the release was recorded (run r22,
 section 7).
 
-8 Release 2.2 (not released)
-============================
+8 Release 2.2
+=============
 
 Release 2.2 is a new layout of cabourg_et, synthesized and laid out from
-RTL that holds the fix of design review cases B1 and B6 and of the four
-faults F1 to F4 (*Cabourg-ET design review*, section 5). Its die is three
+RTL that holds the fix of design review cases B1 and B6 and of the five
+faults F1 to F5 (*Cabourg-ET design review*, section 5). Its die is three
 rows (11.34 um) taller than that of release 2.1, so the chip takes a new
 LEF. The ports and their order on each side are those of release 2.1,
 which sign-off's frozen check holds. The pins of the east and west sides
-sit 5.88 um higher. It misses two targets of the specification, so
-release 2.1 stays the release for integration.
+sit 5.88 um higher. It replaces release 2.1 for integration.
 
 8.1 What changed
 ----------------
@@ -369,6 +368,12 @@ release 2.1 stays the release for integration.
   when a MODE write is reversed in the next transfer (case F3;
   *Cabourg-ET block specification*, section 2.3, and *Cabourg-ET
   integration notes*, section 2).
+* The clock switch takes its request from a pclk register behind the
+  handshake's synchronizer of MODE, so a MODE write that rst_n cuts short
+  either reaches the switch with a request of its own or never reaches it,
+  and STATUS shows every switch (case F5; *Cabourg-ET block
+  specification*, section 2.3). A block reset needs pclk running for the
+  core to return to CLK_LO (*Cabourg-ET integration notes*, section 3).
 * The front end takes a new calibration set only at a frame start at which
   the binner has loaded the thresholds of every earlier token and no token
   waits, so each frame is processed with the thresholds of the set it was
@@ -380,10 +385,15 @@ release 2.1 stays the release for integration.
   two spare flip-flops shift on their chains in scan, with their shift
   paths timed like the rest of the chain, and hold a constant value in
   function.
-* The frame testbench (tb/frames) carries faults F1 to F4 in six runs that
-  drive and check the ports only. They pass on the RTL of this release and
-  fail on the RTL before the fixes, and make ci runs them on the RTL
-  (*Cabourg-ET frame testbench*).
+* The frame testbench (tb/frames) carries faults F1 to F5 in seven runs
+  that drive and check the ports only. They pass on the RTL of this release
+  and fail on the RTL before the fixes (make frames-faults and make
+  mode-faults), and make ci runs them on the RTL (*Cabourg-ET frame
+  testbench*).
+* The layout copies a clock gate for each group of its registers where they
+  span more than 800 um, and the mean divider has a unit gate of its own
+  (*Cabourg-ET block specification*, sections 6.3.2 and 6.3.5). This brings
+  the core insertion and the workload's power within their targets.
 * The reset testbench (tb/reset) carries cases B1 and B6 and the reset
   cases of the request change in eleven runs, on the RTL and on the
   netlists. make reset-faults runs it on the RTL of release 2.1, where
@@ -392,27 +402,29 @@ release 2.1 stays the release for integration.
 8.2 Figures and status
 ----------------------
 
-Run r26 ran the whole sign-off with the record on the layout of release
+Run r27 ran the whole sign-off with the record on the layout of release
 2.2: SIGNOFF PASS with 30 checks. Its figures are given in the following
 table beside those of release 2.1.
 
 .. table:: Figures of release 2.2
 
    ==========================  ======================  =====================
-   Figure                      Release 2.2 (r26)       Release 2.1 (r21)
+   Figure                      Release 2.2 (r27)       Release 2.1 (r21)
    ==========================  ======================  =====================
-   setup, FULL and LOW         +0.327, +2.271 ns       +0.402, +1.724 ns
-   hold, every mode            +0.108 ns               +0.056 ns (shift)
-   core insertion, FULL        3.294 ns (3.0 ns)       2.974 ns
-   workload power, FULL        18.285 mW (17.6 mW)     17.09 mW
-   low run power, LOW          7.689 mW                7.26 mW
+   setup, FULL and LOW         +0.156, +1.987 ns       +0.402, +1.724 ns
+   hold, every mode            +0.092 ns               +0.056 ns (shift)
+   core insertion, FULL        2.932 ns                2.974 ns
+   core insertion, LOW         2.903 ns                2.989 ns
+   workload power, FULL        17.229 mW               17.09 mW
+   low run power, LOW          7.181 mW                7.26 mW
    starting utilization        62.39%                  62.13%
    die                         2,820.00 x 2,184.84 um  2,820.00 x 2,173.50 um
    ==========================  ======================  =====================
 
-The core insertion and the workload's power in FULL miss the targets given
-in parentheses, which the project's own clock report and power check
-measure after sign-off. Release 2.2 is therefore not released.
+Every target of the specification is met, the core insertion and the
+workload's power by the project's own clock report and power check after
+sign-off. make handoff and make handoff-check pass on the views of this
+layout. Setup in FULL is 0.073 ns below that of release 1.1 (section 6).
 
 8.3 Known limitations
 ---------------------

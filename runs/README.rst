@@ -63,4 +63,7 @@ for byte, to the layout of r08 to r10 (MD5 0654733b7f634391ec17654527f8077e).
    r26  252e9f4   2      trial 1       +0.148 / 0          +0.099  1,054     0    .
    r26  230d720   2      trial 3       +0.279 / 0          +0.108  2,007     0    .
    r26  230d720   2      release 2.2   +0.327 / 0          +0.108  2,007     0    2.307
+   r27  de11110   2      trial 3       -0.032 / .          .       .         0    .
+   r27  de11110   2      trial 6       -0.509 / .          +0.101  .         0    .
+   r27  de11110   2      release 2.2   +0.156 / 0          +0.092  1,978     0    2.236
    ===  ========  =====  ============  ==================  ======  ========  ===  ==========

@@ -91,8 +91,9 @@ repair saw them with its 0.45 ns margin met.
 Equivalence of the routed netlist with the synthesized one ended undecided
 on the layout of trial 3 (exit 2, no partner for the 50 copies), also with
 the search share raised to 1,500 s, with registers paired and in mode
-settled. tools/eqcheck/gate_copies.py now puts the same copies into a copy
-of the synthesized netlist before the proof, which then gave EQUIVALENT.
+settled. make equiv-layout now puts the same copies into a copy of the
+synthesized netlist before the proof (tools/README.rst, section 3), which
+then gave EQUIVALENT.
 With one copy's enable swapped for another unit's, the proof ends
 undecided (exit 2), and the script stops on a copy without an original.
 Sign-off's own equivalence passed on the layout of trial 4 with no change.

@@ -197,8 +197,8 @@ DEF has the same MD5.
    frame bench      FRAMES BENCH PASS, 7 of 7 runs; MODE FAULTS PASS on the
                     RTL of commit 221c199 (x)
    equivalence      EQUIVALENT, routed netlist against the synthesized one
-                    with the gate copies carried over (trial 3, the same
-                    copies); sign-off's equiv passes
+                    with the gate copies carried over (make equiv-layout);
+                    sign-off's equiv passes
    capture hold     RESULT pass, every hold slack at or above 0.050 ns (x)
    hand-off         HANDOFF PASS and HANDOFF CHECK PASS (x), the check
                     against the sign-off slack of trial 7

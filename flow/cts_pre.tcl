@@ -138,22 +138,35 @@ proc move_sinks { iterms net } {
   }
 }
 
+# Width plus height of the box of {item x y} entries, and the index of its
+# longer side in an entry
+proc box_span { items } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [list [expr { $wide + $high }] [expr { $wide >= $high ? 1 : 2 }]]
+}
+
+# The entries cut in two at the middle along that side
+proc cut_longer { items side } {
+  set ordered [lsort -real -index $side $items]
+  set middle [expr { [llength $ordered] / 2 }]
+  return [list [lrange $ordered 0 [expr { $middle - 1 }]] [lrange $ordered $middle end]]
+}
+
 # Sinks halved along the longer side of their box until at most eight
 # remain in a group, with width and height adding up to at most the span
 proc halves { items { span 1e9 } } {
   if { [llength $items] <= 1 } {
     return [list $items]
   }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $items] <= 8 && $wide + $high <= $span } {
+  lassign [box_span $items] extent side
+  if { [llength $items] <= 8 && $extent <= $span } {
     return [list $items]
   }
-  set ordered [lsort -real -index [expr { $wide >= $high ? 1 : 2 }] $items]
-  set middle [expr { [llength $ordered] / 2 }]
-  return [concat [halves [lrange $ordered 0 [expr { $middle - 1 }]] $span] [halves [lrange $ordered $middle end] $span]]
+  lassign [cut_longer $items $side] first second
+  return [concat [halves $first $span] [halves $second $span]]
 }
 
 # Trees inside a channel fence are built here, because the builder keeps
@@ -208,17 +221,12 @@ proc gate_groups { items span } {
   if { [llength $items] < 32 } {
     return [list $items]
   }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set high [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { $wide + $high <= $span } {
+  lassign [box_span $items] extent side
+  if { $extent <= $span } {
     return [list $items]
   }
-  set ordered [lsort -real -index [expr { $wide >= $high ? 1 : 2 }] $items]
-  set middle [expr { [llength $ordered] / 2 }]
-  return [concat [gate_groups [lrange $ordered 0 [expr { $middle - 1 }]] $span] \
-    [gate_groups [lrange $ordered $middle end] $span]]
+  lassign [cut_longer $items $side] first second
+  return [concat [gate_groups $first $span] [gate_groups $second $span]]
 }
 
 set ::gate_copies [dict create]

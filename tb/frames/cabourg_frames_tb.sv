@@ -659,15 +659,38 @@ module cabourg_frames_tb;
   logic [255:0] beat_buffer;
   packet_t packets [$];
 
-  // gz_ready stays high, so the beat shown now is taken on the next edge
+  // gz_ready is high but while a run stalls the port. A beat shown with
+  // gz_ready high is taken on the next edge. A beat shown with gz_ready low
+  // waits, and must still be shown, unchanged, at the next falling edge.
+  bit          stall         = 1'b0;
+  bit          beat_waiting  = 1'b0;
+  logic [63:0] waiting_data;
+  logic        waiting_last;
+  longint      wait_cycles   = 0;
+  int          beat_misses   = 0;
+
   always @(negedge clk_core) begin
     packet_t packet;
     if (rst_n !== 1'b1 || !receiver_on) begin
-      beat_index = 0;
-      gz_ready   = 1'b0;
+      beat_index   = 0;
+      gz_ready     = 1'b0;
+      beat_waiting = 1'b0;
     end else begin
-      gz_ready = 1'b1;
-      if (gz_valid === 1'b1) begin
+      if (beat_waiting && (gz_valid !== 1'b1 || gz_data !== waiting_data ||
+                           gz_last !== waiting_last)) begin
+        beat_misses++;
+        if (beat_misses <= 10)
+          miss("beat", $sformatf("beat %0d changed while it waited at %0t: gz_valid %b gz_last %b gz_data %016h, shown with gz_last %b gz_data %016h",
+                                 beat_index, $realtime, gz_valid, gz_last, gz_data, waiting_last,
+                                 waiting_data));
+      end
+      gz_ready     = !stall;
+      beat_waiting = gz_valid === 1'b1 && !gz_ready;
+      waiting_data = gz_data;
+      waiting_last = gz_last;
+      if (beat_waiting)
+        wait_cycles++;
+      if (gz_valid === 1'b1 && gz_ready) begin
         if (gz_last !== (beat_index == 3))
           miss("packet", $sformatf("gz_last is %b on beat %0d at %0t", gz_last, beat_index,
                                    $realtime));
@@ -693,13 +716,27 @@ module cabourg_frames_tb;
     return found;
   endfunction
 
+  // Frames whose packet a run must lose to back-pressure, and the lost field
+  // that each frame's packet must carry
+  bit packet_lost   [FRAME_LIMIT];
+  int lost_expected [FRAME_LIMIT];
+
   function automatic int packets_missing();
     int missing;
     missing = 0;
     for (int r = 0; r < frame_starts - 1; r++)
-      if (packets_of(r) == 0)
+      if (packets_of(r) == 0 && !packet_lost[r])
         missing++;
     return missing;
+  endfunction
+
+  function automatic int packets_to_lose();
+    int count;
+    count = 0;
+    for (int r = 0; r < FRAME_LIMIT; r++)
+      if (packet_lost[r])
+        count++;
+    return count;
   endfunction
 
   task automatic wait_packets();
@@ -716,9 +753,10 @@ module cabourg_frames_tb;
 
   bit check_contents = 1'b0;
 
-  // Every ended frame has exactly one packet, the open frame none. DROPPED
-  // only where the run allows it, and where it requires it. An unflagged
-  // frame was binned whole.
+  // Every ended frame has exactly one packet, the open frame none, but for
+  // the frames whose packet a run must lose, which have none. DROPPED only
+  // where the run allows it, and where it requires it. An unflagged frame
+  // was binned whole. The lost field is 0 but where a run expects a count.
   function automatic void check_packets();
     logic [63:0]  header;
     logic [7:0]   flags;
@@ -726,6 +764,12 @@ module cabourg_frames_tb;
     int           count;
     for (r = 0; r < frame_starts - 1; r++) begin
       count = packets_of(r);
+      if (packet_lost[r]) begin
+        if (count != 0)
+          miss("packet_count", $sformatf("frame %0d has %0d packets, expected it lost to back-pressure",
+                                         r, count));
+        continue;
+      end
       if (count != 1)
         miss("packet_count", $sformatf("frame %0d has %0d packets, expected one (%0d frame starts sent)",
                                        r, count, frame_starts));
@@ -743,6 +787,9 @@ module cabourg_frames_tb;
       end
       if (flags[FLAG_FIRST] != (r == 0))
         miss("packet", $sformatf("frame %0d: FIRST is %b", r, flags[FLAG_FIRST]));
+      if (field_lost(header) != lost_expected[r])
+        miss("lost", $sformatf("frame %0d: lost field %0d, expected %0d: %s", r, field_lost(header),
+                               lost_expected[r], describe_packet(packets[i].beats)));
       if (flags[FLAG_SWITCH])
         miss("dropped", $sformatf("frame %0d flagged SWITCH with no switch in the run", r));
       if (flags[FLAG_DROPPED] && !drop_allowed[r])
@@ -888,6 +935,10 @@ module cabourg_frames_tb;
         flagged++;
       hit_sum += field_hit_total(packets[i].beats[63:0]);
     end
+    // Frames whose packet was lost were binned all the same
+    for (int r = 0; r < FRAME_LIMIT; r++)
+      if (packet_lost[r])
+        hit_sum += frame_hits[r];
 
     if (frames != frame_starts)
       miss("frames", $sformatf("FRAMES reads %0d after %0d frame starts", frames, frame_starts));
@@ -896,19 +947,22 @@ module cabourg_frames_tb;
     if (samples != samples_sent || samples != outside + ambient + discarded + hits)
       miss("balance", $sformatf("SAMPLES %0d, %0d sent, AMBIENT + OUTSIDE + DISCARDED + HITS %0d",
                                 samples, samples_sent, outside + ambient + discarded + hits));
-    if (outside != outside_sent || ambient != ambient_sent || lost != 0)
-      miss("counter", $sformatf("OUTSIDE %0d AMBIENT %0d LOST %0d, expected %0d %0d 0", outside,
-                                ambient, lost, outside_sent, ambient_sent));
+    if (outside != outside_sent || ambient != ambient_sent)
+      miss("counter", $sformatf("OUTSIDE %0d AMBIENT %0d, expected %0d %0d", outside, ambient,
+                                outside_sent, ambient_sent));
+    if (lost != packets_to_lose())
+      miss("lost", $sformatf("LOST reads %0d, %0d packets were lost to back-pressure", lost,
+                             packets_to_lose()));
     if (expected_discarded >= 0 && discarded != expected_discarded)
       miss("discarded", $sformatf("DISCARDED reads %0d, expected %0d", discarded,
                                   expected_discarded));
     if (irq[IRQ_PACKET] != (packets.size() > 0) || irq[IRQ_DROPPED] != (dropped != 0) ||
-        irq[IRQ_LOST] != 1'b0)
+        irq[IRQ_LOST] != (packets_to_lose() > 0))
       miss("irq", $sformatf("IRQ_STATUS reads %01h after %0d packets, DROPPED %0d and LOST %0d",
                             irq[3:0], packets.size(), dropped, lost));
     if (hits != hit_sum)
-      miss("hits", $sformatf("HITS reads %0d, the packets and the open frame hold %0d", hits,
-                             hit_sum));
+      miss("hits", $sformatf("HITS reads %0d, the packets, the lost frames and the open frame hold %0d",
+                             hits, hit_sum));
   endtask
 
   // ==========================================================================
@@ -1599,6 +1653,66 @@ module cabourg_frames_tb;
   endtask
 
   // ==========================================================================
+  // Packets lost to back-pressure
+  // ==========================================================================
+
+  localparam int LOST_FRAME_CYCLES = 11000;
+  localparam int LOST_FRAMES       = 43;
+
+  int lost_stalls [3] = '{2, 9, 17};
+
+  // gz_ready falls at the falling edge after the last beat of frame r's
+  // packet, about one frame before the next packet is made, and stays low
+  // while lose + 3 packets are made, then half a frame more. Frame r + 1's
+  // packet waits on the port with its beat 0 shown, those of frames r + 2
+  // and r + 3 wait behind it, and the next lose packets are lost. Frame
+  // r + 2's packet leaves first after the losses and carries them, up to 15.
+  task automatic stall_losing(input int lose);
+    int      received;
+    int      r;
+    longint  waited;
+    realtime stall_begin;
+    received = packets.size();
+    wait (packets.size() > received);
+    r = field_frame(packets[packets.size() - 1].beats[63:0]);
+    if (r + 3 + lose >= LOST_FRAMES - 2) begin
+      miss("bench", $sformatf("a stall after frame %0d would lose packets past the frames sent", r));
+      return;
+    end
+    for (int k = r + 4; k <= r + 3 + lose; k++)
+      packet_lost[k] = 1'b1;
+    lost_expected[r + 2] = lose > 15 ? 15 : lose;
+    stall       = 1'b1;
+    stall_begin = $realtime;
+    waited      = wait_cycles;
+    core_cycles(longint'(LOST_FRAME_CYCLES) * (lose + 3) + LOST_FRAME_CYCLES / 2);
+    stall = 1'b0;
+    $display("stall from %0t to %0t after frame %0d's packet, %0d beat cycles waited, frames %0d to %0d to be lost, frame %0d to carry %0d",
+             stall_begin, $realtime, r, wait_cycles - waited, r + 4, r + 3 + lose, r + 2,
+             lost_expected[r + 2]);
+    if (wait_cycles - waited == 0)
+      miss("bench", $sformatf("no beat waited in the stall after frame %0d's packet", r));
+    core_cycles(2000);
+  endtask
+
+  // Plain frames of 11,000 core cycles, frame f with 16 + f mod 8 samples,
+  // and three stalls that lose 2, 9 and 17 packets
+  task automatic test_lost_count();
+    int count;
+    start_full(SET_BASE);
+    expected_discarded = 0;
+    for (int f = 0; f < LOST_FRAMES; f++) begin
+      count = 16 + f % 8;
+      queue_dark_start();
+      queue_block(count, 5, 4, 16, LEVEL_PLAIN);
+      queue_idle(smp_cycles(LOST_FRAME_CYCLES) - 1 - count);
+    end
+    foreach (lost_stalls[s])
+      stall_losing(lost_stalls[s]);
+    finish_frames();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1610,6 +1724,8 @@ module cabourg_frames_tb;
       drop_allowed[r]  = 1'b0;
       drop_required[r] = 1'b0;
       set_required[r]  = 1'b0;
+      packet_lost[r]   = 1'b0;
+      lost_expected[r] = 0;
     end
     case (test_name)
       "start_on_full_fifo":  test_start_on_full_fifo();
@@ -1619,6 +1735,7 @@ module cabourg_frames_tb;
       "mode_reset":          test_mode_reset();
       "set_behind_pass":     test_set_behind_pass();
       "set_behind_hold":     test_set_behind_hold();
+      "lost_count":          test_lost_count();
       default:               miss("bench", $sformatf("unknown run %s", test_name));
     endcase
     $display("run %s: %0d frame starts, %0d packets, shortest clk_core phases %0d ps high, %0d ps low",

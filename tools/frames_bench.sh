@@ -10,11 +10,15 @@
 # runs with GATE_LEVEL defined and registers unknown at start.
 # RUNS="name ..." picks runs, THREADS runs go side by side.
 #
-# With FAULTS=1 every run must fail, and on each of the checks that its
-# fault shows at the ports: the RTL of release 2.2 has all four faults.
+# With FAULTS=1 each of the seven runs of faults F1 to F4 and of the MODE
+# write cut by rst_n must fail, and on each of the checks that its fault
+# shows at the ports: the RTL of commit 252e9f4 has all of them.
 # FAULTS=mode runs mode_reset alone unless RUNS says otherwise, and it must
 # fail on its three clock and status checks: the RTL before commit 8449052
 # fed MODE to the clock switch without the handshake's synchronizer.
+# FAULTS=lost runs lost_count alone unless RUNS says otherwise, and it must
+# fail on its lost check: the copy of the RTL that lost-faults makes drops
+# bit 3 of the lost field.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:?usage: frames_bench.sh WORK [NETLIST]}
@@ -22,13 +26,15 @@ netlist=$2
 threads=${THREADS:-3}
 source_root=$(cd "${FRAMES_SRC:-$root}" && pwd) || exit 1
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-all_runs="start_on_full_fifo starts_behind_token start_sample_kept mode_reversal mode_reset set_behind_pass set_behind_hold"
+fault_runs="start_on_full_fifo starts_behind_token start_sample_kept mode_reversal mode_reset set_behind_pass set_behind_hold"
+all_runs="$fault_runs lost_count"
 faults=${FAULTS:-0}
 case $faults in
     0)    runs=${RUNS:-$all_runs} ;;
-    1)    runs=${RUNS:-$all_runs}; label=FRAMES ;;
+    1)    runs=${RUNS:-$fault_runs}; label=FRAMES ;;
     mode) runs=${RUNS:-mode_reset}; label=MODE ;;
-    *)    echo "frames_bench: FAULTS=$faults is neither 1 nor mode"; exit 1 ;;
+    lost) runs=${RUNS:-lost_count}; label=LOST ;;
+    *)    echo "frames_bench: FAULTS=$faults is neither 1, mode nor lost"; exit 1 ;;
 esac
 
 mkdir -p "$work" || exit 1
@@ -101,6 +107,7 @@ if [ "$faults" != 0 ]; then
             1:set_behind_pass)     named="[frame_set]" ;;
             1:set_behind_hold)     named="[frame_set]" ;;
             mode:mode_reset)       named="[core_clock] [clock_low] [switching]" ;;
+            lost:lost_count)       named="[lost]" ;;
             *)                     named="[unknown]" ;;
         esac
         for tag in $named; do

@@ -17,7 +17,7 @@ FINAL_DEF  := $(PNR_RESULTS)/6_final.def
 
 .PHONY: all model-test cases bench mutants verify xcheck assert-mutants formal early floorplan-check picture \
         layout-checks clock-report scan-shift capture-hold endpoints power-low gate-count spare-count gating-bench gating-faults \
-        reset-bench reset-faults frames-bench frames-faults mode-faults ci signoff handoff handoff-check \
+        reset-bench reset-faults frames-bench frames-faults mode-faults lost-faults ci signoff handoff handoff-check \
         release-build
 
 all: layout-final
@@ -153,7 +153,10 @@ reset-faults:
 # commit, and passes only if every run fails there on the checks of its
 # fault. mode-faults runs mode_reset on the RTL of commit 221c199, whose
 # clock switch took a MODE write that rst_n cut short, and passes only if
-# the run fails there on its clock and status checks.
+# the run fails there on its clock and status checks. lost-faults runs
+# lost_count on a copy of the current RTL with the one-line fault of
+# tb/frames/faults/lost_field.patch, and passes only if the run fails there
+# on its lost check.
 FRAMES_SRC           ?= .
 FRAMES_THREADS       ?= 3
 FRAMES_FAULTS_COMMIT  = 252e9f4
@@ -173,6 +176,13 @@ mode-faults:
 	mkdir -p $(BUILD)/frames/mode_request
 	git archive $(MODE_FAULTS_COMMIT) design.json rtl | tar -x -C $(BUILD)/frames/mode_request
 	FRAMES_SRC=$(BUILD)/frames/mode_request THREADS=1 FAULTS=mode sh tools/frames_bench.sh $(BUILD)/frames/mode_faults
+
+lost-faults:
+	rm -rf $(BUILD)/frames/lost_field
+	mkdir -p $(BUILD)/frames/lost_field
+	cp -R design.json rtl $(BUILD)/frames/lost_field/
+	patch -d $(BUILD)/frames/lost_field -p1 --forward --no-backup-if-mismatch < tb/frames/faults/lost_field.patch
+	FRAMES_SRC=$(BUILD)/frames/lost_field THREADS=1 FAULTS=lost sh tools/frames_bench.sh $(BUILD)/frames/lost_faults
 
 # Flip-flops behind clock gates by unit, and the ungated ones by the classes
 # of specification 6.3.4
@@ -208,7 +218,7 @@ picture: $(FINAL_DEF)
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: model-test verify xcheck assert-mutants formal frames-bench synth equiv-synth layout-final early floorplan-check \
+ci: model-test verify xcheck assert-mutants formal frames-bench lost-faults synth equiv-synth layout-final early floorplan-check \
     layout-checks equiv-layout scan-shift gate-count spare-count
 
 # The sign-off tool makes neither the reset check, the scan shift, the gate

@@ -131,7 +131,8 @@ Run names are those of the specification, section 7.
      - One packet per frame start holds while each stall is shorter than a
        frame. Each packet carries the packets lost since the one before it
        (interface 2).
-     - back_pressure
+     - back_pressure; lost_count of the frame testbench, with 2, 9 and 17
+       packets lost
    * - R12
      - With the sample inputs timed at the clk_smp pin and 1 ns of minimum
        input delay, a 2.7 ns tree leaves about -1.3 ns of hold on each of 75

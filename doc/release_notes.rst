@@ -389,7 +389,10 @@ sit 5.88 um higher. It replaces release 2.1 for integration.
   that drive and check the ports only. They pass on the RTL of this release
   and fail on the RTL before the fixes (make frames-faults and make
   mode-faults), and make ci runs them on the RTL (*Cabourg-ET frame
-  testbench*).
+  testbench*). Its eighth run, lost_count, checks the lost field of beat 0
+  and LOST over stalls of gz_ready that lose 2, 9 and 17 packets. It passes
+  on the RTL of this release and fails on a copy whose beat 0 drops bit 3
+  of the lost count (make lost-faults, which make ci runs too).
 * The layout copies a clock gate for each group of its registers where they
   span more than 800 um, and the mean divider has a unit gate of its own
   (*Cabourg-ET block specification*, sections 6.3.2 and 6.3.5). This brings

@@ -201,9 +201,10 @@ DEF has the same MD5.
                     sign-off's equiv passes
    capture hold     RESULT pass, every hold slack at or above 0.050 ns (x)
    CI               .ci/run on a clean clone with CI=true and an empty HOME:
-                    status 0 after 2,286 s (commit 3079b91) and after 2,297
-                    s (commit 2187b55), each with the same final DEF MD5 as
-                    this run
+                    status 0 after 2,286 s (commit 3079b91), after 2,297 s
+                    (commit 2187b55) and after 2,904 s (commit c5d160f, with
+                    FRAMES BENCH PASS, 8 of 8 runs, and LOST FAULTS PASS),
+                    each with the same final DEF MD5 as this run
    hand-off         HANDOFF PASS and HANDOFF CHECK PASS (x), the check
                     against the sign-off slack of trial 7
    ===============  ==========================================================
